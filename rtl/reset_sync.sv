@@ -1,0 +1,26 @@
+// Reset synchronizer
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  logic meta;
+  logic sync;
+
+  // assert at once, release on the second edge
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      meta <= 1'b0;
+      sync <= 1'b0;
+    end else begin
+      meta <= 1'b1;
+      sync <= meta;
+    end
+  end
+
+  // test mode hands the reset pin straight to the flops
+  assign rst_n_out = test_mode ? rst_n_in : sync;
+
+endmodule

@@ -1,0 +1,50 @@
+// Frame buffer memory
+module sram_512x64 (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        en,
+  input  logic        we,
+  input  logic [8:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  logic [63:0] dout;
+  logic        read_q;
+
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_mem (
+    .A_CLK(clk),
+    .A_MEN(en),
+    .A_WEN(en & we),
+    .A_REN(en & ~we),
+    .A_ADDR(addr),
+    .A_DIN(wdata),
+    .A_DLY(1'b1),
+    .A_DOUT(dout),
+    .A_BM({64{1'b1}}),
+    .A_BIST_CLK(1'b0),
+    .A_BIST_EN(1'b0),
+    .A_BIST_MEN(1'b0),
+    .A_BIST_WEN(1'b0),
+    .A_BIST_REN(1'b0),
+    .A_BIST_ADDR(9'd0),
+    .A_BIST_DIN(64'd0),
+    .A_BIST_BM(64'd0)
+  );
+
+  // capture read data at the macro pins
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_q <= 1'b0;
+    end else begin
+      read_q <= en & ~we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_q) begin
+      rdata <= dout;
+    end
+  end
+
+endmodule
