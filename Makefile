@@ -1,0 +1,102 @@
+# Transmit scheduler implementation
+
+BUILD ?= build
+LEVELS := tx_port tsn_tx
+RTL := $(wildcard rtl/*.sv)
+VIEWER := QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+include model/model.mk
+
+# Keep every stage's database
+.SECONDARY:
+
+.PHONY: all synth floorplan place views pictures reports check ci-flow check-floorplan versions clean
+
+all: place pictures reports check
+
+# Synthesis
+synth: $(foreach level,$(LEVELS),synth-$(level))
+
+$(BUILD)/%/synth.v: $(RTL) constraints/%/func.sdc constraints/%/ports.sdc tools/synth.tcl
+	mkdir -p $(BUILD)/$*
+	$(call synthesize,$*)
+
+# Layout stages, each from the database of the one before
+FLOW_COMMON := flow/setup.tcl flow/%.tcl
+
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.v flow/floorplan.tcl $(FLOW_COMMON) constraints/%/func.sdc
+	$(call layout,$*,floorplan)
+
+$(BUILD)/%/scan.odb: $(BUILD)/%/floorplan.odb flow/scan.tcl $(FLOW_COMMON)
+	$(call layout,$*,scan)
+
+$(BUILD)/%/grid.odb: $(BUILD)/%/scan.odb flow/grid.tcl $(FLOW_COMMON)
+	$(call layout,$*,grid)
+
+$(BUILD)/%/placed.odb: $(BUILD)/%/grid.odb flow/place.tcl flow/stitch.tcl $(FLOW_COMMON) constraints/%/func.sdc
+	$(call layout,$*,place)
+
+$(BUILD)/%/timing.rpt: $(BUILD)/%/placed.odb flow/report.tcl $(FLOW_COMMON)
+	$(call layout,$*,report)
+
+# Slice views for the top, one corner per session
+$(BUILD)/tx_port/views/tx_port.lef $(BUILD)/tx_port/views/tx_port_slow.lib &: $(BUILD)/tx_port/placed.odb flow/abstract.tcl flow/setup.tcl flow/tx_port.tcl
+	$(call timing_view,tx_port,slow)
+
+$(BUILD)/tx_port/views/tx_port_fast.lib: $(BUILD)/tx_port/placed.odb flow/abstract.tcl flow/setup.tcl flow/tx_port.tcl
+	$(call timing_view,tx_port,fast)
+
+$(BUILD)/tx_port/views/tx_port_typ.lib: $(BUILD)/tx_port/placed.odb flow/abstract.tcl flow/setup.tcl flow/tx_port.tcl
+	$(call timing_view,tx_port,typ)
+
+views: $(foreach corner,slow fast typ,$(BUILD)/tx_port/views/tx_port_$(corner).lib)
+
+$(BUILD)/tsn_tx/floorplan.odb: $(BUILD)/tx_port/views/tx_port.lef $(BUILD)/tx_port/views/tx_port_slow.lib
+
+floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
+place: $(foreach level,$(LEVELS),place-$(level))
+
+# Targets by level
+define level_targets
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) check-$(1)
+synth-$(1): $(BUILD)/$(1)/synth.v
+floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
+place-$(1): $(BUILD)/$(1)/placed.odb
+check-$(1): $(BUILD)/$(1)/placed.odb scripts/check_floorplan.tcl
+	set -o pipefail; LEVEL=$(1) BUILD=$(BUILD) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO' | tee $(BUILD)/$(1)/check_floorplan.txt
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
+
+# Pictures of the placed levels
+pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/placed.png)
+
+$(BUILD)/%/placed.png: $(BUILD)/%/placed.odb flow/picture.tcl
+	LEVEL=$* BUILD=$(BUILD) $(VIEWER) flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1
+
+# Reports and floorplan checks
+reports: $(foreach level,$(LEVELS),$(BUILD)/$(level)/timing.rpt)
+
+check: $(foreach level,$(LEVELS),check-$(level))
+
+# Steps as the continuous integration names them
+ci-flow: place reports
+check-floorplan: check
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
+
+# Documents, each built to HTML to catch markup faults
+DOCS := $(wildcard doc/*.rst) README.rst
+docs:
+	mkdir -p $(BUILD)/doc
+	for file in $(DOCS); do \
+	  python3 -m docutils --halt=warning $$file $(BUILD)/doc/$$(basename $$file .rst).html || exit 1; \
+	done
+
+# Checks of every landing
+ci:
+	scripts/ci_checks.sh

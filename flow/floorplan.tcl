@@ -1,0 +1,134 @@
+# Floorplan
+
+source flow/setup.tcl
+read_layout_views
+read_verilog $build/synth.v
+link_design $level
+read_sdc constraints/$level/func.sdc
+source $platform/setRC.tcl
+
+# Set the outline and rows
+initialize_floorplan -die_area $die_area -core_area $core_area -site CoreSite
+
+# Make the routing tracks
+foreach {layer x_pitch y_pitch} $tracks {
+  make_tracks $layer -x_offset 0 -x_pitch $x_pitch -y_offset 0 -y_pitch $y_pitch
+}
+set_routing_layers -signal $signal_layers
+
+# Place macros from the floorplan table
+# Set each place in the database, since a macro may reach the die edge above the last full row.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set macro_instances {}
+foreach {pattern x y orientation} $macros {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "macro pattern $pattern matches [llength $found] instances"
+  }
+  set inst [lindex $found 0]
+  puts "Placing [$inst getName] at $x $y $orientation"
+  $inst setOrient $orientation
+  $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  if {[$box xMin] != round($x * $units) || [$box yMin] != round($y * $units)} {
+    error "[$inst getName] landed at [$box xMin] [$box yMin]"
+  }
+  lappend macro_instances $inst
+}
+
+# Refuse a macro that the table misses
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && $inst ni $macro_instances} {
+    error "macro [$inst getName] has no place in the floorplan table"
+  }
+}
+
+# Cut rows around the macros
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Block narrow channels
+# Compare each macro with every other macro and with the die edges, and close a gap under the
+# limit over the stretch where the two face each other, since cells there have no room for wires.
+set limit [expr {round($channel_limit * $units)}]
+set die [$block getDieArea]
+set boxes {}
+foreach inst $macro_instances {
+  set box [$inst getBBox]
+  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set edges [list \
+  [list [$die xMin] [expr {[$die yMin] - 1}] [$die xMax] [$die yMin]] \
+  [list [$die xMin] [$die yMax] [$die xMax] [expr {[$die yMax] + 1}]] \
+  [list [expr {[$die xMin] - 1}] [$die yMin] [$die xMin] [$die yMax]] \
+  [list [$die xMax] [$die yMin] [expr {[$die xMax] + 1}] [$die yMax]]]
+set channels 0
+foreach first [concat $boxes $edges] {
+  foreach second [concat $boxes $edges] {
+    if {$first eq $second || ($first in $edges && $second in $edges)} continue
+    lassign $first ax1 ay1 ax2 ay2
+    lassign $second bx1 by1 bx2 by2
+    set gap_x [expr {$bx1 - $ax2}]
+    set gap_y [expr {$by1 - $ay2}]
+    set y1 [expr {max($ay1, $by1, [$die yMin])}]
+    set y2 [expr {min($ay2, $by2, [$die yMax])}]
+    set x1 [expr {max($ax1, $bx1, [$die xMin])}]
+    set x2 [expr {min($ax2, $bx2, [$die xMax])}]
+    if {$gap_x > 0 && $gap_x < $limit && $y2 > $y1} {
+      odb::dbBlockage_create $block $ax2 $y1 $bx1 $y2
+      incr channels
+    }
+    if {$gap_y > 0 && $gap_y < $limit && $x2 > $x1} {
+      odb::dbBlockage_create $block $x1 $ay2 $x2 $by1
+      incr channels
+    }
+  }
+}
+puts "Blocked $channels narrow channels"
+
+# Find ports by name patterns
+proc matching_ports {block patterns} {
+  set names {}
+  foreach bterm [$block getBTerms] {
+    foreach pattern $patterns {
+      if {$pattern eq [$bterm getName] || [string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+
+# Place pins by interface and edge
+foreach {region patterns} $pin_regions {
+  if {[lindex $region 0] eq "under"} {
+    set inst [$block findInst [lindex $region 1]]
+    set x1 Inf
+    set x2 -Inf
+    foreach iterm [$inst getITerms] {
+      set box [$iterm getBBox]
+      if {[$box yMin] == [[$inst getBBox] yMin] && [$iterm getNet] ne "NULL"} {
+        set x1 [expr {min($x1, [$box xMin])}]
+        set x2 [expr {max($x2, [$box xMax])}]
+      }
+    }
+    set x1 [expr {$x1 / double($units) - $under_margin}]
+    set x2 [expr {$x2 / double($units) + $under_margin}]
+    set region [format "bottom:%.2f-%.2f" $x1 $x2]
+  }
+  set names [matching_ports $block $patterns]
+  puts "Pins on $region: [llength $names]"
+  set_io_pin_constraint -pin_names $names -region $region
+}
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+
+# Save the stage
+write_db $build/floorplan.odb
+write_def $build/floorplan.def

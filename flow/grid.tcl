@@ -1,0 +1,117 @@
+# Power grid
+
+source flow/setup.tcl
+read_db $build/scan.odb
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set tech [[ord::get_db] getTech]
+
+# Connect the supply pins
+foreach {pin net kind} $supply_pins {
+  add_global_connection -net $net -pin_pattern "^$pin\$" -$kind
+}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Take the strap offset from the slices
+# Read the centres of the slices' own straps, which must share one offset on the top's pitch,
+# or the top's straps would miss some of them.
+if {$strap_offset eq "blocks"} {
+  set offsets {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] ne "VDD"} continue
+      foreach shape [$iterm getGeometries] {
+        lassign $shape layer box
+        if {[$layer getName] eq $strap_layer && [$box dy] > [$box dx]} {
+          set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+          lappend offsets [expr {fmod($centre, $strap_pitch)}]
+        }
+      }
+    }
+  }
+  set offsets [lsort -unique -real [lmap offset $offsets {format %.3f $offset}]]
+  if {[llength $offsets] != 1} {
+    error "slice straps do not share one offset on a $strap_pitch um pitch: $offsets"
+  }
+  set strap_offset [lindex $offsets 0]
+  if {$strap_offset < $strap_width} {
+    set strap_offset [expr {$strap_offset + $strap_pitch}]
+  }
+  puts "Straps follow the slices at offset $strap_offset um"
+}
+
+# Lay rails and straps over the core
+# Power and ground straps alternate half a pitch apart.
+define_pdn_grid -name core -voltage_domains CORE -pins $strap_layer -starts_with POWER
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -pitch $strap_pitch \
+  -offset $strap_offset -spacing [expr {$strap_pitch / 2 - $strap_width}] -starts_with POWER -extend_to_boundary
+add_pdn_connect -grid core -layers [list Metal1 $strap_layer]
+
+# Cross each SRAM's supply pins
+if {[llength $memory_masters] && [info exists memory_strap_layer]} {
+  define_pdn_grid -name memories -voltage_domains CORE -macro -cells [join $memory_masters |] -grid_over_pg_pins
+  add_pdn_stripe -grid memories -layer $memory_strap_layer -width $memory_strap_width \
+    -pitch $memory_strap_pitch -offset $memory_strap_offset
+  add_pdn_connect -grid memories -layers [list Metal4 $memory_strap_layer]
+  add_pdn_connect -grid memories -layers [list $memory_strap_layer $strap_layer]
+}
+
+# Build the grid
+pdngen
+
+# Run each strap over the full die height
+# Lay one whole strap over the pieces, since the grid builder stops straps at the edges of a
+# block and pieces that only abut do not join. It covers the slice's own strap beneath.
+set die [$block getDieArea]
+foreach net_name [expr {[llength $block_masters] ? {VDD VSS} : {}}] {
+  set net [$block findNet $net_name]
+  set columns {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $strap_layer && [$box getDY] > [$box getDX]} {
+        dict set columns [list [$box xMin] [$box xMax]] 1
+      }
+    }
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach column [dict keys $columns] {
+    lassign $column x1 x2
+    odb::dbSBox_create $swire [$tech findLayer $strap_layer] $x1 [$die yMin] $x2 [$die yMax] STRIPE
+  }
+  puts "Laid [dict size $columns] full straps of $net_name"
+}
+
+# Keep the supply pins on the strap layer alone
+# Draw each pin again with its strap shapes only, since rails that end on the die edge also
+# become pins, which the level above must not see.
+foreach net_name {VDD VSS} {
+  foreach bterm [[$block findNet $net_name] getBTerms] {
+    foreach pin [$bterm getBPins] {
+      set kept {}
+      foreach box [$pin getBoxes] {
+        if {[[$box getTechLayer] getName] eq $strap_layer} {
+          lappend kept [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      odb::dbBPin_destroy $pin
+      if {[llength $kept]} {
+        set pin [odb::dbBPin_create $bterm]
+        foreach box $kept {
+          odb::dbBox_create $pin [$tech findLayer $strap_layer] {*}$box
+        }
+        $pin setPlacementStatus FIRM
+      }
+    }
+  }
+}
+
+# Check that every shape is joined
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Save the stage
+write_db $build/grid.odb
+write_def $build/grid.def

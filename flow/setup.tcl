@@ -1,0 +1,49 @@
+# Session setup
+
+set level $::env(LEVEL)
+set build $::env(BUILD)/$level
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+file mkdir $build
+source flow/$level.tcl
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
+
+# Read the corner's views
+# The kit's views are read as the sign-off reads them, from the flow platform's copy.
+set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C} $corner]
+set memory_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C} $corner]
+read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
+foreach memory $memory_masters {
+  read_liberty $platform/lib/${memory}_$memory_corner.lib
+}
+foreach block $block_masters {
+  read_liberty $::env(BUILD)/$block/views/${block}_$corner.lib
+}
+
+# Keep cells out of repair
+set_dont_use $dont_use
+
+# Read layout views for a stage that starts from the netlist
+proc read_layout_views {} {
+  global platform memory_masters block_masters
+  read_lef $platform/lef/sg13g2_tech.lef
+  read_lef $platform/lef/sg13g2_stdcell.lef
+  foreach memory $memory_masters {
+    read_lef $platform/lef/$memory.lef
+  }
+  foreach block $block_masters {
+    read_lef $::env(BUILD)/$block/views/$block.lef
+  }
+}
+
+# Schedule each SRAM clock pin ahead of the registers
+# The constraints give these pins no latency of their own, since the clock tree gives each
+# its own early branch. Until the tree is built, the planned advance stands in as an ideal latency.
+proc schedule_memory_clocks {} {
+  global memory_clock_advance
+  set memories [get_cells -hierarchical * -quiet -filter "ref_name =~ RM_IHPSG13_*"]
+  if {![llength $memories] || $memory_clock_advance == 0} return
+  set pins [get_pins -of_objects $memories -filter "direction == input && name == A_CLK"]
+  set_clock_latency -$memory_clock_advance $pins
+  puts "Scheduled [llength $pins] SRAM clock pins $memory_clock_advance ns ahead"
+}

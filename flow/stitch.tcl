@@ -1,0 +1,167 @@
+# Scan chain stitching by location
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set scan_names [dict values $scan_masters]
+
+# Trace a clock pin back through clock gates and buffers to its port
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    set next ""
+    foreach pin {CLK A} {
+      set input [$inst findITerm $pin]
+      if {$input ne "NULL"} {
+        set next $input
+        break
+      }
+    }
+    if {$next eq ""} break
+    set net [$next getNet]
+  }
+  return ""
+}
+
+# Group the scan flops by clock
+set flops_by_clock {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $scan_names} continue
+  set clock [clock_port [$inst findITerm CLK]]
+  dict lappend flops_by_clock $clock $inst
+}
+dict for {clock flops} $flops_by_clock {
+  puts "Scan flops on $clock: [llength $flops]"
+}
+
+# Order flops in serpentine strips and cut chains
+set strip [expr {round($scan_strip_height * $units)}]
+set chains_by_clock {}
+foreach {index clock} $scan_chains {
+  dict lappend chains_by_clock $clock $index
+}
+set chain_members {}
+dict for {clock indices} $chains_by_clock {
+  if {![dict exists $flops_by_clock $clock]} {
+    error "no scan flop is clocked from $clock"
+  }
+  set keyed {}
+  foreach inst [dict get $flops_by_clock $clock] {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $strip}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $inst]
+  }
+  set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+  set count [llength $indices]
+  set total [llength $ordered]
+  set start 0
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set end [expr {($chain + 1) * $total / $count}]
+    set members [lrange $ordered $start [expr {$end - 1}]]
+    set start $end
+    set index [lindex $indices $chain]
+
+    # Start the chain at the end nearer its scan input
+    set pin [[$block findBTerm "scan_in\[$index\]"] getBBox]
+    set head [[lindex $members 0] getBBox]
+    set tail [[lindex $members end] getBBox]
+    set to_head [expr {abs([$head xMin] - [$pin xMin]) + abs([$head yMin] - [$pin yMin])}]
+    set to_tail [expr {abs([$tail xMin] - [$pin xMin]) + abs([$tail yMin] - [$pin yMin])}]
+    if {$to_tail < $to_head} {
+      set members [lreverse $members]
+    }
+
+    # Keep a synchronizer's first stage off the end of a chain
+    set last [expr {[llength $members] - 1}]
+    while {$last > 0 && [string match $scan_tail_exclude [[lindex $members $last] getName]]} {
+      set members [lreplace $members [expr {$last - 1}] $last [lindex $members $last] [lindex $members [expr {$last - 1}]]]
+      incr last -1
+    }
+    dict set chain_members $index $members
+  }
+}
+
+# Give an output pin a net, making one if it has none
+proc output_net {block inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_scan_[string tolower $pin]"]
+    odb::dbITerm_connect $iterm $net
+  }
+  return $net
+}
+
+# Remove a driver and the tie cell behind it once they drive nothing
+proc remove_unloaded {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+        return
+      }
+    }
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      odb::dbITerm_disconnect $iterm
+      odb::dbNet_destroy $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $inputs {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        remove_unloaded [$iterm getInst]
+      }
+    }
+  }
+}
+
+# Stitch each chain from its scan input to its scan output
+dict for {index members} $chain_members {
+  set scan_in [$block findBTerm "scan_in\[$index\]"]
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  set previous [$scan_in getNet]
+  foreach inst $members {
+    odb::dbITerm_connect [$inst findITerm SCD] $previous
+    set previous [output_net $block $inst Q]
+  }
+
+  # Move the scan output from its constant onto the last flop
+  set old_net [$scan_out getNet]
+  $scan_out disconnect
+  set drivers {}
+  foreach iterm [$old_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    }
+  }
+  foreach iterm [$old_net getITerms] {
+    odb::dbITerm_disconnect $iterm
+  }
+  odb::dbNet_destroy $old_net
+  foreach inst $drivers {
+    remove_unloaded $inst
+  }
+  $scan_out connect $previous
+  puts "Chain $index: [llength $members] flops, from [[lindex $members 0] getName] to [[lindex $members end] getName]"
+}

@@ -1,0 +1,101 @@
+# Top settings
+
+# Libraries and cells kept out of repair
+set memory_masters {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+set block_masters {tx_port}
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp}
+
+# Floorplan outline
+set die_area {0 0 5200 1300}
+set core_area {0 0 5200 1300}
+
+# Routing tracks: layer, x pitch, y pitch
+set tracks {
+  Metal1 0.48 0.42
+  Metal2 0.48 0.42
+  Metal3 0.48 0.42
+  Metal4 0.48 0.42
+  Metal5 0.48 0.42
+  TopMetal1 2.28 2.28
+}
+set signal_layers Metal1-Metal5
+
+# Slices: instance pattern, x, y, orientation
+# Copies 2 and 3 are mirrored so that every logic column faces the die's centre.
+set macros {
+  u_port0  45.0   20.0  R0
+  u_port1  1325.0 20.0  R0
+  u_port2  2605.0 20.0  MY
+  u_port3  3885.0 20.0  MY
+}
+
+# Keep-outs
+set macro_halo 2.0
+set channel_limit 15.0
+
+# Pins: edge and stretch in um, or the south pins of a slice widened by a margin, then port patterns
+set pin_regions {
+  top:2200-3000    {core_clk core_rst_n axi_*}
+  left:20-1300     {reg_clk reg_rst_n time_ns* cfg_* scan_en test_mode scan_in[16] scan_in[17] scan_in[18] scan_out[16] scan_out[17] scan_out[18]}
+  {under u_port0}  {gmii0_* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
+  {under u_port1}  {gmii1_* scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}
+  {under u_port2}  {gmii2_* scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}
+  {under u_port3}  {gmii3_* scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}
+}
+set under_margin 10.0
+set pin_layers_horizontal {Metal3}
+set pin_layers_vertical {Metal2 Metal4}
+
+# Regions of the floorplan for density reports: name, box
+set regions {
+  north_strip  {0 1170 5200 1300}
+  south_strip  {0 0 5200 20}
+  west_end     {0 20 45 1170}
+}
+set utilization_target 62.0
+set utilization_tolerance 5.0
+
+# Power grid
+# The straps take their offset from the slices' own straps, which they cover over the full height.
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 10.0
+set strap_pitch 64.0
+set strap_offset blocks
+set supply_pins {
+  VDD      VDD power
+  VSS      VSS ground
+  VDD!     VDD power
+  VDDARRAY! VDD power
+  VSS!     VSS ground
+}
+
+# Scan: twin of each flop, enable, chains by clock, strip height in um for the chain order,
+# and the synchronizer first stages, which never end a chain
+set scan_masters {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set scan_enable scan_en
+set scan_chains {
+  16 core_clk
+  17 core_clk
+  18 reg_clk
+}
+set scan_strip_height 40.0
+set scan_tail_exclude {*meta*}
+
+# Scan ports below this index pass straight to the slices
+set slice_chains 16
+
+# Clock schedule before the tree: SRAM clock pins ahead of the registers, in ns
+set memory_clock_advance 0.0
+
+# Placement density, and depth in um of the band that holds SRAM capture registers
+set place_density 0.70
+set capture_depth 12.0
+
+# Reports: endpoints under this slack are listed by unit, in ns
+set report_slack 0.8
