@@ -2,7 +2,7 @@
 package tsn_pkg;
 
   // sizing
-  localparam int NUM_TC = 8;
+  localparam int NUM_TC = 4;
   localparam int QW = $clog2(NUM_TC);
   localparam int NUM_PORTS = 4;
   localparam int TIME_W = 64;

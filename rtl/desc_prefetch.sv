@@ -1,0 +1,523 @@
+// Descriptor prefetch
+module desc_prefetch
+  import tsn_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  // settings
+  input  logic                          port_en,
+  input  logic                          flush,
+  input  logic [NUM_TC-1:0]             queue_en,
+  input  logic [NUM_TC-1:0][ADDR_W-1:0] ring_base,
+  input  logic [NUM_TC-1:0][15:0]       ring_size,
+  input  logic [NUM_TC-1:0][15:0]       prod_index,
+  output logic [NUM_TC-1:0][15:0]       cons_index,
+
+  // descriptor read client
+  output logic                          desc_rd_req,
+  output logic [ADDR_W-1:0]             desc_rd_addr,
+  output logic [3:0]                    desc_rd_len,
+  input  logic                          desc_rd_gnt,
+  input  logic                          desc_beat_valid,
+  input  logic [63:0]                   beat_data,
+
+  // frame completion
+  input  logic                          frame_done,
+  input  logic [QW-1:0]                 frame_done_q,
+
+  // head descriptor
+  output logic [NUM_TC-1:0]             head_valid,
+  output logic [NUM_TC-1:0][11:0]       head_len,
+  output logic [NUM_TC-1:0][2:0]        head_offset,
+
+  // descriptors to frame fetch
+  output logic [NUM_TC-1:0]             desc_avail,
+  input  logic                          ff_desc_req,
+  input  logic [QW-1:0]                 ff_desc_req_q,
+  output logic                          ff_desc_valid,
+  output logic [QW-1:0]                 ff_desc_q,
+  output logic [ADDR_W-1:0]             ff_desc_addr,
+  output logic [11:0]                   ff_desc_len,
+
+  // descriptor cache
+  output logic                          desc_en,
+  output logic                          desc_we,
+  output logic [7:0]                    desc_addr,
+  output logic [63:0]                   desc_wdata,
+  input  logic [51:0]                   desc_rdata
+);
+
+  // Cache slots follow a sequence count per queue rather than the ring index, because a ring
+  // whose size is no multiple of the slot count would otherwise reuse a slot still in use.
+  localparam int SLOT_W = $clog2(DESC_DEPTH) - QW;
+  localparam int SLOTS = 1 << SLOT_W;
+  localparam int COUNT_W = SLOT_W + 1;
+  localparam int TRACK_W = QW + SLOT_W + 4;
+  localparam int FIFO_CW = $clog2(STAGE_DEPTH + 1);
+  localparam int TRACK_DEPTH = 4;
+  localparam int TRACK_CW = $clog2(TRACK_DEPTH + 1);
+
+  typedef enum logic [1:0] {
+    FETCH_SCAN,
+    FETCH_CALC,
+    FETCH_SIZE,
+    FETCH_REQUEST
+  } fetch_state_t;
+
+  // ring and cache state
+  logic [NUM_TC-1:0][15:0]        fetch_index;
+  logic [NUM_TC-1:0][COUNT_W-1:0] reserve_count;
+  logic [NUM_TC-1:0][COUNT_W-1:0] written_count;
+  logic [NUM_TC-1:0][COUNT_W-1:0] taken_count;
+  logic [NUM_TC-1:0][COUNT_W-1:0] consumed_count;
+  logic [NUM_TC-1:0][COUNT_W-1:0] cached;
+  logic [NUM_TC-1:0][COUNT_W-1:0] reserved;
+  logic [NUM_TC-1:0]              fetch_wanted;
+  logic [NUM_TC-1:0]              promote;
+  logic [NUM_TC-1:0]              next_valid;
+  logic [NUM_TC-1:0][11:0]        next_len;
+  logic [NUM_TC-1:0][2:0]         next_offset;
+  logic [NUM_TC-1:0]              need_head;
+  logic [NUM_TC-1:0]              need_next;
+  logic [NUM_TC-1:0]              done_at;
+
+  // fetch engine
+  fetch_state_t                   fetch_state;
+  logic [QW-1:0]                  fetch_queue;
+  logic [ADDR_W-1:0]              burst_addr;
+  logic [4:0]                     end_limit;
+  logic                           end_near;
+  logic [4:0]                     avail_limit;
+  logic [4:0]                     room_limit;
+  logic [4:0]                     burst_words;
+  logic [4:0]                     burst_size;
+  logic [3:0]                     burst_len;
+  logic [4:0]                     page_limit;
+  logic [4:0]                     address_limit;
+  logic [4:0]                     queue_limit;
+  logic                           request;
+  logic                           granted;
+  logic [15:0]                    sel_fetch;
+  logic [15:0]                    sel_size;
+  logic [15:0]                    sel_prod;
+  logic [ADDR_W-1:0]              sel_base;
+  logic [15:0]                    to_end;
+  logic [16:0]                    ahead;
+  logic [COUNT_W-1:0]             room;
+  logic [15:0]                    fetch_next;
+  logic [COUNT_W-1:0]             reserve_next;
+  logic [15:0]                    cons_next;
+
+  // write side
+  logic                           stage_empty;
+  logic [FIFO_CW-1:0]             stage_count;
+  logic [63:0]                    stage_data;
+  logic                           stage_low;
+  logic                           track_empty;
+  logic [TRACK_CW-1:0]            track_count;
+  logic [TRACK_W-1:0]             track_head;
+  logic [TRACK_W-1:0]             track_entry;
+  logic                           track_full;
+  logic                           write_valid;
+  logic [QW-1:0]                  write_queue;
+  logic [SLOT_W-1:0]              write_slot;
+  logic [3:0]                     write_left;
+  logic                           write_now;
+  logic                           write_end;
+  logic                           write_load;
+
+  // read side
+  logic                           ff_pending;
+  logic [QW-1:0]                  ff_queue;
+  logic [SLOT_W-1:0]              ff_slot;
+  logic                           ff_read;
+  logic                           load_pending;
+  logic                           load_issued;
+  logic                           load_cancel;
+  logic                           load_next;
+  logic [QW-1:0]                  load_queue;
+  logic [SLOT_W-1:0]              load_slot;
+  logic [QW-1:0]                  load_scan;
+  logic                           load_start;
+  logic                           load_read;
+  logic                           load_keep;
+  logic                           read1_ff;
+  logic                           read1_load;
+  logic [QW-1:0]                  read1_queue;
+  logic                           read2_ff;
+  logic                           read2_load;
+  logic [QW-1:0]                  read2_queue;
+
+  // derive cache levels per queue
+  always_comb begin
+    for (int q = 0; q < NUM_TC; q++) begin
+      cached[q] = written_count[q] - consumed_count[q];
+      reserved[q] = reserve_count[q] - consumed_count[q];
+      fetch_wanted[q] = queue_en[q] & (ring_size[q] > 16'd1) & (fetch_index[q] != prod_index[q]) & (reserved[q] != COUNT_W'(SLOTS));
+      desc_avail[q] = written_count[q] != taken_count[q];
+      done_at[q] = frame_done & (frame_done_q == QW'(q));
+      need_head[q] = ~head_valid[q] & ~promote[q] & (cached[q] != '0);
+      need_next[q] = head_valid[q] & ~next_valid[q] & (cached[q][COUNT_W-1:1] != '0);
+    end
+  end
+
+  // select the ring of the queue in the fetch engine
+  assign sel_fetch = fetch_index[fetch_queue];
+  assign sel_size = ring_size[fetch_queue];
+  assign sel_prod = prod_index[fetch_queue];
+  assign sel_base = ring_base[fetch_queue];
+  assign to_end = sel_size - sel_fetch;
+  assign ahead = {1'b0, sel_prod} - {1'b0, sel_fetch};
+  assign room = COUNT_W'(SLOTS) - reserved[fetch_queue];
+  assign fetch_next = sel_fetch + 16'(burst_words);
+  assign reserve_next = reserve_count[fetch_queue] + COUNT_W'(burst_words);
+
+  // limit the burst at the 4 KB page end
+  assign page_limit = (burst_addr[11:7] == 5'h1f) ? (5'd16 - {1'b0, burst_addr[6:3]}) : 5'd16;
+
+  // take the smallest limit
+  assign address_limit = (page_limit < end_limit) ? page_limit : end_limit;
+  assign queue_limit = (avail_limit < room_limit) ? avail_limit : room_limit;
+
+  assign track_full = track_count == TRACK_CW'(TRACK_DEPTH);
+  assign stage_low = stage_count <= FIFO_CW'(1);
+  assign desc_rd_req = request & stage_low & ~flush;
+  assign burst_size = (address_limit < queue_limit) ? address_limit : queue_limit;
+  assign desc_rd_len = burst_len;
+  assign desc_rd_addr = burst_addr;
+  assign granted = desc_rd_gnt & (fetch_state == FETCH_REQUEST);
+  assign track_entry = {fetch_queue, reserve_count[fetch_queue][SLOT_W-1:0], desc_rd_len};
+
+  // run the fetch engine
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_state <= FETCH_SCAN;
+      fetch_queue <= '0;
+      request <= 1'b0;
+      burst_addr <= '0;
+      end_limit <= '0;
+      end_near <= 1'b0;
+      avail_limit <= '0;
+      room_limit <= '0;
+      burst_words <= '0;
+      burst_len <= '0;
+    end else if (flush) begin
+      fetch_state <= FETCH_SCAN;
+      request <= 1'b0;
+    end else begin
+      case (fetch_state)
+        FETCH_SCAN: begin
+          if (port_en && fetch_wanted[fetch_queue] && !track_full) begin
+            fetch_state <= FETCH_CALC;
+          end else begin
+            fetch_queue <= fetch_queue + 1'b1;
+          end
+        end
+        FETCH_CALC: begin
+          burst_addr <= sel_base + ADDR_W'({sel_fetch, 3'b000});
+          end_near <= to_end <= 16'd16;
+          end_limit <= (to_end <= 16'd16) ? to_end[4:0] : 5'd16;
+          avail_limit <= (ahead[16] || ahead[15:4] != '0) ? 5'd16 : ahead[4:0];
+          room_limit <= (room > COUNT_W'(16)) ? 5'd16 : room[4:0];
+          fetch_state <= FETCH_SIZE;
+        end
+        FETCH_SIZE: begin
+          burst_words <= burst_size;
+          burst_len <= 4'(burst_size - 5'd1);
+          // Skip an empty burst, which a PROD_INDEX moved backwards can produce
+          if (address_limit != '0 && queue_limit != '0) begin
+            request <= 1'b1;
+            fetch_state <= FETCH_REQUEST;
+          end else begin
+            fetch_queue <= fetch_queue + 1'b1;
+            fetch_state <= FETCH_SCAN;
+          end
+        end
+        default: begin
+          if (desc_rd_gnt) begin
+            request <= 1'b0;
+            fetch_queue <= fetch_queue + 1'b1;
+            fetch_state <= FETCH_SCAN;
+          end
+        end
+      endcase
+    end
+  end
+
+  // advance fetch and reserve counts on a grant
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_index <= '0;
+      reserve_count <= '0;
+    end else begin
+      for (int q = 0; q < NUM_TC; q++) begin
+        if (flush) begin
+          fetch_index[q] <= cons_index[q];
+          reserve_count[q] <= '0;
+        end else if (granted && fetch_queue == QW'(q)) begin
+          if (end_near && burst_words == end_limit) begin
+            fetch_index[q] <= '0;
+          end else begin
+            fetch_index[q] <= fetch_next;
+          end
+          reserve_count[q] <= reserve_next;
+        end
+      end
+    end
+  end
+
+  // stage arriving descriptors
+  staging_fifo #(
+    .WIDTH(64)
+  ) u_stage (
+    .clk(clk),
+    .rst_n(rst_n),
+    .clear(flush),
+    .push(desc_beat_valid),
+    .push_data(beat_data),
+    .pop(write_now),
+    .head_data(stage_data),
+    .empty(stage_empty),
+    .count(stage_count)
+  );
+
+  // track bursts in flight
+  staging_fifo #(
+    .WIDTH(TRACK_W),
+    .DEPTH(TRACK_DEPTH)
+  ) u_track (
+    .clk(clk),
+    .rst_n(rst_n),
+    .clear(flush),
+    .push(granted),
+    .push_data(track_entry),
+    .pop(write_load),
+    .head_data(track_head),
+    .empty(track_empty),
+    .count(track_count)
+  );
+
+  // write staged beats first
+  assign write_now = write_valid & ~stage_empty & ~flush;
+  assign write_end = write_now & (write_left == 4'd0);
+  assign write_load = ~track_empty & (~write_valid | write_end) & ~flush;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      write_queue <= '0;
+      write_slot <= '0;
+      write_left <= '0;
+    end else if (flush) begin
+      write_valid <= 1'b0;
+    end else if (write_load) begin
+      write_valid <= 1'b1;
+      write_queue <= track_head[TRACK_W-1 -: QW];
+      write_slot <= track_head[SLOT_W+3:4];
+      write_left <= track_head[3:0];
+    end else if (write_end) begin
+      write_valid <= 1'b0;
+    end else if (write_now) begin
+      write_slot <= write_slot + 1'b1;
+      write_left <= write_left - 1'b1;
+    end
+  end
+
+  // count written descriptors
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written_count <= '0;
+    end else begin
+      for (int q = 0; q < NUM_TC; q++) begin
+        if (flush) begin
+          written_count[q] <= '0;
+        end else if (write_now && write_queue == QW'(q)) begin
+          written_count[q] <= written_count[q] + 1'b1;
+        end
+      end
+    end
+  end
+
+  // take descriptors for frame fetch
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ff_pending <= 1'b0;
+      ff_queue <= '0;
+      ff_slot <= '0;
+      taken_count <= '0;
+    end else if (flush) begin
+      ff_pending <= 1'b0;
+      taken_count <= '0;
+    end else begin
+      if (ff_desc_req) begin
+        ff_pending <= 1'b1;
+        ff_queue <= ff_desc_req_q;
+        ff_slot <= taken_count[ff_desc_req_q][SLOT_W-1:0];
+        taken_count[ff_desc_req_q] <= taken_count[ff_desc_req_q] + 1'b1;
+      end else if (ff_read) begin
+        ff_pending <= 1'b0;
+      end
+    end
+  end
+
+  // Check that frame fetch waits for each descriptor before asking again
+  assert property (@(posedge clk) disable iff (flush) ff_desc_req |-> !ff_pending && !read1_ff && !read2_ff && desc_avail[ff_desc_req_q])
+    else $error("descriptor taken while another is pending or none is cached");
+
+  // Keep the descriptor after the head in registers too, so that the head follows frame_done
+  // within two cycles even while staging writes hold the cache port.
+  assign load_start = ~load_pending & (need_head[load_scan] | need_next[load_scan]) & ~done_at[load_scan] & ~flush;
+  assign load_keep = ~load_cancel & ~(done_at[load_queue]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_pending <= 1'b0;
+      load_issued <= 1'b0;
+      load_cancel <= 1'b0;
+      load_next <= 1'b0;
+      load_queue <= '0;
+      load_slot <= '0;
+      load_scan <= '0;
+    end else if (flush) begin
+      load_pending <= 1'b0;
+      load_issued <= 1'b0;
+      load_cancel <= 1'b0;
+    end else if (load_start) begin
+      load_pending <= 1'b1;
+      load_issued <= 1'b0;
+      load_cancel <= 1'b0;
+      load_next <= ~need_head[load_scan];
+      load_queue <= load_scan;
+      load_slot <= consumed_count[load_scan][SLOT_W-1:0] + SLOT_W'(!need_head[load_scan]);
+      load_scan <= load_scan + 1'b1;
+    end else if (!load_pending) begin
+      load_scan <= load_scan + 1'b1;
+    end else if (read2_load) begin
+      load_pending <= 1'b0;
+      load_issued <= 1'b0;
+      load_cancel <= 1'b0;
+    end else if (!load_issued && done_at[load_queue]) begin
+      load_pending <= 1'b0;
+    end else begin
+      if (load_read) begin
+        load_issued <= 1'b1;
+      end
+      if (done_at[load_queue]) begin
+        load_cancel <= 1'b1;
+      end
+    end
+  end
+
+  // share the cache port, staging writes first
+  assign ff_read = ff_pending & ~write_now & ~flush;
+  assign load_read = load_pending & ~load_issued & ~done_at[load_queue] & ~write_now & ~ff_pending & ~flush;
+
+  assign desc_en = write_now | ff_read | load_read;
+  assign desc_we = write_now;
+  assign desc_wdata = stage_data;
+
+  always_comb begin
+    if (write_now) begin
+      desc_addr = {write_queue, write_slot};
+    end else if (ff_pending) begin
+      desc_addr = {ff_queue, ff_slot};
+    end else begin
+      desc_addr = {load_queue, load_slot};
+    end
+  end
+
+  // follow reads to the data
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read1_ff <= 1'b0;
+      read1_load <= 1'b0;
+      read1_queue <= '0;
+      read2_ff <= 1'b0;
+      read2_load <= 1'b0;
+      read2_queue <= '0;
+    end else if (flush) begin
+      read1_ff <= 1'b0;
+      read1_load <= 1'b0;
+      read2_ff <= 1'b0;
+      read2_load <= 1'b0;
+    end else begin
+      read1_ff <= ff_read;
+      read1_load <= load_read;
+      read1_queue <= ff_queue;
+      read2_ff <= read1_ff;
+      read2_load <= read1_load;
+      read2_queue <= read1_queue;
+    end
+  end
+
+  // return descriptors to frame fetch
+  assign ff_desc_valid = read2_ff;
+  assign ff_desc_q = read2_queue;
+  assign ff_desc_addr = desc_rdata[ADDR_W-1:0];
+  assign ff_desc_len = desc_rdata[51:40];
+
+  // load head and next descriptors, and promote on frame completion
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= '0;
+      head_len <= '0;
+      head_offset <= '0;
+      promote <= '0;
+      next_valid <= '0;
+      next_len <= '0;
+      next_offset <= '0;
+    end else begin
+      for (int q = 0; q < NUM_TC; q++) begin
+        if (flush) begin
+          head_valid[q] <= 1'b0;
+          promote[q] <= 1'b0;
+          next_valid[q] <= 1'b0;
+        end else if (done_at[q]) begin
+          head_valid[q] <= 1'b0;
+          head_len[q] <= next_len[q];
+          head_offset[q] <= next_offset[q];
+          promote[q] <= next_valid[q];
+          next_valid[q] <= 1'b0;
+        end else if (promote[q]) begin
+          head_valid[q] <= 1'b1;
+          promote[q] <= 1'b0;
+        end else if (read2_load && load_keep && load_queue == QW'(q)) begin
+          if (load_next) begin
+            next_valid[q] <= 1'b1;
+            next_len[q] <= desc_rdata[51:40];
+            next_offset[q] <= desc_rdata[2:0];
+          end else begin
+            head_valid[q] <= 1'b1;
+            head_len[q] <= desc_rdata[51:40];
+            head_offset[q] <= desc_rdata[2:0];
+          end
+        end
+      end
+    end
+  end
+
+  // advance the consumer index on frame completion
+  assign cons_next = cons_index[frame_done_q] + 16'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cons_index <= '0;
+      consumed_count <= '0;
+    end else begin
+      for (int q = 0; q < NUM_TC; q++) begin
+        if (flush) begin
+          consumed_count[q] <= '0;
+        end else if (done_at[q]) begin
+          consumed_count[q] <= consumed_count[q] + 1'b1;
+          if (cons_next == ring_size[q]) begin
+            cons_index[q] <= '0;
+          end else begin
+            cons_index[q] <= cons_next;
+          end
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,71 @@
+// Cycle phase divider
+module gate_divider (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        start,
+  input  logic [63:0] dividend,
+  input  logic [31:0] divisor,
+  output logic        done,
+  output logic [31:0] remainder
+);
+
+  logic [63:0] shift;
+  logic [6:0]  count;
+  logic [32:0] trial;
+  logic        fits;
+  logic        busy;
+  logic        step_clk;
+
+  // subtract the divisor from the partial remainder with the next bit
+  // The shifted remainder has 33 bits, but it is below twice the divisor, so 32 bits of difference suffice.
+  assign trial = {1'b0, remainder[30:0], shift[63]} - {1'b0, divisor};
+  assign fits = remainder[31] | ~trial[32];
+
+  // count the steps
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= 7'd0;
+      busy <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      done <= 1'b0;
+      if (start) begin
+        count <= 7'd64;
+        busy <= 1'b1;
+      end else if (busy) begin
+        count <= count - 7'd1;
+        if (count == 7'd1) begin
+          busy <= 1'b0;
+          done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // restore on a borrow, one dividend bit per cycle
+  clock_gate u_step_gate (
+    .clk(clk),
+    .enable(start | busy),
+    .scan_en(scan_en),
+    .gated_clk(step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift <= 64'd0;
+      remainder <= 32'd0;
+    end else if (start) begin
+      shift <= dividend;
+      remainder <= 32'd0;
+    end else begin
+      shift <= {shift[62:0], 1'b0};
+      if (fits) begin
+        remainder <= trial[31:0];
+      end else begin
+        remainder <= {remainder[30:0], shift[63]};
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,1017 @@
+// Gate control engine
+module gate_engine
+  import tsn_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+
+  // time
+  input  logic [63:0]              time_q,
+
+  // settings
+  input  logic                     gate_en,
+  input  logic [7:0]               admin_gate_states,
+  input  logic [8:0]               admin_list_len,
+  input  logic [31:0]              admin_cycle_time,
+  input  logic [31:0]              admin_cycle_ext,
+  input  logic [63:0]              admin_base,
+  input  logic                     config_change,
+
+  // gate list window
+  input  logic                     gl_req,
+  input  logic                     gl_we,
+  input  logic [7:0]               gl_index,
+  input  logic                     gl_hi,
+  input  logic [31:0]              gl_wdata,
+  output logic                     gl_ack,
+  output logic [31:0]              gl_rdata,
+  output logic                     gl_err,
+
+  // gate state and guard band
+  output logic [NUM_TC-1:0]        gate_state,
+  output logic                     mac_hold,
+  output logic [NUM_TC-1:0][63:0]  close_ns,
+  output logic [NUM_TC-1:0]        open_forever,
+  output logic                     restart,
+
+  // status and readback
+  output logic                     config_pending,
+  output logic                     list_copy,
+  output logic                     cfg_error,
+  output logic [7:0]               oper_gate_states,
+  output logic [8:0]               oper_list_len,
+  output logic [31:0]              oper_cycle_time,
+  output logic [31:0]              oper_cycle_ext,
+  output logic [63:0]              oper_base,
+  output logic [63:0]              change_time,
+
+  // gate list A
+  output logic                     gla_en,
+  output logic                     gla_we,
+  output logic [7:0]               gla_addr,
+  output logic [47:0]              gla_wdata,
+  input  logic [47:0]              gla_rdata,
+
+  // gate list B
+  output logic                     glb_en,
+  output logic                     glb_we,
+  output logic [7:0]               glb_addr,
+  output logic [47:0]              glb_wdata,
+  input  logic [47:0]              glb_rdata
+);
+
+  typedef enum logic [3:0] {
+    S_RUN,
+    S_LEAD,
+    S_CHANGE_SUB,
+    S_CHANGE_DIV,
+    S_CHANGE_GAP,
+    S_CHANGE_ADD,
+    S_CHANGE_LIMIT,
+    S_CHECK,
+    S_STEP_SUB,
+    S_STEP_DIV,
+    S_STEP_PHASE,
+    S_STEP_REST,
+    S_SCAN,
+    S_LOCATE_TIME,
+    S_LOCATE_REM,
+    S_INIT
+  } state_t;
+
+  localparam logic [11:0] STEP_HIGH = 12'(32'd8 + STEP_LIMIT_NS);
+  localparam logic [11:0] STEP_LOW = 12'(32'd4096 + 32'd8 - STEP_LIMIT_NS);
+
+  state_t                 state;
+  logic                   running;
+  logic                   oper_list;
+  logic                   computed;
+  logic [63:0]            extend_limit;
+  logic                   extend_always;
+  logic [63:0]            now_time;
+  logic [31:0]            work;
+  logic                   work_negative;
+  logic [31:0]            gap;
+  logic                   gate_en_q;
+  logic                   swap_fix;
+  logic                   oper_clk;
+
+  // current entry
+  logic [7:0]             current_index;
+  logic [63:0]            current_start;
+  logic [31:0]            current_remaining;
+  logic                   current_list;
+  logic                   current_we;
+  logic                   current_remaining_we;
+  logic                   current_clk;
+  logic                   current_remaining_clk;
+
+  // time step detection
+  logic [63:0]            prev_time;
+  logic                   prev_valid;
+  logic [63:0]            time_delta;
+  logic                   delta_ok;
+  logic                   step_seen;
+
+  // adders
+  logic [64:0]            alu_a;
+  logic [64:0]            alu_b;
+  logic                   alu_carry;
+  logic [64:0]            alu_sum;
+  logic [31:0]            short_a;
+  logic [31:0]            short_b;
+  logic                   short_carry;
+  logic [31:0]            short_sum;
+  logic                   lead_now;
+  logic                   fsm_step;
+  logic                   fsm_run;
+  logic                   now_time_we;
+  logic                   work_we;
+  logic                   gap_we;
+  logic                   change_we;
+  logic                   extend_we;
+  logic                   now_clk;
+  logic                   work_clk;
+  logic                   change_clk;
+  logic                   gap_clk;
+  logic                   extend_clk;
+
+  // divider
+  logic                   div_start;
+  logic [31:0]            div_divisor;
+  logic [63:0]            div_dividend;
+  logic                   div_done;
+  logic [31:0]            div_remainder;
+
+  // change request
+  logic                   change_refused;
+  logic                   change_accept;
+
+  // tracker
+  logic                   tracking;
+  logic                   walk_en;
+  logic                   event_valid;
+  logic [63:0]            event_time;
+  logic [7:0]             event_gates;
+  logic [3:0]             event_op;
+  logic [7:0]             event_index;
+  logic [31:0]            event_remaining;
+  logic                   event_list;
+  logic                   apply;
+  logic                   swap;
+  logic                   hold_next;
+  logic [7:0]             gates_now;
+  logic [NUM_TC-1:0]      gate_fall;
+  logic [NUM_TC-1:0]      open_always;
+  logic [NUM_TC:0]        walker_list;
+
+  // walker restart
+  logic                   init;
+  logic                   init_run;
+  logic [NUM_TC:0]        init_mask;
+  logic [7:0]             source_index;
+  logic [63:0]            source_time;
+  logic [31:0]            source_remaining;
+  logic                   source_list;
+  logic                   keep_event;
+  logic                   event_stale;
+  logic                   event_clear;
+
+  // locate scan
+  logic [8:0]             scan_read;
+  logic [7:0]             scan_entry;
+  logic [2:0]             scan_pipe;
+  logic                   scan_found;
+  logic [7:0]             scan_index;
+  logic [7:0]             scan_gates;
+  logic                   scan_hold;
+  logic                   scan_issue;
+  logic                   scan_arrive;
+  logic [47:0]            oper_rdata;
+  logic [32:0]            scan_diff;
+  logic                   scan_hit;
+  logic                   scan_hold_next;
+  logic                   scan_effect;
+  logic                   scan_effect_seen;
+  logic [7:0]             scan_effect_index;
+  logic [7:0]             scan_effect_gates;
+  logic [31:0]            scan_effect_gap;
+
+  // list copy
+  logic [8:0]             copy_read;
+  logic [7:0]             copy_write;
+  logic [2:0]             copy_pipe;
+  logic                   copy_issue;
+  logic                   copy_arrive;
+
+  // window
+  logic                   window_pending;
+  logic                   window_we;
+  logic [7:0]             window_index;
+  logic                   window_hi;
+  logic [31:0]            window_wdata;
+  logic [31:0]            window_held;
+  logic [2:0]             window_pipe;
+  logic                   window_read_list;
+  logic                   window_read_hi;
+  logic                   window_go;
+  logic                   window_sram_go;
+  logic [47:0]            window_entry;
+  logic [47:0]            window_rdata;
+  logic                   window_held_we;
+  logic                   window_clk;
+  logic                   held_clk;
+
+  // list reads of the walkers
+  logic                   issue_a;
+  logic                   issue_b;
+  logic [7:0]             issue_addr;
+  logic                   read_a_ok;
+  logic                   read_b_ok;
+  logic [7:0]             list_a_addr;
+  logic [7:0]             list_b_addr;
+  logic [47:0]            list_wdata;
+
+  // detect a time step against the previous sample
+  assign time_delta = time_q - prev_time;
+  assign delta_ok = ((time_delta[63:12] == '0) & (time_delta[11:0] <= STEP_HIGH))
+                  | ((time_delta[63:12] == '1) & (time_delta[11:0] >= STEP_LOW));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prev_time <= 64'd0;
+      prev_valid <= 1'b0;
+      step_seen <= 1'b0;
+      gate_en_q <= 1'b0;
+    end else begin
+      prev_time <= time_q;
+      prev_valid <= 1'b1;
+      step_seen <= prev_valid & ~delta_ok;
+      gate_en_q <= gate_en;
+    end
+  end
+
+  // refuse a change without a list, while one is pending or while the list is copied
+  // A cycle must also give the tracker 128 ns per entry, or the gate states would fall behind.
+  assign change_refused = ~gate_en | (admin_cycle_time < {16'd0, admin_list_len, 7'd0}) | (admin_list_len == 9'd0)
+                        | (admin_list_len > 9'(GL_DEPTH)) | config_pending | list_copy;
+  assign change_accept = config_change & ~change_refused;
+  assign lead_now = (state == S_LEAD) | ((state == S_RUN) & change_accept & ~step_seen);
+
+  // select the wide adder's operands
+  always_comb begin
+    alu_a = {1'b0, now_time};
+    alu_b = 65'd0;
+    alu_carry = 1'b0;
+    if (lead_now) begin
+      alu_a = {1'b0, time_q};
+      alu_b = {33'd0, CHANGE_LEAD_NS};
+    end else begin
+      case (state)
+        S_CHANGE_SUB: begin
+          alu_b = ~{1'b0, admin_base};
+          alu_carry = 1'b1;
+        end
+        S_CHANGE_ADD: begin
+          alu_b = {33'd0, work};
+        end
+        S_CHANGE_LIMIT: begin
+          alu_a = {1'b0, change_time};
+          alu_b = ~{33'd0, oper_cycle_ext};
+          alu_carry = 1'b1;
+        end
+        S_STEP_SUB: begin
+          alu_b = ~{1'b0, oper_base};
+          alu_carry = 1'b1;
+        end
+        S_LOCATE_TIME: begin
+          alu_b = ~{33'd0, gap};
+          alu_carry = 1'b1;
+        end
+        S_CHECK: begin
+          alu_a = {1'b0, extend_limit};
+          alu_b = ~{1'b0, event_time};
+          alu_carry = 1'b1;
+        end
+        S_INIT: begin
+          alu_a = {1'b0, event_time};
+          alu_b = ~{1'b0, change_time};
+          alu_carry = 1'b1;
+        end
+        default: begin
+          alu_a = {1'b0, now_time};
+        end
+      endcase
+    end
+  end
+
+  assign alu_sum = alu_a + alu_b + {64'd0, alu_carry};
+
+  // select the cycle adder's operands
+  always_comb begin
+    short_a = work;
+    short_b = gap;
+    short_carry = 1'b0;
+    case (state)
+      S_CHANGE_GAP: begin
+        short_a = admin_cycle_time;
+        short_b = ~div_remainder;
+        short_carry = 1'b1;
+      end
+      S_STEP_PHASE: begin
+        short_a = oper_cycle_time;
+        short_b = ~div_remainder;
+      end
+      S_STEP_REST: begin
+        short_a = oper_cycle_time;
+        short_b = ~gap;
+        short_carry = 1'b1;
+      end
+      default: begin
+        short_a = work;
+      end
+    endcase
+  end
+
+  assign short_sum = short_a + short_b + {31'd0, short_carry};
+
+  // divide by the cycle time of the list in question
+  // Before the base time the divider takes the complement of the difference, which is its magnitude less one,
+  // and the phase is then the cycle time less one less the remainder.
+  assign div_start = ((state == S_CHANGE_SUB) & ~alu_sum[64]) | (state == S_STEP_SUB);
+  assign div_dividend = ((state == S_STEP_SUB) & alu_sum[64]) ? ~alu_sum[63:0] : alu_sum[63:0];
+  assign div_divisor = (state == S_CHANGE_SUB) | (state == S_CHANGE_DIV) ? admin_cycle_time : oper_cycle_time;
+
+  gate_divider u_divider (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .start(div_start),
+    .dividend(div_dividend),
+    .divisor(div_divisor),
+    .done(div_done),
+    .remainder(div_remainder)
+  );
+
+  // sequence change computations and restarts
+  assign fsm_step = step_seen & (running | config_pending);
+  assign fsm_run = gate_en & ~fsm_step;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= S_RUN;
+      config_pending <= 1'b0;
+      computed <= 1'b0;
+      work_negative <= 1'b0;
+    end else if (~gate_en) begin
+      state <= S_RUN;
+      config_pending <= 1'b0;
+      computed <= 1'b0;
+    end else begin
+      if (change_accept) begin
+        config_pending <= 1'b1;
+      end
+      if (swap) begin
+        config_pending <= 1'b0;
+        computed <= 1'b0;
+      end
+
+      if (fsm_step) begin
+        computed <= 1'b0;
+        state <= running ? S_STEP_SUB : S_LEAD;
+      end else begin
+        case (state)
+          S_RUN: begin
+            if (change_accept) begin
+              state <= step_seen ? S_LEAD : S_CHANGE_SUB;
+            end else if (config_pending & ~computed) begin
+              state <= S_LEAD;
+            end
+          end
+          S_LEAD: begin
+            state <= S_CHANGE_SUB;
+          end
+          S_CHANGE_SUB: begin
+            state <= alu_sum[64] ? S_CHANGE_LIMIT : S_CHANGE_DIV;
+          end
+          S_CHANGE_DIV: begin
+            if (div_done) begin
+              state <= S_CHANGE_GAP;
+            end
+          end
+          S_CHANGE_GAP: begin
+            state <= S_CHANGE_ADD;
+          end
+          S_CHANGE_ADD: begin
+            state <= S_CHANGE_LIMIT;
+          end
+          S_CHANGE_LIMIT: begin
+            computed <= 1'b1;
+            state <= S_CHECK;
+          end
+          S_CHECK: begin
+            state <= S_INIT;
+          end
+          S_STEP_SUB: begin
+            work_negative <= alu_sum[64];
+            state <= S_STEP_DIV;
+          end
+          S_STEP_DIV: begin
+            if (div_done) begin
+              state <= S_STEP_PHASE;
+            end
+          end
+          S_STEP_PHASE: begin
+            state <= S_STEP_REST;
+          end
+          S_STEP_REST: begin
+            state <= S_SCAN;
+          end
+          S_SCAN: begin
+            if (scan_found) begin
+              state <= S_LOCATE_TIME;
+            end
+          end
+          S_LOCATE_TIME: begin
+            state <= S_LOCATE_REM;
+          end
+          S_LOCATE_REM: begin
+            state <= S_INIT;
+          end
+          default: begin
+            state <= S_RUN;
+          end
+        endcase
+      end
+    end
+  end
+
+  // hold the computation's operands and results, each group on its own clock gate
+  assign now_time_we = gate_en & (fsm_step | lead_now);
+  assign work_we = fsm_run & ((state == S_CHANGE_GAP) | (state == S_STEP_REST));
+  assign gap_we = fsm_run & ((state == S_STEP_PHASE) | (scan_arrive & (~scan_hit | (~scan_effect & scan_effect_seen))));
+  assign change_we = fsm_run & (((state == S_CHANGE_SUB) & alu_sum[64]) | (state == S_CHANGE_ADD));
+  assign extend_we = fsm_run & (state == S_CHANGE_LIMIT);
+
+  clock_gate u_now_gate (
+    .clk(clk),
+    .enable(now_time_we),
+    .scan_en(scan_en),
+    .gated_clk(now_clk)
+  );
+
+  clock_gate u_work_gate (
+    .clk(clk),
+    .enable(work_we),
+    .scan_en(scan_en),
+    .gated_clk(work_clk)
+  );
+
+  clock_gate u_gap_gate (
+    .clk(clk),
+    .enable(gap_we),
+    .scan_en(scan_en),
+    .gated_clk(gap_clk)
+  );
+
+  clock_gate u_change_gate (
+    .clk(clk),
+    .enable(change_we),
+    .scan_en(scan_en),
+    .gated_clk(change_clk)
+  );
+
+  clock_gate u_extend_gate (
+    .clk(clk),
+    .enable(extend_we),
+    .scan_en(scan_en),
+    .gated_clk(extend_clk)
+  );
+
+  always_ff @(posedge now_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      now_time <= 64'd0;
+    end else begin
+      now_time <= fsm_step ? time_q : alu_sum[63:0];
+    end
+  end
+
+  always_ff @(posedge work_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      work <= 32'd0;
+    end else begin
+      work <= ((state == S_CHANGE_GAP) & (div_remainder == 32'd0)) ? 32'd0 : short_sum;
+    end
+  end
+
+  always_ff @(posedge gap_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gap <= 32'd0;
+    end else if (state == S_STEP_PHASE) begin
+      gap <= work_negative ? short_sum : div_remainder;
+    end else if (~scan_hit) begin
+      gap <= scan_diff[31:0];
+    end else begin
+      gap <= scan_effect_gap;
+    end
+  end
+
+  always_ff @(posedge change_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      change_time <= 64'd0;
+    end else begin
+      change_time <= (state == S_CHANGE_SUB) ? admin_base : alu_sum[63:0];
+    end
+  end
+
+  always_ff @(posedge extend_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      extend_limit <= 64'd0;
+      extend_always <= 1'b0;
+    end else begin
+      extend_limit <= alu_sum[63:0];
+      extend_always <= alu_sum[64];
+    end
+  end
+
+  // find the entry that holds the current time, one read per cycle
+  assign scan_issue = (state == S_SCAN) & ~scan_found & (scan_read < oper_list_len) & ~step_seen;
+  assign scan_arrive = scan_pipe[2] & (state == S_SCAN) & ~scan_found;
+  assign oper_rdata = oper_list ? glb_rdata : gla_rdata;
+  assign scan_diff = {1'b0, gap} - {1'b0, oper_rdata[31:0]};
+  assign scan_hit = (({1'b0, scan_entry} + 9'd1) == oper_list_len) | scan_diff[32];
+  assign scan_effect = oper_rdata[31:0] != 32'd0;
+
+  always_comb begin
+    scan_hold_next = scan_hold;
+    if (oper_rdata[43:40] == OP_SET_HOLD) begin
+      scan_hold_next = 1'b1;
+    end else if (oper_rdata[43:40] == OP_SET_RELEASE) begin
+      scan_hold_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_read <= 9'd0;
+      scan_entry <= 8'd0;
+      scan_pipe <= 3'd0;
+      scan_found <= 1'b0;
+      scan_index <= 8'd0;
+      scan_gates <= 8'd0;
+      scan_hold <= 1'b0;
+      scan_effect_seen <= 1'b0;
+      scan_effect_index <= 8'd0;
+      scan_effect_gates <= 8'd0;
+      scan_effect_gap <= 32'd0;
+    end else begin
+      scan_pipe <= {scan_pipe[1:0], scan_issue};
+      if (state != S_SCAN) begin
+        scan_read <= 9'd0;
+        scan_entry <= 8'd0;
+        scan_found <= 1'b0;
+        scan_hold <= mac_hold;
+        scan_effect_seen <= 1'b0;
+      end else begin
+        if (scan_issue) begin
+          scan_read <= scan_read + 9'd1;
+        end
+        if (scan_arrive) begin
+          scan_entry <= scan_entry + 8'd1;
+          if (scan_hit) begin
+            scan_found <= 1'b1;
+          end
+          if (scan_effect) begin
+            scan_hold <= scan_hold_next;
+          end
+          if (scan_hit & (scan_effect | ~scan_effect_seen)) begin
+            scan_index <= scan_entry;
+            scan_gates <= oper_rdata[39:32];
+          end else if (scan_hit) begin
+            scan_index <= scan_effect_index;
+            scan_gates <= scan_effect_gates;
+          end else if (scan_effect) begin
+            scan_effect_seen <= 1'b1;
+            scan_effect_index <= scan_entry;
+            scan_effect_gates <= oper_rdata[39:32];
+            scan_effect_gap <= gap;
+          end
+        end
+      end
+    end
+  end
+
+  // apply the next gate event once time reaches it
+  assign tracking = gate_en & ~step_seen & ~swap_fix
+                  & ((state == S_RUN) | (state == S_LEAD) | (state == S_CHANGE_SUB) | (state == S_CHANGE_DIV)
+                  | (state == S_CHANGE_GAP) | (state == S_CHANGE_ADD) | (state == S_CHANGE_LIMIT));
+  assign walk_en = gate_en & ~step_seen & (state == S_RUN) & ~(config_pending & ~computed);
+  assign apply = event_valid & tracking & (time_q >= event_time);
+  assign swap = apply & (event_list != oper_list);
+  assign gate_fall = apply ? gate_state & ~event_gates[NUM_TC-1:0] : '0;
+
+  always_comb begin
+    hold_next = mac_hold;
+    if (event_op == OP_SET_HOLD) begin
+      hold_next = 1'b1;
+    end else if ((event_op == OP_SET_RELEASE) | swap) begin
+      hold_next = 1'b0;
+    end
+  end
+
+  // keep all eight gate bits for the readback
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gates_now <= 8'hFF;
+      mac_hold <= 1'b0;
+    end else if (~gate_en) begin
+      gates_now <= 8'hFF;
+      mac_hold <= 1'b0;
+    end else if (state == S_LOCATE_TIME) begin
+      gates_now <= scan_gates;
+      mac_hold <= scan_hold;
+    end else if (apply) begin
+      gates_now <= event_gates;
+      mac_hold <= hold_next;
+    end else if (~running) begin
+      gates_now <= admin_gate_states;
+      mac_hold <= 1'b0;
+    end
+  end
+
+  assign gate_state = gates_now[NUM_TC-1:0];
+
+  // keep the applied entry as the restart point
+  assign current_we = apply | (state == S_LOCATE_TIME);
+  assign current_remaining_we = apply | (state == S_LOCATE_REM);
+
+  clock_gate u_current_gate (
+    .clk(clk),
+    .enable(current_we),
+    .scan_en(scan_en),
+    .gated_clk(current_clk)
+  );
+
+  clock_gate u_current_remaining_gate (
+    .clk(clk),
+    .enable(current_remaining_we),
+    .scan_en(scan_en),
+    .gated_clk(current_remaining_clk)
+  );
+
+  always_ff @(posedge current_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_index <= 8'd0;
+      current_start <= 64'd0;
+      current_list <= 1'b0;
+    end else if (state == S_LOCATE_TIME) begin
+      current_index <= scan_index;
+      current_start <= alu_sum[63:0];
+      current_list <= oper_list;
+    end else begin
+      current_index <= event_index;
+      current_start <= event_time;
+      current_list <= event_list;
+    end
+  end
+
+  always_ff @(posedge current_remaining_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_remaining <= 32'd0;
+    end else if (state == S_LOCATE_REM) begin
+      current_remaining <= short_sum;
+    end else begin
+      current_remaining <= event_remaining;
+    end
+  end
+
+  // swap the lists at the change
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      oper_list <= 1'b0;
+      swap_fix <= 1'b0;
+    end else begin
+      swap_fix <= swap;
+      if (~gate_en) begin
+        running <= 1'b0;
+      end else if (swap) begin
+        running <= 1'b1;
+        oper_list <= event_list;
+      end
+    end
+  end
+
+  clock_gate u_oper_gate (
+    .clk(clk),
+    .enable(swap),
+    .scan_en(scan_en),
+    .gated_clk(oper_clk)
+  );
+
+  always_ff @(posedge oper_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      oper_list_len <= 9'd0;
+      oper_cycle_time <= 32'd0;
+      oper_cycle_ext <= 32'd0;
+      oper_base <= 64'd0;
+    end else begin
+      oper_list_len <= admin_list_len;
+      oper_cycle_time <= admin_cycle_time;
+      oper_cycle_ext <= admin_cycle_ext;
+      oper_base <= admin_base;
+    end
+  end
+
+  // restart walkers on a disable, after a computation, and those left behind by a swap
+  always_comb begin
+    init = 1'b0;
+    init_run = 1'b1;
+    init_mask = '1;
+    if (gate_en_q & ~gate_en) begin
+      init = 1'b1;
+      init_run = 1'b0;
+    end else if (state == S_INIT) begin
+      init = 1'b1;
+    end else if (swap_fix) begin
+      init = 1'b1;
+      for (int w = 0; w < NUM_TC; w++) begin
+        init_mask[w] = walker_list[w] != oper_list;
+      end
+      init_mask[NUM_TC] = 1'b0;
+    end
+  end
+
+  // start the walkers at the next event when the change can't cut the current entry before it
+  // A waiting cycle start may fall under the cycle extension, so the walkers then start at the current entry.
+  assign keep_event = (state == S_INIT) & running & ~event_stale & event_valid & event_clear & alu_sum[64];
+
+  always_comb begin
+    if (keep_event) begin
+      source_index = event_index;
+      source_time = event_time;
+      source_remaining = event_remaining;
+      source_list = event_list;
+    end else if (running) begin
+      source_index = current_index;
+      source_time = current_start;
+      source_remaining = current_remaining;
+      source_list = current_list;
+    end else begin
+      source_index = 8'd0;
+      source_time = change_time;
+      source_remaining = admin_cycle_time;
+      source_list = ~oper_list;
+    end
+  end
+
+  // distrust the waiting event after a time step until the walkers restart
+  // The check state holds the event still and finds whether a waiting cycle start is one that the extension skips.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_stale <= 1'b0;
+      event_clear <= 1'b0;
+    end else begin
+      if (step_seen) begin
+        event_stale <= 1'b1;
+      end else if (init) begin
+        event_stale <= 1'b0;
+      end
+      if (state == S_CHECK) begin
+        event_clear <= event_valid & ((event_remaining != oper_cycle_time) | (~extend_always & ~alu_sum[64]));
+      end
+    end
+  end
+
+  gate_walkers u_walkers (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .walk_en(walk_en),
+    .tracker_en(tracking),
+    .read_a_ok(read_a_ok),
+    .read_b_ok(read_b_ok),
+    .issue_a(issue_a),
+    .issue_b(issue_b),
+    .issue_addr(issue_addr),
+    .gla_rdata(gla_rdata[43:0]),
+    .glb_rdata(glb_rdata[43:0]),
+    .oper_list(oper_list),
+    .oper_list_len(oper_list_len),
+    .oper_cycle_time(oper_cycle_time),
+    .admin_list_len(admin_list_len),
+    .admin_cycle_time(admin_cycle_time),
+    .cross_en(computed),
+    .change_time(change_time),
+    .extend_limit(extend_limit),
+    .extend_always(extend_always),
+    .init(init),
+    .init_run(init_run),
+    .init_applied(running),
+    .init_keep_event(keep_event),
+    .init_mask(init_mask),
+    .source_index(source_index),
+    .source_time(source_time),
+    .source_remaining(source_remaining),
+    .source_list(source_list),
+    .gate_state(gate_state),
+    .gate_fall(gate_fall),
+    .event_take(apply),
+    .event_valid(event_valid),
+    .event_time(event_time),
+    .event_gates(event_gates),
+    .event_op(event_op),
+    .event_index(event_index),
+    .event_remaining(event_remaining),
+    .event_list(event_list),
+    .close_ns(close_ns),
+    .open_always(open_always),
+    .walker_list(walker_list)
+  );
+
+  // copy the new operational list into the other memory in idle read cycles
+  assign copy_issue = list_copy & ~copy_read[8] & ~scan_issue & ~(oper_list ? issue_b : issue_a);
+  assign copy_arrive = copy_pipe[2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      list_copy <= 1'b0;
+      copy_read <= 9'd0;
+      copy_write <= 8'd0;
+      copy_pipe <= 3'd0;
+    end else begin
+      copy_pipe <= {copy_pipe[1:0], copy_issue};
+      if (swap) begin
+        list_copy <= 1'b1;
+        copy_read <= 9'd0;
+        copy_write <= 8'd0;
+      end else begin
+        if (copy_issue) begin
+          copy_read <= copy_read + 9'd1;
+        end
+        if (copy_arrive) begin
+          copy_write <= copy_write + 8'd1;
+          if (copy_write == 8'(GL_DEPTH - 1)) begin
+            list_copy <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // hold a window access until the memory is free
+  assign window_go = window_pending & ~list_copy;
+  assign window_sram_go = window_go & (~window_we | (window_hi & ~config_pending));
+  assign window_entry = {4'd0, window_wdata[11:8], window_wdata[7:0], window_held};
+  assign window_rdata = window_read_list ? glb_rdata : gla_rdata;
+
+  clock_gate u_window_gate (
+    .clk(clk),
+    .enable(gl_req),
+    .scan_en(scan_en),
+    .gated_clk(window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_we <= 1'b0;
+      window_index <= 8'd0;
+      window_hi <= 1'b0;
+      window_wdata <= 32'd0;
+    end else begin
+      window_we <= gl_we;
+      window_index <= gl_index;
+      window_hi <= gl_hi;
+      window_wdata <= gl_wdata;
+    end
+  end
+
+  // keep the low half of an entry until its high half is written
+  assign window_held_we = window_go & window_we & ~window_hi & ~config_pending;
+
+  clock_gate u_held_gate (
+    .clk(clk),
+    .enable(window_held_we),
+    .scan_en(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_held <= 32'd0;
+    end else begin
+      window_held <= window_wdata;
+    end
+  end
+
+  // answer the access
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_pending <= 1'b0;
+      window_pipe <= 3'd0;
+      window_read_list <= 1'b0;
+      window_read_hi <= 1'b0;
+      gl_ack <= 1'b0;
+      gl_err <= 1'b0;
+      gl_rdata <= 32'd0;
+    end else begin
+      gl_ack <= 1'b0;
+      gl_err <= 1'b0;
+      gl_rdata <= 32'd0;
+      window_pipe <= {window_pipe[1:0], window_go & ~window_we};
+      if (gl_req) begin
+        window_pending <= 1'b1;
+      end else if (window_go) begin
+        window_pending <= 1'b0;
+      end
+
+      if (window_go & window_we) begin
+        gl_ack <= 1'b1;
+        gl_err <= config_pending;
+      end
+
+      if (window_go & ~window_we) begin
+        window_read_list <= ~oper_list;
+        window_read_hi <= window_hi;
+      end
+
+      if (window_pipe[2]) begin
+        gl_ack <= 1'b1;
+        gl_rdata <= window_read_hi ? {16'd0, window_rdata[47:32]} : window_rdata[31:0];
+      end
+    end
+  end
+
+  // drive the list memories from registers
+  assign read_a_ok = ~oper_list | ~(window_sram_go | copy_arrive);
+  assign read_b_ok = oper_list | ~(window_sram_go | copy_arrive);
+
+  always_comb begin
+    if (scan_issue & ~oper_list) begin
+      list_a_addr = scan_read[7:0];
+    end else if (issue_a) begin
+      list_a_addr = issue_addr;
+    end else if (copy_issue & ~oper_list) begin
+      list_a_addr = copy_read[7:0];
+    end else if (copy_arrive & oper_list) begin
+      list_a_addr = copy_write;
+    end else begin
+      list_a_addr = window_index;
+    end
+    if (scan_issue & oper_list) begin
+      list_b_addr = scan_read[7:0];
+    end else if (issue_b) begin
+      list_b_addr = issue_addr;
+    end else if (copy_issue & oper_list) begin
+      list_b_addr = copy_read[7:0];
+    end else if (copy_arrive & ~oper_list) begin
+      list_b_addr = copy_write;
+    end else begin
+      list_b_addr = window_index;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gla_en <= 1'b0;
+      gla_we <= 1'b0;
+      gla_addr <= 8'd0;
+      glb_en <= 1'b0;
+      glb_we <= 1'b0;
+      glb_addr <= 8'd0;
+    end else begin
+      gla_en <= (scan_issue & ~oper_list) | issue_a | (copy_issue & ~oper_list) | (copy_arrive & oper_list)
+              | (window_sram_go & oper_list);
+      gla_we <= (copy_arrive & oper_list) | (window_sram_go & oper_list & window_we);
+      gla_addr <= list_a_addr;
+      glb_en <= (scan_issue & oper_list) | issue_b | (copy_issue & oper_list) | (copy_arrive & ~oper_list)
+              | (window_sram_go & ~oper_list);
+      glb_we <= (copy_arrive & ~oper_list) | (window_sram_go & ~oper_list & window_we);
+      glb_addr <= list_b_addr;
+    end
+  end
+
+  // write data needs no reset
+  // Only the administrative list is ever written, so both memories share one data register.
+  always_ff @(posedge clk) begin
+    list_wdata <= copy_arrive ? oper_rdata : window_entry;
+  end
+
+  assign gla_wdata = list_wdata;
+  assign glb_wdata = list_wdata;
+
+  // report the engine's state
+  assign restart = gate_en & (step_seen | (state != S_RUN) | (config_pending & ~computed));
+  assign open_forever = ~gate_en ? '1 : (~running & ~config_pending) ? gate_state : open_always;
+  assign oper_gate_states = gates_now;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_error <= 1'b0;
+    end else begin
+      cfg_error <= config_change & change_refused;
+    end
+  end
+
+endmodule

@@ -1,0 +1,663 @@
+// Gate list walkers
+module gate_walkers
+  import tsn_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+
+  // issue permission
+  input  logic                     walk_en,
+  input  logic                     tracker_en,
+  input  logic                     read_a_ok,
+  input  logic                     read_b_ok,
+
+  // list reads
+  output logic                     issue_a,
+  output logic                     issue_b,
+  output logic [7:0]               issue_addr,
+  input  logic [43:0]              gla_rdata,
+  input  logic [43:0]              glb_rdata,
+
+  // list settings
+  input  logic                     oper_list,
+  input  logic [8:0]               oper_list_len,
+  input  logic [31:0]              oper_cycle_time,
+  input  logic [8:0]               admin_list_len,
+  input  logic [31:0]              admin_cycle_time,
+  input  logic                     cross_en,
+  input  logic [63:0]              change_time,
+  input  logic [63:0]              extend_limit,
+  input  logic                     extend_always,
+
+  // walker restart
+  input  logic                     init,
+  input  logic                     init_run,
+  input  logic                     init_applied,
+  input  logic                     init_keep_event,
+  input  logic [NUM_TC:0]          init_mask,
+  input  logic [7:0]               source_index,
+  input  logic [63:0]              source_time,
+  input  logic [31:0]              source_remaining,
+  input  logic                     source_list,
+  input  logic [NUM_TC-1:0]        gate_state,
+  input  logic [NUM_TC-1:0]        gate_fall,
+
+  // next gate event
+  input  logic                     event_take,
+  output logic                     event_valid,
+  output logic [63:0]              event_time,
+  output logic [7:0]               event_gates,
+  output logic [3:0]               event_op,
+  output logic [7:0]               event_index,
+  output logic [31:0]              event_remaining,
+  output logic                     event_list,
+
+  // lookahead results
+  output logic [NUM_TC-1:0][63:0]  close_ns,
+  output logic [NUM_TC-1:0]        open_always,
+  output logic [NUM_TC:0]          walker_list
+);
+
+  localparam int NW = NUM_TC + 1;
+  localparam int WW = $clog2(NW);
+  localparam logic [WW-1:0] TRACKER = WW'(NUM_TC);
+
+  // walker state
+  logic [63:0]           position [NW];
+  logic [31:0]           remaining [NW];
+  logic [7:0]            index [NW];
+  logic [NW-1:0]         active;
+  logic [NW-1:0]         busy;
+  logic [NUM_TC-1:0]     parked;
+  logic [NUM_TC-1:0]     seek_close;
+  logic [NUM_TC-1:0]     found;
+  logic [NUM_TC-1:0]     second_found;
+  logic [NUM_TC-1:0]     second_forever;
+  logic [NUM_TC-1:0]     wrapped;
+  logic [NUM_TC-1:0]     fall_pending;
+  logic [QW-1:0]         turn;
+
+  // issue stage
+  logic [NW-1:0]         readable;
+  logic [NUM_TC-1:0]     shift_ready;
+  logic [NUM_TC-1:0]     step_ready;
+  logic                  tracker_ready;
+  logic                  go;
+  logic [WW-1:0]         go_id;
+  logic                  go_shift;
+  logic                  go_list;
+  logic [7:0]            go_index;
+  logic [31:0]           b_remaining;
+  logic [7:0]            b_index;
+  logic                  b_list;
+  logic [63:0]           d_position;
+  logic [QW:0]           turn_sum;
+
+  // pipeline, one stage per cycle after issue
+  logic                  a_valid;
+  logic [WW-1:0]         a_id;
+  logic                  a_shift;
+  logic                  b_valid;
+  logic [WW-1:0]         b_id;
+  logic                  b_shift;
+  logic                  c_valid;
+  logic [WW-1:0]         c_id;
+  logic                  c_shift;
+  logic [31:0]           c_remaining;
+  logic [7:0]            c_index;
+  logic                  c_list;
+  logic                  c_last;
+  logic                  d_valid;
+  logic [WW-1:0]         d_id;
+  logic                  d_shift;
+  logic [31:0]           d_remaining;
+  logic [7:0]            d_index;
+  logic                  d_list;
+  logic [31:0]           d_duration;
+  logic                  d_at_end;
+  logic                  d_effect;
+  logic [7:0]            d_gates;
+  logic [3:0]            d_op;
+  logic                  w_valid;
+  logic [WW-1:0]         w_id;
+  logic                  w_shift;
+  logic [63:0]           w_start;
+  logic [63:0]           w_end;
+  logic [31:0]           w_remaining;
+  logic [31:0]           w_next_remaining;
+  logic [7:0]            w_index;
+  logic [7:0]            w_next_index;
+  logic                  w_list;
+  logic                  w_at_end;
+  logic                  w_effect;
+  logic [7:0]            w_gates;
+  logic [3:0]            w_op;
+
+  // stage c inputs
+  logic                  b_oper;
+  logic [8:0]            b_length;
+
+  // stage d inputs
+  logic [43:0]           entry;
+  logic [31:0]           interval;
+  logic                  entry_at_end;
+
+  // write-back
+  logic                  in_old_list;
+  logic                  crossing;
+  logic                  boundary;
+  logic                  forever_ok;
+  logic [63:0]           next_position;
+  logic [31:0]           next_remaining;
+  logic [7:0]            next_index;
+  logic                  next_list;
+  logic                  w_queue;
+  logic [QW-1:0]         w_queue_id;
+  logic                  open_here;
+  logic [NUM_TC-1:0]     queue_gates;
+  logic                  resync;
+  logic                  advance;
+  logic                  close_write;
+  logic                  close_at_start;
+  logic [63:0]           position_bus;
+  logic [31:0]           remaining_bus;
+  logic [7:0]            index_bus;
+  logic                  list_bus;
+  logic [63:0]           close_bus;
+  logic [NW-1:0]         position_we;
+  logic [NUM_TC-1:0]     close_we;
+  logic                  event_fill;
+  logic [NUM_TC-1:0]     shift_lost;
+  logic [NW-1:0]         position_clk;
+  logic [NUM_TC-1:0]     close_clk;
+  logic                  event_clk;
+  logic                  tracker_replay;
+
+  // pick a walker: tracker first, then gate-fall shifts, then steps in turn
+  always_comb begin
+    for (int w = 0; w < NW; w++) begin
+      readable[w] = walker_list[w] ? read_b_ok : read_a_ok;
+    end
+    tracker_ready = active[NUM_TC] & ~busy[NUM_TC] & ~event_valid & tracker_en & readable[NUM_TC];
+    shift_ready = fall_pending & ~busy[NUM_TC-1:0] & {NUM_TC{walk_en}};
+    step_ready = active[NUM_TC-1:0] & ~busy[NUM_TC-1:0] & ~parked & ~fall_pending & readable[NUM_TC-1:0]
+               & {NUM_TC{walk_en}};
+    go = 1'b0;
+    go_id = TRACKER;
+    go_shift = 1'b0;
+    turn_sum = '0;
+    if (tracker_ready) begin
+      go = 1'b1;
+    end else if (|shift_ready) begin
+      go = 1'b1;
+      go_shift = 1'b1;
+      for (int q = NUM_TC - 1; q >= 0; q--) begin
+        if (shift_ready[q]) begin
+          go_id = WW'(q);
+        end
+      end
+    end else if (|step_ready) begin
+      go = 1'b1;
+      for (int k = NUM_TC - 1; k >= 0; k--) begin
+        turn_sum = {1'b0, turn} + (QW + 1)'(k);
+        if (turn_sum >= (QW + 1)'(NUM_TC)) begin
+          turn_sum = turn_sum - (QW + 1)'(NUM_TC);
+        end
+        if (step_ready[turn_sum[QW-1:0]]) begin
+          go_id = WW'(turn_sum[QW-1:0]);
+        end
+      end
+    end
+    go = go & ~init;
+  end
+
+  // read the chosen walkers' state
+  always_comb begin
+    go_index = 8'd0;
+    go_list = 1'b0;
+    b_remaining = 32'd0;
+    b_index = 8'd0;
+    b_list = 1'b0;
+    d_position = 64'd0;
+    for (int w = 0; w < NW; w++) begin
+      if (go_id == WW'(w)) begin
+        go_index = index[w];
+        go_list = walker_list[w];
+      end
+      if (b_id == WW'(w)) begin
+        b_remaining = remaining[w];
+        b_index = index[w];
+        b_list = walker_list[w];
+      end
+      if (d_id == WW'(w)) begin
+        d_position = position[w];
+      end
+    end
+  end
+
+  assign issue_a = go & ~go_shift & ~go_list;
+  assign issue_b = go & ~go_shift & go_list;
+  assign issue_addr = go_index;
+
+  // advance the turn past the walker that stepped
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turn <= '0;
+    end else if (go & ~go_shift & (go_id != TRACKER)) begin
+      if (go_id == WW'(NUM_TC - 1)) begin
+        turn <= '0;
+      end else begin
+        turn <= go_id[QW-1:0] + QW'(1);
+      end
+    end
+  end
+
+  // carry the walker through the list read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_valid <= 1'b0;
+      a_id <= '0;
+      a_shift <= 1'b0;
+      b_valid <= 1'b0;
+      b_id <= '0;
+      b_shift <= 1'b0;
+    end else begin
+      a_valid <= go;
+      a_id <= go_id;
+      a_shift <= go_shift;
+      b_valid <= a_valid & ~init;
+      b_id <= a_id;
+      b_shift <= a_shift;
+    end
+  end
+
+  // select the settings of the walker's list
+  assign b_oper = b_list == oper_list;
+  assign b_length = b_oper ? oper_list_len : admin_list_len;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c_valid <= 1'b0;
+      c_id <= '0;
+      c_shift <= 1'b0;
+      c_remaining <= 32'd0;
+      c_index <= 8'd0;
+      c_list <= 1'b0;
+      c_last <= 1'b0;
+    end else begin
+      c_valid <= b_valid & ~init;
+      c_id <= b_id;
+      c_shift <= b_shift;
+      c_remaining <= b_remaining;
+      c_index <= b_index;
+      c_list <= b_list;
+      c_last <= ({1'b0, b_index} + 9'd1) == b_length;
+    end
+  end
+
+  // cut the entry at the cycle end
+  assign entry = c_list ? glb_rdata : gla_rdata;
+  assign interval = entry[31:0];
+  assign entry_at_end = c_last | (interval >= c_remaining);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      d_valid <= 1'b0;
+      d_id <= '0;
+      d_shift <= 1'b0;
+      d_remaining <= 32'd0;
+      d_index <= 8'd0;
+      d_list <= 1'b0;
+      d_duration <= 32'd0;
+      d_at_end <= 1'b0;
+      d_effect <= 1'b0;
+      d_gates <= 8'd0;
+      d_op <= 4'd0;
+    end else begin
+      d_valid <= c_valid & ~init;
+      d_id <= c_id;
+      d_shift <= c_shift;
+      d_remaining <= c_remaining;
+      d_index <= c_index;
+      d_list <= c_list;
+      d_duration <= entry_at_end ? c_remaining : interval;
+      d_at_end <= entry_at_end;
+      d_effect <= interval != 32'd0;
+      d_gates <= entry[39:32];
+      d_op <= entry[43:40];
+    end
+  end
+
+  // add the duration to the walker's position
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      w_valid <= 1'b0;
+      w_id <= '0;
+      w_shift <= 1'b0;
+      w_start <= 64'd0;
+      w_end <= 64'd0;
+      w_remaining <= 32'd0;
+      w_next_remaining <= 32'd0;
+      w_index <= 8'd0;
+      w_next_index <= 8'd0;
+      w_list <= 1'b0;
+      w_at_end <= 1'b0;
+      w_effect <= 1'b0;
+      w_gates <= 8'd0;
+      w_op <= 4'd0;
+    end else begin
+      w_valid <= d_valid & ~init;
+      w_id <= d_id;
+      w_shift <= d_shift;
+      w_start <= d_position;
+      w_end <= d_position + {32'd0, d_duration};
+      w_remaining <= d_remaining;
+      w_next_remaining <= d_remaining - d_duration;
+      w_index <= d_index;
+      w_next_index <= d_at_end ? 8'd0 : d_index + 8'd1;
+      w_list <= d_list;
+      w_at_end <= d_at_end;
+      w_effect <= d_effect;
+      w_gates <= d_gates;
+      w_op <= d_op;
+    end
+  end
+
+  // cut or extend the old list at the change time
+  assign in_old_list = cross_en & (w_list == oper_list);
+  assign crossing = in_old_list & ((change_time <= w_end) | (w_at_end & (extend_always | (w_end > extend_limit))));
+  assign boundary = w_at_end | crossing;
+  assign forever_ok = ~crossing & ~in_old_list;
+  assign next_position = crossing ? change_time : w_end;
+  assign next_list = crossing ? ~oper_list : w_list;
+  assign next_index = crossing ? 8'd0 : w_next_index;
+  always_comb begin
+    if (crossing) begin
+      next_remaining = admin_cycle_time;
+    end else if (w_at_end) begin
+      next_remaining = (w_list == oper_list) ? oper_cycle_time : admin_cycle_time;
+    end else begin
+      next_remaining = w_next_remaining;
+    end
+  end
+
+  // decide the queue walker's move
+  // An entry of interval 0 leaves the walker's state as it was, also when it is the last entry.
+  assign w_queue = w_valid & (w_id != TRACKER);
+  assign w_queue_id = w_id[QW-1:0];
+  assign queue_gates = w_gates[NUM_TC-1:0];
+  assign open_here = w_effect ? queue_gates[w_queue_id] : seek_close[w_queue_id];
+
+  always_comb begin
+    resync = 1'b0;
+    advance = 1'b0;
+    close_write = 1'b0;
+    close_at_start = 1'b0;
+    if (w_queue & w_shift) begin
+      resync = ~found[w_queue_id];
+      close_write = found[w_queue_id];
+      close_at_start = 1'b1;
+    end else if (w_queue & ~parked[w_queue_id]) begin
+      if (seek_close[w_queue_id] & ~open_here) begin
+        advance = ~found[w_queue_id];
+        close_write = ~found[w_queue_id];
+        close_at_start = 1'b1;
+      end else begin
+        advance = 1'b1;
+        close_write = ~found[w_queue_id];
+      end
+    end
+  end
+
+  // share one write bus among the walkers
+  assign position_bus = resync | init ? source_time : next_position;
+  assign remaining_bus = resync | init ? source_remaining : next_remaining;
+  assign index_bus = resync | init ? source_index : next_index;
+  assign list_bus = resync | init ? source_list : next_list;
+  always_comb begin
+    if (resync | init) begin
+      close_bus = source_time;
+    end else if (close_at_start) begin
+      close_bus = w_start;
+    end else begin
+      close_bus = next_position;
+    end
+  end
+
+  always_comb begin
+    for (int w = 0; w < NW; w++) begin
+      position_we[w] = init ? init_mask[w] : w_valid & (w_id == WW'(w)) & (w_id == TRACKER | advance | resync);
+    end
+    for (int q = 0; q < NUM_TC; q++) begin
+      close_we[q] = init ? init_mask[q] : w_queue & (w_queue_id == QW'(q)) & (close_write | resync);
+    end
+  end
+
+  // walker positions, each bank on its own clock gate
+  for (genvar w = 0; w < NW; w++) begin : g_walker
+    logic [63:0] position_q;
+    logic [31:0] remaining_q;
+    logic [7:0]  index_q;
+    logic        list_q;
+
+    clock_gate u_position_gate (
+      .clk(clk),
+      .enable(position_we[w]),
+      .scan_en(scan_en),
+      .gated_clk(position_clk[w])
+    );
+
+    always_ff @(posedge position_clk[w] or negedge rst_n) begin
+      if (!rst_n) begin
+        position_q <= 64'd0;
+        remaining_q <= 32'd0;
+        index_q <= 8'd0;
+        list_q <= 1'b0;
+      end else begin
+        position_q <= position_bus;
+        remaining_q <= remaining_bus;
+        index_q <= index_bus;
+        list_q <= list_bus;
+      end
+    end
+
+    assign position[w] = position_q;
+    assign remaining[w] = remaining_q;
+    assign index[w] = index_q;
+    assign walker_list[w] = list_q;
+  end
+
+  // close times, each queue on its own clock gate
+  for (genvar q = 0; q < NUM_TC; q++) begin : g_close
+    logic [63:0] close_q;
+
+    clock_gate u_close_gate (
+      .clk(clk),
+      .enable(close_we[q]),
+      .scan_en(scan_en),
+      .gated_clk(close_clk[q])
+    );
+
+    always_ff @(posedge close_clk[q] or negedge rst_n) begin
+      if (!rst_n) begin
+        close_q <= 64'd0;
+      end else begin
+        close_q <= close_bus;
+      end
+    end
+
+    assign close_ns[q] = close_q;
+  end
+
+  // restore a shift that a restart dropped from the pipeline
+  always_comb begin
+    shift_lost = '0;
+    if (init) begin
+      if (a_valid & a_shift & (a_id != TRACKER)) begin
+        shift_lost[a_id[QW-1:0]] = 1'b1;
+      end
+      if (b_valid & b_shift & (b_id != TRACKER)) begin
+        shift_lost[b_id[QW-1:0]] = 1'b1;
+      end
+      if (c_valid & c_shift & (c_id != TRACKER)) begin
+        shift_lost[c_id[QW-1:0]] = 1'b1;
+      end
+      if (d_valid & d_shift & (d_id != TRACKER)) begin
+        shift_lost[d_id[QW-1:0]] = 1'b1;
+      end
+      if (w_valid & w_shift & (w_id != TRACKER)) begin
+        shift_lost[w_id[QW-1:0]] = 1'b1;
+      end
+    end
+  end
+
+  // track activity and pipeline occupancy
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= '0;
+      busy <= '0;
+    end else begin
+      for (int w = 0; w < NW; w++) begin
+        if (init) begin
+          busy[w] <= 1'b0;
+          if (init_mask[w]) begin
+            active[w] <= init_run;
+          end
+        end else if (go & (go_id == WW'(w))) begin
+          busy[w] <= 1'b1;
+        end else if (w_valid & (w_id == WW'(w))) begin
+          busy[w] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // update the queue walkers' flags
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      parked <= '0;
+      seek_close <= '0;
+      found <= '0;
+      second_found <= '0;
+      second_forever <= '0;
+      wrapped <= '0;
+      open_always <= '0;
+      fall_pending <= '0;
+    end else begin
+      for (int q = 0; q < NUM_TC; q++) begin
+        if (init & init_mask[q]) begin
+          parked[q] <= 1'b0;
+          seek_close[q] <= gate_state[q];
+          found[q] <= 1'b0;
+          second_found[q] <= 1'b0;
+          second_forever[q] <= 1'b0;
+          wrapped[q] <= 1'b0;
+          open_always[q] <= 1'b0;
+          fall_pending[q] <= 1'b0;
+        end else begin
+          if (gate_fall[q] | shift_lost[q]) begin
+            fall_pending[q] <= 1'b1;
+          end else if (go & go_shift & (go_id == WW'(q))) begin
+            fall_pending[q] <= 1'b0;
+          end
+
+          if (~init & w_queue & (w_queue_id == QW'(q))) begin
+            if (w_shift & ~found[q]) begin
+              parked[q] <= 1'b0;
+              seek_close[q] <= gate_state[q];
+              second_found[q] <= 1'b0;
+              second_forever[q] <= 1'b0;
+              wrapped[q] <= 1'b0;
+              open_always[q] <= 1'b0;
+            end else if (w_shift) begin
+              found[q] <= second_found[q];
+              second_found[q] <= 1'b0;
+              open_always[q] <= second_forever[q];
+              second_forever[q] <= 1'b0;
+              parked[q] <= parked[q] & ~second_found[q];
+            end else if (~parked[q]) begin
+              if (seek_close[q] & ~open_here) begin
+                seek_close[q] <= 1'b0;
+                if (found[q]) begin
+                  second_found[q] <= 1'b1;
+                  parked[q] <= 1'b1;
+                  wrapped[q] <= 1'b0;
+                end else begin
+                  found[q] <= 1'b1;
+                  wrapped[q] <= boundary;
+                end
+              end else if (~seek_close[q] & open_here) begin
+                seek_close[q] <= 1'b1;
+                wrapped[q] <= boundary;
+              end else if (boundary) begin
+                if (wrapped[q] & forever_ok) begin
+                  parked[q] <= 1'b1;
+                  if (seek_close[q] & found[q]) begin
+                    second_forever[q] <= 1'b1;
+                  end else if (seek_close[q]) begin
+                    open_always[q] <= 1'b1;
+                  end
+                end else begin
+                  wrapped[q] <= 1'b1;
+                end
+              end
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // hand the tracker's entry to the gate state register
+  // A tracker restarted at the applied entry walks it once more without an event, so the next one comes sooner.
+  assign event_fill = ~init & w_valid & (w_id == TRACKER) & w_effect & ~tracker_replay;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tracker_replay <= 1'b0;
+    end else if (init & init_mask[NUM_TC]) begin
+      tracker_replay <= init_applied;
+    end else if (w_valid & (w_id == TRACKER)) begin
+      tracker_replay <= 1'b0;
+    end
+  end
+
+  clock_gate u_event_gate (
+    .clk(clk),
+    .enable(event_fill),
+    .scan_en(scan_en),
+    .gated_clk(event_clk)
+  );
+
+  always_ff @(posedge event_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_time <= 64'd0;
+      event_gates <= 8'd0;
+      event_op <= 4'd0;
+      event_index <= 8'd0;
+      event_remaining <= 32'd0;
+      event_list <= 1'b0;
+    end else begin
+      event_time <= w_start;
+      event_gates <= w_gates;
+      event_op <= w_op;
+      event_index <= w_index;
+      event_remaining <= w_remaining;
+      event_list <= w_list;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_valid <= 1'b0;
+    end else if (init & init_mask[NUM_TC]) begin
+      event_valid <= event_valid & init_keep_event;
+    end else if (event_fill) begin
+      event_valid <= 1'b1;
+    end else if (event_take) begin
+      event_valid <= 1'b0;
+    end
+  end
+
+endmodule

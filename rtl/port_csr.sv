@@ -1,0 +1,764 @@
+// Port registers
+module port_csr
+  import tsn_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
+
+  // register bus
+  input  logic                        csr_req,
+  input  logic                        csr_we,
+  input  logic [10:0]                 csr_addr,
+  input  logic [31:0]                 csr_wdata,
+  output logic                        csr_ack,
+  output logic [31:0]                 csr_rdata,
+  output logic                        csr_err,
+
+  // port settings
+  output logic                        port_en,
+  output logic                        preempt_en,
+  output logic                        gate_en,
+  output logic [9:0]                  ct_threshold,
+
+  // gate list settings
+  output logic                        config_change,
+  output logic [7:0]                  admin_gate_states,
+  output logic [8:0]                  admin_list_len,
+  output logic [31:0]                 admin_cycle_time,
+  output logic [31:0]                 admin_cycle_ext,
+  output logic [TIME_W-1:0]           admin_base,
+
+  // queue settings
+  output logic [NUM_TC-1:0]           queue_en,
+  output logic [NUM_TC-1:0]           preemptable,
+  output logic [NUM_TC-1:0]           cbs_en,
+  output logic [NUM_TC-1:0][16:0]     idle_slope,
+  output logic [NUM_TC-1:0][31:0]     hi_credit,
+  output logic [NUM_TC-1:0][31:0]     lo_credit,
+  output logic [NUM_TC-1:0][39:0]     ring_base,
+  output logic [NUM_TC-1:0][15:0]     ring_size,
+  output logic [NUM_TC-1:0][15:0]     prod_index,
+  output logic [NUM_TC-1:0][8:0]      exp_base,
+  output logic [NUM_TC-1:0][9:0]      exp_size,
+  output logic [NUM_TC-1:0][8:0]      pre_base,
+  output logic [NUM_TC-1:0][9:0]      pre_size,
+
+  // gate list window
+  output logic                        gl_req,
+  output logic                        gl_we,
+  output logic [7:0]                  gl_index,
+  output logic                        gl_hi,
+  output logic [31:0]                 gl_wdata,
+  input  logic                        gl_ack,
+  input  logic [31:0]                 gl_rdata,
+  input  logic                        gl_err,
+
+  // gate engine status
+  input  logic                        config_pending,
+  input  logic                        list_copy,
+  input  logic                        cfg_error,
+  input  logic                        mac_hold,
+  input  logic [7:0]                  oper_gate_states,
+  input  logic [8:0]                  oper_list_len,
+  input  logic [31:0]                 oper_cycle_time,
+  input  logic [31:0]                 oper_cycle_ext,
+  input  logic [TIME_W-1:0]           oper_base,
+  input  logic [TIME_W-1:0]           change_time,
+
+  // transmit and fetch status
+  input  logic                        mac_busy,
+  input  logic                        pre_active,
+  input  logic                        rd_error,
+  input  logic                        rd_inflight,
+  input  logic [NUM_TC-1:0][31:0]     credit,
+  input  logic [NUM_TC-1:0][15:0]     cons_index,
+
+  // events
+  input  logic                        ev_frame,
+  input  logic [QW-1:0]               ev_frame_q,
+  input  logic                        ev_octet,
+  input  logic [QW-1:0]               ev_octet_q,
+  input  logic                        ev_fragment,
+  input  logic                        ev_hold,
+  input  logic                        ev_underrun
+);
+
+
+  // entry register
+  logic                           req_q;
+  logic                           we_q;
+  logic [10:0]                    addr_q;
+  logic [31:0]                    wdata_q;
+  logic                           entry_clk;
+  logic                           reset_open;
+
+  // registered events and status
+  logic                           frame_seen;
+  logic [QW-1:0]                  frame_queue;
+  logic                           octet_seen;
+  logic [QW-1:0]                  octet_queue;
+  logic                           fragment_seen;
+  logic                           hold_seen;
+  logic                           underrun_seen;
+  logic                           rd_error_seen;
+  logic                           cfg_error_seen;
+  logic                           busy_seen;
+
+  // decode
+  logic                           window_hit;
+  logic                           queue_hit;
+  logic [2:0]                     queue_field;
+  logic [QW-1:0]                  queue_index;
+  logic [4:0]                     queue_reg;
+  logic                           port_locked;
+  logic                           draining;
+  logic                           decoded;
+  logic                           refused;
+  logic [31:0]                    read_data;
+  logic [31:0]                    status_word;
+  logic [2:0]                     sticky_set;
+  logic                           access;
+  logic                           write;
+  logic                           port_write;
+  logic                           window_wait;
+
+  // port registers
+  logic [2:0]                     port_ctrl;
+  logic [2:0]                     sticky;
+  logic [31:0]                    fragments_tx;
+  logic [31:0]                    holds;
+  logic [31:0]                    underruns;
+  logic                           cycle_time_clk;
+  logic                           cycle_ext_clk;
+  logic                           base_low_clk;
+  logic                           base_high_clk;
+  logic [31:0]                    base_low;
+  logic [31:0]                    base_high;
+  logic                           fragments_clk;
+  logic                           holds_clk;
+  logic                           underruns_clk;
+
+  // queue registers
+  logic [NUM_TC-1:0][2:0]         queue_ctrl;
+  logic [NUM_TC-1:0][31:0]        frames_tx;
+  logic [NUM_TC-1:0][31:0]        octets_tx;
+  logic [31:0]                    frames_next;
+  logic [31:0]                    octets_next;
+
+  // Register words of 16 bits or more load through their own clock gate,
+  // which saves the load multiplexer of every bit. Narrower words and the
+  // status flags use plain enables.
+
+  // Open every gate during reset, so that a simulation that starts with the
+  // reset already low still clocks each gated register into its reset value.
+  assign reset_open = !rst_n;
+
+  // Entry register
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_q <= 1'b0;
+    end else begin
+      req_q <= csr_req;
+    end
+  end
+
+  clock_gate u_entry_gate (
+    .clk(clk),
+    .enable(csr_req),
+    .scan_en(scan_en),
+    .gated_clk(entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    we_q <= csr_we;
+    addr_q <= csr_addr;
+    wdata_q <= csr_wdata;
+  end
+
+  // Register the events and status of the other units, because they come
+  // from band S and the port registers sit in the logic column.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_seen <= 1'b0;
+      frame_queue <= '0;
+      octet_seen <= 1'b0;
+      octet_queue <= '0;
+      fragment_seen <= 1'b0;
+      hold_seen <= 1'b0;
+      underrun_seen <= 1'b0;
+      rd_error_seen <= 1'b0;
+      cfg_error_seen <= 1'b0;
+      busy_seen <= 1'b0;
+    end else begin
+      frame_seen <= ev_frame;
+      frame_queue <= ev_frame_q;
+      octet_seen <= ev_octet;
+      octet_queue <= ev_octet_q;
+      fragment_seen <= ev_fragment;
+      hold_seen <= ev_hold;
+      underrun_seen <= ev_underrun;
+      rd_error_seen <= rd_error;
+      cfg_error_seen <= cfg_error;
+      busy_seen <= mac_busy || rd_inflight;
+    end
+  end
+
+  // Decode
+
+  assign window_hit = (addr_q[10:9] == R_GL_BASE[10:9]);
+  assign queue_field = addr_q[7:5];
+  assign queue_index = addr_q[5 +: QW];
+  assign queue_reg = addr_q[4:0];
+  assign queue_hit = (addr_q[10:8] == R_QUEUE_BASE[10:8]) && (32'(queue_field) < NUM_TC);
+
+  assign draining = !port_en && busy_seen;
+  assign port_locked = port_en || draining;
+
+  assign access = req_q && !window_hit;
+  assign write = access && we_q && decoded && !refused;
+  assign port_write = write && !queue_hit;
+
+  // gather the status word
+  always_comb begin
+    status_word = '0;
+    status_word[S_UNDERRUN] = sticky[S_UNDERRUN];
+    status_word[S_RD_ERROR] = sticky[S_RD_ERROR];
+    status_word[S_CFG_ERROR] = sticky[S_CFG_ERROR];
+    status_word[S_CONFIG_PENDING] = config_pending;
+    status_word[S_LIST_COPY] = list_copy;
+    status_word[S_MAC_HOLD] = mac_hold;
+    status_word[S_PRE_ACTIVE] = pre_active;
+    status_word[S_DRAINING] = draining;
+  end
+
+  // find the register and whether the write is refused
+  always_comb begin
+    read_data = '0;
+    decoded = 1'b0;
+    refused = 1'b0;
+    if (queue_hit) begin
+      decoded = 1'b1;
+      case (queue_reg)
+        Q_RING_BASE_LO: begin
+          read_data = ring_base[queue_index][31:0];
+          refused = we_q && port_locked;
+        end
+        Q_RING_BASE_HI: begin
+          read_data = {24'd0, ring_base[queue_index][39:32]};
+          refused = we_q && port_locked;
+        end
+        Q_RING_SIZE: begin
+          read_data = {16'd0, ring_size[queue_index]};
+          refused = we_q && port_locked;
+        end
+        Q_PROD_INDEX: read_data = {16'd0, prod_index[queue_index]};
+        Q_CONS_INDEX: read_data = {16'd0, cons_index[queue_index]};
+        Q_QUEUE_CTRL: begin
+          read_data = {29'd0, queue_ctrl[queue_index]};
+          refused = we_q && port_locked && (wdata_q[1] != queue_ctrl[queue_index][1]);
+        end
+        Q_IDLE_SLOPE: read_data = {15'd0, idle_slope[queue_index]};
+        Q_HI_CREDIT: read_data = hi_credit[queue_index];
+        Q_LO_CREDIT: read_data = lo_credit[queue_index];
+        Q_CREDIT: read_data = credit[queue_index];
+        Q_EXP_REGION: begin
+          read_data = {6'd0, exp_size[queue_index], 7'd0, exp_base[queue_index]};
+          refused = we_q && port_locked;
+        end
+        Q_PRE_REGION: begin
+          read_data = {6'd0, pre_size[queue_index], 7'd0, pre_base[queue_index]};
+          refused = we_q && port_locked;
+        end
+        Q_FRAMES_TX: read_data = frames_tx[queue_index];
+        Q_OCTETS_TX: read_data = octets_tx[queue_index];
+        default: decoded = 1'b0;
+      endcase
+    end else begin
+      decoded = 1'b1;
+      case (addr_q)
+        R_PORT_CTRL: begin
+          read_data = {29'd0, port_ctrl};
+          refused = we_q && wdata_q[0] && draining;
+        end
+        R_PORT_STATUS: read_data = status_word;
+        R_CONFIG_CHANGE: read_data = '0;
+        R_ADMIN_GATE_STATES: begin
+          read_data = {24'd0, admin_gate_states};
+          refused = we_q && config_pending;
+        end
+        R_ADMIN_LIST_LEN: begin
+          read_data = {23'd0, admin_list_len};
+          refused = we_q && config_pending;
+        end
+        R_ADMIN_CYCLE_TIME: begin
+          read_data = admin_cycle_time;
+          refused = we_q && config_pending;
+        end
+        R_ADMIN_CYCLE_EXT: begin
+          read_data = admin_cycle_ext;
+          refused = we_q && config_pending;
+        end
+        R_ADMIN_BASE_LO: begin
+          read_data = admin_base[31:0];
+          refused = we_q && config_pending;
+        end
+        R_ADMIN_BASE_HI: begin
+          read_data = admin_base[63:32];
+          refused = we_q && config_pending;
+        end
+        R_OPER_GATE_STATES: read_data = {24'd0, oper_gate_states};
+        R_OPER_LIST_LEN: read_data = {23'd0, oper_list_len};
+        R_OPER_CYCLE_TIME: read_data = oper_cycle_time;
+        R_OPER_CYCLE_EXT: read_data = oper_cycle_ext;
+        R_OPER_BASE_LO: read_data = oper_base[31:0];
+        R_OPER_BASE_HI: read_data = oper_base[63:32];
+        R_CHANGE_TIME_LO: read_data = change_time[31:0];
+        R_CHANGE_TIME_HI: read_data = change_time[63:32];
+        R_CT_THRESHOLD: begin
+          read_data = {22'd0, ct_threshold};
+          refused = we_q && port_locked;
+        end
+        R_FRAGMENTS_TX: read_data = fragments_tx;
+        R_HOLDS: read_data = holds;
+        R_UNDERRUNS: read_data = underruns;
+        default: decoded = 1'b0;
+      endcase
+    end
+  end
+
+  // Answer
+
+  // Window accesses go to the gate engine and are answered when it
+  // acknowledges, which it delays while the list copy runs.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_wait <= 1'b0;
+      gl_req <= 1'b0;
+      csr_ack <= 1'b0;
+      csr_rdata <= '0;
+      csr_err <= 1'b0;
+    end else begin
+      gl_req <= req_q && window_hit;
+      csr_ack <= 1'b0;
+      if (req_q && window_hit) begin
+        window_wait <= 1'b1;
+      end
+      if (access) begin
+        csr_ack <= 1'b1;
+        csr_rdata <= (we_q || !decoded) ? 32'd0 : read_data;
+        csr_err <= !decoded || refused;
+      end
+      if (window_wait && gl_ack) begin
+        window_wait <= 1'b0;
+        csr_ack <= 1'b1;
+        csr_rdata <= we_q ? 32'd0 : gl_rdata;
+        csr_err <= gl_err;
+      end
+    end
+  end
+
+  // the entry register holds the fields until the answer
+  assign gl_we = we_q;
+  assign gl_index = addr_q[8:1];
+  assign gl_hi = addr_q[0];
+  assign gl_wdata = wdata_q;
+
+  // Port registers
+
+  // load the narrow settings
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_ctrl <= '0;
+      config_change <= 1'b0;
+      admin_gate_states <= 8'hFF;
+      admin_list_len <= '0;
+      ct_threshold <= 10'd8;
+    end else begin
+      config_change <= port_write && (addr_q == R_CONFIG_CHANGE) && wdata_q[0];
+      if (port_write && addr_q == R_PORT_CTRL) begin
+        port_ctrl <= wdata_q[2:0];
+      end
+      if (port_write && addr_q == R_ADMIN_GATE_STATES) begin
+        admin_gate_states <= wdata_q[7:0];
+      end
+      if (port_write && addr_q == R_ADMIN_LIST_LEN) begin
+        admin_list_len <= wdata_q[8:0];
+      end
+      if (port_write && addr_q == R_CT_THRESHOLD) begin
+        ct_threshold <= wdata_q[9:0];
+      end
+    end
+  end
+
+  assign port_en = port_ctrl[0];
+  assign preempt_en = port_ctrl[1];
+  assign gate_en = port_ctrl[2];
+
+  // load the cycle time
+  clock_gate u_cycle_time_gate (
+    .clk(clk),
+    .enable(reset_open || (port_write && addr_q == R_ADMIN_CYCLE_TIME)),
+    .scan_en(scan_en),
+    .gated_clk(cycle_time_clk)
+  );
+
+  always_ff @(posedge cycle_time_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      admin_cycle_time <= '0;
+    end else begin
+      admin_cycle_time <= wdata_q;
+    end
+  end
+
+  // load the cycle extension
+  clock_gate u_cycle_ext_gate (
+    .clk(clk),
+    .enable(reset_open || (port_write && addr_q == R_ADMIN_CYCLE_EXT)),
+    .scan_en(scan_en),
+    .gated_clk(cycle_ext_clk)
+  );
+
+  always_ff @(posedge cycle_ext_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      admin_cycle_ext <= '0;
+    end else begin
+      admin_cycle_ext <= wdata_q;
+    end
+  end
+
+  // load the base time
+  clock_gate u_base_low_gate (
+    .clk(clk),
+    .enable(reset_open || (port_write && addr_q == R_ADMIN_BASE_LO)),
+    .scan_en(scan_en),
+    .gated_clk(base_low_clk)
+  );
+
+  always_ff @(posedge base_low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base_low <= '0;
+    end else begin
+      base_low <= wdata_q;
+    end
+  end
+
+  clock_gate u_base_high_gate (
+    .clk(clk),
+    .enable(reset_open || (port_write && addr_q == R_ADMIN_BASE_HI)),
+    .scan_en(scan_en),
+    .gated_clk(base_high_clk)
+  );
+
+  always_ff @(posedge base_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base_high <= '0;
+    end else begin
+      base_high <= wdata_q;
+    end
+  end
+
+  assign admin_base = {base_high, base_low};
+
+  // Sticky status
+
+  // Reserved bits [7:3] of PORT_STATUS sit beside these flags, so a later
+  // flag can be added the same way.
+  always_comb begin
+    sticky_set = '0;
+    sticky_set[S_UNDERRUN] = underrun_seen;
+    sticky_set[S_RD_ERROR] = rd_error_seen;
+    sticky_set[S_CFG_ERROR] = cfg_error_seen;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sticky <= '0;
+    end else begin
+      // clear on a write of 1, set ahead of the clear
+      if (port_write && addr_q == R_PORT_STATUS) begin
+        sticky <= (sticky & ~wdata_q[2:0]) | sticky_set;
+      end else begin
+        sticky <= sticky | sticky_set;
+      end
+    end
+  end
+
+  // Port counters
+
+  clock_gate u_fragments_gate (
+    .clk(clk),
+    .enable(reset_open || fragment_seen),
+    .scan_en(scan_en),
+    .gated_clk(fragments_clk)
+  );
+
+  always_ff @(posedge fragments_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fragments_tx <= '0;
+    end else begin
+      fragments_tx <= fragments_tx + 1'b1;
+    end
+  end
+
+  clock_gate u_holds_gate (
+    .clk(clk),
+    .enable(reset_open || hold_seen),
+    .scan_en(scan_en),
+    .gated_clk(holds_clk)
+  );
+
+  always_ff @(posedge holds_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      holds <= '0;
+    end else begin
+      holds <= holds + 1'b1;
+    end
+  end
+
+  clock_gate u_underruns_gate (
+    .clk(clk),
+    .enable(reset_open || underrun_seen),
+    .scan_en(scan_en),
+    .gated_clk(underruns_clk)
+  );
+
+  always_ff @(posedge underruns_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      underruns <= '0;
+    end else begin
+      underruns <= underruns + 1'b1;
+    end
+  end
+
+  // Queue counters
+
+  // At most one frame and one octet complete per cycle, so each counter bank
+  // shares one incrementer.
+  assign frames_next = frames_tx[frame_queue] + 1'b1;
+  assign octets_next = octets_tx[octet_queue] + 1'b1;
+
+  // Queue registers
+
+  for (genvar q = 0; q < NUM_TC; q++) begin : g_queue
+
+    logic        selected;
+    logic        ring_low_clk;
+    logic        size_clk;
+    logic        prod_clk;
+    logic        slope_clk;
+    logic        high_clk;
+    logic        low_clk;
+    logic        exp_clk;
+    logic        pre_clk;
+    logic        frames_clk;
+    logic        octets_clk;
+    logic [28:0] ring_low;
+    logic [7:0]  ring_high;
+    logic [15:0] size;
+    logic [15:0] prod;
+    logic [2:0]  ctrl;
+    logic [16:0] slope;
+    logic [31:0] high_limit;
+    logic [31:0] low_limit;
+    logic [18:0] exp_region;
+    logic [18:0] pre_region;
+    logic [31:0] frames;
+    logic [31:0] octets;
+
+    assign selected = write && queue_hit && (queue_index == QW'(q));
+
+    // load the narrow settings
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ring_high <= '0;
+        ctrl <= '0;
+      end else begin
+        if (selected && queue_reg == Q_RING_BASE_HI) begin
+          ring_high <= wdata_q[7:0];
+        end
+        if (selected && queue_reg == Q_QUEUE_CTRL) begin
+          ctrl <= wdata_q[2:0];
+        end
+      end
+    end
+
+    // load the ring base
+    clock_gate u_ring_low_gate (
+      .clk(clk),
+      .enable(reset_open || (selected && queue_reg == Q_RING_BASE_LO)),
+      .scan_en(scan_en),
+      .gated_clk(ring_low_clk)
+    );
+
+    always_ff @(posedge ring_low_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ring_low <= '0;
+      end else begin
+        ring_low <= wdata_q[31:3];
+      end
+    end
+
+    // load the ring size
+    clock_gate u_size_gate (
+      .clk(clk),
+      .enable(reset_open || (selected && queue_reg == Q_RING_SIZE)),
+      .scan_en(scan_en),
+      .gated_clk(size_clk)
+    );
+
+    always_ff @(posedge size_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        size <= '0;
+      end else begin
+        size <= wdata_q[15:0];
+      end
+    end
+
+    // load the producer index
+    clock_gate u_prod_gate (
+      .clk(clk),
+      .enable(reset_open || (selected && queue_reg == Q_PROD_INDEX)),
+      .scan_en(scan_en),
+      .gated_clk(prod_clk)
+    );
+
+    always_ff @(posedge prod_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        prod <= '0;
+      end else begin
+        prod <= wdata_q[15:0];
+      end
+    end
+
+    // load the idle slope
+    clock_gate u_slope_gate (
+      .clk(clk),
+      .enable(reset_open || (selected && queue_reg == Q_IDLE_SLOPE)),
+      .scan_en(scan_en),
+      .gated_clk(slope_clk)
+    );
+
+    always_ff @(posedge slope_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slope <= '0;
+      end else begin
+        slope <= wdata_q[16:0];
+      end
+    end
+
+    // load the credit limits
+    clock_gate u_high_gate (
+      .clk(clk),
+      .enable(reset_open || (selected && queue_reg == Q_HI_CREDIT)),
+      .scan_en(scan_en),
+      .gated_clk(high_clk)
+    );
+
+    always_ff @(posedge high_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        high_limit <= 32'h7FFF_FFFF;
+      end else begin
+        high_limit <= wdata_q;
+      end
+    end
+
+    clock_gate u_low_gate (
+      .clk(clk),
+      .enable(reset_open || (selected && queue_reg == Q_LO_CREDIT)),
+      .scan_en(scan_en),
+      .gated_clk(low_clk)
+    );
+
+    always_ff @(posedge low_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        low_limit <= 32'h8000_0000;
+      end else begin
+        low_limit <= wdata_q;
+      end
+    end
+
+    // load the buffer regions
+    clock_gate u_exp_gate (
+      .clk(clk),
+      .enable(reset_open || (selected && queue_reg == Q_EXP_REGION)),
+      .scan_en(scan_en),
+      .gated_clk(exp_clk)
+    );
+
+    always_ff @(posedge exp_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        exp_region <= {10'(FB_REGION), 9'(q * FB_REGION)};
+      end else begin
+        exp_region <= {wdata_q[25:16], wdata_q[8:0]};
+      end
+    end
+
+    clock_gate u_pre_gate (
+      .clk(clk),
+      .enable(reset_open || (selected && queue_reg == Q_PRE_REGION)),
+      .scan_en(scan_en),
+      .gated_clk(pre_clk)
+    );
+
+    always_ff @(posedge pre_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pre_region <= {10'(FB_REGION), 9'(q * FB_REGION)};
+      end else begin
+        pre_region <= {wdata_q[25:16], wdata_q[8:0]};
+      end
+    end
+
+    // count frames and octets
+    clock_gate u_frames_gate (
+      .clk(clk),
+      .enable(reset_open || (frame_seen && frame_queue == QW'(q))),
+      .scan_en(scan_en),
+      .gated_clk(frames_clk)
+    );
+
+    always_ff @(posedge frames_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        frames <= '0;
+      end else begin
+        frames <= frames_next;
+      end
+    end
+
+    clock_gate u_octets_gate (
+      .clk(clk),
+      .enable(reset_open || (octet_seen && octet_queue == QW'(q))),
+      .scan_en(scan_en),
+      .gated_clk(octets_clk)
+    );
+
+    always_ff @(posedge octets_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        octets <= '0;
+      end else begin
+        octets <= octets_next;
+      end
+    end
+
+    // drive the settings
+    assign ring_base[q] = {ring_high, ring_low, 3'd0};
+    assign ring_size[q] = size;
+    assign prod_index[q] = prod;
+    assign queue_ctrl[q] = ctrl;
+    assign queue_en[q] = ctrl[0];
+    assign preemptable[q] = ctrl[1] && preempt_en;
+    assign cbs_en[q] = ctrl[2];
+    assign idle_slope[q] = slope;
+    assign hi_credit[q] = high_limit;
+    assign lo_credit[q] = low_limit;
+    assign exp_base[q] = exp_region[8:0];
+    assign exp_size[q] = exp_region[18:9];
+    assign pre_base[q] = pre_region[8:0];
+    assign pre_size[q] = pre_region[18:9];
+    assign frames_tx[q] = frames;
+    assign octets_tx[q] = octets;
+
+  end
+
+endmodule
