@@ -1,0 +1,71 @@
+#!/usr/bin/env bash
+# Project checks run on every landing
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+# run one named step and count it
+step() {
+  local name=$1
+  shift
+  echo "=== ${name}: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== ${name}: passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("${name}")
+    echo "=== ${name}: FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# judge a sign-off run by its verdict line
+signoff_step() {
+  local log=$1
+  shift
+  mkdir -p "$(dirname "${log}")"
+  signoff run "$@" 2>&1 | tee "${log}"
+  local status=${PIPESTATUS[0]}
+  local verdict
+  verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "${log}" | tail -n 1)
+  echo "verdict: ${verdict:-none}"
+  [ "${status}" -eq 0 ] && [ -n "${verdict}" ] && ! grep -qE '^SIGNOFF (FAIL|ERROR)' <<<"${verdict}"
+}
+
+ci_logs=build/ci
+mkdir -p "${ci_logs}"
+
+# specification documents build cleanly
+step docs make -s docs
+
+# reference model tests
+step model_tests python3 -m pytest -q tests
+
+# function checks at both levels
+for level in tx_port tsn_tx; do
+  step "function_${level}" signoff_step "${ci_logs}/function_${level}.log" \
+    "signoff/${level}.toml" --only "${SIGNOFF_FUNCTION_CHECKS:-lock,design,bench}" --out "build/signoff/${level}.function"
+done
+
+# layout flow at full size, as far as it reaches
+step flow make -s ci-flow
+
+# constraints and taps on the placed layouts
+for level in tx_port tsn_tx; do
+  step "early_${level}" signoff_step "${ci_logs}/early_${level}.log" \
+    "signoff/${level}.toml" --early "build/${level}/placed.def" --out "build/signoff/${level}.early"
+done
+
+# floorplan and scan targets on the placed layouts
+step floorplan make -s check-floorplan
+
+echo
+if [ "${failed}" -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "${passed} passed, ${failed} failed"
+[ "${failed}" -eq 0 ]

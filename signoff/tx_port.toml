@@ -1,0 +1,63 @@
+include = "signoff/tx_port.limits.toml"
+design = "designs/tx_port.json"
+
+[files]
+synth = "build/tx_port/synth.v"
+def = "build/tx_port/final.def"
+gds = "build/tx_port/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tx_port/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tx_port/shift.sdc"]
+
+# port drive and load, every mode
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+# read port, register bus and time: 5.2 ns taken by the top, 2.8 ns left in the slice
+[[timing.port]]
+name = "rd_*"
+input_ns = [0.0, 5.2]
+output_ns = [0.0, 5.2]
+
+[[timing.port]]
+name = "csr_*"
+input_ns = [0.0, 5.2]
+output_ns = [0.0, 5.2]
+
+[[timing.port]]
+name = "time_*"
+input_ns = [0.0, 5.2]
+
+# port transmit: the top's 3.2 ns plus 0.4 ns of wire to the south pins
+[[timing.port]]
+name = "gmii_*"
+output_ns = [0.0, 3.6]
+
+# scan pins beside the GMII pins in func, the tester budget in shift
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
