@@ -83,7 +83,7 @@ reports: $(foreach level,$(LEVELS),$(BUILD)/$(level)/timing.rpt)
 check: $(foreach level,$(LEVELS),check-$(level))
 
 # Steps as the continuous integration names them
-ci-flow: place reports
+ci-flow: place views reports pictures
 check-floorplan: check
 
 clean:

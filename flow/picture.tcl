@@ -32,6 +32,9 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# Save the picture, wider for the top
+# Save the picture, wider for the top unless a width is given
 set width [expr {[lindex $die_area 2] > 2 * [lindex $die_area 3] ? 2400 : 1200}]
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
 save_image -resolution [expr {[lindex $die_area 2] / double($width)}] $build/$stage.png

@@ -1,0 +1,51 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at the slow
+corner (1.08 V, 125 C) with 5% on-chip variation in the functional mode,
+with ideal clocks before the clock tree. Hold at placement is before any hold
+repair. Area is the cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - first synthesis, eight classes
+     - tx_port
+     - synthesis
+     - -0.63 (estimate)
+     - -54.7 (estimate)
+     - not timed
+     - not routed
+     - not routed
+     - 879,607
+     - ``first_synthesis.rst``
+   * - trial placement, four classes
+     - tx_port
+     - placement
+     - +0.631
+     - 0.000
+     - -0.224
+     - not routed
+     - not routed
+     - 799,506
+     - ``trial_placement.rst``
+   * - trial placement, four classes
+     - tsn_tx
+     - placement
+     - +2.288
+     - 0.000
+     - +0.228
+     - not routed
+     - not routed
+     - top cells only
+     - ``trial_placement.rst``
