@@ -49,8 +49,19 @@
     "data": [],
     "instance": "dut.u_port0",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload +seed=1",
+      "+test=gate_latency +seed=2",
+      "+test=preempt +seed=3",
+      "+test=list +seed=4",
+      "+test=guard +seed=5",
+      "+test=time +seed=6",
+      "+test=burst +seed=7",
+      "+test=cbs +seed=8",
+      "+test=reset +seed=9",
+      "+test=regs +seed=10"
+    ],
+    "seconds": 10,
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/tsn_model.py",
