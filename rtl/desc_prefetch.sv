@@ -4,6 +4,7 @@ module desc_prefetch
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   // settings
   input  logic                          port_en,
@@ -81,6 +82,8 @@ module desc_prefetch
   logic [NUM_TC-1:0]              need_head;
   logic [NUM_TC-1:0]              need_next;
   logic [NUM_TC-1:0]              done_at;
+  logic [NUM_TC-1:0]              load_here;
+  logic                           reset_open;
 
   // fetch engine
   fetch_state_t                   fetch_state;
@@ -108,6 +111,7 @@ module desc_prefetch
   logic [15:0]                    fetch_next;
   logic [COUNT_W-1:0]             reserve_next;
   logic [15:0]                    cons_next;
+  logic                           calc_clk;
 
   // write side
   logic                           stage_empty;
@@ -195,11 +199,6 @@ module desc_prefetch
       fetch_state <= FETCH_SCAN;
       fetch_queue <= '0;
       request <= 1'b0;
-      burst_addr <= '0;
-      end_limit <= '0;
-      end_near <= 1'b0;
-      avail_limit <= '0;
-      room_limit <= '0;
       burst_words <= '0;
       burst_len <= '0;
     end else if (flush) begin
@@ -215,11 +214,6 @@ module desc_prefetch
           end
         end
         FETCH_CALC: begin
-          burst_addr <= sel_base + ADDR_W'({sel_fetch, 3'b000});
-          end_near <= to_end <= 16'd16;
-          end_limit <= (to_end <= 16'd16) ? to_end[4:0] : 5'd16;
-          avail_limit <= (ahead[16] || ahead[15:4] != '0) ? 5'd16 : ahead[4:0];
-          room_limit <= (room > COUNT_W'(16)) ? 5'd16 : room[4:0];
           fetch_state <= FETCH_SIZE;
         end
         FETCH_SIZE: begin
@@ -245,26 +239,75 @@ module desc_prefetch
     end
   end
 
-  // advance fetch and reserve counts on a grant
+  // Open every gate below during reset, so that a simulation that starts
+  // with the reset already low still clocks each gated register into its
+  // reset value.
+  assign reset_open = !rst_n;
+
+  // size the burst
+  clock_gate u_calc_gate (
+    .clk(clk),
+    .enable(reset_open || (!flush && fetch_state == FETCH_CALC)),
+    .scan_en(scan_en),
+    .gated_clk(calc_clk)
+  );
+
+  always_ff @(posedge calc_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      burst_addr <= '0;
+      end_limit <= '0;
+      end_near <= 1'b0;
+      avail_limit <= '0;
+      room_limit <= '0;
+    end else begin
+      burst_addr <= sel_base + ADDR_W'({sel_fetch, 3'b000});
+      end_near <= to_end <= 16'd16;
+      end_limit <= (to_end <= 16'd16) ? to_end[4:0] : 5'd16;
+      avail_limit <= (ahead[16] || ahead[15:4] != '0) ? 5'd16 : ahead[4:0];
+      room_limit <= (room > COUNT_W'(16)) ? 5'd16 : room[4:0];
+    end
+  end
+
+  // advance reserve counts on a grant
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetch_index <= '0;
       reserve_count <= '0;
     end else begin
       for (int q = 0; q < NUM_TC; q++) begin
         if (flush) begin
-          fetch_index[q] <= cons_index[q];
           reserve_count[q] <= '0;
         end else if (granted && fetch_queue == QW'(q)) begin
-          if (end_near && burst_words == end_limit) begin
-            fetch_index[q] <= '0;
-          end else begin
-            fetch_index[q] <= fetch_next;
-          end
           reserve_count[q] <= reserve_next;
         end
       end
     end
+  end
+
+  // advance fetch indexes on a grant
+  for (genvar q = 0; q < NUM_TC; q++) begin : g_fetch_index
+    logic        index_clk;
+    logic [15:0] index;
+
+    clock_gate u_index_gate (
+      .clk(clk),
+      .enable(reset_open || flush || (granted && fetch_queue == QW'(q))),
+      .scan_en(scan_en),
+      .gated_clk(index_clk)
+    );
+
+    always_ff @(posedge index_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        index <= '0;
+      end else if (flush) begin
+        index <= cons_index[q];
+      end else if (end_near && burst_words == end_limit) begin
+        index <= '0;
+      end else begin
+        index <= fetch_next;
+      end
+    end
+
+    assign fetch_index[q] = index;
   end
 
   // stage arriving descriptors
@@ -273,6 +316,7 @@ module desc_prefetch
   ) u_stage (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .clear(flush),
     .push(desc_beat_valid),
     .push_data(beat_data),
@@ -289,6 +333,7 @@ module desc_prefetch
   ) u_track (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .clear(flush),
     .push(granted),
     .push_data(track_entry),
@@ -461,12 +506,8 @@ module desc_prefetch
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= '0;
-      head_len <= '0;
-      head_offset <= '0;
       promote <= '0;
       next_valid <= '0;
-      next_len <= '0;
-      next_offset <= '0;
     end else begin
       for (int q = 0; q < NUM_TC; q++) begin
         if (flush) begin
@@ -475,26 +516,74 @@ module desc_prefetch
           next_valid[q] <= 1'b0;
         end else if (done_at[q]) begin
           head_valid[q] <= 1'b0;
-          head_len[q] <= next_len[q];
-          head_offset[q] <= next_offset[q];
           promote[q] <= next_valid[q];
           next_valid[q] <= 1'b0;
         end else if (promote[q]) begin
           head_valid[q] <= 1'b1;
           promote[q] <= 1'b0;
-        end else if (read2_load && load_keep && load_queue == QW'(q)) begin
+        end else if (load_here[q]) begin
           if (load_next) begin
             next_valid[q] <= 1'b1;
-            next_len[q] <= desc_rdata[51:40];
-            next_offset[q] <= desc_rdata[2:0];
           end else begin
             head_valid[q] <= 1'b1;
-            head_len[q] <= desc_rdata[51:40];
-            head_offset[q] <= desc_rdata[2:0];
           end
         end
       end
     end
+  end
+
+  // load the head and next lengths and offsets
+  for (genvar q = 0; q < NUM_TC; q++) begin : g_descriptor
+    logic        head_clk;
+    logic        next_clk;
+    logic [11:0] head_length;
+    logic [2:0]  head_start;
+    logic [11:0] next_length;
+    logic [2:0]  next_start;
+
+    assign load_here[q] = ~flush & ~done_at[q] & ~promote[q] & read2_load & load_keep & (load_queue == QW'(q));
+
+    clock_gate u_head_gate (
+      .clk(clk),
+      .enable(reset_open || (!flush && done_at[q]) || (load_here[q] && !load_next)),
+      .scan_en(scan_en),
+      .gated_clk(head_clk)
+    );
+
+    always_ff @(posedge head_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        head_length <= '0;
+        head_start <= '0;
+      end else if (done_at[q]) begin
+        head_length <= next_len[q];
+        head_start <= next_offset[q];
+      end else begin
+        head_length <= desc_rdata[51:40];
+        head_start <= desc_rdata[2:0];
+      end
+    end
+
+    clock_gate u_next_gate (
+      .clk(clk),
+      .enable(reset_open || (load_here[q] && load_next)),
+      .scan_en(scan_en),
+      .gated_clk(next_clk)
+    );
+
+    always_ff @(posedge next_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        next_length <= '0;
+        next_start <= '0;
+      end else begin
+        next_length <= desc_rdata[51:40];
+        next_start <= desc_rdata[2:0];
+      end
+    end
+
+    assign head_len[q] = head_length;
+    assign head_offset[q] = head_start;
+    assign next_len[q] = next_length;
+    assign next_offset[q] = next_start;
   end
 
   // advance the consumer index on frame completion
@@ -502,7 +591,6 @@ module desc_prefetch
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cons_index <= '0;
       consumed_count <= '0;
     end else begin
       for (int q = 0; q < NUM_TC; q++) begin
@@ -510,14 +598,33 @@ module desc_prefetch
           consumed_count[q] <= '0;
         end else if (done_at[q]) begin
           consumed_count[q] <= consumed_count[q] + 1'b1;
-          if (cons_next == ring_size[q]) begin
-            cons_index[q] <= '0;
-          end else begin
-            cons_index[q] <= cons_next;
-          end
         end
       end
     end
+  end
+
+  for (genvar q = 0; q < NUM_TC; q++) begin : g_cons_index
+    logic        index_clk;
+    logic [15:0] index;
+
+    clock_gate u_index_gate (
+      .clk(clk),
+      .enable(reset_open || (!flush && done_at[q])),
+      .scan_en(scan_en),
+      .gated_clk(index_clk)
+    );
+
+    always_ff @(posedge index_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        index <= '0;
+      end else if (cons_next == ring_size[q]) begin
+        index <= '0;
+      end else begin
+        index <= cons_next;
+      end
+    end
+
+    assign cons_index[q] = index;
   end
 
 endmodule

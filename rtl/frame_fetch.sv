@@ -4,6 +4,7 @@ module frame_fetch
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   // settings
   input  logic                          flush,
@@ -346,6 +347,7 @@ module frame_fetch
     ) u_stage (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .clear(flush),
       .push(beat_valid[b]),
       .push_data(beat_data),
@@ -362,6 +364,7 @@ module frame_fetch
     ) u_track (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .clear(flush),
       .push(track_push[b]),
       .push_data(track_entry),

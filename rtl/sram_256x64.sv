@@ -2,6 +2,7 @@
 module sram_256x64 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        en,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -11,6 +12,7 @@ module sram_256x64 (
 
   logic [63:0] dout;
   logic        read_q;
+  logic        capture_clk;
 
   RM_IHPSG13_1P_256x64_c2_bm_bist u_mem (
     .A_CLK(clk),
@@ -32,7 +34,7 @@ module sram_256x64 (
     .A_BIST_BM(64'd0)
   );
 
-  // capture read data at the macro pins
+  // mark each read
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_q <= 1'b0;
@@ -41,10 +43,17 @@ module sram_256x64 (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_q) begin
-      rdata <= dout;
-    end
+  // Capture read data at the macro pins through a clock gate rather than an
+  // enable, so that no logic sits between the macro outputs and the D pins.
+  clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(read_q),
+    .scan_en(scan_en),
+    .gated_clk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    rdata <= dout;
   end
 
 endmodule

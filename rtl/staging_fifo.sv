@@ -7,6 +7,7 @@ module staging_fifo
 ) (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             scan_en,
   input  logic                             clear,
   input  logic                             push,
   input  logic [WIDTH-1:0]                 push_data,
@@ -23,11 +24,26 @@ module staging_fifo
   logic [PW-1:0]    write_ptr;
   logic [PW-1:0]    read_ptr;
 
-  // store pushed words
-  always_ff @(posedge clk) begin
-    if (push) begin
-      words[write_ptr] <= push_data;
+  // Load each entry through its own clock gate, which saves the hold
+  // multiplexer of every bit. The entries have no reset and are read only
+  // while the count says they hold a word, so the gates need not open
+  // during reset.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] word;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(push && write_ptr == PW'(i)),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= push_data;
     end
+
+    assign words[i] = word;
   end
 
   // advance pointers and count

@@ -344,6 +344,7 @@ module tx_port
   sram_256x48 u_gl_a (
     .clk(core_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .en(gla_en),
     .we(gla_we),
     .addr(gla_addr),
@@ -354,6 +355,7 @@ module tx_port
   sram_256x48 u_gl_b (
     .clk(core_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .en(glb_en),
     .we(glb_we),
     .addr(glb_addr),
@@ -403,6 +405,7 @@ module tx_port
   desc_prefetch u_desc_fetch (
     .clk(core_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .port_en(port_en),
     .flush(flush),
     .queue_en(queue_en),
@@ -440,6 +443,7 @@ module tx_port
   sram_256x64 u_desc (
     .clk(core_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .en(desc_en),
     .we(desc_we),
     .addr(desc_addr),
@@ -452,6 +456,7 @@ module tx_port
   frame_fetch u_frame_fetch (
     .clk(core_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .flush(flush),
     .preemptable(preemptable),
     .exp_base(exp_base),
@@ -505,6 +510,7 @@ module tx_port
   sram_512x64 u_fb_e (
     .clk(core_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .en(fbe_en),
     .we(fbe_we),
     .addr(fbe_addr),
@@ -515,6 +521,7 @@ module tx_port
   sram_512x64 u_fb_p (
     .clk(core_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .en(fbp_en),
     .we(fbp_we),
     .addr(fbp_addr),
