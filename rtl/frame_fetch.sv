@@ -564,7 +564,7 @@ module frame_fetch
   assign pop_total = free_total[mm_free_q] + 11'd1;
 
   // Check that a queue never releases by both paths at once
-  assert property (@(posedge clk) disable iff (flush) !(mm_free && release_valid && mm_free_q == release_queue))
+  assert property (@(posedge clk) disable iff (!rst_n || flush) !(mm_free && release_valid && mm_free_q == release_queue))
     else $error("two releases for one queue");
 
   // Free region words and advance the head pointer over them. Words leave in order, so the

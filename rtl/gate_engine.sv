@@ -94,6 +94,7 @@ module gate_engine
   logic                   work_negative;
   logic [31:0]            gap;
   logic                   gate_en_q;
+  logic                   init_settle;
   logic                   swap_fix;
   logic                   oper_clk;
 
@@ -1001,8 +1002,19 @@ module gate_engine
   assign gla_wdata = list_wdata;
   assign glb_wdata = list_wdata;
 
+  // keep restart one cycle past the walker restart
+  // The transmit selection registers its guard band check from close_ns and open_forever, so in the first cycle
+  // after the restart it still sees the values from before it, which a time step has made wrong.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_settle <= 1'b0;
+    end else begin
+      init_settle <= gate_en & (state == S_INIT);
+    end
+  end
+
   // report the engine's state
-  assign restart = gate_en & (step_seen | (state != S_RUN) | (config_pending & ~computed));
+  assign restart = gate_en & (step_seen | (state != S_RUN) | init_settle | (config_pending & ~computed));
   assign open_forever = ~gate_en ? '1 : (~running & ~config_pending) ? gate_state : open_always;
   assign oper_gate_states = gates_now;
 

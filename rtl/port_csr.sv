@@ -280,7 +280,7 @@ module port_csr
       case (addr_q)
         R_PORT_CTRL: begin
           read_data = {29'd0, port_ctrl};
-          refused = we_q && wdata_q[0] && draining;
+          refused = we_q && ((wdata_q[0] && draining) || (port_locked && (wdata_q[1] != port_ctrl[1])));
         end
         R_PORT_STATUS: read_data = status_word;
         R_CONFIG_CHANGE: read_data = '0;
