@@ -45,11 +45,20 @@ step docs make -s docs
 # reference model tests
 step model_tests python3 -m pytest -q tests
 
-# function checks at both levels
-for level in tx_port tsn_tx; do
-  step "function_${level}" signoff_step "${ci_logs}/function_${level}.log" \
-    "signoff/${level}.toml" --only "${SIGNOFF_FUNCTION_CHECKS:-lock,design,bench}" --out "build/signoff/${level}.function"
-done
+# function checks at both levels, side by side
+function_level() {
+  signoff_step "${ci_logs}/function_$1.log" "signoff/$1.toml" \
+    --only "${SIGNOFF_FUNCTION_CHECKS:-lock,design,bench,mutants}" -j "${SIGNOFF_CORES:-7}" \
+    --out "build/signoff/$1.function" > "${ci_logs}/function_$1.out" 2>&1
+}
+function_level tx_port &
+slice_job=$!
+function_level tsn_tx &
+top_job=$!
+step function_tx_port wait "${slice_job}"
+cat "${ci_logs}/function_tx_port.out"
+step function_tsn_tx wait "${top_job}"
+cat "${ci_logs}/function_tsn_tx.out"
 
 # layout flow at full size, as far as it reaches
 step flow make -s ci-flow
