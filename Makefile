@@ -14,7 +14,7 @@ include model/model.mk
 # Keep every stage's database
 .SECONDARY:
 
-.PHONY: all synth floorplan place views pictures reports check ci-flow check-floorplan versions clean
+.PHONY: all synth floorplan place cts groute views pictures reports check ci-flow check-floorplan versions clean
 
 all: place pictures reports check
 
@@ -40,6 +40,12 @@ $(BUILD)/%/grid.odb: $(BUILD)/%/scan.odb flow/grid.tcl $(FLOW_COMMON)
 $(BUILD)/%/placed.odb: $(BUILD)/%/grid.odb flow/place.tcl flow/stitch.tcl $(FLOW_COMMON) constraints/%/func.sdc
 	$(call layout,$*,place)
 
+$(BUILD)/%/cts.odb: $(BUILD)/%/placed.odb flow/cts.tcl $(FLOW_COMMON) constraints/%/func.sdc
+	$(call layout,$*,cts)
+
+$(BUILD)/%/groute.odb: $(BUILD)/%/cts.odb flow/groute.tcl $(FLOW_COMMON) constraints/%/func.sdc
+	$(call layout,$*,groute)
+
 $(BUILD)/%/timing.rpt: $(BUILD)/%/placed.odb flow/report.tcl $(FLOW_COMMON)
 	$(call layout,$*,report)
 
@@ -59,13 +65,17 @@ $(BUILD)/tsn_tx/floorplan.odb: $(BUILD)/tx_port/views/tx_port.lef $(BUILD)/tx_po
 
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
+cts: $(foreach level,$(LEVELS),cts-$(level))
+groute: $(foreach level,$(LEVELS),groute-$(level))
 
 # Targets by level
 define level_targets
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) check-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) groute-$(1) check-$(1)
 synth-$(1): $(BUILD)/$(1)/synth.v
 floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
 place-$(1): $(BUILD)/$(1)/placed.odb
+cts-$(1): $(BUILD)/$(1)/cts.odb
+groute-$(1): $(BUILD)/$(1)/groute.odb $(BUILD)/$(1)/groute.png
 check-$(1): $(BUILD)/$(1)/placed.odb scripts/check_floorplan.tcl
 	set -o pipefail; LEVEL=$(1) BUILD=$(BUILD) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO' | tee $(BUILD)/$(1)/check_floorplan.txt
 endef
@@ -76,6 +86,9 @@ pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/placed.png)
 
 $(BUILD)/%/placed.png: $(BUILD)/%/placed.odb flow/picture.tcl
 	LEVEL=$* BUILD=$(BUILD) $(VIEWER) flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1
+
+$(BUILD)/%/groute.png: $(BUILD)/%/groute.odb flow/picture.tcl
+	LEVEL=$* BUILD=$(BUILD) STAGE=groute $(VIEWER) flow/picture.tcl > $(BUILD)/$*/picture_groute.log 2>&1
 
 # Reports and floorplan checks
 reports: $(foreach level,$(LEVELS),$(BUILD)/$(level)/timing.rpt)

@@ -48,7 +48,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins $strap_layer -starts_with
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -pitch $strap_pitch \
   -offset $strap_offset -spacing [expr {$strap_pitch / 2 - $strap_width}] -starts_with POWER -extend_to_boundary
-add_pdn_connect -grid core -layers [list Metal1 $strap_layer]
+
+# Join the rails to the straps by narrow via stacks
+# A stack as wide as the strap closes Metal2 and Metal4 under every strap, about a third of the
+# vertical tracks in the rows, while a few cuts carry a rail's current.
+add_pdn_connect -grid core -layers [list Metal1 $strap_layer] -max_columns $rail_via_columns
 
 # Cross each SRAM's supply pins
 if {[llength $memory_masters] && [info exists memory_strap_layer]} {

@@ -6,8 +6,27 @@ set block_masters {tx_port}
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp}
 
 # Floorplan outline
-set die_area {0 0 5200 1300}
-set core_area {0 0 5200 1300}
+# Take the slice's size from its abstract, and set four slices in a row 10 um apart, 45 um
+# from each end, over a south strip of 20 um and under a north strip of 130 um.
+set slice_view $::env(BUILD)/tx_port/views/tx_port.lef
+if {![file exists $slice_view]} {
+  error "the slice's abstract $slice_view is missing"
+}
+set file [open $slice_view]
+if {![regexp {SIZE\s+([\d.]+)\s+BY\s+([\d.]+)} [read $file] -> slice_width slice_height]} {
+  error "no SIZE in $slice_view"
+}
+close $file
+set end_gap 45.0
+set slice_gap 10.0
+set south_height 20.0
+set north_height 130.0
+set block_width [expr {2 * $end_gap + 4 * $slice_width + 3 * $slice_gap}]
+set block_height [expr {$south_height + $slice_height + $north_height}]
+set die_area [list 0 0 $block_width $block_height]
+set core_area $die_area
+puts [format "Block outline %.2f x %.2f um for slices of %.2f x %.2f um, %.3f to 1" \
+  $block_width $block_height $slice_width $slice_height [expr {$block_width / $block_height}]]
 
 # Routing tracks: layer, x pitch, y pitch
 set tracks {
@@ -22,11 +41,9 @@ set signal_layers Metal1-Metal5
 
 # Slices: instance pattern, x, y, orientation
 # Copies 2 and 3 are mirrored so that every logic column faces the die's centre.
-set macros {
-  u_port0  45.0   20.0  R0
-  u_port1  1325.0 20.0  R0
-  u_port2  2605.0 20.0  MY
-  u_port3  3885.0 20.0  MY
+set macros {}
+foreach {copy orientation} {0 R0 1 R0 2 MY 3 MY} {
+  lappend macros u_port$copy [expr {$end_gap + $copy * ($slice_width + $slice_gap)}] $south_height $orientation
 }
 
 # Keep-outs
@@ -34,24 +51,25 @@ set macro_halo 2.0
 set channel_limit 15.0
 
 # Pins: edge and stretch in um, or the south pins of a slice widened by a margin, then port patterns
-set pin_regions {
-  top:2200-3000    {core_clk core_rst_n axi_*}
-  left:20-1300     {reg_clk reg_rst_n time_ns* cfg_* scan_en test_mode scan_in[16] scan_in[17] scan_in[18] scan_out[16] scan_out[17] scan_out[18]}
-  {under u_port0}  {gmii0_* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
-  {under u_port1}  {gmii1_* scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}
-  {under u_port2}  {gmii2_* scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}
-  {under u_port3}  {gmii3_* scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}
-}
+# The AXI pins take 800 um at the centre of the north edge.
+set axi_low [expr {$block_width / 2 - 400}]
+set axi_high [expr {$block_width / 2 + 400}]
+set pin_regions [list \
+  top:$axi_low-$axi_high {core_clk core_rst_n axi_*} \
+  left:$south_height-$block_height {reg_clk reg_rst_n time_ns* cfg_* scan_en test_mode scan_in[16] scan_in[17] scan_in[18] scan_out[16] scan_out[17] scan_out[18]} \
+  {under u_port0}  {gmii0_* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_out[0] scan_out[1] scan_out[2] scan_out[3]} \
+  {under u_port1}  {gmii1_* scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_out[4] scan_out[5] scan_out[6] scan_out[7]} \
+  {under u_port2}  {gmii2_* scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_out[8] scan_out[9] scan_out[10] scan_out[11]} \
+  {under u_port3}  {gmii3_* scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 set under_margin 10.0
 set pin_layers_horizontal {Metal3}
 set pin_layers_vertical {Metal2 Metal4}
 
 # Regions of the floorplan for density reports: name, box
-set regions {
-  north_strip  {0 1170 5200 1300}
-  south_strip  {0 0 5200 20}
-  west_end     {0 20 45 1170}
-}
+set regions [list \
+  north_strip [list 0 [expr {$block_height - $north_height}] $block_width $block_height] \
+  south_strip [list 0 0 $block_width $south_height] \
+  west_end    [list 0 $south_height $end_gap [expr {$block_height - $north_height}]]]
 set utilization_target 62.0
 set utilization_tolerance 5.0
 
@@ -61,6 +79,7 @@ set rail_width 0.44
 set strap_layer TopMetal1
 set strap_width 10.0
 set strap_pitch 64.0
+set rail_via_columns 4
 set strap_offset blocks
 set supply_pins {
   VDD      VDD power

@@ -6,8 +6,21 @@ set block_masters {}
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp}
 
 # Floorplan outline
-set die_area {0 0 1270 1150}
-set core_area {0 0 1270 1150}
+# Choose an outline in SLICE_OUTLINE, by name or as its three figures: width, height and the
+# height of band S, in um. Widths stay 54 um above a multiple of the 64 um strap pitch, so that
+# copies 10 um apart, mirrored or not, keep the top's strap grid. The macros, bands, pins and
+# regions follow from these figures.
+set outlines {
+  planned {1270 1150 281.22}
+  grown   {1462 1342 361.22}
+}
+set outline [expr {[info exists ::env(SLICE_OUTLINE)] ? $::env(SLICE_OUTLINE) : "planned"}]
+if {[dict exists $outlines $outline]} {
+  set outline [dict get $outlines $outline]
+}
+lassign $outline slice_width slice_height band_s_height
+set die_area [list 0 0 $slice_width $slice_height]
+set core_area $die_area
 
 # Routing tracks: layer, x pitch, y pitch
 # Give Metal1 to Metal5 the cells' own grid, 0.48 um across and 0.42 um up.
@@ -22,13 +35,22 @@ set tracks {
 set signal_layers Metal1-Metal5
 
 # Macros: instance pattern, x, y, orientation
-set macros {
-  *u_fb_e.*    0.0   958.66  R0
-  *u_fb_p.*    0.0   529.0   MX
-  *u_desc.*    0.0   410.0   R0
-  *u_gl_a.*    0.0   10.0    MX
-  *u_gl_b.*    606.0 10.0    MX
-}
+# The gate lists stand 10 um above the south edge, u_desc closes band S with u_fb_p on top
+# of it, and u_fb_e is flush with the north edge, so band M takes the rest of the height.
+set gate_list_height 118.78
+set buffer_height 191.34
+set gate_list_y 10.0
+set band_s_bottom [expr {$gate_list_y + $gate_list_height}]
+set descriptor_y [expr {$band_s_bottom + $band_s_height}]
+set buffer_p_y [expr {$descriptor_y + 119.0}]
+set band_m_bottom [expr {$buffer_p_y + $buffer_height}]
+set buffer_e_y [expr {$slice_height - $buffer_height}]
+set macros [list \
+  *u_fb_e.* 0.0   $buffer_e_y   R0 \
+  *u_fb_p.* 0.0   $buffer_p_y   MX \
+  *u_desc.* 0.0   $descriptor_y R0 \
+  *u_gl_a.* 0.0   $gate_list_y  MX \
+  *u_gl_b.* 606.0 $gate_list_y  MX]
 
 # Keep-outs
 # Rows stop 2 um short of every SRAM, and a gap under 15 um between two SRAMs, or between
@@ -37,20 +59,21 @@ set macro_halo 2.0
 set channel_limit 15.0
 
 # Pins: edge and stretch in um, then port patterns
-set pin_regions {
-  top:794-1270     {core_clk core_rst_n time_ns* rd_* csr_*}
-  bottom:1203-1270 {gmii_* scan_* test_mode}
-}
+# The logic column starts 10 um east of the wide SRAMs, and the GMII gap east of u_gl_b.
+set column_x 794
+set gap_x 1203
+set pin_regions [list \
+  top:$column_x-$slice_width  {core_clk core_rst_n time_ns* rd_* csr_*} \
+  bottom:$gap_x-$slice_width  {gmii_* scan_* test_mode}]
 set pin_layers_horizontal {Metal3}
 set pin_layers_vertical {Metal2 Metal4}
 
 # Regions of the floorplan for density reports: name, box
-set regions {
-  band_m        {0 720.34 784.48 958.66}
-  band_s        {0 128.78 1270 410}
-  logic_column  {794 410 1270 1150}
-  gmii_gap      {1203 0 1270 128.78}
-}
+set regions [list \
+  band_m       [list 0 $band_m_bottom 784.48 $buffer_e_y] \
+  band_s       [list 0 $band_s_bottom $slice_width $descriptor_y] \
+  logic_column [list $column_x $descriptor_y $slice_width $slice_height] \
+  gmii_gap     [list $gap_x 0 $slice_width $band_s_bottom]]
 set utilization_target 67.0
 set utilization_tolerance 5.0
 
@@ -61,6 +84,7 @@ set rail_width 0.44
 set strap_layer TopMetal1
 set strap_width 10.0
 set strap_pitch 64.0
+set rail_via_columns 4
 set strap_offset 27.0
 set memory_strap_layer Metal5
 set memory_strap_width 2.0
@@ -98,6 +122,28 @@ set memory_clock_advance 0.5
 # Placement density, and depth in um of the band that holds SRAM capture registers
 set place_density 0.70
 set capture_depth 12.0
+
+# Clock tree: sinks per leaf, leaf span in um, skew limit in ns, and the buffer of an SRAM's own branch
+set cts_cluster_size 8
+set cts_cluster_diameter 60.0
+set cts_max_skew 0.15
+set memory_clock_buffer sg13g2_buf_4
+
+# Repair after the tree: margins in ns
+set setup_margin 0.0
+set hold_margin 0.05
+
+# Global route: capacity kept back by layer, and the antenna diode with its margin in percent
+# Metal1 keeps as much back as Metal2, since the rails and the cells' pins fill it.
+set route_adjustments {
+  Metal1 0.65
+  Metal2 0.65
+  Metal3 0.5
+  Metal4 0.15
+  Metal5 0.15
+}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
 
 # Reports: endpoints under this slack are listed by unit, in ns
 set report_slack 0.8

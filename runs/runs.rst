@@ -49,3 +49,13 @@ repair. Area is the cell area without macros.
      - not routed
      - top cells only
      - ``trial_placement.rst``
+   * - slice outline try H, 1,462 x 1,342 um
+     - tx_port
+     - global route
+     - +0.72 (after the tree)
+     - 0.000
+     - +0.07
+     - 70 tracks
+     - not routed
+     - see record
+     - ``slice_outline.rst``

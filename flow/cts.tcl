@@ -1,0 +1,76 @@
+# Clock tree
+
+source flow/setup.tcl
+read_db $build/placed.odb
+read_sdc constraints/$level/func.sdc
+schedule_memory_clocks
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers
+set block [ord::get_db_block]
+
+# Build the tree
+# Clusters hold at most 8 sinks, the kit's fanout limit, which binds clock nets too.
+# The SRAM clock pins keep their scheduled advance as built skew.
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -max_skew $cts_max_skew -latency_as_skew
+
+# Give each SRAM clock pin a branch of its own
+# A pin that shares its net with registers gets a buffer of its own, since the read margin
+# rests on that pin's schedule alone.
+set memory_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $memory_masters} {
+    lappend memory_pins [$inst findITerm A_CLK]
+  }
+}
+foreach iterm $memory_pins {
+  set net [$iterm getNet]
+  set loads 0
+  foreach other [$net getITerms] {
+    if {[$other isInputSignal]} {
+      incr loads
+    }
+  }
+  set name [[$iterm getInst] getName]/A_CLK
+  if {$loads > 1} {
+    insert_buffer -buffer_cell $memory_clock_buffer -load_pins [get_pins $name] \
+      -buffer_name [[$iterm getInst] getName]_clock -net_name [[$iterm getInst] getName]_clock
+    puts "Split $name from a net of $loads loads"
+  } else {
+    puts "Clock of $name has a net of its own, [$net getName]"
+  }
+}
+
+# Time against the built tree
+# Reading the constraints again with the tree in place moves the port budgets to the
+# registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc constraints/$level/func.sdc
+estimate_parasitics -placement
+
+# Report the SRAM schedule against the registers
+set register_mean [mean_clock_arrival core_clk]
+foreach iterm $memory_pins {
+  set name [[$iterm getInst] getName]/A_CLK
+  set arrival [get_property [get_pins $name] arrival_max_rise]
+  puts [format "Clock at %s: %.3f ns, %.3f ns ahead of the registers" $name $arrival [expr {$register_mean - $arrival}]]
+}
+puts [format "Mean register clock arrival %.3f ns" $register_mean]
+
+# Repair setup, then hold with a margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# Report the result
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_design_area
+
+# Save the stage
+write_db $build/cts.odb
+write_def $build/cts.def
