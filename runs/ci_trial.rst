@@ -1,0 +1,40 @@
+CI trial of the mutant commit
+=============================
+
+``.ci/run`` ran on a clean checkout of commit d67d0ba with an empty HOME
+(without the locked folder beside it, so the lock check printed N/A). All
+eight steps passed. Excerpts of the sign-off reports::
+
+  N/A   lock         there is no ../shared/lock, so nothing was compared
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  bench        13 of 13 items passed, 300 s
+  OPEN  mutants      1 of 2 items passed, 586 s
+          fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent); see build/signoff/tx_port.function/mutants/mutants.csv [open
+  figures: bench_cycles_per_frame=84 bench_gate_open_latency_cycles=7
+  SIGNOFF PARTIAL tx_port (not signed off): 2 passed; open: mutants; not applicable: lock; not run: coverage, gatesim, size, equiv, rtl, structure, cr
+  N/A   lock         there is no ../shared/lock, so nothing was compared
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  bench        14 of 14 items passed, 281 s
+  OPEN  mutants      1 of 2 items passed, 934 s
+          fail all: 60 % (at least 85), 18 of 30 caught (2 others proved equivalent, 1 set aside); see build/signoff/tsn_tx.function/mutants/mutants.c
+  figures: bench_cycles_per_frame=84 bench_gate_open_latency_cycles=7
+  SIGNOFF PARTIAL tsn_tx (not signed off): 2 passed; open: mutants; not applicable: lock; not run: coverage, gatesim, size, equiv, rtl, structure, cro
+  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   placement    an early run judges only taps, and this kit needs none
+  PASS  exceptions   3 of 3 items passed, 9 s
+  PASS  constrained  19 of 19 items passed, 9 s
+  PASS  sdc          23 of 23 items passed, 9 s
+  figures: timed_endpoints=8018 exceptions=10 excepted_endpoints=848 max_delays_ns=8
+  SIGNOFF PARTIAL tsn_tx (not signed off): 3 passed; not applicable: lock, placement; not run: design, bench, coverage, mutants, gatesim, size, equiv,
+  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   placement    an early run judges only taps, and this kit needs none
+  PASS  exceptions   3 of 3 items passed, 64 s
+  PASS  constrained  19 of 19 items passed, 64 s
+  PASS  sdc          22 of 22 items passed, 64 s
+  figures: timed_endpoints=42297 exceptions=6 excepted_endpoints=10754 max_delays_ns=8
+  SIGNOFF PARTIAL tx_port (not signed off): 3 passed; not applicable: lock, placement; not run: design, bench, coverage, mutants, gatesim, size, equiv
+
+The mutant shortfall stands in the open-items list. The commit after it
+(22d1231) changed the flow's grid and added the clock tree and global route
+stages; the flow, early and floorplan steps were run again on it and passed,
+the function steps were not.
