@@ -4,6 +4,9 @@ BUILD ?= build
 LEVELS := tx_port tsn_tx
 RTL := $(wildcard rtl/*.sv)
 VIEWER := QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
+PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
+MEMORIES := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
@@ -14,7 +17,7 @@ include model/model.mk
 # Keep every stage's database
 .SECONDARY:
 
-.PHONY: all synth floorplan place cts groute views pictures reports check ci-flow check-floorplan versions clean
+.PHONY: all synth floorplan place cts groute route gds views pictures reports check ci-flow check-floorplan versions clean
 
 all: place pictures reports check
 
@@ -37,7 +40,7 @@ $(BUILD)/%/scan.odb: $(BUILD)/%/floorplan.odb flow/scan.tcl $(FLOW_COMMON)
 $(BUILD)/%/grid.odb: $(BUILD)/%/scan.odb flow/grid.tcl $(FLOW_COMMON)
 	$(call layout,$*,grid)
 
-$(BUILD)/%/placed.odb: $(BUILD)/%/grid.odb flow/place.tcl flow/stitch.tcl $(FLOW_COMMON) constraints/%/func.sdc
+$(BUILD)/%/placed.odb: $(BUILD)/%/grid.odb flow/place.tcl flow/spares.tcl flow/stitch.tcl $(FLOW_COMMON) constraints/%/func.sdc
 	$(call layout,$*,place)
 
 $(BUILD)/%/cts.odb: $(BUILD)/%/placed.odb flow/cts.tcl $(FLOW_COMMON) constraints/%/func.sdc
@@ -46,17 +49,34 @@ $(BUILD)/%/cts.odb: $(BUILD)/%/placed.odb flow/cts.tcl $(FLOW_COMMON) constraint
 $(BUILD)/%/groute.odb: $(BUILD)/%/cts.odb flow/groute.tcl $(FLOW_COMMON) constraints/%/func.sdc
 	$(call layout,$*,groute)
 
+$(BUILD)/%/final.odb: $(BUILD)/%/groute.odb flow/route.tcl $(FLOW_COMMON) constraints/%/func.sdc
+	$(call layout,$*,route)
+
 $(BUILD)/%/timing.rpt: $(BUILD)/%/placed.odb flow/report.tcl $(FLOW_COMMON)
 	$(call layout,$*,report)
 
-# Slice views for the top, one corner per session
-$(BUILD)/tx_port/views/tx_port.lef $(BUILD)/tx_port/views/tx_port_slow.lib &: $(BUILD)/tx_port/placed.odb flow/abstract.tcl flow/setup.tcl flow/tx_port.tcl
+# GDS merge of a routed level, with the slices' own GDS at the top
+LEVEL_GDS = $(KIT)/gds/sg13g2_stdcell.gds $(foreach memory,$(MEMORIES),$(KIT)/gds/$(memory).gds) \
+  $(if $(filter tsn_tx,$(1)),$(BUILD)/tx_port/final.gds)
+LEVEL_LEF = $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(foreach memory,$(MEMORIES),$(KIT)/lef/$(memory).lef) \
+  $(if $(filter tsn_tx,$(1)),$(BUILD)/tx_port/views/tx_port.lef)
+
+$(BUILD)/tx_port/final.gds: $(BUILD)/tx_port/final.odb flow/gds.py
+$(BUILD)/tsn_tx/final.gds: $(BUILD)/tsn_tx/final.odb $(BUILD)/tx_port/final.gds flow/gds.py
+
+$(BUILD)/%/final.gds:
+	$(PYTHON) flow/gds.py --def $(BUILD)/$*/final.def --tech $(KIT)/sg13g2.lyt --top $* --out $@ \
+	  $(foreach file,$(call LEVEL_LEF,$*),--lef $(file)) $(foreach file,$(call LEVEL_GDS,$*),--gds $(file)) \
+	  > $(BUILD)/$*/gds.log 2>&1 || { tail -5 $(BUILD)/$*/gds.log; exit 1; }
+
+# Slice views for the top from the routed slice, one corner per session
+$(BUILD)/tx_port/views/tx_port.lef $(BUILD)/tx_port/views/tx_port_slow.lib &: $(BUILD)/tx_port/final.odb flow/abstract.tcl flow/setup.tcl flow/tx_port.tcl
 	$(call timing_view,tx_port,slow)
 
-$(BUILD)/tx_port/views/tx_port_fast.lib: $(BUILD)/tx_port/placed.odb flow/abstract.tcl flow/setup.tcl flow/tx_port.tcl
+$(BUILD)/tx_port/views/tx_port_fast.lib: $(BUILD)/tx_port/final.odb flow/abstract.tcl flow/setup.tcl flow/tx_port.tcl
 	$(call timing_view,tx_port,fast)
 
-$(BUILD)/tx_port/views/tx_port_typ.lib: $(BUILD)/tx_port/placed.odb flow/abstract.tcl flow/setup.tcl flow/tx_port.tcl
+$(BUILD)/tx_port/views/tx_port_typ.lib: $(BUILD)/tx_port/final.odb flow/abstract.tcl flow/setup.tcl flow/tx_port.tcl
 	$(call timing_view,tx_port,typ)
 
 views: $(foreach corner,slow fast typ,$(BUILD)/tx_port/views/tx_port_$(corner).lib)
@@ -67,17 +87,25 @@ floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
 cts: $(foreach level,$(LEVELS),cts-$(level))
 groute: $(foreach level,$(LEVELS),groute-$(level))
+route: $(foreach level,$(LEVELS),route-$(level))
+gds: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
 
 # Targets by level
 define level_targets
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) groute-$(1) check-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) groute-$(1) route-$(1) gds-$(1) check-$(1) spares-$(1) clock-report-$(1)
 synth-$(1): $(BUILD)/$(1)/synth.v
 floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
 place-$(1): $(BUILD)/$(1)/placed.odb
 cts-$(1): $(BUILD)/$(1)/cts.odb
 groute-$(1): $(BUILD)/$(1)/groute.odb $(BUILD)/$(1)/groute.png
+route-$(1): $(BUILD)/$(1)/final.odb
+gds-$(1): $(BUILD)/$(1)/final.gds
 check-$(1): $(BUILD)/$(1)/placed.odb scripts/check_floorplan.tcl
 	set -o pipefail; LEVEL=$(1) BUILD=$(BUILD) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO' | tee $(BUILD)/$(1)/check_floorplan.txt
+spares-$(1): $(BUILD)/$(1)/placed.odb scripts/spare_map.tcl
+	set -o pipefail; LEVEL=$(1) BUILD=$(BUILD) STAGE=placed openroad -exit -no_init -no_splash scripts/spare_map.tcl 2>&1 | grep -v '^\[INFO' | tee $(BUILD)/$(1)/spare_map.log
+clock-report-$(1): $(BUILD)/$(1)/cts.odb scripts/clock_report.tcl
+	set -o pipefail; LEVEL=$(1) BUILD=$(BUILD) STAGE=cts openroad -exit -no_init -no_splash scripts/clock_report.tcl 2>&1 | grep -v '^\[INFO' | tee $(BUILD)/$(1)/clock_report.log
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
 

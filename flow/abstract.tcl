@@ -1,14 +1,13 @@
 # Block views for the level above
 
 source flow/setup.tcl
-read_db $build/placed.odb
+read_db $build/final.odb
 
 # Time the slice without port drivers
 set ::block_view 1
+set ::clock_tree_built 1
 read_sdc constraints/$level/func.sdc
-schedule_memory_clocks
-source $platform/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
 # Write the outline and this corner's timing view
 # The outline is the same at every corner, so only the slow session writes it.

@@ -92,6 +92,30 @@ foreach first [concat $boxes $edges] {
 }
 puts "Blocked $channels narrow channels"
 
+# Thin the cells at the pin corners of the SRAMs
+# An SRAM whose east edge stands inside the die gets a partial blockage around the corner on its
+# pin edge, since its data pins and the band's traffic into the logic column meet there.
+if {[info exists corner_density]} {
+  foreach inst $macro_instances {
+    set box [$inst getBBox]
+    if {[$box xMax] + $limit >= [$die xMax]} continue
+    set pin_y 0
+    foreach iterm [$inst getITerms] {
+      if {[string match A_DOUT* [[$iterm getMTerm] getName]]} {
+        set pin_y [[$iterm getBBox] yMin]
+      }
+    }
+    set x1 [expr {[$box xMax] - round($corner_west * $units)}]
+    set x2 [expr {[$box xMax] + round($corner_east * $units)}]
+    set edge_y [expr {$pin_y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] : [$box yMax]}]
+    set y1 [expr {$edge_y - round($corner_band * $units)}]
+    set y2 [expr {$edge_y + round($corner_band * $units)}]
+    set blockage [odb::dbBlockage_create $block $x1 [expr {max($y1, [$die yMin])}] $x2 [expr {min($y2, [$die yMax])}]]
+    $blockage setMaxDensity $corner_density
+    puts "Thinned the pin corner of [$inst getName] to $corner_density%"
+  }
+}
+
 # Find ports by name patterns
 proc matching_ports {block patterns} {
   set names {}
@@ -127,7 +151,21 @@ foreach {region patterns} $pin_regions {
   puts "Pins on $region: [llength $names]"
   set_io_pin_constraint -pin_names $names -region $region
 }
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+
+# Keep pins out from under the straps
+# The via stacks at the rails along the north and south edges would short a pin placed
+# under a strap, so each strap's stretch of those edges, with a track of margin, is closed.
+set offset [expr {$strap_offset eq "blocks" ? [block_strap_offset $block] : $strap_offset}]
+set excluded {}
+set die_width [expr {[$die xMax] / double($units)}]
+for {set x [expr {fmod($offset, $strap_pitch / 2.0)}]} {$x < $die_width} {set x [expr {$x + $strap_pitch / 2.0}]} {
+  foreach edge {top bottom} {
+    set x1 [expr {max(0, $x - $strap_width / 2.0 - 1)}]
+    set x2 [expr {min($die_width, $x + $strap_width / 2.0 + 1)}]
+    lappend excluded -exclude [format "%s:%.2f-%.2f" $edge $x1 $x2]
+  }
+}
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical {*}$excluded
 
 # Save the stage
 write_db $build/floorplan.odb

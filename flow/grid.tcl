@@ -14,31 +14,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Take the strap offset from the slices
-# Read the centres of the slices' own straps, which must share one offset on the top's pitch,
-# or the top's straps would miss some of them.
 if {$strap_offset eq "blocks"} {
-  set offsets {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getName] ne "VDD"} continue
-      foreach shape [$iterm getGeometries] {
-        lassign $shape layer box
-        if {[$layer getName] eq $strap_layer && [$box dy] > [$box dx]} {
-          set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
-          lappend offsets [expr {fmod($centre, $strap_pitch)}]
-        }
-      }
-    }
-  }
-  set offsets [lsort -unique -real [lmap offset $offsets {format %.3f $offset}]]
-  if {[llength $offsets] != 1} {
-    error "slice straps do not share one offset on a $strap_pitch um pitch: $offsets"
-  }
-  set strap_offset [lindex $offsets 0]
-  if {$strap_offset < $strap_width} {
-    set strap_offset [expr {$strap_offset + $strap_pitch}]
-  }
+  set strap_offset [block_strap_offset $block]
   puts "Straps follow the slices at offset $strap_offset um"
 }
 

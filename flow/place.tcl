@@ -53,6 +53,9 @@ foreach memory [$block getInsts] {
 # Place for timing
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Add the spare cells
+source flow/spares.tcl
+
 # Stitch the chains and settle the cells
 source flow/stitch.tcl
 global_placement -incremental -timing_driven -routability_driven -density $place_density

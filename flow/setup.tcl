@@ -47,3 +47,34 @@ proc schedule_memory_clocks {} {
   set_clock_latency -$memory_clock_advance $pins
   puts "Scheduled [llength $pins] SRAM clock pins $memory_clock_advance ns ahead"
 }
+
+# Find the offset of the slices' own straps
+# Read the centres of the placed slices' straps, which must share one offset on the top's pitch,
+# or the top's straps would miss some of them.
+proc block_strap_offset {block} {
+  global strap_layer strap_pitch strap_width
+  set units [$block getDbUnitsPerMicron]
+  set offsets {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] ne "VDD"} continue
+      foreach shape [$iterm getGeometries] {
+        lassign $shape layer box
+        if {[$layer getName] eq $strap_layer && [$box dy] > [$box dx]} {
+          set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+          lappend offsets [expr {fmod($centre, $strap_pitch)}]
+        }
+      }
+    }
+  }
+  set offsets [lsort -unique -real [lmap offset $offsets {format %.3f $offset}]]
+  if {[llength $offsets] != 1} {
+    error "slice straps do not share one offset on a $strap_pitch um pitch: $offsets"
+  }
+  set offset [lindex $offsets 0]
+  if {$offset < $strap_width} {
+    set offset [expr {$offset + $strap_pitch}]
+  }
+  return $offset
+}

@@ -116,5 +116,23 @@ set memory_clock_advance 0.0
 set place_density 0.70
 set capture_depth 12.0
 
+# Spare cells: share of the cell area made and the least kept in percent, reach from every
+# flop, largest grid pitch and cluster box in um, the cluster's flops and gates, ties and their
+# fanout, and the clock and reset synchronizer that the flops take
+# The clusters are made at 2.5% of the cell area, so that they stay above 2% once the tree and
+# repair have grown the logic.
+set spare_share 2.5
+set spare_share_least 2.0
+set spare_reach 150.0
+set spare_pitch 200.0
+set spare_box 30.0
+set spare_flop sg13g2_sdfrbp_1
+set spare_flops 2
+set spare_gates {nand2 nand2 nor2 nor2 nand3 nor3 a21oi o21ai mux2 mux4 xor2 inv buf}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
+set spare_clock core_clk
+set spare_reset_sync u_core_reset
+
 # Reports: endpoints under this slack are listed by unit, in ns
 set report_slack 0.8

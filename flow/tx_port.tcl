@@ -9,12 +9,13 @@ set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 # Choose an outline in SLICE_OUTLINE, by name or as its three figures: width, height and the
 # height of band S, in um. Widths stay 54 um above a multiple of the 64 um strap pitch, so that
 # copies 10 um apart, mirrored or not, keep the top's strap grid. The macros, bands, pins and
-# regions follow from these figures.
+# regions follow from these figures. The grown outline is the default, since the planned one
+# does not route with the slice's cell area.
 set outlines {
   planned {1270 1150 281.22}
   grown   {1462 1342 361.22}
 }
-set outline [expr {[info exists ::env(SLICE_OUTLINE)] ? $::env(SLICE_OUTLINE) : "planned"}]
+set outline [expr {[info exists ::env(SLICE_OUTLINE)] ? $::env(SLICE_OUTLINE) : "grown"}]
 if {[dict exists $outlines $outline]} {
   set outline [dict get $outlines $outline]
 }
@@ -57,6 +58,14 @@ set macros [list \
 # an SRAM and the die edge, is blocked, since cells there have no room for their wires.
 set macro_halo 2.0
 set channel_limit 15.0
+
+# Thin placement at the SRAM corners that face the logic column, where pins turn east
+# Box reaching west and east of the SRAM's east edge, and north and south of its pin edge, in um,
+# and the density allowed there in percent.
+set corner_west 80.0
+set corner_east 80.0
+set corner_band 70.0
+set corner_density 50.0
 
 # Pins: edge and stretch in um, then port patterns
 # The logic column starts 10 um east of the wide SRAMs, and the GMII gap east of u_gl_b.
@@ -120,8 +129,26 @@ set scan_tail_exclude {*meta*}
 set memory_clock_advance 0.5
 
 # Placement density, and depth in um of the band that holds SRAM capture registers
-set place_density 0.70
+set place_density 0.58
 set capture_depth 12.0
+
+# Spare cells: share of the cell area made and the least kept in percent, reach from every
+# flop, largest grid pitch and cluster box in um, the cluster's flops and gates, ties and their
+# fanout, and the clock and reset synchronizer that the flops take
+# The clusters are made at 2.5% of the cell area, so that they stay above 2% once the tree and
+# repair have grown the logic.
+set spare_share 2.5
+set spare_share_least 2.0
+set spare_reach 150.0
+set spare_pitch 200.0
+set spare_box 30.0
+set spare_flop sg13g2_sdfrbp_1
+set spare_flops 2
+set spare_gates {nand2 nand2 nor2 nor2 nand3 nor3 a21oi o21ai mux2 mux4 xor2 inv buf}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
+set spare_clock core_clk
+set spare_reset_sync u_reset
 
 # Clock tree: sinks per leaf, leaf span in um, skew limit in ns, and the buffer of an SRAM's own branch
 set cts_cluster_size 8
@@ -136,10 +163,10 @@ set hold_margin 0.05
 # Global route: capacity kept back by layer, and the antenna diode with its margin in percent
 # Metal1 keeps as much back as Metal2, since the rails and the cells' pins fill it.
 set route_adjustments {
-  Metal1 0.65
-  Metal2 0.65
-  Metal3 0.5
-  Metal4 0.15
+  Metal1 0.6
+  Metal2 0.55
+  Metal3 0.45
+  Metal4 0.1
   Metal5 0.15
 }
 set antenna_diode sg13g2_antennanp
@@ -147,3 +174,8 @@ set antenna_margin 10
 
 # Reports: endpoints under this slack are listed by unit, in ns
 set report_slack 0.8
+
+# Detailed route: fill cells, router passes and antenna repair rounds
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_iterations 64
+set antenna_rounds 3

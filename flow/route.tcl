@@ -1,0 +1,62 @@
+# Detailed route
+
+source flow/setup.tcl
+read_db $build/groute.odb
+read_guides $build/groute.guide
+set ::clock_tree_built 1
+read_sdc constraints/$level/func.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers
+set block [ord::get_db_block]
+
+# Fill the rows before routing
+# Fill cells only, since the kit's decap cells are not wanted here, and placed ahead of the
+# router they come out clean.
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# Route and repair antennas
+# Each repair round adds diodes on the routed wires and routes the touched nets again.
+detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+  -droute_end_iter $route_iterations -verbose 1
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+  if {[check_antennas -report_file $build/antenna_route.rpt] == 0} break
+  puts "Antenna repair round $round"
+  remove_fillers
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+    -droute_end_iter $route_iterations -verbose 1
+}
+check_antennas -report_file $build/antenna_route.rpt
+
+# Count what the router left
+set violations [detailed_route_num_drvs]
+set open_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    incr open_nets
+    puts "Unrouted net [$net getName]"
+  }
+}
+puts "Router violations $violations, unrouted nets $open_nets"
+
+# Time the routed layout at this corner
+# Read the written parasitics back, so that the figures are those that a later session sees.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final_$corner.spef
+read_spef $build/final_$corner.spef
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_design_area
+
+# Save the stage
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+write_verilog -include_pwr_gnd $build/final_pg.v
