@@ -14,6 +14,9 @@ timing_view = LEVEL=$(1) BUILD=$(BUILD) THREADS=$(THREADS) CORNER=$(2) laypnr -e
 # Simulation of a testbench file list: $(call simulate,FILELIST,TOP,SEED)
 simulate = poppy sim -f $(1) --top $(2) --seed $(3)
 
+# Four-state simulation with the kit's functional memory and cell models: $(call simulate_kit,FILELIST,TOP,SEED)
+simulate_kit = poppy sim -f $(1) --top $(2) --seed $(3) -DFUNCTIONAL -nospecify --threads 1 --build-threads 1
+
 # Tool versions
 versions:
 	gatesyn --version
