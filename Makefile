@@ -123,6 +123,39 @@ reports: $(foreach level,$(LEVELS),$(BUILD)/$(level)/timing.rpt)
 
 check: $(foreach level,$(LEVELS),check-$(level))
 
+# Scan chain flush of a level's netlist, by default the routed one
+# The top's slice copies are simulated from the slice's own netlist.
+NETLIST_tx_port = $(or $(NETLIST),$(BUILD)/tx_port/final.v)
+NETLIST_tsn_tx = $(or $(NETLIST),$(BUILD)/tsn_tx/final.v) $(or $(SLICE_NETLIST),$(BUILD)/tx_port/final.v)
+
+.PHONY: scan-flush-tx_port scan-flush-tsn_tx
+scan-flush-tx_port scan-flush-tsn_tx: scan-flush-%:
+	set -o pipefail; THREADS=$(THREADS) python3 scripts/scan_flush.py --top $* --out $(BUILD)/$*/scan_flush $(NETLIST_$*) 2>&1 | tee $(BUILD)/$*/scan_flush.txt
+
+# Four-state check that no control output is unknown once the resets end
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+RESET_X_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
+  $(foreach size,256x48 256x64 512x64,$(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v) \
+  $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  -v $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  -v $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  tb/reset_x_tb.sv
+
+reset-x-check:
+	mkdir -p $(BUILD)/reset_x
+	printf '%s\n' $(RESET_X_FILES) > $(BUILD)/reset_x/rtl.f
+	set -o pipefail; $(call simulate_kit,$(BUILD)/reset_x/rtl.f,reset_x_tb,1) 2>&1 | tee $(BUILD)/reset_x/rtl.txt
+	grep -q '^RESET X CHECK PASS' $(BUILD)/reset_x/rtl.txt
+
+# The same check on the netlists, by default the routed ones
+RESET_X_NETLISTS = $(NETLIST_tsn_tx)
+
+reset-x-check-netlist:
+	mkdir -p $(BUILD)/reset_x
+	printf '%s\n' $(RESET_X_NETLISTS) $(filter-out rtl/%,$(RESET_X_FILES)) > $(BUILD)/reset_x/netlist.f
+	set -o pipefail; $(call simulate_kit,$(BUILD)/reset_x/netlist.f,reset_x_tb,1) 2>&1 | tee $(BUILD)/reset_x/netlist.txt
+	grep -q '^RESET X CHECK PASS' $(BUILD)/reset_x/netlist.txt
+
 # Steps as the continuous integration names them
 ci-flow: place views reports pictures
 check-floorplan: check
