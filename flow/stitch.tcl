@@ -1,5 +1,19 @@
 # Scan chain stitching by location
 
+# Tell whether a flop's reset pin is driven by logic rather than tied
+proc flop_has_reset {inst} {
+  set iterm [$inst findITerm RESET_B]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set scan_names [dict values $scan_masters]
@@ -82,12 +96,15 @@ dict for {clock indices} $chains_by_clock {
       set members [lreverse $members]
     }
 
-    # Keep a synchronizer's first stage off the end of a chain
+    # End the chain on a flop that the reset clears
+    # A flop whose reset pin is tied holds an unknown state until it is clocked, and the scan
+    # output would show it. A synchronizer's first stage never ends a chain either.
     set last [expr {[llength $members] - 1}]
-    while {$last > 0 && [string match $scan_tail_exclude [[lindex $members $last] getName]]} {
-      set members [lreplace $members [expr {$last - 1}] $last [lindex $members $last] [lindex $members [expr {$last - 1}]]]
-      incr last -1
+    for {set candidate $last} {$candidate > 0} {incr candidate -1} {
+      set flop [lindex $members $candidate]
+      if {[flop_has_reset $flop] && ![string match $scan_tail_exclude [$flop getName]]} break
     }
+    set members [concat [lreplace $members $candidate $candidate] [list [lindex $members $candidate]]]
     dict set chain_members $index $members
   }
 }

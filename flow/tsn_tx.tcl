@@ -134,5 +134,33 @@ set spare_tie_fanout 8
 set spare_clock core_clk
 set spare_reset_sync u_core_reset
 
+# Clock tree: sinks per leaf, leaf span in um, skew limit in ns, and the buffer of an SRAM's own branch
+set cts_cluster_size 8
+set cts_cluster_diameter 60.0
+set cts_max_skew 0.15
+set memory_clock_buffer sg13g2_buf_4
+
+# Repair after the tree: margins in ns
+set setup_margin 0.0
+set hold_margin 0.05
+
+# Global route: capacity kept back by layer, and the antenna diode with its margin in percent
+# The north strip carries the read data, read requests, register bus and time trunk east and
+# west on the horizontal layers, and few cells need pin access there, so those layers keep little back.
+set route_adjustments {
+  Metal1 0.3
+  Metal2 0.55
+  Metal3 0.2
+  Metal4 0.1
+  Metal5 0.1
+}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+
+# Detailed route: fill cells, router passes and antenna repair rounds
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_iterations 64
+set antenna_rounds 3
+
 # Reports: endpoints under this slack are listed by unit, in ns
 set report_slack 0.8

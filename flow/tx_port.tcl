@@ -75,7 +75,7 @@ set pin_regions [list \
   top:$column_x-$slice_width  {core_clk core_rst_n time_ns* rd_* csr_*} \
   bottom:$gap_x-$slice_width  {gmii_* scan_* test_mode}]
 set pin_layers_horizontal {Metal3}
-set pin_layers_vertical {Metal2 Metal4}
+set pin_layers_vertical {Metal2}
 
 # Regions of the floorplan for density reports: name, box
 set regions [list \
