@@ -60,6 +60,11 @@ source flow/spares.tcl
 source flow/stitch.tcl
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 
+# Buffer the ports
+# Every input and output gets a buffer at its pin, so that the level above sees one known
+# load and drive on each.
+buffer_ports -inputs -outputs
+
 # Repair slew, load and setup
 estimate_parasitics -placement
 repair_design

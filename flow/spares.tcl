@@ -313,7 +313,7 @@ proc tie_pins {prefix iterms x y} {
   set ties {}
   for {set start 0} {$start < [llength $iterms]} {incr start $spare_tie_fanout} {
     set tie [spare_cell $tie_master ${prefix}_tie[llength $ties] $x $y]
-    set net [odb::dbNet_create $block [$tie getName]]
+    set net [odb::dbNet_create $block [$tie getName]_low]
     foreach iterm [$tie getITerms] {
       if {[$iterm isOutputSignal]} {
         odb::dbITerm_connect $iterm $net

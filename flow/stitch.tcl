@@ -1,17 +1,33 @@
 # Scan chain stitching by location
 
 # Tell whether a flop's reset pin is driven by logic rather than tied
+# Follow buffers and inverters back, since synthesis may buffer a tie of high fanout.
 proc flop_has_reset {inst} {
   set iterm [$inst findITerm RESET_B]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+  if {$iterm eq "NULL"} {
     return 0
   }
-  foreach driver [[$iterm getNet] getITerms] {
-    if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver_inst ""
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        set driver_inst [$driver getInst]
+      }
+    }
+    if {$driver_inst eq ""} {
+      return 1
+    }
+    set master [[$driver_inst getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
       return 0
     }
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+      return 1
+    }
+    set net [[$driver_inst findITerm A] getNet]
   }
-  return 1
+  return 0
 }
 
 set block [ord::get_db_block]
@@ -179,6 +195,17 @@ dict for {index members} $chain_members {
   foreach inst $drivers {
     remove_unloaded $inst
   }
-  $scan_out connect $previous
+  # Gate the scan output with the scan enable
+  # In the functional mode the last flop may hold data that no reset clears, and the gate
+  # keeps its unknown state and its toggling off the pin.
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] scan_out_gate_$index]
+  lassign [[lindex $members end] getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  odb::dbITerm_connect [$gate findITerm A] $previous
+  odb::dbITerm_connect [$gate findITerm B] [[$block findBTerm $scan_enable] getNet]
+  set gated [odb::dbNet_create $block scan_out_gated_$index]
+  odb::dbITerm_connect [$gate findITerm X] $gated
+  $scan_out connect $gated
   puts "Chain $index: [llength $members] flops, from [[lindex $members 0] getName] to [[lindex $members end] getName]"
 }

@@ -335,7 +335,7 @@ foreach inst [$block getInsts] {
 set stitched 0
 set complete 0
 
-# Follow a net through buffers and inverters to the scan inputs and ports it reaches
+# Follow a net through buffers, inverters and the scan output gates to the scan inputs and ports it reaches
 proc scan_loads {net} {
   set found {}
   set pending [list $net]
@@ -350,7 +350,7 @@ proc scan_loads {net} {
       set master [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SCD"} {
         lappend found flop $inst
-      } elseif {[regexp {_(buf|inv|dlygate)} $master]} {
+      } elseif {[regexp {_(buf|inv|dlygate)} $master] || ([string match scan_out_gate_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A")} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend pending [$output getNet]

@@ -295,6 +295,8 @@ class Design:
                     raise NetlistError(f"{module_name}: scan input of {instance} is open")
             elif BUFFERS.match(cell):
                 net = bit_map["A"]
+            elif cell == "sg13g2_and2_1" and instance.startswith("scan_out_gate_"):
+                net = bit_map["A"]
             elif INVERTERS.match(cell):
                 inverted = not inverted
                 net = bit_map["A"]
