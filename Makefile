@@ -88,7 +88,7 @@ place: $(foreach level,$(LEVELS),place-$(level))
 cts: $(foreach level,$(LEVELS),cts-$(level))
 groute: $(foreach level,$(LEVELS),groute-$(level))
 route: $(foreach level,$(LEVELS),route-$(level))
-gds: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
+gds: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) views
 
 # Targets by level
 define level_targets
@@ -121,7 +121,7 @@ $(BUILD)/%/groute.png: $(BUILD)/%/groute.odb flow/picture.tcl
 # Reports and floorplan checks
 reports: $(foreach level,$(LEVELS),$(BUILD)/$(level)/timing.rpt)
 
-check: $(foreach level,$(LEVELS),check-$(level))
+check: $(foreach level,$(LEVELS),check-$(level) spares-$(level))
 
 # Scan chain flush of a level's netlist, by default the routed one
 # The top's slice copies are simulated from the slice's own netlist.
@@ -157,7 +157,7 @@ reset-x-check-netlist:
 	grep -q '^RESET X CHECK PASS' $(BUILD)/reset_x/netlist.txt
 
 # Steps as the continuous integration names them
-ci-flow: place views reports pictures
+ci-flow: gds views reports pictures
 check-floorplan: check
 
 clean:

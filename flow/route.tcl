@@ -60,3 +60,23 @@ write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
 write_verilog -include_pwr_gnd $build/final_pg.v
+
+# Refuse a layout that the open items do not cover
+# A router violation, an unrouted net or negative slack stops the flow unless signoff/pending
+# lists it under the level's key.
+set listed {}
+set file [open signoff/pending]
+foreach line [split [read $file] \n] {
+  if {[regexp {^(\S+)\s} $line -> key]} {
+    lappend listed $key
+  }
+}
+close $file
+if {($violations > 0 || $open_nets > 0) && "$level.route" ni $listed} {
+  error "$violations router violations and $open_nets unrouted nets, not listed as $level.route"
+}
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+if {($setup < 0 || $hold < 0) && "$level.slack" ni $listed} {
+  error [format "setup %.3f ns and hold %.3f ns at the %s corner, not listed as %s.slack" $setup $hold $corner $level]
+}

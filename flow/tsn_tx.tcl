@@ -47,7 +47,8 @@ foreach {copy orientation} {0 R0 1 R0 2 MY 3 MY} {
 }
 
 # Keep-outs
-set macro_halo 2.0
+# Rows stop 4 um short of every slice, as in the slice around its SRAMs.
+set macro_halo 4.0
 set channel_limit 15.0
 
 # Pins: edge and stretch in um, or the south pins of a slice widened by a margin, then port patterns

@@ -54,9 +54,11 @@ set macros [list \
   *u_gl_b.* 606.0 $gate_list_y  MX]
 
 # Keep-outs
-# Rows stop 2 um short of every SRAM, and a gap under 15 um between two SRAMs, or between
-# an SRAM and the die edge, is blocked, since cells there have no room for their wires.
-set macro_halo 2.0
+# Rows stop 4 um short of every SRAM, since at 2 um the cells' n-wells came closer to the
+# SRAM's own than the kit's rule on p-well width between n-wells of different nets allows
+# (920 of rule NW.b1). A gap under 15 um between two SRAMs, or between an SRAM and the die
+# edge, is blocked, since cells there have no room for their wires.
+set macro_halo 4.0
 set channel_limit 15.0
 
 # Thin placement at the SRAM corners that face the logic column, where pins turn east
