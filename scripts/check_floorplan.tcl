@@ -393,10 +393,38 @@ foreach {index clock} $scan_chains {
 check {$complete == [llength $scan_chains] / 2} "$complete of [expr {[llength $scan_chains] / 2}] chains stitched"
 check {$stitched == $scan_flops} "$stitched of $scan_flops scan flops on chains"
 if {[info exists slice_chains]} {
+
+  # Follow a net through buffers to the pins it reaches, or back to its driving pin
+  proc pins_through_buffers {net direction} {
+    set pins {}
+    set pending [list $net]
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set buffer [regexp {_buf_} [[$inst getMaster] getName]]
+        if {$direction eq "forward" && [$iterm isInputSignal]} {
+          if {$buffer} {
+            lappend pending [[$inst findITerm X] getNet]
+          } else {
+            lappend pins [[$iterm getMTerm] getName]
+          }
+        } elseif {$direction eq "back" && [$iterm isOutputSignal]} {
+          if {$buffer} {
+            lappend pending [[$inst findITerm A] getNet]
+          } else {
+            lappend pins [[$iterm getMTerm] getName]
+          }
+        }
+      }
+    }
+    return $pins
+  }
+
   set through 0
   for {set index 0} {$index < $slice_chains} {incr index} {
-    set in_pins [lmap iterm [[[$block findBTerm "scan_in\[$index\]"] getNet] getITerms] {[$iterm getMTerm] getName}]
-    set out_pins [lmap iterm [[[$block findBTerm "scan_out\[$index\]"] getNet] getITerms] {[$iterm getMTerm] getName}]
+    set in_pins [pins_through_buffers [[$block findBTerm "scan_in\[$index\]"] getNet] forward]
+    set out_pins [pins_through_buffers [[$block findBTerm "scan_out\[$index\]"] getNet] back]
     if {[lsearch -glob $in_pins scan_in*] >= 0 && [lsearch -glob $out_pins scan_out*] >= 0} {
       incr through
     }

@@ -58,3 +58,48 @@ name = "tx_port"
 lef = "build/tx_port/views/tx_port.lef"
 gds = "build/tx_port/final.gds"
 lib = { slow = "build/tx_port/views/tx_port_slow.lib", typical = "build/tx_port/views/tx_port_typ.lib", fast = "build/tx_port/views/tx_port_fast.lib" }
+
+# structure
+[[allow]]
+what = "constant_output"
+names = ["axi_arsize", "axi_arburst", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]"]
+reason = "every read is an INCR burst of 64-bit beats and at most 16 beats, so size, burst type and the upper length bits are fixed"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.meta", "u_core_reset.sync"]
+modes = ["func"]
+reason = "the raw core reset, released through the top's core-clock synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset.meta", "u_reg_reset.sync"]
+modes = ["func"]
+reason = "the raw register-port reset, released through the register-clock synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_port*.core_rst_n"]
+modes = ["func"]
+reason = "the raw core reset runs to each slice, which releases it through its own synchronizer, checked at the slice's level"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.acknowledge", "u_bridge.request"]
+reason = "request and acknowledge toggles of the register port handshake between reg_clk and core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.hold_addr", "u_bridge.hold_we", "u_bridge.hold_wdata", "u_bridge.hold_rdata", "u_bridge.hold_err"]
+reason = "held fields of the register transfer, taken only after the synchronized request or acknowledge toggle shows them stable"
+
+[[crossing]]
+scheme = "static"
+from = ["u_port*.scan_out"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "each slice gates its scan outputs with scan_en, which the functional mode holds at 0"

@@ -61,3 +61,17 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# structure
+[[allow]]
+what = "unread_input"
+names = ["rd_rlast"]
+reason = "the slice counts each burst's beats from its length, so the last flag carries nothing it needs"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset.meta", "u_reset.sync"]
+modes = ["func"]
+reason = "the raw core reset, asserted without a clock and released through the slice's own synchronizer"
