@@ -60,14 +60,18 @@ source flow/spares.tcl
 source flow/stitch.tcl
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 
-# Buffer the ports
+# Buffer the ports and repair slew and load with the test controls live
 # Every input and output gets a buffer at its pin, so that the level above sees one known
-# load and drive on each.
+# load and drive on each. The functional constraints hold scan_en and test_mode constant,
+# and both commands leave constant nets alone, so the case analysis is lifted for them.
+set test_controls [get_ports -quiet {scan_en test_mode}]
+unset_case_analysis $test_controls
 buffer_ports -inputs -outputs
-
-# Repair slew, load and setup
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 $test_controls
+
+# Repair setup
 repair_timing -setup
 detailed_placement
 check_placement

@@ -195,17 +195,25 @@ dict for {index members} $chain_members {
   foreach inst $drivers {
     remove_unloaded $inst
   }
-  # Gate the scan output with the scan enable
+  # Gate the scan output with the scan enable, and buffer it at the pin
   # In the functional mode the last flop may hold data that no reset clears, and the gate
-  # keeps its unknown state and its toggling off the pin.
+  # keeps its unknown state and its toggling off the pin. Gate and buffer stand at the pin,
+  # so that the flop's own net, which repair sees in the functional mode, takes the distance.
+  set x [[$scan_out getBBox] xMin]
+  set y [[$scan_out getBBox] yMin]
   set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] scan_out_gate_$index]
-  lassign [[lindex $members end] getLocation] x y
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
   odb::dbITerm_connect [$gate findITerm A] $previous
   odb::dbITerm_connect [$gate findITerm B] [[$block findBTerm $scan_enable] getNet]
   set gated [odb::dbNet_create $block scan_out_gated_$index]
   odb::dbITerm_connect [$gate findITerm X] $gated
-  $scan_out connect $gated
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] scan_out_buffer_$index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  odb::dbITerm_connect [$buffer findITerm A] $gated
+  set driven [odb::dbNet_create $block scan_out_driven_$index]
+  odb::dbITerm_connect [$buffer findITerm X] $driven
+  $scan_out connect $driven
   puts "Chain $index: [llength $members] flops, from [[lindex $members 0] getName] to [[lindex $members end] getName]"
 }

@@ -107,6 +107,7 @@ set scan_chains {
 set scan_strip_height 40.0
 set scan_tail_exclude {*meta*}
 set scan_out_gate sg13g2_and2_1
+set scan_out_buffer sg13g2_buf_4
 
 # Scan ports below this index pass straight to the slices
 set slice_chains 16

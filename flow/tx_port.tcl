@@ -127,6 +127,7 @@ set scan_chains {
 set scan_strip_height 40.0
 set scan_tail_exclude {*meta*}
 set scan_out_gate sg13g2_and2_1
+set scan_out_buffer sg13g2_buf_4
 
 # Clock schedule before the tree: SRAM clock pins ahead of the registers, in ns
 set memory_clock_advance 0.5
