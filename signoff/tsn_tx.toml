@@ -103,3 +103,10 @@ from = ["u_port*.scan_out"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "each slice gates its scan outputs with scan_en, which the functional mode holds at 0"
+
+# scan stitched in the layout flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by place after the first global placement, with the scan outputs gated by scan_en"

@@ -75,3 +75,10 @@ from = ["core_rst_n"]
 to = ["u_reset.meta", "u_reset.sync"]
 modes = ["func"]
 reason = "the raw core reset, asserted without a clock and released through the slice's own synchronizer"
+
+# scan stitched in the layout flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by place after the first global placement, with the scan outputs gated by scan_en"
