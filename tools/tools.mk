@@ -23,3 +23,48 @@ versions:
 	laypnr --version
 	poppy --version
 	eqcheck --version
+
+# Flat timing of the top over the slices' netlists: $(call flat_timing,CORNER,MODE,CONSTRAINTS,FOLDER)
+flat_timing = CORNER=$(1) MODE=$(2) CONSTRAINTS=$(3) FIGURES=$(4)/$(1)_$(2).txt BUILD=$(BUILD) \
+  timeout 1800 laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(4)/$(1)_$(2).log scripts/flat_timing.tcl > /dev/null
+
+# Equivalence of a level's netlist with its RTL: $(call equivalence,LEVEL,NETLIST,FOLDER,RESULT)
+# The reference is written from the RTL, tsn_pkg first, with the slice as a black box at the top.
+# Scan outputs leave both sides and scan_en is held low, because the chains stitched after synthesis
+# change the netlist only under scan_en. Registers are free in mode replace, since the RTL's
+# unreachable case defaults are x and the synthesis used them as don't care. The control rule is
+# off, because the spare flops have no partner in the RTL and the top has two clocks.
+comma := ,
+EQUIVALENCE_LIBS = $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach memory,$(MEMORIES),$(KIT)/lib/$(memory)_slow_1p08V_125C.lib)
+EQUIVALENCE_RTL = rtl/tsn_pkg.sv $(filter-out rtl/tsn_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+EQUIVALENCE_BOXES_tx_port =
+EQUIVALENCE_BOXES_tsn_tx = --blackbox tx_port
+EQUIVALENCE_CLOCKS_tx_port = core_clk
+EQUIVALENCE_CLOCKS_tsn_tx = core_clk reg_clk
+EQUIVALENCE_WALL = 1800
+yaml_list = [$(subst ' ','$(comma) ',$(foreach item,$(1),'$(item)'))]
+
+equivalence = rm -rf $(3) $(4) && mkdir -p $(3)/in && \
+  echo "Writing the reference of $(1) from the RTL" && \
+  gatesyn ref --top $(1) $(EQUIVALENCE_BOXES_$(1)) $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) --remove-port scan_out \
+    --findings $(3)/in/ref.findings -o $(3)/in/ref.v $(EQUIVALENCE_RTL) > $(3)/ref.log 2>&1 && \
+  echo "Copying $(2) without its scan outputs" && \
+  sed -e 's/^ output \(\[[0-9]*:0\] \)\{0,1\}scan_out;$$/ wire \1scan_out;/' -e '/^    scan_out,$$/d' $(2) > $(3)/in/net.v && \
+  printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
+    "verilog_design1_top: '$(1)'" "verilog_design2_top: '$(1)'" "liberty_files: $(call yaml_list,$(EQUIVALENCE_LIBS))" \
+    "coarse_cells: true" "mode: replace" "golden_x: dont_care" "clock: $(call yaml_list,$(EQUIVALENCE_CLOCKS_$(1)))" \
+    "constants: {scan_en: 0}" "control_rule: off" "threads: $(THREADS)" "budget_wall_s: $(EQUIVALENCE_WALL)" \
+    "report_json: 'report.json'" "log_file: 'eqcheck.log'" > $(3)/job.yaml && \
+  echo "Proving $(2) equal to the RTL" && \
+  start=$$(date +%s) && \
+  status=$$(cd -P $(3) && timeout $$(($(EQUIVALENCE_WALL) + 120)) eqcheck --config job.yaml > eqcheck.out 2>&1; echo $$?) && \
+  { echo "Equivalence of $(1): $(2) against the RTL"; \
+    grep -m 1 -o 'Verdict: .*' $(3)/eqcheck.out || echo "Verdict: none"; \
+    echo "Exit $$status after $$(($$(date +%s) - start)) s"; \
+    if [ "$$status" -eq 0 ]; then echo "EQUIVALENCE PASS"; else echo "EQUIVALENCE FAIL"; fi; } > $(4) && \
+  cat $(4) && [ "$$status" -eq 0 ]
+
+# Equivalence of each level's routed netlist, or of NETLIST, with its RTL
+.PHONY: eqcheck-tx_port eqcheck-tsn_tx
+eqcheck-tx_port eqcheck-tsn_tx: eqcheck-%:
+	$(call equivalence,$*,$(or $(NETLIST),$(BUILD)/$*/final.v),$(BUILD)/$*/eqcheck,$(BUILD)/$*/eqcheck.txt)
