@@ -174,3 +174,25 @@ docs:
 # Checks of every landing
 ci:
 	scripts/ci_checks.sh
+
+# Flat timing of the top over its slices' netlists, one session for each corner and mode
+FLAT_CORNERS := slow fast typ
+FLAT_MODES := func shift
+FLAT_CONSTRAINTS ?= constraints/tsn_tx
+FLAT_FOLDER = $(BUILD)/tsn_tx/flat_timing
+
+.PHONY: flat-timing
+flat-timing:
+	rm -rf $(FLAT_FOLDER)
+	mkdir -p $(FLAT_FOLDER)
+	for corner in $(FLAT_CORNERS); do \
+	  for mode in $(FLAT_MODES); do \
+	    echo "Flat timing at the $$corner corner in $$mode mode"; \
+	    $(call flat_timing,$${corner},$${mode},$(FLAT_CONSTRAINTS),$(FLAT_FOLDER)); \
+	    status=$$?; \
+	    echo "$$corner $$mode $$status" >> $(FLAT_FOLDER)/sessions.txt; \
+	    grep -h 'Setup WNS' $(FLAT_FOLDER)/$${corner}_$$mode.log || echo "  no totals, exit $$status"; \
+	  done; \
+	done
+	python3 scripts/flat_timing_table.py --folder $(FLAT_FOLDER) --out $(BUILD)/tsn_tx/flat_timing.txt \
+	  --corners $(FLAT_CORNERS) --modes $(FLAT_MODES)
