@@ -175,6 +175,22 @@ docs:
 ci:
 	scripts/ci_checks.sh
 
+# Sign-off of every level from a clean build, slice first, then the project's own checks
+# Every step runs, and the target fails at the end if any of them failed.
+.PHONY: signoff
+signoff:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
+	$(MAKE) gds
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(THREADS) || status=1; \
+	done; \
+	for target in check flat-timing reset-x-check reset-x-check-netlist \
+	  $(foreach level,$(LEVELS),scan-flush-$(level) clock-report-$(level) eqcheck-$(level)); do \
+	  $(MAKE) $$target || status=1; \
+	done; \
+	exit $$status
+
 # Flat timing of the top over its slices' netlists, one session for each corner and mode
 FLAT_CORNERS := slow fast typ
 FLAT_MODES := func shift

@@ -63,6 +63,11 @@ cat "${ci_logs}/function_tsn_tx.out"
 # layout flow at full size, as far as it reaches
 step flow make -s ci-flow
 
+# routed netlists against the RTL
+for level in tx_port tsn_tx; do
+  step "eqcheck_${level}" make -s "eqcheck-${level}"
+done
+
 # constraints and taps on the placed layouts
 for level in tx_port tsn_tx; do
   step "early_${level}" signoff_step "${ci_logs}/early_${level}.log" \
