@@ -171,6 +171,16 @@ docs:
 	  python3 -m docutils --halt=warning $$file $(BUILD)/doc/$$(basename $$file .rst).html || exit 1; \
 	done
 
+# Supply feed points of the routed levels for the IR-drop check, committed in signoff/
+# The chip's TopMetal2 straps run east-west 150 um apart and land on every TopMetal1 strap.
+FEED_PITCH := 150
+.PHONY: power-sources
+power-sources: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def)
+	for level in $(LEVELS); do \
+	  python3 scripts/power_sources.py --def $(BUILD)/$$level/final.def --pitch $(FEED_PITCH) \
+	    --out signoff/$$level.power.toml || exit 1; \
+	done
+
 # Checks of every landing
 ci:
 	scripts/ci_checks.sh

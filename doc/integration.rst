@@ -93,6 +93,12 @@ The block's static IR drop is held within 3% per rail from its TopMetal1
 straps to its cells, 1% in the top and 2% in the slices. Your grid's drop down
 to the straps comes on top of that.
 
+The drop is checked with the supply fed only where your TopMetal2 straps land.
+The check assumes east-west TopMetal2 straps 150 um apart, the first 75 um
+above the block's south edge, each with vias onto every full-height TopMetal1
+strap of its net. Keep your TopMetal2 pitch at 150 um or finer over the block,
+or the figures in the sign-off record do not hold.
+
 AXI interconnect
 ================
 

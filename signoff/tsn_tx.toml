@@ -1,4 +1,4 @@
-include = "signoff/tsn_tx.limits.toml"
+include = ["signoff/tsn_tx.limits.toml", "signoff/tsn_tx.power.toml"]
 design = "design.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = "signoff/tx_port.limits.toml"
+include = ["signoff/tx_port.limits.toml", "signoff/tx_port.power.toml"]
 design = "designs/tx_port.json"
 
 [files]
