@@ -7,6 +7,11 @@ read_db $build/final.odb
 set ::block_view 1
 set ::clock_tree_built 1
 read_sdc constraints/$level/func.sdc
+
+# Keep the test paths in the view
+# The functional constraints hold scan_en and test_mode at 0, which would leave the scan
+# outputs without arcs, and the top could then time no shift path through a slice.
+unset_case_analysis [get_ports {scan_en test_mode}]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
 # Write the outline and this corner's timing view
