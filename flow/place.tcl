@@ -67,6 +67,19 @@ global_placement -incremental -timing_driven -routability_driven -density $place
 set test_controls [get_ports -quiet {scan_en test_mode}]
 unset_case_analysis $test_controls
 buffer_ports -inputs -outputs
+
+# Keep the port buffers through later repair
+# Setup repair takes out buffers that it finds on no failing path, which left six register
+# port inputs of the top driving logic at their pins.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+}
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 $test_controls
