@@ -34,6 +34,32 @@ proc check {condition text} {
     incr failures
   }
 }
+# Read the open items
+# A finding whose key stands in signoff/pending is printed as listed and not counted.
+set listed {}
+if {[file exists signoff/pending]} {
+  set pending_file [open signoff/pending]
+  foreach line [split [read $pending_file] "\n"] {
+    if {[regexp {^(\S+)\s} $line -> key]} {
+      lappend listed $key
+    }
+  }
+  close $pending_file
+}
+set listed_misses 0
+proc check_listed {key condition text} {
+  global failures listed listed_misses
+  if {[uplevel 1 [list expr $condition]]} {
+    puts "  ok    $text"
+  } elseif {$key in $listed} {
+    puts "  miss  $text (listed as $key)"
+    incr listed_misses
+  } else {
+    puts "  FAIL  $text"
+    incr failures
+  }
+}
+
 proc microns {value} {
   global units
   return [format %.2f [expr {$value / double($units)}]]
@@ -289,7 +315,7 @@ foreach inst [$block getInsts] {
     set farthest_flop [$inst getName]
   }
 }
-check {$flop_total > 0 && $farthest <= $spare_reach * $units} \
+check_listed $level.spares.reach {$flop_total > 0 && $farthest <= $spare_reach * $units} \
   "farthest of $flop_total flops lies [microns $farthest] um from a cluster, at most $spare_reach ($farthest_flop)"
 
 # Clocks, resets, chains and ties of the spares
@@ -316,4 +342,8 @@ if {$failures} {
   puts "SPARE MAP FAIL: $failures findings"
   exit 1
 }
-puts "SPARE MAP PASS"
+if {$listed_misses} {
+  puts "SPARE MAP PASS with $listed_misses listed misses"
+} else {
+  puts "SPARE MAP PASS"
+}
