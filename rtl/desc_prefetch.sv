@@ -407,7 +407,7 @@ module desc_prefetch
   end
 
   // Check that frame fetch waits for each descriptor before asking again
-  assert property (@(posedge clk) disable iff (flush) ff_desc_req |-> !ff_pending && !read1_ff && !read2_ff && desc_avail[ff_desc_req_q])
+  assert property (@(posedge clk) disable iff (!rst_n || flush) ff_desc_req |-> !ff_pending && !read1_ff && !read2_ff && desc_avail[ff_desc_req_q])
     else $error("descriptor taken while another is pending or none is cached");
 
   // Keep the descriptor after the head in registers too, so that the head follows frame_done

@@ -375,7 +375,7 @@ module frame_fetch
     );
 
     // Check that every beat belongs to a tracked burst
-    assert property (@(posedge clk) disable iff (flush) beat_valid[b] |-> !track_empty[b] || write_valid[b])
+    assert property (@(posedge clk) disable iff (!rst_n || flush) beat_valid[b] |-> !track_empty[b] || write_valid[b])
       else $error("frame beat without a burst");
 
     // write staged beats unless the MAC merge reads

@@ -75,9 +75,9 @@ module staging_fifo
   assign empty = (count == '0);
 
   // Check that no word is lost or invented
-  assert property (@(posedge clk) disable iff (clear) push && !pop |-> count != CW'(DEPTH))
+  assert property (@(posedge clk) disable iff (!rst_n || clear) push && !pop |-> count != CW'(DEPTH))
     else $error("%m overflow");
-  assert property (@(posedge clk) disable iff (clear) pop |-> count != '0)
+  assert property (@(posedge clk) disable iff (!rst_n || clear) pop |-> count != '0)
     else $error("%m underflow");
 
 endmodule
