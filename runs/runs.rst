@@ -4,7 +4,9 @@ Runs
 Each row is one run of the flow that decided something. Slack is at the slow
 corner (1.08 V, 125 C) with 5% on-chip variation in the functional mode,
 with ideal clocks before the clock tree. Hold at placement is before any hold
-repair. Area is the cell area without macros.
+repair. Area is the cell area without macros. Rows from detailed routing are
+timed with the parasitics that the routing stage extracted, with the clock
+tree in place.
 
 .. list-table::
    :header-rows: 1
@@ -59,3 +61,23 @@ repair. Area is the cell area without macros.
      - not routed
      - see record
      - ``slice_outline.rst``
+   * - first route, grown outline
+     - tx_port
+     - detailed route
+     - +0.92
+     - 0.000
+     - +0.12
+     - 2 tracks over adjusted capacity, none short of tracks
+     - 0
+     - 826,076
+     - ``first_route.rst``
+   * - first route, grown outline
+     - tsn_tx
+     - detailed route
+     - +2.18
+     - 0.000
+     - +0.24
+     - 8 tracks over adjusted capacity, none short of tracks
+     - 0
+     - top cells only
+     - ``first_route.rst``

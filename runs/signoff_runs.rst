@@ -1,0 +1,69 @@
+Whole sign-off runs
+===================
+
+Each level was run whole once on the layout of commit ef13b0f (the build of
+that flow, slice first, then the top, both started side by side), and the
+checks that the later commits touch were run again with ``--only`` on the
+layout of commit 41aa686. Neither level is signed off.
+
+Slice (tx_port), whole run
+--------------------------
+
+Verdict: ``SIGNOFF FAIL tx_port (not signed off): 21 passed; failed: equiv,
+rtl, structure, crossings, drc, electrical; open: mutants``.
+
+Passed: lock, design, size, placement, grid, antenna, parasitics, corners,
+slack (39 items), clocks, constrained, exceptions, sdc, routing, LVS, bench,
+coverage, macros, power, gate simulation (20 runs) and IR drop (fed over the
+strap pins, before the feed points were set). Excerpts of the failures:
+
+.. code-block:: text
+
+   fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": rd_rlast
+   fail unlisted/func: 2 crossings with no [[crossing]] entry: core_rst_n (asynchronous) to u_reset.sync
+   fail outputs: 4 of 95 outputs differ from the synthesised netlist: scan_out[0] ... scan_out[3]
+   fail port_buffers: 4 ports meet logic with no buffer or pad between: scan_out[0] ... scan_out[3]
+   fail rule/M1.e: 6 of '5.16. M1.e Min. space of Metal1 lines ...' at (423.84, 489.90) in tx_port ...
+   fail rule/NW.b1: 920 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um'
+   fail all: 76.667 % (at least 85), 23 of 30 caught
+
+The rows now stop 4 um short of the SRAMs, and the NW.b1 count did not
+change, so its cause is not the row halo. All 920 markers lie on the long
+edges of the SRAMs, and the cause is not found yet. The unread input, the
+crossing, the scan listing and the scan output buffers were mended in the
+configuration and the flow. On the layout of 41aa686, ``--only
+electrical,structure,equiv`` passed structure and equivalence and failed
+electrical on five SRAM byte-mask pins of ``u_desc`` (slew 0.632 ns against
+0.595 ns), which the dont-touch port buffers of that commit brought in.
+
+Top (tsn_tx), whole run
+-----------------------
+
+The run reached every check but DRC before this record was written. Passed:
+lock, size, design, placement, antenna, grid, parasitics, slack (45 items),
+corners, exceptions, clocks, sdc, power, bench, routing, macros, IR drop
+(over the strap pins), coverage. Failures and their fixes:
+
+=========================================================  ===========================================
+Finding                                                    State
+=========================================================  ===========================================
+9 fixed AXI outputs, 106 unlisted crossings                listed with reasons; passes on 41aa686
+scan outputs and registers differ from synthesis           scan listed as inserted; passes on 41aa686
+slew on scan output gates and slice test_mode pins         gates and buffers at the pins; passes
+16 slice scan outputs unconstrained                        views keep the scan arcs; passes on 41aa686
+6 register-port inputs without a port buffer               port buffers kept; passes on 41aa686
+mutants: run regs of the bench failed unmutated            bench mended; 25 of 30 caught since
+gate simulation: an assertion fired in reset               assertions disabled in reset (8ade45a)
+LVS: the slice is not signed off, its inside unknown        open until the slice passes
+=========================================================  ===========================================
+
+After the assertion change, gate simulation of the top passed 18 of 20 runs.
+Run ``regs`` seed 10 failed in both netlists from two random start states:
+
+.. code-block:: text
+
+   ERROR 19393 ns: OPER_LIST_LEN after a write (080a) reads 0000019a, expected 00000000
+
+That run is the bench before its last change, and the cause is not found
+yet. Flat timing, equivalence in the project's own form, the scan flush and
+the four-state check are recorded in ``first_route.rst`` and the README.
