@@ -12,6 +12,10 @@ Slice (tx_port), whole run
 Verdict: ``SIGNOFF FAIL tx_port (not signed off): 21 passed; failed: equiv,
 rtl, structure, crossings, drc, electrical; open: mutants``.
 
+Its figures (``runs/signoff.csv``): setup slack +0.692 ns and hold slack
++0.014 ns over every mode and corner, 25.8 mW in the workload, 824,494 um2
+of cells, 42,877 timed endpoints.
+
 Passed: lock, design, size, placement, grid, antenna, parasitics, corners,
 slack (39 items), clocks, constrained, exceptions, sdc, routing, LVS, bench,
 coverage, macros, power, gate simulation (20 runs) and IR drop (fed over the
@@ -39,7 +43,8 @@ electrical on five SRAM byte-mask pins of ``u_desc`` (slew 0.632 ns against
 Top (tsn_tx), whole run
 -----------------------
 
-The run reached every check but DRC before this record was written. Passed:
+The run reached every check but DRC, and was stopped in DRC to free the
+machine for the CI trial, so it has no verdict. Passed:
 lock, size, design, placement, antenna, grid, parasitics, slack (45 items),
 corners, exceptions, clocks, sdc, power, bench, routing, macros, IR drop
 (over the strap pins), coverage. Failures and their fixes:
