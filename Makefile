@@ -49,7 +49,7 @@ $(BUILD)/%/cts.odb: $(BUILD)/%/placed.odb flow/cts.tcl $(FLOW_COMMON) constraint
 $(BUILD)/%/groute.odb: $(BUILD)/%/cts.odb flow/groute.tcl $(FLOW_COMMON) constraints/%/func.sdc
 	$(call layout,$*,groute)
 
-$(BUILD)/%/final.odb: $(BUILD)/%/groute.odb flow/route.tcl $(FLOW_COMMON) constraints/%/func.sdc
+$(BUILD)/%/final.odb: $(BUILD)/%/groute.odb flow/route.tcl scripts/pending.tcl $(FLOW_COMMON) constraints/%/func.sdc
 	$(call layout,$*,route)
 
 $(BUILD)/%/timing.rpt: $(BUILD)/%/placed.odb flow/report.tcl $(FLOW_COMMON)
@@ -100,9 +100,9 @@ cts-$(1): $(BUILD)/$(1)/cts.odb
 groute-$(1): $(BUILD)/$(1)/groute.odb $(BUILD)/$(1)/groute.png
 route-$(1): $(BUILD)/$(1)/final.odb
 gds-$(1): $(BUILD)/$(1)/final.gds
-check-$(1): $(BUILD)/$(1)/placed.odb scripts/check_floorplan.tcl
+check-$(1): $(BUILD)/$(1)/placed.odb scripts/check_floorplan.tcl scripts/pending.tcl
 	set -o pipefail; LEVEL=$(1) BUILD=$(BUILD) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO' | tee $(BUILD)/$(1)/check_floorplan.txt
-spares-$(1): $(BUILD)/$(1)/placed.odb scripts/spare_map.tcl
+spares-$(1): $(BUILD)/$(1)/placed.odb scripts/spare_map.tcl scripts/pending.tcl
 	set -o pipefail; LEVEL=$(1) BUILD=$(BUILD) STAGE=placed openroad -exit -no_init -no_splash scripts/spare_map.tcl 2>&1 | grep -v '^\[INFO' | tee $(BUILD)/$(1)/spare_map.log
 clock-report-$(1): $(BUILD)/$(1)/cts.odb scripts/clock_report.tcl
 	set -o pipefail; LEVEL=$(1) BUILD=$(BUILD) STAGE=cts openroad -exit -no_init -no_splash scripts/clock_report.tcl 2>&1 | grep -v '^\[INFO' | tee $(BUILD)/$(1)/clock_report.log

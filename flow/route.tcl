@@ -64,19 +64,13 @@ write_verilog -include_pwr_gnd $build/final_pg.v
 # Refuse a layout that the open items do not cover
 # A router violation, an unrouted net or negative slack stops the flow unless signoff/pending
 # lists it under the level's key.
-set listed {}
-set file [open signoff/pending]
-foreach line [split [read $file] \n] {
-  if {[regexp {^(\S+)\s} $line -> key]} {
-    lappend listed $key
-  }
-}
-close $file
-if {($violations > 0 || $open_nets > 0) && "$level.route" ni $listed} {
+source scripts/pending.tcl
+set listed [read_pending signoff/pending]
+if {($violations > 0 || $open_nets > 0) && ![dict exists $listed $level.route]} {
   error "$violations router violations and $open_nets unrouted nets, not listed as $level.route"
 }
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-if {($setup < 0 || $hold < 0) && "$level.slack" ni $listed} {
+if {($setup < 0 || $hold < 0) && ![dict exists $listed $level.slack]} {
   error [format "setup %.3f ns and hold %.3f ns at the %s corner, not listed as %s.slack" $setup $hold $corner $level]
 }

@@ -23,18 +23,8 @@ set units [$block getDbUnitsPerMicron]
 set tolerance [expr {round(0.005 * $units)}]
 
 # Read the misses that the open-items list names
-set listed [dict create]
-if {[file exists signoff/pending]} {
-  set pending_file [open signoff/pending]
-  foreach line [split [read $pending_file] "\n"] {
-    set line [string trim $line]
-    if {$line eq "" || [string index $line 0] eq "#"} {
-      continue
-    }
-    dict set listed [lindex $line 0] [string trim [string range $line [string length [lindex $line 0]] end]]
-  }
-  close $pending_file
-}
+source scripts/pending.tcl
+set listed [read_pending signoff/pending]
 
 # Count and print findings
 # A finding whose key stands in signoff/pending is printed as listed and not counted.

@@ -24,34 +24,16 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
 # Count and print findings
-set failures 0
-proc check {condition text} {
-  global failures
-  if {[uplevel 1 [list expr $condition]]} {
-    puts "  ok    $text"
-  } else {
-    puts "  FAIL  $text"
-    incr failures
-  }
-}
-# Read the open items
 # A finding whose key stands in signoff/pending is printed as listed and not counted.
-set listed {}
-if {[file exists signoff/pending]} {
-  set pending_file [open signoff/pending]
-  foreach line [split [read $pending_file] "\n"] {
-    if {[regexp {^(\S+)\s} $line -> key]} {
-      lappend listed $key
-    }
-  }
-  close $pending_file
-}
+source scripts/pending.tcl
+set listed [read_pending signoff/pending]
+set failures 0
 set listed_misses 0
-proc check_listed {key condition text} {
+proc check {condition text {key ""}} {
   global failures listed listed_misses
   if {[uplevel 1 [list expr $condition]]} {
     puts "  ok    $text"
-  } elseif {$key in $listed} {
+  } elseif {$key ne "" && [dict exists $listed $key]} {
     puts "  miss  $text (listed as $key)"
     incr listed_misses
   } else {
@@ -315,8 +297,9 @@ foreach inst [$block getInsts] {
     set farthest_flop [$inst getName]
   }
 }
-check_listed $level.spares.reach {$flop_total > 0 && $farthest <= $spare_reach * $units} \
-  "farthest of $flop_total flops lies [microns $farthest] um from a cluster, at most $spare_reach ($farthest_flop)"
+check {$flop_total > 0 && $farthest <= $spare_reach * $units} \
+  "farthest of $flop_total flops lies [microns $farthest] um from a cluster, at most $spare_reach ($farthest_flop)" \
+  $level.spares.reach
 
 # Clocks, resets, chains and ties of the spares
 puts "Connections"
