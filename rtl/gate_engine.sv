@@ -87,6 +87,7 @@ module gate_engine
   logic                   running;
   logic                   oper_list;
   logic                   computed;
+  logic                   reset_open;
   logic [63:0]            extend_limit;
   logic                   extend_always;
   logic [63:0]            now_time;
@@ -448,6 +449,11 @@ module gate_engine
     end
   end
 
+  // Open every gate below while the reset is low, so that a simulation that
+  // starts with the reset already asserted still clocks each gated register
+  // into its reset value.
+  assign reset_open = !rst_n;
+
   // hold the computation's operands and results, each group on its own clock gate
   assign now_time_we = gate_en & (fsm_step | lead_now);
   assign work_we = fsm_run & ((state == S_CHANGE_GAP) | (state == S_STEP_REST));
@@ -457,35 +463,35 @@ module gate_engine
 
   clock_gate u_now_gate (
     .clk(clk),
-    .enable(now_time_we),
+    .enable(reset_open || now_time_we),
     .scan_en(scan_en),
     .gated_clk(now_clk)
   );
 
   clock_gate u_work_gate (
     .clk(clk),
-    .enable(work_we),
+    .enable(reset_open || work_we),
     .scan_en(scan_en),
     .gated_clk(work_clk)
   );
 
   clock_gate u_gap_gate (
     .clk(clk),
-    .enable(gap_we),
+    .enable(reset_open || gap_we),
     .scan_en(scan_en),
     .gated_clk(gap_clk)
   );
 
   clock_gate u_change_gate (
     .clk(clk),
-    .enable(change_we),
+    .enable(reset_open || change_we),
     .scan_en(scan_en),
     .gated_clk(change_clk)
   );
 
   clock_gate u_extend_gate (
     .clk(clk),
-    .enable(extend_we),
+    .enable(reset_open || extend_we),
     .scan_en(scan_en),
     .gated_clk(extend_clk)
   );
@@ -649,14 +655,14 @@ module gate_engine
 
   clock_gate u_current_gate (
     .clk(clk),
-    .enable(current_we),
+    .enable(reset_open || current_we),
     .scan_en(scan_en),
     .gated_clk(current_clk)
   );
 
   clock_gate u_current_remaining_gate (
     .clk(clk),
-    .enable(current_remaining_we),
+    .enable(reset_open || current_remaining_we),
     .scan_en(scan_en),
     .gated_clk(current_remaining_clk)
   );
@@ -706,7 +712,7 @@ module gate_engine
 
   clock_gate u_oper_gate (
     .clk(clk),
-    .enable(swap),
+    .enable(reset_open || swap),
     .scan_en(scan_en),
     .gated_clk(oper_clk)
   );
@@ -869,7 +875,7 @@ module gate_engine
 
   clock_gate u_window_gate (
     .clk(clk),
-    .enable(gl_req),
+    .enable(reset_open || gl_req),
     .scan_en(scan_en),
     .gated_clk(window_clk)
   );
@@ -893,7 +899,7 @@ module gate_engine
 
   clock_gate u_held_gate (
     .clk(clk),
-    .enable(window_held_we),
+    .enable(reset_open || window_held_we),
     .scan_en(scan_en),
     .gated_clk(held_clk)
   );

@@ -68,6 +68,7 @@ module gate_walkers
   logic [31:0]           remaining [NW];
   logic [7:0]            index [NW];
   logic [NW-1:0]         active;
+  logic                  reset_open;
   logic [NW-1:0]         busy;
   logic [NUM_TC-1:0]     parked;
   logic [NUM_TC-1:0]     seek_close;
@@ -434,6 +435,11 @@ module gate_walkers
     end
   end
 
+  // Open every gate below while the reset is low, so that a simulation that
+  // starts with the reset already asserted still clocks each gated register
+  // into its reset value.
+  assign reset_open = !rst_n;
+
   // walker positions, each bank on its own clock gate
   for (genvar w = 0; w < NW; w++) begin : g_walker
     logic [63:0] position_q;
@@ -443,7 +449,7 @@ module gate_walkers
 
     clock_gate u_position_gate (
       .clk(clk),
-      .enable(position_we[w]),
+      .enable(reset_open || position_we[w]),
       .scan_en(scan_en),
       .gated_clk(position_clk[w])
     );
@@ -474,7 +480,7 @@ module gate_walkers
 
     clock_gate u_close_gate (
       .clk(clk),
-      .enable(close_we[q]),
+      .enable(reset_open || close_we[q]),
       .scan_en(scan_en),
       .gated_clk(close_clk[q])
     );
@@ -625,7 +631,7 @@ module gate_walkers
 
   clock_gate u_event_gate (
     .clk(clk),
-    .enable(event_fill),
+    .enable(reset_open || event_fill),
     .scan_en(scan_en),
     .gated_clk(event_clk)
   );
