@@ -43,6 +43,9 @@ $(BUILD)/%/grid.odb: $(BUILD)/%/scan.odb flow/grid.tcl $(FLOW_COMMON)
 $(BUILD)/%/placed.odb: $(BUILD)/%/grid.odb flow/place.tcl flow/spares.tcl flow/stitch.tcl $(FLOW_COMMON) constraints/%/func.sdc
 	$(call layout,$*,place)
 
+# The tree is built at the slow corner alone, so that it allows for the slices' insertion delay
+# of their slow views, not of the fast ones that a session with both corners would mix in
+$(BUILD)/%/cts.odb: export CORNER := slow
 $(BUILD)/%/cts.odb: $(BUILD)/%/placed.odb flow/cts.tcl $(FLOW_COMMON) constraints/%/func.sdc
 	$(call layout,$*,cts)
 
@@ -52,6 +55,8 @@ $(BUILD)/%/groute.odb: $(BUILD)/%/cts.odb flow/groute.tcl $(FLOW_COMMON) constra
 $(BUILD)/%/final.odb: $(BUILD)/%/groute.odb flow/route.tcl scripts/pending.tcl $(FLOW_COMMON) constraints/%/func.sdc
 	$(call layout,$*,route)
 
+# The placed report is of the slow corner alone
+$(BUILD)/%/timing.rpt: export CORNER := slow
 $(BUILD)/%/timing.rpt: $(BUILD)/%/placed.odb flow/report.tcl $(FLOW_COMMON)
 	$(call layout,$*,report)
 
@@ -81,7 +86,7 @@ $(BUILD)/tx_port/views/tx_port_typ.lib: $(BUILD)/tx_port/final.odb flow/abstract
 
 views: $(foreach corner,slow fast typ,$(BUILD)/tx_port/views/tx_port_$(corner).lib)
 
-$(BUILD)/tsn_tx/floorplan.odb: $(BUILD)/tx_port/views/tx_port.lef $(BUILD)/tx_port/views/tx_port_slow.lib
+$(BUILD)/tsn_tx/floorplan.odb: $(BUILD)/tx_port/views/tx_port.lef $(BUILD)/tx_port/views/tx_port_slow.lib $(BUILD)/tx_port/views/tx_port_fast.lib
 
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))

@@ -50,7 +50,7 @@ read_sdc constraints/$level/func.sdc
 estimate_parasitics -placement
 
 # Report the SRAM schedule against the registers
-set register_mean [mean_clock_arrival core_clk]
+set register_mean [mean_clock_arrival core_clk $corner]
 foreach iterm $memory_pins {
   set name [[$iterm getInst] getName]/A_CLK
   set arrival [get_property [get_pins $name] arrival_max_rise]
@@ -58,9 +58,14 @@ foreach iterm $memory_pins {
 }
 puts [format "Mean register clock arrival %.3f ns" $register_mean]
 
-# Repair setup, then hold with a margin
+# Repair setup, slew and load, then hold with a margin
+# Setup repair can leave a small rebuffer on a heavy net, such as the SRAM byte masks, and hold
+# repair can put one delay cell ahead of 20 loads, over the kit's fanout limit of 8, so slew,
+# load and fanout are repaired after each.
 repair_timing -setup -setup_margin $setup_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 check_placement
 

@@ -50,8 +50,80 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Tie each SRAM's constant pins from ties of its own
+# One shared tie reached five byte-mask pins through a chain of buffers at 0.60 ns of slew,
+# over the SRAM's 0.595 ns limit. Each SRAM gets ties of its own, eight pins at most to a tie,
+# kept from repair so that no buffer comes between.
+set tie_count 0
+foreach inst $macro_instances {
+  if {[[$inst getMaster] getName] ni $memory_masters} continue
+  set groups {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} continue
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+        dict lappend groups [[$other getInst] getMaster] $iterm
+      }
+    }
+  }
+  dict for {master iterms} $groups {
+    for {set start 0} {$start < [llength $iterms]} {incr start 8} {
+      set tie [odb::dbInst_create $block $master [$inst getName]_tie$tie_count]
+      set net [odb::dbNet_create $block [$tie getName]_out]
+      foreach pin [$tie getITerms] {
+        if {[$pin isOutputSignal]} {
+          $pin connect $net
+        }
+      }
+      foreach iterm [lrange $iterms $start [expr {$start + 7}]] {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $tie setDoNotTouch 1
+      $net setDoNotTouch 1
+      incr tie_count
+    }
+  }
+}
+
+# Remove the ties left driving nothing
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+  set used 0
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {[$pin isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      set used 1
+    }
+  }
+  if {!$used} {
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {[$pin isOutputSignal] && $net ne "NULL"} {
+        $pin disconnect
+        odb::dbNet_destroy $net
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+}
+puts "Tied the SRAMs' constant pins from $tie_count ties of their own"
+
 # Cut rows around the macros
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Keep Metal1 wires off the macros' edges
+# The router ran a Metal1 wire 0.2 um beside the wide Metal1 at an SRAM's edge, where the kit
+# asks for 0.22 um (rule M1.e), so Metal1 is blocked 1 um around every macro. No macro pin is
+# on Metal1.
+set metal1 [[ord::get_db_tech] findLayer Metal1]
+set ring [expr {round(1.0 * $units)}]
+foreach inst $macro_instances {
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $metal1 [expr {[$box xMin] - $ring}] [expr {[$box yMin] - $ring}] \
+    [expr {[$box xMax] + $ring}] [expr {[$box yMax] + $ring}]
+}
 
 # Block narrow channels
 # Compare each macro with every other macro and with the die edges, and close a gap under the
@@ -165,6 +237,11 @@ for {set x [expr {fmod($offset, $strap_pitch / 2.0)}]} {$x < $die_width} {set x 
     lappend excluded -exclude [format "%s:%.2f-%.2f" $edge $x1 $x2]
   }
 }
+# Give pins room for a wire from outside
+# The level's own wire lands on a pin from inside and, in a slice's abstract, covers it as an
+# obstruction. At the least length of 0.72 um the top had to reach three off-grid slice pins by
+# a jog into that obstruction, so pins are 1.2 um long.
+set_pin_length -hor_length 1.2 -ver_length 1.2
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical {*}$excluded
 
 # Save the stage

@@ -59,11 +59,15 @@ if {[llength $block_masters]} {
 # Overflow is reported rather than fatal, so that a crowded outline can be judged from its report.
 global_route -congestion_report_file $build/congestion.rpt -allow_congestion -verbose
 
-# Repair hold on the routes
+# Repair slew, load, setup and hold on the routes
 # The routed wires take hold at the SRAM data inputs below the margin that placement estimates left.
+# Slew, load and fanout are repaired again after the hold buffers, as after the tree.
 estimate_parasitics -global_routing
 global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion.rpt -allow_congestion
 

@@ -50,23 +50,63 @@ foreach memory [$block getInsts] {
   puts "Holding $members capture registers of $wrapper in front of its pins"
 }
 
-# Place for timing
+# Place for timing, twice
+# A second timing-driven pass still moved the top's time registers 200 um toward their pins.
 global_placement -timing_driven -routability_driven -density $place_density
+global_placement -incremental -timing_driven -routability_driven -density $place_density
 
 # Add the spare cells
 source flow/spares.tcl
 
-# Stitch the chains and settle the cells
+# Stitch the chains and settle the cells around the spares, with the flops held
+# The clusters are planned on the flops' places, and a further pass moved flops up to 230 um
+# past their reach, so the flops stay where the plan saw them. A flop inside a cluster's box
+# steps out of it by the shortest way first, or the cluster has no room.
 source flow/stitch.tcl
+set cluster_boxes {}
+foreach region [$block getRegions] {
+  if {[string match spare_* [$region getName]]} {
+    foreach box [$region getBoundaries] {
+      lappend cluster_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $flop_names || [string match spare_* [$inst getName]]} continue
+  set box [$inst getBBox]
+  foreach cluster $cluster_boxes {
+    lassign $cluster x1 y1 x2 y2
+    if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+      set steps [list [list [expr {$x1 - [$box xMax]}] 0] [list [expr {$x2 - [$box xMin]}] 0] \
+        [list 0 [expr {$y1 - [$box yMax]}]] [list 0 [expr {$y2 - [$box yMin]}]]]
+      set steps [lsort -integer -index 0 [lmap step $steps {
+        list [expr {abs([lindex $step 0]) + abs([lindex $step 1])}] {*}$step
+      }]]
+      lassign [lindex $steps 0] length dx dy
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+      set box [$inst getBBox]
+    }
+  }
+  $inst setPlacementStatus FIRM
+  lappend held $inst
+}
+puts "Holding [llength $held] flops while the cells settle"
 global_placement -incremental -timing_driven -routability_driven -density $place_density
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 
 # Buffer the ports and repair slew and load with the test controls live
 # Every input and output gets a buffer at its pin, so that the level above sees one known
-# load and drive on each. The functional constraints hold scan_en and test_mode constant,
+# load and drive on each. Outputs get a strong one, since a slice output can drive more than
+# a millimetre of the top's wire. The functional constraints hold scan_en and test_mode constant,
 # and both commands leave constant nets alone, so the case analysis is lifted for them.
 set test_controls [get_ports -quiet {scan_en test_mode}]
 unset_case_analysis $test_controls
-buffer_ports -inputs -outputs
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell $output_buffer
 
 # Keep the port buffers through later repair
 # Setup repair takes out buffers that it finds on no failing path, which left six register

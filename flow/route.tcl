@@ -45,11 +45,14 @@ foreach net [$block getNets] {
 }
 puts "Router violations $violations, unrouted nets $open_nets"
 
-# Time the routed layout at this corner
-# Read the written parasitics back, so that the figures are those that a later session sees.
+# Time the routed layout at each corner
+# Read the written parasitics back, so that the figures are those that a later session sees. The
+# kit has one set of extraction rules, so every corner reads the same file.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final_$corner.spef
-read_spef $build/final_$corner.spef
+foreach view_corner $corners {
+  read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $view_corner] : {}}] $build/final_$corner.spef
+}
 report_worst_slack -max
 report_tns
 report_worst_slack -min
@@ -72,5 +75,5 @@ if {($violations > 0 || $open_nets > 0) && ![dict exists $listed $level.route]} 
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 if {($setup < 0 || $hold < 0) && ![dict exists $listed $level.slack]} {
-  error [format "setup %.3f ns and hold %.3f ns at the %s corner, not listed as %s.slack" $setup $hold $corner $level]
+  error [format "setup %.3f ns and hold %.3f ns over the %s corners, not listed as %s.slack" $setup $hold [join $corners " and "] $level]
 }

@@ -2,22 +2,37 @@
 
 set level $::env(LEVEL)
 set build $::env(BUILD)/$level
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 file mkdir $build
 source flow/$level.tcl
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
 
-# Read the corner's views
-# The kit's views are read as the sign-off reads them, from the flow platform's copy.
-set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C} $corner]
-set memory_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C} $corner]
-read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
-foreach memory $memory_masters {
-  read_liberty $platform/lib/${memory}_$memory_corner.lib
+# Choose the corners of this session
+# A stage that repairs timing loads the slow and fast corners together, so that hold is repaired
+# at the fast corner too, where it is shortest. A timing view or report names its one corner.
+if {[info exists ::env(CORNER)]} {
+  set corners [list $::env(CORNER)]
+} else {
+  set corners {slow fast}
 }
-foreach block $block_masters {
-  read_liberty $::env(BUILD)/$block/views/${block}_$corner.lib
+set corner [lindex $corners 0]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+
+# Read each corner's views
+# The kit's views are read as the sign-off reads them, from the flow platform's copy.
+foreach view_corner $corners {
+  set scope [expr {[llength $corners] > 1 ? [list -corner $view_corner] : {}}]
+  set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C} $view_corner]
+  set memory_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C} $view_corner]
+  read_liberty {*}$scope $platform/lib/sg13g2_stdcell_$cell_corner.lib
+  foreach memory $memory_masters {
+    read_liberty {*}$scope $platform/lib/${memory}_$memory_corner.lib
+  }
+  foreach block $block_masters {
+    read_liberty {*}$scope $::env(BUILD)/$block/views/${block}_$view_corner.lib
+  }
 }
 
 # Keep cells out of repair

@@ -147,6 +147,16 @@ set memory_clock_buffer sg13g2_buf_4
 set setup_margin 0.0
 set hold_margin 0.05
 
+# Repair after the tree: slew and load margins in percent
+# The top's long channel wires came out of sign-off's extraction up to 46% above their global
+# route estimate, so its load margin is four times the slice's.
+set slew_margin 20
+set cap_margin 40
+
+# Port buffers: the cell at each output
+set output_buffer sg13g2_buf_4
+
+
 # Global route: capacity kept back by layer, and the antenna diode with its margin in percent
 # The north strip carries the read data, read requests, register bus and time trunk east and
 # west on the horizontal layers, and few cells need pin access there, so those layers keep little back.

@@ -38,12 +38,16 @@ set signal_layers Metal1-Metal5
 # Macros: instance pattern, x, y, orientation
 # The gate lists stand 10 um above the south edge, u_desc closes band S with u_fb_p on top
 # of it, and u_fb_e is flush with the north edge, so band M takes the rest of the height.
+# The SRAMs' n-wells reach their long edges, so u_fb_p stands 2 um above u_desc to keep the
+# kit's 1.8 um of p-well between the two (rule NW.b1). At 0.22 um apart they broke it 920 times.
 set gate_list_height 118.78
+set descriptor_height 118.78
 set buffer_height 191.34
+set memory_gap 2.0
 set gate_list_y 10.0
 set band_s_bottom [expr {$gate_list_y + $gate_list_height}]
 set descriptor_y [expr {$band_s_bottom + $band_s_height}]
-set buffer_p_y [expr {$descriptor_y + 119.0}]
+set buffer_p_y [expr {$descriptor_y + $descriptor_height + $memory_gap}]
 set band_m_bottom [expr {$buffer_p_y + $buffer_height}]
 set buffer_e_y [expr {$slice_height - $buffer_height}]
 set macros [list \
@@ -54,11 +58,9 @@ set macros [list \
   *u_gl_b.* 606.0 $gate_list_y  MX]
 
 # Keep-outs
-# Rows stop 4 um short of every SRAM, since at 2 um the cells' n-wells came closer to the
-# SRAM's own than the kit's rule on p-well width between n-wells of different nets allows
-# (920 of rule NW.b1). A gap under 15 um between two SRAMs, or between an SRAM and the die
-# edge, is blocked, since cells there have no room for their wires.
-set macro_halo 4.0
+# Rows stop 2 um short of every SRAM. A gap under 15 um between two SRAMs, or between an SRAM
+# and the die edge, is blocked, since cells there have no room for their wires.
+set macro_halo 2.0
 set channel_limit 15.0
 
 # Thin placement at the SRAM corners that face the logic column, where pins turn east
@@ -161,8 +163,18 @@ set cts_max_skew 0.15
 set memory_clock_buffer sg13g2_buf_4
 
 # Repair after the tree: margins in ns
-set setup_margin 0.0
+# Setup is repaired 0.3 ns over, since sign-off's extraction read a weakly driven SRAM enable
+# path 0.5 ns slower than the flow's own.
+set setup_margin 0.3
 set hold_margin 0.05
+
+# Repair after the tree: slew and load margins in percent
+set slew_margin 10
+set cap_margin 10
+
+# Port buffers: the cell at each output
+set output_buffer sg13g2_buf_4
+
 
 # Global route: capacity kept back by layer, and the antenna diode with its margin in percent
 # Metal1 keeps as much back as Metal2, since the rails and the cells' pins fill it.

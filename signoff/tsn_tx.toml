@@ -97,13 +97,6 @@ scheme = "qualified"
 from = ["u_bridge.hold_addr", "u_bridge.hold_we", "u_bridge.hold_wdata", "u_bridge.hold_rdata", "u_bridge.hold_err"]
 reason = "held fields of the register transfer, taken only after the synchronized request or acknowledge toggle shows them stable"
 
-[[crossing]]
-scheme = "static"
-from = ["u_port*.scan_out"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "each slice gates its scan outputs with scan_en, which the functional mode holds at 0"
-
 # scan stitched in the layout flow
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
