@@ -48,7 +48,7 @@ step model_tests python3 -m pytest -q tests
 # function checks at both levels, side by side
 function_level() {
   signoff_step "${ci_logs}/function_$1.log" "signoff/$1.toml" \
-    --only "${SIGNOFF_FUNCTION_CHECKS:-lock,design,bench,mutants}" -j "${SIGNOFF_CORES:-7}" \
+    --only "${SIGNOFF_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" -j "${SIGNOFF_CORES:-7}" \
     --out "build/signoff/$1.function" > "${ci_logs}/function_$1.out" 2>&1
 }
 function_level tx_port &
