@@ -44,6 +44,11 @@ modes = ["func"]
 input_ns = [0.0, 3.2]
 output_ns = [0.0, 3.2]
 
+# The kit's extra rules run on one core and had not ended after 90 minutes at the top; the
+# release bars leave them out over 10,000 cells, as here
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
