@@ -256,10 +256,7 @@ at 25 MHz with ``scan_en`` and ``test_mode`` at 1.
 through a ``reset_sync`` of two flops in each level that uses them. The raw
 ``core_rst_n`` runs to each slice, which has its own synchronizer, so that no
 released reset has to cross the long axis. ``core_rst_n`` is also the ARESETn of
-the AXI interface and of the interconnect behind it. In ``func`` the raw resets
-are bounded to 8 ns of wire. In ``shift`` the test mode takes them past the
-synchronizers to every flop, and the tester moves them only between shift
-cycles, so they are bounded to the 40 ns shift period. What each reset does
+the AXI interface and of the interconnect behind it. What each reset does
 alone, its minimum length and the behaviour of the ports around it are
 specified in the interface specification, section Resets.
 

@@ -27,9 +27,3 @@ set_input_delay {*}$reg_clock_arrival -max 10.0 $reg_scan_inputs
 set_input_delay {*}$reg_clock_arrival -min 0.0 $reg_scan_inputs
 set_output_delay {*}$reg_clock_arrival -max 10.0 $reg_scan_outputs
 set_output_delay {*}$reg_clock_arrival -min 0.0 $reg_scan_outputs
-
-# Asynchronous resets in shift
-# The test mode takes the raw resets past the synchronizers to every flop, and the tester moves
-# them only between shift cycles, so they are bounded by the shift period instead of one
-# functional cycle.
-set_max_delay 40.0 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]

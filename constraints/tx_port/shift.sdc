@@ -19,8 +19,3 @@ set_input_delay {*}$core_clock_arrival -max 10.5 [get_ports scan_in*]
 set_input_delay {*}$core_clock_arrival -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$core_clock_arrival -max 10.5 [get_ports scan_out*]
 set_output_delay {*}$core_clock_arrival -min 0.0 [get_ports scan_out*]
-
-# Asynchronous reset in shift
-# The test mode takes the raw reset past the synchronizer to every flop, and the tester moves it
-# only between shift cycles, so it is bounded by the shift period instead of one functional cycle.
-set_max_delay 40.0 -ignore_clock_latency -from [get_ports core_rst_n]
