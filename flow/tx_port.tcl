@@ -58,9 +58,12 @@ set macros [list \
   *u_gl_b.* 606.0 $gate_list_y  MX]
 
 # Keep-outs
-# Rows stop 2 um short of every SRAM. A gap under 15 um between two SRAMs, or between an SRAM
-# and the die edge, is blocked, since cells there have no room for their wires.
-set macro_halo 2.0
+# Rows stop 2.5 um short of every SRAM. The SRAM's n-well reaches 0.225 um past its edge and a
+# row's 0.39 um past the row, and the kit asks for 1.8 um of p-well between them (rule NW.b1),
+# so the halo must be at least 2.415 um. At 2 um the row under u_desc left 1.765 um, and at
+# 4 um the cells no longer fitted. A gap under 15 um between two SRAMs, or between an SRAM and
+# the die edge, is blocked, since cells there have no room for their wires.
+set macro_halo 2.5
 set channel_limit 15.0
 
 # Thin placement at the SRAM corners that face the logic column, where pins turn east
