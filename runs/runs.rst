@@ -81,3 +81,23 @@ tree in place.
      - 0
      - top cells only
      - ``first_route.rst``
+   * - second route, b17da9c (both corners, own ties, halo 2.5 um)
+     - tx_port
+     - detailed route
+     - +0.37 (sign-off +0.057)
+     - 0.000
+     - +0.04 (sign-off +0.037)
+     - 19 tracks over adjusted capacity, none short of tracks
+     - 0
+     - 794,206
+     - ``second_route.rst``
+   * - second route, b17da9c
+     - tsn_tx
+     - detailed route
+     - +1.12 (sign-off +1.060)
+     - 0.000
+     - +0.08 (sign-off +0.071)
+     - 6 tracks over adjusted capacity, none short of tracks
+     - 0
+     - 142,383 (top cells only)
+     - ``second_route.rst``

@@ -1,18 +1,51 @@
 Whole sign-off runs
 ===================
 
+Slice (tx_port), whole run of b17da9c
+-------------------------------------
+
+The slice was run whole on the layout of commit b17da9c, from a build of that
+commit's flow, with ``--record``. It is signed off:
+
+.. code-block:: text
+
+   SIGNOFF PASS tx_port: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Its figures (``runs/signoff.csv``): setup slack +0.057 ns and hold slack
++0.037 ns over every mode and corner, 26.5 mW in the workload, 837,502 um2
+of cells, 42,877 timed endpoints. Static IR drop 0.053% on VDD and 0.068% on
+VSS (at most 2%), fed at the 207 and 198 TopMetal2 landing points of the
+integration notes. Mutants 26 of 30 (86.7%) and 16 of 20 in control logic.
+Gate simulation passed 20 of 20 runs on both netlists, and DRC (main and
+extra rules) and LVS passed.
+
+The run of ae38033 before it failed on two items, each mended in b17da9c or
+ae38033:
+
+.. code-block:: text
+
+   FAIL  sdc   fail limits/shift: set_max_delay: 40 (at most 8)
+   FAIL  drc   fail rule/NW.b1: 1 of '5.1.NW.b1 : Min. PWell width between NWell regions
+               (different net) is 1.8 um' at (352.26, 488.89) in tx_port
+
+The 40 ns shift-mode reset bound was taken back (ae38033), and the rows now
+stop 2.5 um short of the SRAMs (b17da9c); ``second_route.rst`` gives both.
+
+Earlier runs
+------------
+
 Each level was run whole once on the layout of commit ef13b0f (the build of
 that flow, slice first, then the top, both started side by side), and the
 checks that the later commits touch were run again with ``--only`` on the
-layout of commit 41aa686. Neither level is signed off.
+layout of commit 41aa686. Neither level was signed off then.
 
-Slice (tx_port), whole run
---------------------------
+Slice (tx_port), whole run of ef13b0f
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Verdict: ``SIGNOFF FAIL tx_port (not signed off): 21 passed; failed: equiv,
 rtl, structure, crossings, drc, electrical; open: mutants``.
 
-Its figures (``runs/signoff.csv``): setup slack +0.692 ns and hold slack
+Its figures then: setup slack +0.692 ns and hold slack
 +0.014 ns over every mode and corner, 25.8 mW in the workload, 824,494 um2
 of cells, 42,877 timed endpoints.
 
@@ -31,17 +64,17 @@ strap pins, before the feed points were set). Excerpts of the failures:
    fail rule/NW.b1: 920 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um'
    fail all: 76.667 % (at least 85), 23 of 30 caught
 
-The rows now stop 4 um short of the SRAMs, and the NW.b1 count did not
-change, so its cause is not the row halo. All 920 markers lie on the long
-edges of the SRAMs, and the cause is not found yet. The unread input, the
+A later run with the rows 4 um short of the SRAMs gave the same NW.b1
+count. The cause, two SRAMs stacked 0.22 um apart, was found later and is
+given in ``second_route.rst``. The unread input, the
 crossing, the scan listing and the scan output buffers were mended in the
 configuration and the flow. On the layout of 41aa686, ``--only
 electrical,structure,equiv`` passed structure and equivalence and failed
 electrical on five SRAM byte-mask pins of ``u_desc`` (slew 0.632 ns against
 0.595 ns), which the dont-touch port buffers of that commit brought in.
 
-Top (tsn_tx), whole run
------------------------
+Top (tsn_tx), whole run of ef13b0f
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The run reached every check but DRC, and was stopped in DRC to free the
 machine for the CI trial, so it has no verdict. Passed:
@@ -69,6 +102,7 @@ Run ``regs`` seed 10 failed in both netlists from two random start states:
 
    ERROR 19393 ns: OPER_LIST_LEN after a write (080a) reads 0000019a, expected 00000000
 
-That run is the bench before its last change, and the cause is not found
-yet. Flat timing, equivalence in the project's own form, the scan flush and
+That run is the bench before its last change. The cause, gated registers
+that a reset asserted from a random start state never clocked, was found
+later and is given in ``second_route.rst``. Flat timing, equivalence in the project's own form, the scan flush and
 the four-state check are recorded in ``first_route.rst`` and the README.
