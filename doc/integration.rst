@@ -14,7 +14,8 @@ Pins and edges
 ==============
 
 All signal pins are on Metal3 for horizontal and Metal2 or Metal4 for vertical
-edges. Coordinates are from the block's south-west corner.
+edges, 1.2 um long, so that a wire from outside can reach a pin that lies off
+your track grid. Coordinates are from the block's south-west corner.
 
 .. list-table:: Pin placement
    :header-rows: 1

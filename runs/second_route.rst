@@ -138,9 +138,13 @@ The specification's limit holds them to 8 ns in every mode, which sign-off's
 sdc check enforces, so ae38033 takes that back. In shift mode the test-mode
 bypass takes ``core_rst_n`` to every flop: 1.25 to 2.0 ns across the top, then 6.5
 to 6.9 ns through the slice's reset net, a chain of up to 30 buffers from
-setup repair. Keeping that net from setup repair was tried: the chain was
-already there after placement's repair, and the slice then missed setup by
-0.34 ns elsewhere, so the change was dropped.
+setup repair. Two changes were tried and dropped. Keeping that net from
+setup repair left the chain in place, since placement's repair had already
+built it, and the slice then missed setup by 0.34 ns elsewhere. Timing the
+bypass in the flow with the test mode free and a 6 ns share of the bound
+showed the recovery paths at -1.09 ns after global route, and repair left
+them there, so setup repair does not take recovery checks; flat shift setup
+stayed at -0.465 ns.
 No stage of the flow times that path, since the flow's constraints are the
 functional ones. The AXI outputs miss hold against the flat reference pin,
 a slice register that the clock reaches 0.28 ns after the AXI registers at
