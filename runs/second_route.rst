@@ -152,6 +152,19 @@ the fast corner, while the top repairs them against its own registers' mean.
 A 0.2 ns hold margin at the top left those ends unchanged. Both stand in
 ``signoff/pending``.
 
+Own checks
+----------
+
+On the layout of b17da9c the scan flush first stopped at the slice's
+``scan_out_gate_0``, which the new repair after hold had sized up to
+``sg13g2_and2_2``, and the script knew only ``sg13g2_and2_1`` there. The flush
+pattern had emerged after the 1,946 cycles of that chain, so the netlist was
+right and the tracer was not. The script now takes any size of that gate, and
+the flush passes 4 chains (7,784 flops) in the slice and 19 chains (32,618
+flops) at the top. The four-state check after reset passes on the RTL and on
+the routed netlists (604 output checks, none unknown), and the clock reports
+and spare maps of both levels pass.
+
 Flow figures
 ------------
 

@@ -295,7 +295,7 @@ class Design:
                     raise NetlistError(f"{module_name}: scan input of {instance} is open")
             elif BUFFERS.match(cell):
                 net = bit_map["A"]
-            elif cell == "sg13g2_and2_1" and instance.startswith("scan_out_gate_"):
+            elif cell.startswith("sg13g2_and2_") and instance.startswith("scan_out_gate_"):
                 net = bit_map["A"]
             elif INVERTERS.match(cell):
                 inverted = not inverted
