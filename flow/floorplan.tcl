@@ -55,6 +55,7 @@ foreach inst [$block getInsts] {
 # over the SRAM's 0.595 ns limit. Each SRAM gets ties of its own, eight pins at most to a tie,
 # kept from repair so that no buffer comes between.
 set tie_count 0
+set shared_ties {}
 foreach inst $macro_instances {
   if {[[$inst getMaster] getName] ni $memory_masters} continue
   set groups {}
@@ -64,6 +65,7 @@ foreach inst $macro_instances {
     foreach other [$net getITerms] {
       if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
         dict lappend groups [[$other getInst] getMaster] $iterm
+        lappend shared_ties [$other getInst]
       }
     }
   }
@@ -87,26 +89,9 @@ foreach inst $macro_instances {
   }
 }
 
-# Remove the ties left driving nothing
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
-  set used 0
-  foreach pin [$inst getITerms] {
-    set net [$pin getNet]
-    if {[$pin isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      set used 1
-    }
-  }
-  if {!$used} {
-    foreach pin [$inst getITerms] {
-      set net [$pin getNet]
-      if {[$pin isOutputSignal] && $net ne "NULL"} {
-        $pin disconnect
-        odb::dbNet_destroy $net
-      }
-    }
-    odb::dbInst_destroy $inst
-  }
+# Remove the shared ties left driving nothing
+foreach tie [lsort -unique $shared_ties] {
+  remove_unloaded $tie
 }
 puts "Tied the SRAMs' constant pins from $tie_count ties of their own"
 

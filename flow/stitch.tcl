@@ -136,39 +136,6 @@ proc output_net {block inst pin} {
   return $net
 }
 
-# Remove a driver and the tie cell behind it once they drive nothing
-proc remove_unloaded {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      set net [$iterm getNet]
-      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
-        return
-      }
-    }
-  }
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend inputs [$iterm getNet]
-    }
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isOutputSignal] && $net ne "NULL"} {
-      odb::dbITerm_disconnect $iterm
-      odb::dbNet_destroy $net
-    }
-  }
-  odb::dbInst_destroy $inst
-  foreach net $inputs {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        remove_unloaded [$iterm getInst]
-      }
-    }
-  }
-}
-
 # Stitch each chain from its scan input to its scan output
 dict for {index members} $chain_members {
   set scan_in [$block findBTerm "scan_in\[$index\]"]

@@ -156,7 +156,6 @@ set cap_margin 40
 # Port buffers: the cell at each output
 set output_buffer sg13g2_buf_4
 
-
 # Global route: capacity kept back by layer, and the antenna diode with its margin in percent
 # The north strip carries the read data, read requests, register bus and time trunk east and
 # west on the horizontal layers, and few cells need pin access there, so those layers keep little back.

@@ -178,7 +178,6 @@ set cap_margin 10
 # Port buffers: the cell at each output
 set output_buffer sg13g2_buf_4
 
-
 # Global route: capacity kept back by layer, and the antenna diode with its margin in percent
 # Metal1 keeps as much back as Metal2, since the rails and the cells' pins fill it.
 set route_adjustments {
