@@ -75,8 +75,11 @@ $(BUILD)/%/final.gds:
 	  > $(BUILD)/$*/gds.log 2>&1 || { tail -5 $(BUILD)/$*/gds.log; exit 1; }
 
 # Slice views for the top from the routed slice, one corner per session
-$(BUILD)/tx_port/views/tx_port.lef $(BUILD)/tx_port/views/tx_port_slow.lib &: $(BUILD)/tx_port/final.odb flow/abstract.tcl flow/setup.tcl flow/tx_port.tcl
+$(BUILD)/tx_port/views/tx_port.lef $(BUILD)/tx_port/views/tx_port_slow.lib &: $(BUILD)/tx_port/final.odb $(BUILD)/tx_port/final.gds \
+  flow/abstract.tcl flow/abstract_pins.py flow/setup.tcl flow/tx_port.tcl
 	$(call timing_view,tx_port,slow)
+	$(PYTHON) flow/abstract_pins.py --lef $(BUILD)/tx_port/views/tx_port.lef --gds $(BUILD)/tx_port/final.gds \
+	  --map $(KIT)/sg13g2.map --top tx_port --spacing 0.21
 
 $(BUILD)/tx_port/views/tx_port_fast.lib: $(BUILD)/tx_port/final.odb flow/abstract.tcl flow/setup.tcl flow/tx_port.tcl
 	$(call timing_view,tx_port,fast)
