@@ -68,3 +68,9 @@ equivalence = rm -rf $(3) $(4) && mkdir -p $(3)/in && \
 .PHONY: equivalence-tx_port equivalence-tsn_tx
 equivalence-tx_port equivalence-tsn_tx: equivalence-%:
 	$(call equivalence,$*,$(or $(NETLIST),$(BUILD)/$*/final.v),$(BUILD)/$*/equivalence,$(BUILD)/$*/equivalence.txt)
+
+# The top's views for chip integration at one corner: $(call top_view,CORNER,FOLDER,SLICE_VIEWS,WORK)
+# The slice's views are named apart, so that stepping B's top can be timed over its own slice.
+top_view = mkdir -p $(2) $(4) && BUILD=$(BUILD) THREADS=$(THREADS) CORNER=$(1) VIEWS=$(2) SLICE_VIEWS=$(3) WORK=$(4) \
+  laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(4)/top_view_$(1).log flow/top_abstract.tcl > /dev/null \
+  || { tail -5 $(4)/top_view_$(1).log; exit 1; }
