@@ -241,3 +241,119 @@ flat-timing:
 	done
 	python3 scripts/flat_timing_table.py --folder $(FLAT_FOLDER) --out $(BUILD)/tsn_tx/flat_timing.txt \
 	  --corners $(FLAT_CORNERS) --modes $(FLAT_MODES)
+
+# Hand-off views of one stepping, each level in a folder of its own
+# Stepping B takes the slice of its metal-only change, with that slice's own views, and the
+# top's unchanged layout with the changed slice's GDS merged in.
+STEPPING ?= A
+HANDOFF = $(BUILD)/handoff/$(STEPPING)
+HANDOFF_SLICE_A = $(BUILD)/tx_port
+HANDOFF_SLICE_B = $(BUILD)/stepb/tx_port
+HANDOFF_SLICE = $(HANDOFF_SLICE_$(STEPPING))
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_VIEWS = $(foreach level,$(LEVELS),$(addprefix $(HANDOFF)/$(level)/, \
+  $(level).gds $(level).lef $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib $(level)_$(corner).spef) \
+  $(level).v $(level)_pg.v func.sdc shift.sdc ports.sdc spare_map.txt))
+
+# Sign-off reports behind each level, by stepping
+SIGNOFF_REPORTS ?= build/signoff
+SIGNOFF_NAMES_A := tx_port=tx_port tsn_tx=tsn_tx
+SIGNOFF_NAMES_B := tx_port=tx_port_b tsn_tx=tsn_tx_b
+
+ifeq ($(HANDOFF_SLICE),)
+$(error STEPPING must be A or B, not $(STEPPING))
+endif
+
+.PHONY: handoff handoff-gds xor-front
+handoff: $(HANDOFF_VIEWS)
+	$(PYTHON) scripts/manifest.py --folder $(HANDOFF) --stepping $(STEPPING) --out $(HANDOFF)/MANIFEST.json \
+	  $(foreach pair,$(SIGNOFF_NAMES_$(STEPPING)),--signoff $(subst =,=$(SIGNOFF_REPORTS)/,$(pair))/report.json)
+
+handoff-gds: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).gds)
+
+# Copy the slice's layout, views, netlists and parasitics
+$(HANDOFF)/tx_port/tx_port.gds: $(HANDOFF_SLICE)/final.gds
+$(HANDOFF)/tx_port/tx_port.lef: $(HANDOFF_SLICE)/views/tx_port.lef
+$(HANDOFF)/tx_port/tx_port.v: $(HANDOFF_SLICE)/final.v
+$(HANDOFF)/tx_port/tx_port_pg.v: $(HANDOFF_SLICE)/final_pg.v
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(HANDOFF)/tx_port/tx_port_$(corner).lib: $(HANDOFF_SLICE)/views/tx_port_$(corner).lib))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(HANDOFF)/tx_port/tx_port_$(corner).spef: $(HANDOFF_SLICE)/final_$(corner).spef))
+
+# Copy the top's netlists and parasitics, which stepping B leaves as they are
+$(HANDOFF)/tsn_tx/tsn_tx.v: $(BUILD)/tsn_tx/final.v
+$(HANDOFF)/tsn_tx/tsn_tx_pg.v: $(BUILD)/tsn_tx/final_pg.v
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(HANDOFF)/tsn_tx/tsn_tx_$(corner).spef: $(BUILD)/tsn_tx/final_$(corner).spef))
+
+# Copy the constraints by mode, with the port file that both modes read
+$(foreach level,$(LEVELS),$(foreach name,func shift ports,$(eval $(HANDOFF)/$(level)/$(name).sdc: constraints/$(level)/$(name).sdc)))
+
+$(HANDOFF)/tx_port/tx_port.gds $(HANDOFF)/tx_port/tx_port.lef $(HANDOFF)/tx_port/tx_port.v $(HANDOFF)/tx_port/tx_port_pg.v \
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/tx_port/tx_port_$(corner).lib $(HANDOFF)/tx_port/tx_port_$(corner).spef $(HANDOFF)/tsn_tx/tsn_tx_$(corner).spef) \
+$(HANDOFF)/tsn_tx/tsn_tx.v $(HANDOFF)/tsn_tx/tsn_tx_pg.v $(foreach level,$(LEVELS),$(foreach name,func shift ports,$(HANDOFF)/$(level)/$(name).sdc)):
+	mkdir -p $(@D)
+	cp $< $@
+
+# Merge the top's GDS over the stepping's slice
+ifeq ($(STEPPING),A)
+$(HANDOFF)/tsn_tx/tsn_tx.gds: $(BUILD)/tsn_tx/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+else
+HANDOFF_TOP_LEF = $(filter-out $(BUILD)/tx_port/%,$(call LEVEL_LEF,tsn_tx)) $(HANDOFF_SLICE)/views/tx_port.lef
+HANDOFF_TOP_GDS = $(filter-out $(BUILD)/tx_port/%,$(call LEVEL_GDS,tsn_tx)) $(HANDOFF_SLICE)/final.gds
+
+$(HANDOFF)/tsn_tx/tsn_tx.gds: $(BUILD)/tsn_tx/final.def $(HANDOFF_SLICE)/final.gds $(HANDOFF_SLICE)/views/tx_port.lef flow/gds.py
+	mkdir -p $(@D) $(HANDOFF)/work
+	$(PYTHON) flow/gds.py --def $(BUILD)/tsn_tx/final.def --tech $(KIT)/sg13g2.lyt --top tsn_tx --out $@ \
+	  $(foreach file,$(HANDOFF_TOP_LEF),--lef $(file)) $(foreach file,$(HANDOFF_TOP_GDS),--gds $(file)) \
+	  > $(HANDOFF)/work/gds.log 2>&1 || { tail -5 $(HANDOFF)/work/gds.log; exit 1; }
+endif
+
+# Write the top's views over the stepping's slice views, one corner per session
+HANDOFF_TOP_VIEW_INPUTS = $(BUILD)/tsn_tx/final.odb flow/top_abstract.tcl flow/tsn_tx.tcl \
+  constraints/tsn_tx/func.sdc constraints/tsn_tx/ports.sdc
+
+$(HANDOFF)/tsn_tx/tsn_tx.lef $(HANDOFF)/tsn_tx/tsn_tx_slow.lib &: $(HANDOFF_TOP_VIEW_INPUTS) $(HANDOFF_SLICE)/views/tx_port_slow.lib
+	$(call top_view,slow,$(HANDOFF)/tsn_tx,$(HANDOFF_SLICE)/views,$(HANDOFF)/work)
+
+$(HANDOFF)/tsn_tx/tsn_tx_typ.lib: $(HANDOFF_TOP_VIEW_INPUTS) $(HANDOFF_SLICE)/views/tx_port_typ.lib
+	$(call top_view,typ,$(HANDOFF)/tsn_tx,$(HANDOFF_SLICE)/views,$(HANDOFF)/work)
+
+$(HANDOFF)/tsn_tx/tsn_tx_fast.lib: $(HANDOFF_TOP_VIEW_INPUTS) $(HANDOFF_SLICE)/views/tx_port_fast.lib
+	$(call top_view,fast,$(HANDOFF)/tsn_tx,$(HANDOFF_SLICE)/views,$(HANDOFF)/work)
+
+# Map the spare cells of each routed level
+HANDOFF_DEF_tx_port = $(HANDOFF_SLICE)/final.def
+HANDOFF_DEF_tsn_tx = $(BUILD)/tsn_tx/final.def
+
+$(foreach level,$(LEVELS),$(eval $(HANDOFF)/$(level)/spare_map.txt: $(HANDOFF_DEF_$(level)) scripts/spare_map.tcl scripts/pending.tcl))
+$(foreach level,$(LEVELS),$(HANDOFF)/$(level)/spare_map.txt):
+	mkdir -p $(@D) $(HANDOFF)/work
+	set -o pipefail; LEVEL=$(notdir $(@D)) BUILD=$(BUILD) DEF=$< MAP=$@.new openroad -exit -no_init -no_splash scripts/spare_map.tcl 2>&1 \
+	  | grep -v '^\[INFO' > $(HANDOFF)/work/spare_map_$(notdir $(@D)).log || { tail -12 $(HANDOFF)/work/spare_map_$(notdir $(@D)).log; exit 1; }
+	mv $@.new $@
+
+# Stepping B's slice comes from its ECO stage
+$(HANDOFF_SLICE_B)/%:
+	@echo "$@ is missing: stepping B's slice is written by its ECO stage"
+	@exit 1
+
+# Front-end XOR of both steppings' GDS at every level
+# Until stepping B's slice is built, stepping A is compared with itself, which shows only that
+# the comparison runs.
+XOR_THREADS ?= 3
+XOR_FOLDER = $(BUILD)/xor_front
+XOR_AGAINST = $(if $(wildcard $(HANDOFF_SLICE_B)/final.gds),B,A)
+
+xor-front:
+	$(MAKE) STEPPING=A handoff-gds
+	$(if $(filter B,$(XOR_AGAINST)),$(MAKE) STEPPING=B handoff-gds,@echo "Stepping B's slice is not built: comparing stepping A with itself")
+	mkdir -p $(XOR_FOLDER)
+	status=0; \
+	for level in $(LEVELS); do \
+	  echo "Front-end XOR of $$level, stepping A against stepping $(XOR_AGAINST)"; \
+	  $(PYTHON) scripts/xor_front.py --threads $(XOR_THREADS) $(BUILD)/handoff/A/$$level/$$level.gds \
+	    $(BUILD)/handoff/$(XOR_AGAINST)/$$level/$$level.gds 2>&1 | tee $(XOR_FOLDER)/$$level.txt; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	done; \
+	exit $$status
