@@ -1,0 +1,105 @@
+Front-end XOR of the steppings
+==============================
+
+Stepping B may change only metal and vias, so its GDS must match stepping A's
+on every layer below Metal1. ``scripts/xor_front.py`` compares two GDS files
+on each layer and datatype that the kit's layer table (``sg13g2.lyp`` in the
+kit's KLayout set-up) lists ahead of Metal1, which gives 51 pairs from
+Substrate to Cont. Each file is read flat, each layer is compared in tiles of
+200 um, and the count is that of the merged XOR shapes. The script exits 1
+when any layer differs and 2 when a file can't be read. ``make xor-front``
+runs it on the hand-off GDS of both steppings at each level.
+
+These runs were made on commits 48b8a23 to 59ac503, in which the script did
+not change, with stepping A built at four threads and the comparison run at
+three.
+
+Stepping A against itself
+-------------------------
+
+Stepping B's slice is not built yet, so ``make xor-front`` compared stepping
+A with itself. That shows only that the comparison reads both levels and
+finds no difference where there is none. Five of the 51 pairs hold shapes in
+these layouts.
+
+.. code-block:: text
+
+   $ make BUILD=$BUILD THREADS=3 xor-front
+   Stepping B's slice is not built: comparing stepping A with itself
+   Front-end XOR of tsn_tx, stepping A against stepping A
+   layer                      gds  shapes ref  shapes new      xor
+   Activ.drawing            1/0       8062204     8062204        0
+   GatPoly.drawing          5/0       6353916     6353916        0
+   NWell.drawing           31/0       1288934     1288934        0
+   pSD.drawing             14/0       1730446     1730446        0
+   Cont.drawing             6/0      19282393    19282393        0
+   XOR FRONT PASS: no difference below Metal1
+
+The slice passed in the same way, and the whole target took 3 minutes 31
+seconds.
+
+A slice with one spare moved
+----------------------------
+
+``tests/cases/move_spare.py`` writes a copy of a routed slice's GDS with one
+spare cell moved. It finds the spare's master and place in the slice's DEF,
+finds the reference with that master and outline corner in the GDS, and
+moves it. The spare ``spare_0_nand2_0`` (sg13g2_nand2_1 at 77.76, 162.54 um)
+was moved 4.8 um east, and the copy was compared with stepping A's slice.
+
+.. code-block:: text
+
+   $ $PYTHON_EXE tests/cases/move_spare.py --gds $BUILD/tx_port/final.gds \
+       --def $BUILD/tx_port/final.def --out $BUILD/xor_front/tx_port_moved_spare.gds
+   spare_0_nand2_0 is sg13g2_nand2_1 at 77.76, 162.54 um, FS
+   $ $PYTHON_EXE scripts/xor_front.py $BUILD/tx_port/final.gds $BUILD/xor_front/tx_port_moved_spare.gds
+   Activ.drawing            1/0       1964909     1964909        4
+   GatPoly.drawing          5/0       1566550     1566550        4
+   NWell.drawing           31/0        307012      307012        1
+   pSD.drawing             14/0        401935      401935        1
+   Cont.drawing             6/0       4527705     4527705       30
+   XOR FRONT FAIL: 5 layers differ: Activ.drawing GatPoly.drawing NWell.drawing pSD.drawing Cont.drawing
+
+It exited 1. The shape counts are equal, so a comparison of counts alone
+would have missed the move.
+
+The same copy then stood in for stepping B's slice in a build folder of its
+own, with stepping A's slice database beside it, to run ``make handoff
+STEPPING=B`` and ``make xor-front`` through stepping B's rules. The top's GDS
+of that stand-in merges the moved slice four times, and the top failed with
+four times the slice's counts (Activ 16, GatPoly 16, NWell 4, pSD 4, Cont 120).
+The target exited with the failure of both levels.
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 34 26 22 18
+
+   * - Comparison
+     - Level
+     - Differing layers
+     - Exit
+   * - Stepping A with itself
+     - tx_port, tsn_tx
+     - none
+     - 0
+   * - Slice with one spare moved
+     - tx_port
+     - 5, 40 shapes
+     - 1
+   * - Stand-in stepping B with the moved slice
+     - tx_port, tsn_tx
+     - 5 at each level
+     - 1 (make 2)
+   * - A file that does not exist
+     - tx_port
+     - none read
+     - 2
+
+What is not covered
+-------------------
+
+Stepping B itself has not been compared, since its slice is not built yet.
+The layers that the files hold beyond the 51 pairs are named by each run and
+not compared: the metal and via layers, the labels and the cell outlines
+(189/4), and the marker layers DigiBnd (16/0), SRAM (25/0) and the diode
+marker (99/31). None of them is a mask layer below Metal1.
