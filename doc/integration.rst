@@ -453,6 +453,8 @@ holds each miss with its figure, and the README gives the sign-off state.
   30 caught against 85%. The slice ``tx_port`` is signed off.
 * The starting utilization is 66.8% flat against the specified 62%, and 75.6%
   in the slice against its 70%. The outline is kept.
+* The block has 174,099 placed cells after routing, against the planned
+  104,000 (README, Targets and results). Its outline is the specified one.
 * Stepping B has not yet been built, equivalence-checked, signed off or
   compared with stepping A by the front-end XOR.
 * The interface specification names eight traffic classes per port and an ID
