@@ -455,8 +455,9 @@ holds each miss with its figure, and the README gives the sign-off state.
   in the slice against its 70%. The outline is kept.
 * The block has 174,099 placed cells after routing, against the planned
   104,000 (README, Targets and results). Its outline is the specified one.
-* Stepping B has not yet been built, equivalence-checked, signed off or
-  compared with stepping A by the front-end XOR.
+* Stepping B is not signed off. Its front-end XOR against stepping A was
+  empty at both levels on an early database of its change (run record
+  *Front-end XOR of the steppings*), and has to be run again on the final one.
 * The interface specification names eight traffic classes per port and an ID
   of 0x5453_4E08, while this release is built with four (README, Targets and
   results), so the ID register reads 0x5453_4E04.

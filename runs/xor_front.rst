@@ -10,7 +10,7 @@ Substrate to Cont. Each file is read flat, each layer is compared in tiles of
 when any layer differs and 2 when a file can't be read. ``make xor-front``
 runs it on the hand-off GDS of both steppings at each level.
 
-These runs were made on commits 48b8a23 to 59ac503, in which the script did
+These runs were made on commits 48b8a23 to c511dca, in which the script did
 not change, with stepping A built at four threads and the comparison run at
 three.
 
@@ -94,12 +94,65 @@ The target exited with the failure of both levels.
      - tx_port
      - none read
      - 2
+   * - Early stepping B database
+     - tx_port, tsn_tx
+     - none
+     - 0
+
+An early database of stepping B
+-------------------------------
+
+The metal-only change of the slice had written a first routed database
+before its stage was merged here (DEF with SHA-256 5888042a, 11 spares in
+use). Its GDS was merged from that DEF with ``flow/gds.py`` as the slice's GDS
+target does, and the top's GDS of stepping B was merged over it with the
+slice's abstract of stepping A, since the change keeps the pins. Stepping A
+came from the same flow at four threads, whose slice DEF is byte-identical to
+the one that the change started from. ``make xor-front`` then compared the
+two steppings.
+
+.. code-block:: text
+
+   Front-end XOR of tx_port, stepping A against stepping B
+   Read .../handoff/B/tx_port/tx_port.gds: top tx_port, 494 cells, 1 s
+   Activ.drawing            1/0       1964909     1964909        0
+   GatPoly.drawing          5/0       1566550     1566550        0
+   NWell.drawing           31/0        307012      307012        0
+   pSD.drawing             14/0        401935      401935        0
+   Cont.drawing             6/0       4527705     4527705        0
+   XOR FRONT PASS: no difference below Metal1
+   Front-end XOR of tsn_tx, stepping A against stepping B
+   XOR FRONT PASS: no difference below Metal1
+
+Both levels were empty below Metal1, and the target took 3 minutes 19
+seconds. To see that the two files differ at all, the same comparison was run
+once by hand on the slice's metal and via layers, outside the script's layer
+list.
+
+.. list-table:: XOR of the slice's metal and via layers, early stepping B
+   :header-rows: 1
+
+   * - Layer
+     - XOR shapes
+   * - Metal1, Via1
+     - 81, 119
+   * - Metal2, Via2
+     - 250, 303
+   * - Metal3, Via3
+     - 247, 187
+   * - Metal4, Via4
+     - 195, 208
+   * - Metal5
+     - 102
+   * - TopMetal1
+     - 0
 
 What is not covered
 -------------------
 
-Stepping B itself has not been compared, since its slice is not built yet.
-The layers that the files hold beyond the 51 pairs are named by each run and
-not compared: the metal and via layers, the labels and the cell outlines
-(189/4), and the marker layers DigiBnd (16/0), SRAM (25/0) and the diode
-marker (99/31). None of them is a mask layer below Metal1.
+Stepping B's final database has not been compared, and the early one above
+was compared before its equivalence and sign-off. The layers that the files
+hold beyond the 51 pairs are named by each run and not compared: the metal
+and via layers, the labels and the cell outlines (189/4), and the marker
+layers DigiBnd (16/0), SRAM (25/0) and the diode marker (99/31). None of them
+is a mask layer below Metal1.
