@@ -270,16 +270,16 @@ switching.
    * - Width and pitch
      - 10 um wide, 65 um pitch for each net, VDD and VSS half a pitch apart
    * - VDD
-     - Full height at x = 72.5 + 65 k, and one from y = 10.7 to 1,198.9 at
-       x = 13.68
+     - Full height at x = 72.5 + 65 k and at x = 13.68
    * - VSS
-     - Full height at x = 105 + 65 k, and one from y = 11.1 to 1,198.5 at
-       x = 27.36
+     - Full height at x = 105 + 65 k and at x = 27.36
    * - Your TopMetal2 feed
      - East-west straps 150 um apart, the first 75 um above the south edge,
        each with vias onto every TopMetal1 strap of its net that it crosses
 
-The x positions are strap centres. The static IR drop limit of 3% per rail is
+The x positions are strap centres. The LEF gives the two straps at the west
+end as pins only from about y = 11 to 1,198, so land your vias on them within
+that stretch. The static IR drop limit of 3% per rail is
 shared between the block's levels, because a cell in a slice sees the top's
 drop at the strap and the slice's own drop below it. The top takes 1% (12 mV at
 1.2 V) along the TopMetal1 runs between your TopMetal2 straps, and each slice
