@@ -432,9 +432,10 @@ that uses only the base spare cells placed in stepping A.
        Cont and all placement stay as in stepping A, and the front-end XOR of
        the two steppings' GDS must be empty. The top's layout is unchanged.
    * - Views
-     - Pins, straps and abstract are the same as stepping A's. The Liberty,
-       netlists and SPEF of the slice, the top's Liberty and the merged GDS are
-       stepping B's own. Its spare-cell map shows which spares it uses.
+     - The block's LEF, pins and straps are the same as stepping A's. The
+       slice's Liberty, netlists, SPEF and LEF obstructions, the top's Liberty
+       and the merged GDS are stepping B's own. Its spare-cell map shows which
+       spares it uses.
 
 The ID register is in the top, which stepping B leaves unchanged, so it reads
 the same in both steppings. Record which stepping a chip carries by your own
@@ -456,8 +457,9 @@ holds each miss with its figure, and the README gives the sign-off state.
 * The block has 174,099 placed cells after routing, against the planned
   104,000 (README, Targets and results). Its outline is the specified one.
 * Stepping B is not signed off. Its front-end XOR against stepping A was
-  empty at both levels on an early database of its change (run record
-  *Front-end XOR of the steppings*), and has to be run again on the final one.
+  empty at both levels on the database of its change at the time of writing
+  (run record *Front-end XOR of the steppings*), and has to be run again on
+  the database that is signed off.
 * The interface specification names eight traffic classes per port and an ID
   of 0x5453_4E08, while this release is built with four (README, Targets and
   results), so the ID register reads 0x5453_4E04.

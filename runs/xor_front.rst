@@ -10,7 +10,7 @@ Substrate to Cont. Each file is read flat, each layer is compared in tiles of
 when any layer differs and 2 when a file can't be read. ``make xor-front``
 runs it on the hand-off GDS of both steppings at each level.
 
-These runs were made on commits 48b8a23 to c511dca, in which the script did
+These runs were made on commits 48b8a23 to 188e0a7, in which the script did
 not change, with stepping A built at four threads and the comparison run at
 three.
 
@@ -94,22 +94,24 @@ The target exited with the failure of both levels.
      - tx_port
      - none read
      - 2
-   * - Early stepping B database
+   * - Stepping B database, twice
      - tx_port, tsn_tx
      - none
      - 0
 
-An early database of stepping B
--------------------------------
+A database of stepping B
+------------------------
 
-The metal-only change of the slice had written a first routed database
+The metal-only change of the slice wrote its routed database, GDS and views
 before its stage was merged here (DEF with SHA-256 5888042a, 11 spares in
-use). Its GDS was merged from that DEF with ``flow/gds.py`` as the slice's GDS
-target does, and the top's GDS of stepping B was merged over it with the
-slice's abstract of stepping A, since the change keeps the pins. Stepping A
-came from the same flow at four threads, whose slice DEF is byte-identical to
-the one that the change started from. ``make xor-front`` then compared the
-two steppings.
+use). Stepping A came from the same flow at four threads, and its slice DEF
+is byte-identical to the one that the change started from.
+
+The first comparison took the change's DEF alone. Its GDS was merged with
+``flow/gds.py`` as the slice's GDS target does, and the top's GDS of stepping
+B was merged over it with the slice's abstract of stepping A. The second took
+the change's own GDS and views through ``make handoff STEPPING=B``, with copies
+of them in a build folder beside stepping A, and then ``make xor-front``.
 
 .. code-block:: text
 
@@ -122,14 +124,17 @@ two steppings.
    Cont.drawing             6/0       4527705     4527705        0
    XOR FRONT PASS: no difference below Metal1
    Front-end XOR of tsn_tx, stepping A against stepping B
+   Read .../handoff/B/tsn_tx/tsn_tx.gds: top tsn_tx, 570 cells, 2 s
+   Cont.drawing             6/0      19282393    19282393        0
    XOR FRONT PASS: no difference below Metal1
 
-Both levels were empty below Metal1, and the target took 3 minutes 19
-seconds. To see that the two files differ at all, the same comparison was run
-once by hand on the slice's metal and via layers, outside the script's layer
-list.
+Both comparisons were empty at both levels, and each target took 3 to 4
+minutes. The hand-off of stepping B built with the spare map passing (10
+gates in use) and the top's views timed over the changed slice's views. To
+see that the two files differ at all, the same comparison was run once by
+hand on the slice's metal and via layers, outside the script's layer list.
 
-.. list-table:: XOR of the slice's metal and via layers, early stepping B
+.. list-table:: XOR of the slice's metal and via layers, stepping B
    :header-rows: 1
 
    * - Layer
@@ -147,11 +152,21 @@ list.
    * - TopMetal1
      - 0
 
+The slice's abstract of stepping B has the same pins and straps as stepping
+A's, and its obstructions differ on Metal3 to Metal5. On Metal5 it covers four
+small areas (145 um2 in all) that stepping A's left open to the top. The top's
+wires were routed against stepping A's abstract, so the new shapes of stepping
+B on Metal4, Via4 and Metal5 were placed in each of the four slice copies and
+compared with the top's own shapes on the same layers. None overlaps a shape
+of the top or comes within 0.21 um of one (0.22 um on Via4).
+
 What is not covered
 -------------------
 
-Stepping B's final database has not been compared, and the early one above
-was compared before its equivalence and sign-off. The layers that the files
+The database of stepping B above was compared before its sign-off, and a
+later database has to be compared again. The check of the new Metal4 and
+Metal5 shapes against the top's wires was run by hand, looks at overlap and
+0.21 um only, and is no DRC. The layers that the files
 hold beyond the 51 pairs are named by each run and not compared: the metal
 and via layers, the labels and the cell outlines (189/4), and the marker
 layers DigiBnd (16/0), SRAM (25/0) and the diode marker (99/31). None of them
