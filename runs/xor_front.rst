@@ -17,8 +17,8 @@ three.
 Stepping A against itself
 -------------------------
 
-Stepping B's slice is not built yet, so ``make xor-front`` compared stepping
-A with itself. That shows only that the comparison reads both levels and
+Before stepping B's slice was built, ``make xor-front`` compared stepping A
+with itself. That shows only that the comparison reads both levels and
 finds no difference where there is none. Five of the 51 pairs hold shapes in
 these layouts.
 
