@@ -41,7 +41,7 @@ seconds.
 A slice with one spare moved
 ----------------------------
 
-``tests/cases/move_spare.py`` writes a copy of a routed slice's GDS with one
+``scripts/move_spare.py`` writes a copy of a routed slice's GDS with one
 spare cell moved. It finds the spare's master and place in the slice's DEF,
 finds the reference with that master and outline corner in the GDS, and
 moves it. The spare ``spare_0_nand2_0`` (sg13g2_nand2_1 at 77.76, 162.54 um)
@@ -49,7 +49,7 @@ was moved 4.8 um east, and the copy was compared with stepping A's slice.
 
 .. code-block:: text
 
-   $ $PYTHON_EXE tests/cases/move_spare.py --gds $BUILD/tx_port/final.gds \
+   $ $PYTHON_EXE scripts/move_spare.py --gds $BUILD/tx_port/final.gds \
        --def $BUILD/tx_port/final.def --out $BUILD/xor_front/tx_port_moved_spare.gds
    spare_0_nand2_0 is sg13g2_nand2_1 at 77.76, 162.54 um, FS
    $ $PYTHON_EXE scripts/xor_front.py $BUILD/tx_port/final.gds $BUILD/xor_front/tx_port_moved_spare.gds
