@@ -241,3 +241,68 @@ flat-timing:
 	done
 	python3 scripts/flat_timing_table.py --folder $(FLAT_FOLDER) --out $(BUILD)/tsn_tx/flat_timing.txt \
 	  --corners $(FLAT_CORNERS) --modes $(FLAT_MODES)
+
+# Stepping B sources
+# The RTL, testbench, model and tests of stepping A are copied and every patch of eco/ is applied
+# in name order. A patch that does not apply exactly stops the build, and stepping A's own files
+# stay as they are, so that make still rebuilds its database.
+STEPB := $(BUILD)/stepb
+STEPB_SRC := $(STEPB)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+STEPB_INPUTS := design.json $(shell find rtl tb model tests designs -type f -not -path '*/__pycache__/*')
+
+.PHONY: stepb-src stepb-bench stepb-tests
+
+stepb-src: $(STEPB_SRC)/patched
+
+$(STEPB_SRC)/patched: $(ECO_PATCHES) $(STEPB_INPUTS)
+	rm -rf $(STEPB_SRC)
+	mkdir -p $(STEPB_SRC)
+	cp -r rtl tb model tests designs design.json $(STEPB_SRC)/
+	find $(STEPB_SRC) -name __pycache__ -prune -exec rm -rf {} +
+	for patch in $(ECO_PATCHES); do \
+	  echo "Applying $$patch"; \
+	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(STEPB_SRC) -i $(CURDIR)/$$patch || exit 1; \
+	done
+	touch $@
+
+# Testbench runs of stepping B
+# The design file names the patched sources under build/stepb/src, read here from STEPB_SRC.
+# Each run gets the clock period as the sign-off bench adds it, and passes on a last line of
+# BENCH PASS.
+STEPB_DESIGN := designs/tx_port_b.json
+STEPB_BENCH := $(STEPB)/bench
+STEPB_MEMORIES := $(foreach size,256x48 256x64 512x64,$(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v) \
+  $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+stepb-bench: $(STEPB_SRC)/patched $(STEPB_DESIGN)
+	rm -rf $(STEPB_BENCH)
+	mkdir -p $(STEPB_BENCH)
+	python3 -c "import json, sys; design = json.load(open('$(STEPB_DESIGN)')); \
+	  files = design['files'] + design['bench']['files']; \
+	  print('\n'.join(name.replace('build/stepb/src/', '$(STEPB_SRC)/', 1) for name in files)); \
+	  print('--timescale', design['bench']['timescale'])" > $(STEPB_BENCH)/design.f
+	printf '%s\n' $(STEPB_MEMORIES) $(STEPB_SRC)/tb/clock_gate_cell.sv >> $(STEPB_BENCH)/design.f
+	python3 -c "import json; design = json.load(open('$(STEPB_DESIGN)')); \
+	  print('\n'.join(design['bench']['plusargs']))" > $(STEPB_BENCH)/runs.txt
+	period=$$(python3 -c "import json; print(json.load(open('$(STEPB_DESIGN)'))['clocks'][0]['period_ns'])"); \
+	top=$$(python3 -c "import json; print(json.load(open('$(STEPB_DESIGN)'))['bench']['top'])"); \
+	failed=0; total=0; \
+	while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
+	  total=$$((total + 1)); \
+	  { cat $(STEPB_BENCH)/design.f; printf '%s\n' $$plusargs "+period_ns=$$period"; } > $(STEPB_BENCH)/$$name.f; \
+	  $(call simulate_kit,$(STEPB_BENCH)/$$name.f,$$top,1) > $(STEPB_BENCH)/$$name.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(STEPB_BENCH)/$$name.log)" = "BENCH PASS" ]; then \
+	    echo "pass  $$name"; \
+	  else \
+	    echo "FAIL  $$name (exit $$status, $$(tail -n 1 $(STEPB_BENCH)/$$name.log))"; failed=$$((failed + 1)); \
+	  fi; \
+	done < $(STEPB_BENCH)/runs.txt; \
+	echo "Stepping B testbench: $$((total - failed)) of $$total runs passed"; \
+	[ $$failed -eq 0 ] && [ $$total -gt 0 ]
+
+# Model tests of stepping B
+stepb-tests: $(STEPB_SRC)/patched
+	cd $(STEPB_SRC) && python3 -m pytest -q -p no:cacheprovider tests
