@@ -11,6 +11,17 @@ layout = LEVEL=$(1) BUILD=$(BUILD) THREADS=$(THREADS) laypnr -exit -no_init -no_
 # A timing view of a placed level at one corner: $(call timing_view,LEVEL,CORNER)
 timing_view = LEVEL=$(1) BUILD=$(BUILD) THREADS=$(THREADS) CORNER=$(2) laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(BUILD)/$(1)/abstract_$(2).log flow/abstract.tcl > /dev/null || { tail -5 $(BUILD)/$(1)/abstract_$(2).log; exit 1; }
 
+# Synthesis of one level in a copy of the sources that holds rtl/ and constraints/: $(call synthesize_in,LEVEL,FOLDER,OUT)
+# OUT is an absolute path.
+synthesize_in = cd $(2) && THREADS=$(THREADS) gatesyn $(CURDIR)/tools/synth.tcl $(1) $(3) > $(3)/synth.log 2>&1 || { tail -5 $(3)/synth.log; exit 1; }
+
+# Metal-only change of a routed level: $(call eco_layout,LEVEL,BASE,BUILD)
+# BASE holds the routed database and its global routes, BUILD/LEVEL takes the result.
+eco_layout = LEVEL=$(1) BUILD=$(3) BASE_DB=$(2)/final.odb BASE_GUIDE=$(2)/groute.guide THREADS=$(THREADS) laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(3)/$(1)/eco.log flow/eco.tcl > /dev/null || { tail -5 $(3)/$(1)/eco.log; exit 1; }
+
+# A timing view of a level in another build folder: $(call timing_view_in,LEVEL,CORNER,BUILD)
+timing_view_in = LEVEL=$(1) BUILD=$(3) THREADS=$(THREADS) CORNER=$(2) laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(3)/$(1)/abstract_$(2).log flow/abstract.tcl > /dev/null || { tail -5 $(3)/$(1)/abstract_$(2).log; exit 1; }
+
 # Simulation of a testbench file list: $(call simulate,FILELIST,TOP,SEED)
 simulate = poppy sim -f $(1) --top $(2) --seed $(3)
 
