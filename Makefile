@@ -306,3 +306,55 @@ stepb-bench: $(STEPB_SRC)/patched $(STEPB_DESIGN)
 # Model tests of stepping B
 stepb-tests: $(STEPB_SRC)/patched
 	cd $(STEPB_SRC) && python3 -m pytest -q -p no:cacheprovider tests
+
+# Stepping B synthesis, from the patched RTL with the slice's own constraints
+# The layout does not use this netlist. It is the reference that the change is compared with
+# and that the sign-off of stepping B reads.
+$(STEPB)/tx_port/synth.v: $(STEPB_SRC)/patched constraints/tx_port/func.sdc constraints/tx_port/ports.sdc tools/synth.tcl
+	mkdir -p $(STEPB)/tx_port
+	rm -rf $(STEPB_SRC)/constraints
+	cp -r constraints $(STEPB_SRC)/
+	$(call synthesize_in,tx_port,$(STEPB_SRC),$(abspath $(STEPB)/tx_port))
+
+# Register and cell differences between the two steppings' netlists
+$(STEPB)/tx_port/synth_compare.txt: $(BUILD)/tx_port/synth.v $(STEPB)/tx_port/synth.v scripts/compare_netlists.py
+	python3 scripts/compare_netlists.py --base $(BUILD)/tx_port/synth.v --changed $(STEPB)/tx_port/synth.v --out $@
+
+$(STEPB)/tx_port/final_compare.txt: $(BUILD)/tx_port/final.v $(STEPB)/tx_port/final.odb scripts/compare_netlists.py
+	python3 scripts/compare_netlists.py --base $(BUILD)/tx_port/final.v --changed $(STEPB)/tx_port/final.v \
+	  --spares 'spare_*' --out $@
+
+# Stepping B layout: the change of metal and vias on stepping A's routed slice
+$(STEPB)/tx_port/final.odb: $(BUILD)/tx_port/final.odb flow/eco.tcl flow/setup.tcl flow/tx_port.tcl scripts/pending.tcl \
+  constraints/tx_port/func.sdc
+	mkdir -p $(STEPB)/tx_port
+	$(call eco_layout,tx_port,$(BUILD)/tx_port,$(STEPB))
+
+$(STEPB)/tx_port/final.gds: $(STEPB)/tx_port/final.odb flow/gds.py
+	$(PYTHON) flow/gds.py --def $(STEPB)/tx_port/final.def --tech $(KIT)/sg13g2.lyt --top tx_port --out $@ \
+	  $(foreach file,$(call LEVEL_LEF,tx_port),--lef $(file)) $(foreach file,$(call LEVEL_GDS,tx_port),--gds $(file)) \
+	  > $(STEPB)/tx_port/gds.log 2>&1 || { tail -5 $(STEPB)/tx_port/gds.log; exit 1; }
+
+# Stepping B views, one corner per session
+$(STEPB)/tx_port/views/tx_port.lef $(STEPB)/tx_port/views/tx_port_slow.lib &: $(STEPB)/tx_port/final.odb flow/abstract.tcl flow/setup.tcl flow/tx_port.tcl
+	$(call timing_view_in,tx_port,slow,$(STEPB))
+
+$(STEPB)/tx_port/views/tx_port_%.lib: $(STEPB)/tx_port/final.odb flow/abstract.tcl flow/setup.tcl flow/tx_port.tcl
+	$(call timing_view_in,tx_port,$*,$(STEPB))
+
+# Spare map of stepping B, with what the change used and what is left
+$(STEPB)/tx_port/spare_map.txt: $(STEPB)/tx_port/final.odb scripts/spare_map.tcl scripts/pending.tcl
+	set -o pipefail; LEVEL=tx_port BUILD=$(STEPB) STAGE=final openroad -exit -no_init -no_splash scripts/spare_map.tcl 2>&1 \
+	  | grep -v '^\[INFO' | tee $(STEPB)/tx_port/spare_map.log
+
+.PHONY: stepb stepb-synth stepb-layout stepb-views stepb-compare equivalence-tx_port_b
+stepb-synth: $(STEPB)/tx_port/synth.v $(STEPB)/tx_port/synth_compare.txt
+stepb-layout: $(STEPB)/tx_port/final.gds $(STEPB)/tx_port/spare_map.txt
+stepb-views: $(foreach corner,slow fast typ,$(STEPB)/tx_port/views/tx_port_$(corner).lib)
+stepb-compare: $(STEPB)/tx_port/synth_compare.txt $(STEPB)/tx_port/final_compare.txt
+stepb: stepb-synth stepb-layout stepb-views stepb-compare
+
+# Equivalence of stepping B's routed netlist with the patched RTL
+equivalence-tx_port_b: EQUIVALENCE_RTL = $(STEPB_SRC)/rtl/tsn_pkg.sv $(filter-out %/tsn_pkg.sv,$(sort $(wildcard $(STEPB_SRC)/rtl/*.sv)))
+equivalence-tx_port_b: $(STEPB_SRC)/patched
+	$(call equivalence,tx_port,$(or $(NETLIST),$(STEPB)/tx_port/final.v),$(STEPB)/tx_port/equivalence,$(STEPB)/tx_port/equivalence.txt)

@@ -187,6 +187,9 @@ set unreset {}
 set unchained {}
 set untied {}
 set used 0
+set used_flops 0
+set free_area 0.0
+set touched_clusters {}
 set centres {}
 foreach cluster [lsort -integer [dict keys $spares]] {
   set flops 0
@@ -203,6 +206,7 @@ foreach cluster [lsort -integer [dict keys $spares]] {
     set clock -
     set reset -
     set state -
+    set output -
     if {[is_tie $inst]} {
       set state tie
     } elseif {[is_flop $inst]} {
@@ -212,6 +216,10 @@ foreach cluster [lsort -integer [dict keys $spares]] {
       set clock [net_name [$inst findITerm CLK]]
       set reset [net_name [$inst findITerm RESET_B]]
       set state [expr {[tied [[$inst findITerm D] getNet]] ? "tied" : "used"}]
+      if {$state eq "used"} {
+        set output [net_name [$inst findITerm Q]]
+        incr used_flops
+      }
 
       # Trace the clock to its port, and the reset to the released reset's root
       lassign [clock_source [$inst findITerm CLK]] kind source
@@ -240,6 +248,7 @@ foreach cluster [lsort -integer [dict keys $spares]] {
       foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
           set state used
+          set output [[$iterm getNet] getName]
         }
       }
       if {$state eq "tied"} {
@@ -253,8 +262,13 @@ foreach cluster [lsort -integer [dict keys $spares]] {
         incr used
       }
     }
+    if {$state eq "tied"} {
+      set free_area [expr {$free_area + [master_area $master]}]
+    } elseif {$state eq "used"} {
+      dict set touched_clusters $cluster 1
+    }
     lassign [$inst getLocation] origin_x origin_y
-    lappend rows [list $cluster $name [$master getName] [microns $origin_x] [microns $origin_y] $clock $reset $state]
+    lappend rows [list $cluster $name [$master getName] [microns $origin_x] [microns $origin_y] $clock $reset $state $output]
   }
   if {$flops != $spare_flops || $gates != [llength $spare_gates]} {
     lappend incomplete "$cluster ($flops flops, $gates gates)"
@@ -262,7 +276,7 @@ foreach cluster [lsort -integer [dict keys $spares]] {
   lappend centres [list $cluster [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
 }
 check {[llength $incomplete] == 0} "every cluster holds $spare_flops flops and [llength $spare_gates] gates [lrange $incomplete 0 4]"
-puts "  $flop_count flops, $gate_count gates, $used gates in use"
+puts "  $flop_count flops, $gate_count gates, $used gates and $used_flops flops in use"
 
 # Spare share of the cell area
 puts "Area"
@@ -301,6 +315,25 @@ check {$flop_total > 0 && $farthest <= $spare_reach * $units} \
   "farthest of $flop_total flops lies [microns $farthest] um from a cluster, at most $spare_reach ($farthest_flop)" \
   $level.spares.reach
 
+# What is left for a later change
+# Spares in use no longer count toward the share, and a cluster with any cell in use no
+# longer counts toward the reach.
+set free_share [expr {$cell_area > 0 ? 100.0 * $free_area / $cell_area : 0.0}]
+set untouched_farthest 0.0
+foreach inst [$block getInsts] {
+  if {![is_flop $inst] || [string match spare_* [$inst getName]]} continue
+  lassign [centre $inst] x y
+  set distance Inf
+  foreach item $centres {
+    lassign $item cluster cx cy
+    if {[dict exists $touched_clusters $cluster]} continue
+    set distance [expr {min($distance, hypot($x - $cx, $y - $cy))}]
+  }
+  set untouched_farthest [expr {max($untouched_farthest, $distance)}]
+}
+puts [format "  left: %.0f um2 of unused spares, %.2f%% of the cell area; farthest flop %s um from one of %d untouched clusters" \
+  [expr {$free_area / $scale}] $free_share [microns $untouched_farthest] [expr {[dict size $spares] - [dict size $touched_clusters]}]]
+
 # Clocks, resets, chains and ties of the spares
 puts "Connections"
 check {[llength $gated] == 0} "spare flops clocked from $spare_clock without a clock gate [lrange $gated 0 4]"
@@ -313,9 +346,11 @@ set file [open $map_path w]
 puts $file "# Spare cells of $level in [file tail $def]"
 puts $file [format "# %d clusters, %d flops, %d gates, %.2f%% of the cell area, farthest flop %s um from a cluster" \
   [dict size $spares] $flop_count $gate_count $share [microns $farthest]]
-puts $file [format "%-7s %-24s %-16s %10s %10s %-24s %-24s %s" cluster name cell x y clock reset state]
+puts $file [format "# %d gates and %d flops in use, %.2f%% of the cell area left in unused spares, farthest flop %s um from an untouched cluster" \
+  $used $used_flops $free_share [microns $untouched_farthest]]
+puts $file [format "%-7s %-24s %-16s %10s %10s %-24s %-24s %-6s %s" cluster name cell x y clock reset state output]
 foreach row $rows {
-  puts $file [format "%-7s %-24s %-16s %10s %10s %-24s %-24s %s" {*}$row]
+  puts $file [format "%-7s %-24s %-16s %10s %10s %-24s %-24s %-6s %s" {*}$row]
 }
 close $file
 puts "Wrote [llength $rows] spare cells to $map_path"
