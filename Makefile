@@ -208,14 +208,14 @@ ci:
 # Every step runs, and the target fails at the end if any of them failed.
 .PHONY: signoff
 signoff:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
-	$(MAKE) gds
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(STEPB)
+	$(MAKE) gds stepb
 	status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(THREADS) || status=1; \
 	done; \
 	for target in check flat-timing reset-x-check reset-x-check-netlist \
-	  $(foreach level,$(LEVELS),scan-flush-$(level) clock-report-$(level) equivalence-$(level)); do \
+	  $(foreach level,$(LEVELS),scan-flush-$(level) clock-report-$(level) equivalence-$(level)) equivalence-tx_port_b; do \
 	  $(MAKE) $$target || status=1; \
 	done; \
 	exit $$status
