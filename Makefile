@@ -211,14 +211,14 @@ ci:
 # Every step runs, and the target fails at the end if any of them failed.
 .PHONY: signoff
 signoff:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
-	$(MAKE) gds
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(STEPB)
+	$(MAKE) gds stepb
 	status=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(THREADS) || status=1; \
+	for name in $(LEVELS) $(addsuffix _b,$(LEVELS)); do \
+	  signoff run signoff/$$name.toml -j $(THREADS) || status=1; \
 	done; \
 	for target in check flat-timing reset-x-check reset-x-check-netlist \
-	  $(foreach level,$(LEVELS),scan-flush-$(level) clock-report-$(level) equivalence-$(level)); do \
+	  $(foreach level,$(LEVELS),scan-flush-$(level) clock-report-$(level) equivalence-$(level)) equivalence-tx_port_b; do \
 	  $(MAKE) $$target || status=1; \
 	done; \
 	exit $$status
@@ -302,14 +302,9 @@ $(HANDOFF)/tsn_tx/tsn_tx.gds: $(BUILD)/tsn_tx/final.gds
 	mkdir -p $(@D)
 	cp $< $@
 else
-HANDOFF_TOP_LEF = $(filter-out $(BUILD)/tx_port/%,$(call LEVEL_LEF,tsn_tx)) $(HANDOFF_SLICE)/views/tx_port.lef
-HANDOFF_TOP_GDS = $(filter-out $(BUILD)/tx_port/%,$(call LEVEL_GDS,tsn_tx)) $(HANDOFF_SLICE)/final.gds
-
-$(HANDOFF)/tsn_tx/tsn_tx.gds: $(BUILD)/tsn_tx/final.def $(HANDOFF_SLICE)/final.gds $(HANDOFF_SLICE)/views/tx_port.lef flow/gds.py
-	mkdir -p $(@D) $(HANDOFF)/work
-	$(PYTHON) flow/gds.py --def $(BUILD)/tsn_tx/final.def --tech $(KIT)/sg13g2.lyt --top tsn_tx --out $@ \
-	  $(foreach file,$(HANDOFF_TOP_LEF),--lef $(file)) $(foreach file,$(HANDOFF_TOP_GDS),--gds $(file)) \
-	  > $(HANDOFF)/work/gds.log 2>&1 || { tail -5 $(HANDOFF)/work/gds.log; exit 1; }
+$(HANDOFF)/tsn_tx/tsn_tx.gds: $(BUILD)/stepb/tsn_tx/final.gds
+	mkdir -p $(@D)
+	cp $< $@
 endif
 
 # Write the top's views over the stepping's slice views, one corner per session
@@ -336,11 +331,6 @@ $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/spare_map.txt):
 	  | grep -v '^\[INFO' > $(HANDOFF)/work/spare_map_$(notdir $(@D)).log || { tail -12 $(HANDOFF)/work/spare_map_$(notdir $(@D)).log; exit 1; }
 	mv $@.new $@
 
-# Stepping B's slice comes from its ECO stage
-$(HANDOFF_SLICE_B)/%:
-	@echo "$@ is missing: stepping B's slice is written by its ECO stage"
-	@exit 1
-
 # Front-end XOR of both steppings' GDS at every level
 # Until stepping B's slice is built, stepping A is compared with itself, which shows only that
 # the comparison runs.
@@ -360,3 +350,137 @@ xor-front:
 	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	done; \
 	exit $$status
+
+# Stepping B sources
+# The RTL, testbench, model and tests of stepping A are copied and every patch of eco/ is applied
+# in name order. A patch that does not apply exactly stops the build, and stepping A's own files
+# stay as they are, so that make still rebuilds its database.
+STEPB := $(BUILD)/stepb
+STEPB_SRC := $(STEPB)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+STEPB_INPUTS := design.json $(shell find rtl tb model tests designs -type f -not -path '*/__pycache__/*')
+
+.PHONY: stepb-src stepb-bench stepb-tests
+
+stepb-src: $(STEPB_SRC)/patched
+
+$(STEPB_SRC)/patched: $(ECO_PATCHES) $(STEPB_INPUTS)
+	rm -rf $(STEPB_SRC)
+	mkdir -p $(STEPB_SRC)
+	cp -r rtl tb model tests designs design.json $(STEPB_SRC)/
+	find $(STEPB_SRC) -name __pycache__ -prune -exec rm -rf {} +
+	for patch in $(ECO_PATCHES); do \
+	  echo "Applying $$patch"; \
+	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(STEPB_SRC) -i $(CURDIR)/$$patch || exit 1; \
+	done
+	touch $@
+
+# Testbench runs of stepping B
+# The design file names the patched sources under build/stepb/src, read here from STEPB_SRC.
+# Each run gets the clock period as the sign-off bench adds it, and passes on a last line of
+# BENCH PASS.
+STEPB_DESIGN := designs/tx_port_b.json
+STEPB_BENCH := $(STEPB)/bench
+STEPB_MEMORIES := $(foreach size,256x48 256x64 512x64,$(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v) \
+  $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+stepb-bench: $(STEPB_SRC)/patched $(STEPB_DESIGN)
+	rm -rf $(STEPB_BENCH)
+	mkdir -p $(STEPB_BENCH)
+	python3 -c "import json, sys; design = json.load(open('$(STEPB_DESIGN)')); \
+	  files = design['files'] + design['bench']['files']; \
+	  print('\n'.join(name.replace('build/stepb/src/', '$(STEPB_SRC)/', 1) for name in files)); \
+	  print('--timescale', design['bench']['timescale'])" > $(STEPB_BENCH)/design.f
+	printf '%s\n' $(STEPB_MEMORIES) $(STEPB_SRC)/tb/clock_gate_cell.sv >> $(STEPB_BENCH)/design.f
+	python3 -c "import json; design = json.load(open('$(STEPB_DESIGN)')); \
+	  print('\n'.join(design['bench']['plusargs']))" > $(STEPB_BENCH)/runs.txt
+	period=$$(python3 -c "import json; print(json.load(open('$(STEPB_DESIGN)'))['clocks'][0]['period_ns'])"); \
+	top=$$(python3 -c "import json; print(json.load(open('$(STEPB_DESIGN)'))['bench']['top'])"); \
+	failed=0; total=0; \
+	while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
+	  total=$$((total + 1)); \
+	  { cat $(STEPB_BENCH)/design.f; printf '%s\n' $$plusargs "+period_ns=$$period"; } > $(STEPB_BENCH)/$$name.f; \
+	  $(call simulate_kit,$(STEPB_BENCH)/$$name.f,$$top,1) > $(STEPB_BENCH)/$$name.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(STEPB_BENCH)/$$name.log)" = "BENCH PASS" ]; then \
+	    echo "pass  $$name"; \
+	  else \
+	    echo "FAIL  $$name (exit $$status, $$(tail -n 1 $(STEPB_BENCH)/$$name.log))"; failed=$$((failed + 1)); \
+	  fi; \
+	done < $(STEPB_BENCH)/runs.txt; \
+	echo "Stepping B testbench: $$((total - failed)) of $$total runs passed"; \
+	[ $$failed -eq 0 ] && [ $$total -gt 0 ]
+
+# Model tests of stepping B
+stepb-tests: $(STEPB_SRC)/patched
+	cd $(STEPB_SRC) && python3 -m pytest -q -p no:cacheprovider tests
+
+# Stepping B synthesis, from the patched RTL with the slice's own constraints
+# The layout does not use this netlist. It is the reference that the change is compared with
+# and that the sign-off of stepping B reads.
+$(STEPB)/tx_port/synth.v: $(STEPB_SRC)/patched constraints/tx_port/func.sdc constraints/tx_port/ports.sdc tools/synth.tcl
+	mkdir -p $(STEPB)/tx_port
+	rm -rf $(STEPB_SRC)/constraints
+	cp -r constraints $(STEPB_SRC)/
+	$(call synthesize_in,tx_port,$(STEPB_SRC),$(abspath $(STEPB)/tx_port))
+
+# Register and cell differences between the two steppings' netlists
+$(STEPB)/tx_port/synth_compare.txt: $(BUILD)/tx_port/synth.v $(STEPB)/tx_port/synth.v scripts/compare_netlists.py
+	python3 scripts/compare_netlists.py --base $(BUILD)/tx_port/synth.v --changed $(STEPB)/tx_port/synth.v --out $@
+
+$(STEPB)/tx_port/final_compare.txt: $(BUILD)/tx_port/final.v $(STEPB)/tx_port/final.odb scripts/compare_netlists.py
+	python3 scripts/compare_netlists.py --base $(BUILD)/tx_port/final.v --changed $(STEPB)/tx_port/final.v \
+	  --spares 'spare_*' --out $@
+
+# Stepping B layout: the change of metal and vias on stepping A's routed slice
+$(STEPB)/tx_port/final.odb: $(BUILD)/tx_port/final.odb flow/eco.tcl flow/setup.tcl flow/tx_port.tcl scripts/pending.tcl \
+  constraints/tx_port/func.sdc
+	mkdir -p $(STEPB)/tx_port
+	$(call eco_layout,tx_port,$(BUILD)/tx_port,$(STEPB))
+
+$(STEPB)/tx_port/final.gds: $(STEPB)/tx_port/final.odb flow/gds.py
+	$(PYTHON) flow/gds.py --def $(STEPB)/tx_port/final.def --tech $(KIT)/sg13g2.lyt --top tx_port --out $@ \
+	  $(foreach file,$(call LEVEL_LEF,tx_port),--lef $(file)) $(foreach file,$(call LEVEL_GDS,tx_port),--gds $(file)) \
+	  > $(STEPB)/tx_port/gds.log 2>&1 || { tail -5 $(STEPB)/tx_port/gds.log; exit 1; }
+
+# Stepping B views, one corner per session
+$(STEPB)/tx_port/views/tx_port.lef $(STEPB)/tx_port/views/tx_port_slow.lib &: $(STEPB)/tx_port/final.odb flow/abstract.tcl flow/setup.tcl flow/tx_port.tcl
+	$(call timing_view_in,tx_port,slow,$(STEPB))
+
+$(STEPB)/tx_port/views/tx_port_%.lib: $(STEPB)/tx_port/final.odb flow/abstract.tcl flow/setup.tcl flow/tx_port.tcl
+	$(call timing_view_in,tx_port,$*,$(STEPB))
+
+# Spare map of stepping B, with what the change used and what is left
+$(STEPB)/tx_port/spare_map.txt: $(STEPB)/tx_port/final.odb scripts/spare_map.tcl scripts/pending.tcl
+	set -o pipefail; LEVEL=tx_port BUILD=$(STEPB) STAGE=final openroad -exit -no_init -no_splash scripts/spare_map.tcl 2>&1 \
+	  | grep -v '^\[INFO' | tee $(STEPB)/tx_port/spare_map.log
+
+.PHONY: stepb stepb-synth stepb-layout stepb-views stepb-compare equivalence-tx_port_b
+stepb-synth: $(STEPB)/tx_port/synth.v $(STEPB)/tx_port/synth_compare.txt
+stepb-layout: $(STEPB)/tx_port/final.gds $(STEPB)/tx_port/spare_map.txt
+stepb-views: $(foreach corner,slow fast typ,$(STEPB)/tx_port/views/tx_port_$(corner).lib)
+stepb-compare: $(STEPB)/tx_port/synth_compare.txt $(STEPB)/tx_port/final_compare.txt
+stepb: stepb-synth stepb-layout stepb-views stepb-compare
+
+# Equivalence of stepping B's routed netlist with the patched RTL
+equivalence-tx_port_b: EQUIVALENCE_RTL = $(STEPB_SRC)/rtl/tsn_pkg.sv $(filter-out %/tsn_pkg.sv,$(sort $(wildcard $(STEPB_SRC)/rtl/*.sv)))
+equivalence-tx_port_b: $(STEPB_SRC)/patched
+	$(call equivalence,tx_port,$(or $(NETLIST),$(STEPB)/tx_port/final.v),$(STEPB)/tx_port/equivalence,$(STEPB)/tx_port/equivalence.txt)
+
+# Stepping B's top: stepping A's routed top with the changed slice merged in
+STEPB_TOP_LEF = $(filter-out $(BUILD)/tx_port/%,$(call LEVEL_LEF,tsn_tx)) $(STEPB)/tx_port/views/tx_port.lef
+STEPB_TOP_GDS = $(filter-out $(BUILD)/tx_port/%,$(call LEVEL_GDS,tsn_tx)) $(STEPB)/tx_port/final.gds
+
+$(STEPB)/tsn_tx/final.gds: $(BUILD)/tsn_tx/final.odb $(STEPB)/tx_port/final.gds $(STEPB)/tx_port/views/tx_port.lef flow/gds.py
+	mkdir -p $(@D)
+	$(PYTHON) flow/gds.py --def $(BUILD)/tsn_tx/final.def --tech $(KIT)/sg13g2.lyt --top tsn_tx --out $@ \
+	  $(foreach file,$(STEPB_TOP_LEF),--lef $(file)) $(foreach file,$(STEPB_TOP_GDS),--gds $(file)) \
+	  > $(STEPB)/tsn_tx/gds.log 2>&1 || { tail -5 $(STEPB)/tsn_tx/gds.log; exit 1; }
+
+# The slice files that the hand-off of stepping B copies come with the change's layout
+$(addprefix $(STEPB)/tx_port/,final.v final_pg.v final.def $(foreach corner,slow typ fast,final_$(corner).spef)): $(STEPB)/tx_port/final.odb
+
+.PHONY: stepb-top
+stepb-top: $(STEPB)/tsn_tx/final.gds
+stepb: stepb-top
