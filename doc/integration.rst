@@ -460,7 +460,4 @@ holds each miss with its figure, and the README gives the sign-off state.
   empty at both levels on the database of its change at the time of writing
   (run record *Front-end XOR of the steppings*), and has to be run again on
   the database that is signed off.
-* The interface specification names eight traffic classes per port and an ID
-  of 0x5453_4E08, while this release is built with four (README, Targets and
-  results), so the ID register reads 0x5453_4E04.
 * The constraints need the sign-off's helper, as the section Views explains.

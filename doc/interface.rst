@@ -11,7 +11,7 @@ outputs. You control it through a register port on its own clock.
 This document specifies what you see at the pins and in the registers. Times
 are in nanoseconds, lengths in octets and cycles in core_clk cycles of 8 ns,
 unless stated otherwise. Memory words are 64 bits and registers 32 bits. Port
-p is one of 0 to 3 and queue q one of 0 to NUM_TC - 1, where NUM_TC is 8 in
+p is one of 0 to 3 and queue q one of 0 to NUM_TC - 1, where NUM_TC is 4 in
 this release and a higher q has a higher priority.
 
 Ports
@@ -317,7 +317,7 @@ Global registers
    * - 0x2000
      - ID
      - RO
-     - 0x5453_4E08
+     - 0x5453_4E04
      - Block identity, 0x5453_4E00 + NUM_TC
    * - 0x2001
      - SCRATCH
@@ -639,7 +639,7 @@ Queue registers
      - 0
      - Frame data octets sent, wraps
 
-The region resets are FB_DEPTH / NUM_TC words per queue, 64 at eight classes.
+The region resets are FB_DEPTH / NUM_TC words per queue, 128 at four classes.
 A region must lie inside its 512-word buffer, and regions of one buffer must
 not overlap. The block does not check either.
 

@@ -40,7 +40,8 @@ the logic that the ports share.
 The number of traffic classes per port is the package constant
 ``tsn_pkg::NUM_TC``. It is planned at 8 and may be set from 4 to 8 after the
 first synthesis, to bring the total nearest 104,000 placed cells. Four classes
-take about a third off the cell count and leave the line rate unchanged. Every
+take about a third off the cell count and leave the line rate unchanged, and
+this release is built with four. Every
 ``tx_port`` instance is built without a parameter override, so one hardened
 slice serves all four places.
 
