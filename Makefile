@@ -150,9 +150,12 @@ check: $(foreach level,$(LEVELS),check-$(level) spares-$(level))
 NETLIST_tx_port = $(or $(NETLIST),$(BUILD)/tx_port/final.v)
 NETLIST_tsn_tx = $(or $(NETLIST),$(BUILD)/tsn_tx/final.v) $(or $(SLICE_NETLIST),$(BUILD)/tx_port/final.v)
 
+SCAN_FOLDER ?= $(BUILD)
+
 .PHONY: scan-flush-tx_port scan-flush-tsn_tx
 scan-flush-tx_port scan-flush-tsn_tx: scan-flush-%:
-	set -o pipefail; THREADS=$(THREADS) python3 scripts/scan_flush.py --top $* --out $(BUILD)/$*/scan_flush $(NETLIST_$*) 2>&1 | tee $(BUILD)/$*/scan_flush.txt
+	mkdir -p $(SCAN_FOLDER)/$*
+	set -o pipefail; THREADS=$(THREADS) python3 scripts/scan_flush.py --top $* --out $(SCAN_FOLDER)/$*/scan_flush $(NETLIST_$*) 2>&1 | tee $(SCAN_FOLDER)/$*/scan_flush.txt
 
 # Four-state check that no control output is unknown once the resets end
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -163,20 +166,22 @@ RESET_X_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open(
   -v $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   tb/reset_x_tb.sv
 
+RESET_X_FOLDER ?= $(BUILD)/reset_x
+
 reset-x-check:
-	mkdir -p $(BUILD)/reset_x
-	printf '%s\n' $(RESET_X_FILES) > $(BUILD)/reset_x/rtl.f
-	set -o pipefail; $(call simulate_kit,$(BUILD)/reset_x/rtl.f,reset_x_tb,1) 2>&1 | tee $(BUILD)/reset_x/rtl.txt
-	grep -q '^RESET X CHECK PASS' $(BUILD)/reset_x/rtl.txt
+	mkdir -p $(RESET_X_FOLDER)
+	printf '%s\n' $(RESET_X_FILES) > $(RESET_X_FOLDER)/rtl.f
+	set -o pipefail; $(call simulate_kit,$(RESET_X_FOLDER)/rtl.f,reset_x_tb,1) 2>&1 | tee $(RESET_X_FOLDER)/rtl.txt
+	grep -q '^RESET X CHECK PASS' $(RESET_X_FOLDER)/rtl.txt
 
 # The same check on the netlists, by default the routed ones
 RESET_X_NETLISTS = $(NETLIST_tsn_tx)
 
 reset-x-check-netlist:
-	mkdir -p $(BUILD)/reset_x
-	printf '%s\n' $(RESET_X_NETLISTS) $(filter-out rtl/%,$(RESET_X_FILES)) > $(BUILD)/reset_x/netlist.f
-	set -o pipefail; $(call simulate_kit,$(BUILD)/reset_x/netlist.f,reset_x_tb,1) 2>&1 | tee $(BUILD)/reset_x/netlist.txt
-	grep -q '^RESET X CHECK PASS' $(BUILD)/reset_x/netlist.txt
+	mkdir -p $(RESET_X_FOLDER)
+	printf '%s\n' $(RESET_X_NETLISTS) $(filter-out rtl/%,$(RESET_X_FILES)) > $(RESET_X_FOLDER)/netlist.f
+	set -o pipefail; $(call simulate_kit,$(RESET_X_FOLDER)/netlist.f,reset_x_tb,1) 2>&1 | tee $(RESET_X_FOLDER)/netlist.txt
+	grep -q '^RESET X CHECK PASS' $(RESET_X_FOLDER)/netlist.txt
 
 # Steps as the continuous integration names them
 ci-flow: gds views reports pictures
@@ -218,7 +223,8 @@ signoff:
 	  signoff run signoff/$$name.toml -j $(THREADS) || status=1; \
 	done; \
 	for target in check flat-timing reset-x-check reset-x-check-netlist \
-	  $(foreach level,$(LEVELS),scan-flush-$(level) clock-report-$(level) equivalence-$(level)) equivalence-tx_port_b; do \
+	  $(foreach level,$(LEVELS),scan-flush-$(level) clock-report-$(level) equivalence-$(level)) \
+	  equivalence-tx_port_b flat-timing-b scan-flush-tx_port_b scan-flush-tsn_tx_b reset-x-check-b reset-x-check-netlist-b; do \
 	  $(MAKE) $$target || status=1; \
 	done; \
 	exit $$status
@@ -228,6 +234,7 @@ FLAT_CORNERS := slow fast typ
 FLAT_MODES := func shift
 FLAT_CONSTRAINTS ?= constraints/tsn_tx
 FLAT_FOLDER = $(BUILD)/tsn_tx/flat_timing
+FLAT_TABLE = $(BUILD)/tsn_tx/flat_timing.txt
 
 .PHONY: flat-timing
 flat-timing:
@@ -242,7 +249,7 @@ flat-timing:
 	    grep -h 'Setup WNS' $(FLAT_FOLDER)/$${corner}_$$mode.log || echo "  no totals, exit $$status"; \
 	  done; \
 	done
-	python3 scripts/flat_timing_table.py --folder $(FLAT_FOLDER) --out $(BUILD)/tsn_tx/flat_timing.txt \
+	python3 scripts/flat_timing_table.py --folder $(FLAT_FOLDER) --out $(FLAT_TABLE) \
 	  --corners $(FLAT_CORNERS) --modes $(FLAT_MODES)
 
 # Hand-off views of one stepping, each level in a folder of its own
@@ -445,8 +452,11 @@ $(STEPB)/tx_port/final.gds: $(STEPB)/tx_port/final.odb flow/gds.py
 	  > $(STEPB)/tx_port/gds.log 2>&1 || { tail -5 $(STEPB)/tx_port/gds.log; exit 1; }
 
 # Stepping B views, one corner per session
-$(STEPB)/tx_port/views/tx_port.lef $(STEPB)/tx_port/views/tx_port_slow.lib &: $(STEPB)/tx_port/final.odb flow/abstract.tcl flow/setup.tcl flow/tx_port.tcl
+$(STEPB)/tx_port/views/tx_port.lef $(STEPB)/tx_port/views/tx_port_slow.lib &: $(STEPB)/tx_port/final.odb $(STEPB)/tx_port/final.gds \
+  flow/abstract.tcl flow/abstract_pins.py flow/setup.tcl flow/tx_port.tcl
 	$(call timing_view_in,tx_port,slow,$(STEPB))
+	$(PYTHON) flow/abstract_pins.py --lef $(STEPB)/tx_port/views/tx_port.lef --gds $(STEPB)/tx_port/final.gds \
+	  --map $(KIT)/sg13g2.map --top tx_port --spacing 0.21
 
 $(STEPB)/tx_port/views/tx_port_%.lib: $(STEPB)/tx_port/final.odb flow/abstract.tcl flow/setup.tcl flow/tx_port.tcl
 	$(call timing_view_in,tx_port,$*,$(STEPB))
@@ -480,6 +490,24 @@ $(STEPB)/tsn_tx/final.gds: $(BUILD)/tsn_tx/final.odb $(STEPB)/tx_port/final.gds 
 
 # The slice files that the hand-off of stepping B copies come with the change's layout
 $(addprefix $(STEPB)/tx_port/,final.v final_pg.v final.def $(foreach corner,slow typ fast,final_$(corner).spef)): $(STEPB)/tx_port/final.odb
+
+# The project's own checks on stepping B: flat timing, scan flush and the four-state checks
+.PHONY: flat-timing-b scan-flush-tx_port_b scan-flush-tsn_tx_b reset-x-check-b reset-x-check-netlist-b
+flat-timing-b: $(STEPB)/tx_port/final.odb
+	SLICE=$(STEPB)/tx_port $(MAKE) flat-timing FLAT_FOLDER=$(STEPB)/flat_timing FLAT_TABLE=$(STEPB)/flat_timing.txt
+
+scan-flush-tx_port_b: $(STEPB)/tx_port/final.odb
+	$(MAKE) scan-flush-tx_port NETLIST=$(STEPB)/tx_port/final.v SCAN_FOLDER=$(STEPB)
+
+scan-flush-tsn_tx_b: $(STEPB)/tx_port/final.odb
+	$(MAKE) scan-flush-tsn_tx SLICE_NETLIST=$(STEPB)/tx_port/final.v SCAN_FOLDER=$(STEPB)
+
+reset-x-check-b: $(STEPB_SRC)/patched
+	$(MAKE) reset-x-check RESET_X_FOLDER=$(STEPB)/reset_x \
+	  RESET_X_FILES="$(patsubst rtl/%,$(STEPB_SRC)/rtl/%,$(RESET_X_FILES))"
+
+reset-x-check-netlist-b: $(STEPB)/tx_port/final.odb
+	$(MAKE) reset-x-check-netlist RESET_X_FOLDER=$(STEPB)/reset_x SLICE_NETLIST=$(STEPB)/tx_port/final.v
 
 .PHONY: stepb-top
 stepb-top: $(STEPB)/tsn_tx/final.gds

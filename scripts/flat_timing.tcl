@@ -24,8 +24,9 @@ foreach memory {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist 
 }
 
 # Link the top's routed netlist over the slice's
+set slice_build [expr {[info exists ::env(SLICE)] ? $::env(SLICE) : "$build/tx_port"}]
 read_verilog $build/tsn_tx/final.v
-read_verilog $build/tx_port/final.v
+read_verilog $slice_build/final.v
 link_design tsn_tx
 set slices [lsort [lmap cell [get_cells -filter "ref_name == tx_port" u_port*] {get_full_name $cell}]]
 if {$slices ne {u_port0 u_port1 u_port2 u_port3}} {
@@ -37,7 +38,7 @@ progress "Linked tsn_tx with slices $slices"
 set extraction $corner
 read_spef $build/tsn_tx/final_$extraction.spef
 foreach slice $slices {
-  read_spef -path $slice $build/tx_port/final_$extraction.spef
+  read_spef -path $slice $slice_build/final_$extraction.spef
 }
 progress "Read the $extraction extraction of the top and of each copy"
 
