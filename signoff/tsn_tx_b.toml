@@ -10,9 +10,9 @@ gds = "build/stepb/tsn_tx/final.gds"
 
 # The top's own cells and wires stay exactly as in stepping A
 [frozen]
-start = "build/tsn_tx/final.odb"
+start = "build/tsn_tx/final.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = []
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "stepping B changes only the slices, whose pins and outline stay as in stepping A"
 
 [[mode]]

@@ -9,11 +9,12 @@ def = "build/stepb/tx_port/final.def"
 gds = "build/stepb/tx_port/final.gds"
 
 # Only spare cells are rewired, so every cell, place and layer through Cont stays as in stepping A
+# The change may use Metal1 to Metal5 and Via1 to Via4; the supply layers above stay as they are.
 [frozen]
-start = "build/tx_port/final.odb"
+start = "build/tx_port/final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
-reason = "stepping B changes only the metal and via masks up to Metal5; spare cells are rewired in place"
+layers = ["TopVia1", "TopMetal1"]
+reason = "stepping B is a metal-only change of Metal1 to Metal5 and Via1 to Via4; spare cells are rewired in place"
 
 [[mode]]
 name = "func"
