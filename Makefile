@@ -66,6 +66,9 @@ LEVEL_GDS = $(KIT)/gds/sg13g2_stdcell.gds $(foreach memory,$(MEMORIES),$(KIT)/gd
 LEVEL_LEF = $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(foreach memory,$(MEMORIES),$(KIT)/lef/$(memory).lef) \
   $(if $(filter tsn_tx,$(1)),$(BUILD)/tx_port/views/tx_port.lef)
 
+# Netlists come with the routed database
+$(BUILD)/%/final.v $(BUILD)/%/final_pg.v: $(BUILD)/%/final.odb ;
+
 $(BUILD)/tx_port/final.gds: $(BUILD)/tx_port/final.odb flow/gds.py
 $(BUILD)/tsn_tx/final.gds: $(BUILD)/tsn_tx/final.odb $(BUILD)/tx_port/final.gds flow/gds.py
 
@@ -212,21 +215,35 @@ power-sources: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def)
 ci:
 	scripts/ci_checks.sh
 
-# Sign-off of every level from a clean build, slice first, then the project's own checks
-# Every step runs, and the target fails at the end if any of them failed.
+# Sign-off of both steppings from a clean build, then the project's own checks
+# The two steppings' runs of a level go side by side, slices before tops, while the project's
+# own checks run beside them. Every step runs, and the target fails at the end if any failed.
+SIGNOFF_LOGS = $(BUILD)/signoff_logs
+OWN_CHECKS = check flat-timing reset-x-check reset-x-check-netlist \
+  $(foreach level,$(LEVELS),scan-flush-$(level) clock-report-$(level) equivalence-$(level)) \
+  equivalence-tx_port_b flat-timing-b scan-flush-tx_port_b scan-flush-tsn_tx_b reset-x-check-b reset-x-check-netlist-b
+
 .PHONY: signoff
 signoff:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(STEPB)
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(STEPB) $(SIGNOFF_LOGS)
 	$(MAKE) gds stepb
+	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	for name in $(LEVELS) $(addsuffix _b,$(LEVELS)); do \
-	  signoff run signoff/$$name.toml -j $(THREADS) || status=1; \
+	( failed=0; \
+	  for target in $(OWN_CHECKS); do \
+	    echo "=== $$target"; $(MAKE) $$target || { failed=1; echo "=== $$target FAILED"; }; \
+	  done; exit $$failed ) > $(SIGNOFF_LOGS)/own_checks.log 2>&1 & own=$$!; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(THREADS) > $(SIGNOFF_LOGS)/$$level.log 2>&1 & first=$$!; \
+	  signoff run signoff/$${level}_b.toml -j $(THREADS) > $(SIGNOFF_LOGS)/$${level}_b.log 2>&1 & second=$$!; \
+	  wait $$first || status=1; \
+	  wait $$second || status=1; \
+	  tail -n 1 $(SIGNOFF_LOGS)/$$level.log $(SIGNOFF_LOGS)/$${level}_b.log; \
 	done; \
-	for target in check flat-timing reset-x-check reset-x-check-netlist \
-	  $(foreach level,$(LEVELS),scan-flush-$(level) clock-report-$(level) equivalence-$(level)) \
-	  equivalence-tx_port_b flat-timing-b scan-flush-tx_port_b scan-flush-tsn_tx_b reset-x-check-b reset-x-check-netlist-b; do \
-	  $(MAKE) $$target || status=1; \
-	done; \
+	wait $$own; own_status=$$?; \
+	[ $$own_status -eq 0 ] || status=1; \
+	grep -E '^=== .*FAILED' $(SIGNOFF_LOGS)/own_checks.log; \
+	echo "own checks: exit $$own_status"; \
 	exit $$status
 
 # Flat timing of the top over its slices' netlists, one session for each corner and mode
@@ -489,7 +506,7 @@ $(STEPB)/tsn_tx/final.gds: $(BUILD)/tsn_tx/final.odb $(STEPB)/tx_port/final.gds 
 	  > $(STEPB)/tsn_tx/gds.log 2>&1 || { tail -5 $(STEPB)/tsn_tx/gds.log; exit 1; }
 
 # The slice files that the hand-off of stepping B copies come with the change's layout
-$(addprefix $(STEPB)/tx_port/,final.v final_pg.v final.def $(foreach corner,slow typ fast,final_$(corner).spef)): $(STEPB)/tx_port/final.odb
+$(addprefix $(STEPB)/tx_port/,final.def $(foreach corner,slow typ fast,final_$(corner).spef)): $(STEPB)/tx_port/final.odb ;
 
 # The project's own checks on stepping B: flat timing, scan flush and the four-state checks
 .PHONY: flat-timing-b scan-flush-tx_port_b scan-flush-tsn_tx_b reset-x-check-b reset-x-check-netlist-b

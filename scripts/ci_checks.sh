@@ -77,6 +77,15 @@ done
 # floorplan and scan targets on the placed layouts
 step floorplan make -s check-floorplan
 
+# stepping B: the patched sources, their tests, the metal-only change and its proofs
+step stepb_tests make -s stepb-tests
+step stepb_bench make -s stepb-bench
+step stepb make -s stepb
+step equivalence_tx_port_b make -s equivalence-tx_port_b
+step frozen_tx_port_b signoff_step "${ci_logs}/frozen_tx_port_b.log" \
+  signoff/tx_port_b.toml --only frozen --out build/signoff/tx_port_b.frozen
+step xor_front make -s xor-front
+
 echo
 if [ "${failed}" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
