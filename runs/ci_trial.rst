@@ -38,3 +38,20 @@ The mutant shortfall stands in the open-items list. The commit after it
 (22d1231) changed the flow's grid and added the clock tree and global route
 stages; the flow, early and floorplan steps were run again on it and passed,
 the function steps were not.
+
+CI trial of commit 3a87be2
+==========================
+
+``.ci/run`` ran on a clean checkout of commit 3a87be2 with an empty HOME,
+with ``SIGNOFF_CORES=4`` on a machine shared with other runs. All ten steps
+passed in 73 minutes; the two function steps took 29 and 34 minutes of it,
+run side by side. The top's mutants stay open on the pending list:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1755 s          (tx_port)
+   OPEN  mutants      1 of 2 items passed, 3821 s          (tsn_tx)
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 2 set aside)
+   === flow: passed in 339 s
+   === floorplan: passed in 14 s
+   10 passed, 0 failed
