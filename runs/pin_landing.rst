@@ -67,3 +67,13 @@ Flow at six threads from this change, top level (the slice is unchanged):
    * - Metal2 spacing within 2 um of the slices' edges (own probe)
      - 4
      - 0
+
+Sign-off's DRC of the top on this layout (``signoff run signoff/tsn_tx.toml
+--only drc``, with the slice's passing whole run of the unchanged slice
+beside it, so the slices were checked as black boxes) found no marker. The
+only failing item was the pending row itself, which is therefore removed:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 1171 s
+           fail pending/rule/M2.b: nothing fails under the pending row tsn_tx:drc:rule/M2.b: remove the row
