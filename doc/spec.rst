@@ -1537,3 +1537,31 @@ flight for each ID.
 Sign-off checks the testbench on RTL and netlists, with coverage and mutants.
 A short four-state simulation shows that no control output is unknown after
 reset, and a scan shift simulation runs through every chain.
+
+Mutations without an effect at the pins
+---------------------------------------
+
+A few single-bit changes to the RTL alter internal state but no output in any
+cycle, so no run of the testbench can catch them. Each is listed here with the
+reason.
+
+* The read data capture of a frame buffer enabled in every cycle instead of
+  after each read. The macro output changes only on a read, and ``mac_merge``
+  uses a word only after a read issued since the last reset, so the capture
+  register holds the same word whenever it is used.
+* A slice's reset synchronizer whose first flop is never reset, so that the
+  slice leaves a core reset one cycle before the top. After a reset a slice
+  starts nothing by itself and its GMII outputs idle at 0 as in reset, and
+  every register access and read reaches it through the top, which has left
+  reset by then.
+* A queue walker's ``second_forever`` flag cleared at a cycle start that does
+  not complete a wrap. That step is taken only while the walker is not parked,
+  and the flag is only ever 1 while the walker is parked.
+* The descriptor prefetcher's ``ff_queue`` register without a reset. It is
+  loaded in the cycle in which ``ff_pending`` is set, and read only while
+  ``ff_pending`` is 1 or with a returned descriptor.
+* The top bit of the saturated value inverted where a restart converts the
+  current entry's start into an offset. The start lies within one cycle time
+  of the time, so it saturates only in the cycle in which a further time step
+  is detected, and the restart that this step starts writes the start again
+  before any walker walks from it.
