@@ -1561,7 +1561,7 @@ reason.
   loaded in the cycle in which ``ff_pending`` is set, and read only while
   ``ff_pending`` is 1 or with a returned descriptor.
 * The top bit of the saturated value inverted where a restart converts the
-  current entry's start into an offset. The start lies within one cycle time
-  of the time, so it saturates only in the cycle in which a further time step
-  is detected, and the restart that this step starts writes the start again
-  before any walker walks from it.
+  current entry's start into an offset. The start lies less than 2^33 ns
+  before the time, so it saturates only in the cycle in which a further time
+  step is detected, and the restart that this step starts writes the start
+  again before any walker walks from it.
