@@ -1471,7 +1471,10 @@ timing. The ``tx_port`` level is tested where it stands, inside this bench.
        Prints ``FIGURE gate_open_latency_cycles``.
    * - preemption
      - Fragment framing, permits, hold windows, and the remainder after a close
-       with and without a hold window ahead of the express window.
+       with and without a hold window ahead of the express window. In stepping
+       B, every fragment that ends with an mCRC holds a multiple of 8 data
+       octets, and GATE_OVERRUN is set after the remainder past the close and
+       is 0 after the held one and on the other ports.
    * - list_swap
      - Change time, cycle extension, list swap and copy, read-back after a
        swap, a change of the base time alone, refused writes while a change is
@@ -1483,7 +1486,7 @@ timing. The ``tx_port`` level is tested where it stands, inside this bench.
      - One all-open entry with a 1 us cycle, a list that makes a long frame
        wait, a cycle time shorter than the list, and queue 0 switching every
        1 us while queue 7 stays open. A 20-entry list whose window outlasts
-       sixteen entries.
+       sixteen entries. GATE_OVERRUN reads 0 on every port at the end.
    * - time_step
      - Time drifting by 100 ppm, steps forward and back beyond 1,000 ns, with
        the assertion that no octet of a queue leaves while its gate is closed,
@@ -1529,6 +1532,16 @@ timing. The ``tx_port`` level is tested where it stands, inside this bench.
    * - tear
      - CHANGE_TIME and OPER_BASE read in halves, low half first, across an
        update of both halves. Each pair must read the old or the new value.
+   * - overrun
+     - GATE_OVERRUN set by a preempted remainder that runs past its close, by
+       a frame that runs past a change that closes its gate, and by a 900 ns
+       forward step during a frame admitted 376 ns before its close. Writing 0,
+       or 1 to every other bit, leaves the flag set, and writing 1 clears it.
+       It stays 0 on the idle ports and after preempted and guarded frames
+       that end inside their windows. This run and the stepping B checks of
+       the other runs come with the testbench patch in ``eco/``, which checks
+       the stepping B rules when ``STEPPING_B`` is defined and reads 0 for the
+       flag otherwise.
 
 Every run checks the read manager's rules at the AXI port: INCR bursts of 1 to
 12 beats that do not cross 4 KB, and at most 24 beats in three bursts in
