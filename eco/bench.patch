@@ -23,7 +23,7 @@ index 7fc6bf7..5c9bcec 100644
          unsent = {q.number: len(q.frames) - q.frames_tx for q in self.queues if len(q.frames) > q.frames_tx}
          return {"title": self.case.get("title", ""), "packets": rows, "counters": counters, "unsent": unsent, "frame_done": self.frame_done}
 diff --git a/tb/tsn_tx_tb.sv b/tb/tsn_tx_tb.sv
-index 7e39805..ec5949d 100644
+index 7e39805..ac95564 100644
 --- a/tb/tsn_tx_tb.sv
 +++ b/tb/tsn_tx_tb.sv
 @@ -14,6 +14,14 @@ module tsn_tx_tb;
@@ -130,7 +130,7 @@ index 7e39805..ec5949d 100644
    endtask
  
    // Disable a port and wait until it has drained.
-@@ -2076,6 +2104,161 @@ module tsn_tx_tb;
+@@ -2076,6 +2104,173 @@ module tsn_tx_tb;
        fragment_wrap(2);
        fragment_wrap(3);
      join
@@ -186,21 +186,21 @@ index 7e39805..ec5949d 100644
 +    expect_overrun(p, 1'b0, "500 cycles after it was cleared");
 +  endtask
 +
-+  // Start a long frame under an all-open list, then change to a list that closes its gate
-+  // 4 us later. The frame was admitted on the old list and runs on past the change time.
++  // Start a long frame of queue 1 under an all-open list, then change to a list that closes its
++  // gate 4 us later. The frame was admitted on the old list and runs on past the change time.
 +  task automatic overrun_change(input int p);
 +    longint change;
-+    setup_queue(p, 0, 16, 1'b0, 1'b0);
-+    wide_regions(p, 0, TOP_Q);
++    setup_queue(p, 1, 16, 1'b0, 1'b0);
++    wide_regions(p, 1, TOP_Q);
 +    enable_port(p, 1'b0, 1'b1);
 +    set_admin_entry(p, 0, 10000, 8'hFF);
 +    install(p, 1, 10000, 4000);
 +    wait_until_time(list_change[p][list_count[p] - 1] + 1000);
-+    set_admin_entry(p, 0, 20000, 8'hFE);
++    set_admin_entry(p, 0, 20000, 8'hFD);
 +    set_admin_entry(p, 1, 20000, 8'hFF);
 +    write_admin(p, 2, now_ns() + 100000, 40000, 0);
-+    place_frame(p, 0, 1518);
-+    commit_queue(p, 0);
++    place_frame(p, 1, 1518);
++    commit_queue(p, 1);
 +    while (!in_packet[p])
 +      @(posedge core_clk);
 +
@@ -213,7 +213,8 @@ index 7e39805..ec5949d 100644
 +    wait_port_idle(p, 4000, "frame across a change that closes its gate");
 +    gate_check_on[p] = 1'b1;
 +    progress($sformatf("port %0d: the frame ended %0d ns after the change time closed its gate",
-+                       p, time_hist[last_end_cycle[p][0] % HISTORY] - change));
++                       p, time_hist[last_end_cycle[p][1] % HISTORY] - change));
++    expect_true(time_hist[last_end_cycle[p][1] % HISTORY] > change, "the frame ended before the change time");
 +    clear_overrun(p, "after a frame ran past a change that closed its gate");
 +  endtask
 +
@@ -249,31 +250,36 @@ index 7e39805..ec5949d 100644
 +    expect_overrun(p, 1'b0, "after preempted frames that finished inside their gate's window");
 +  endtask
 +
-+  // Step the time 900 ns ahead, below the restart limit, during a frame that was admitted 376 ns
-+  // before its gate's close.
++  // Step the time 900 ns ahead, below the restart limit, during a frame of queue 2 that was
++  // admitted 376 ns before its gate's close.
 +  task automatic overrun_step(input int p);
 +    longint base;
 +    longint change;
 +    longint window;
++    longint close_time;
 +    window = 8 * (1530 + 4) + 400;
-+    setup_queue(p, 0, 16, 1'b0, 1'b0);
-+    wide_regions(p, 0, TOP_Q);
++    setup_queue(p, 2, 16, 1'b0, 1'b0);
++    wide_regions(p, 2, TOP_Q);
 +    admin_states_ref[p] = 8'h00;
 +    reg_write(port_addr(p, R_ADMIN_GATE_STATES), 32'h0);
 +    enable_port(p, 1'b0, 1'b1);
-+    place_frame(p, 0, 1518);
-+    commit_queue(p, 0);
-+    set_admin_entry(p, 0, window, 8'h01);
++    place_frame(p, 2, 1518);
++    commit_queue(p, 2);
++    set_admin_entry(p, 0, window, 8'h04);
 +    set_admin_entry(p, 1, 20000 - window, 8'h00);
-+    base = now_ns() + 6000;
++    base = now_ns() + 12000;
 +    write_admin(p, 2, base, 20000, 0);
 +    config_change(p, change);
 +    while (!in_packet[p])
 +      @(posedge core_clk);
++    close_time = change + (now_ns() - change) / 20000 * 20000 + window;
 +    core_cycles(600);
 +    expect_overrun(p, 1'b0, "during a frame that fits its window");
 +    step_time(900);
 +    wait_port_idle(p, 4000, "frame across a time step");
++    progress($sformatf("port %0d: the frame ended %0d ns after its gate closed", p,
++                       time_hist[last_end_cycle[p][2] % HISTORY] - close_time));
++    expect_true(time_hist[last_end_cycle[p][2] % HISTORY] > close_time, "the frame ended before its gate closed");
 +    expect_overrun(p, 1'b1, "after a time step moved the close ahead of the frame's end");
 +  endtask
 +
@@ -288,11 +294,17 @@ index 7e39805..ec5949d 100644
 +    overrun_step(3);
 +    for (int p = 0; p < PORTS - 1; p++)
 +      expect_overrun(p, 1'b0, "while port 3 has an overrun");
++
++    // Refuse a ConfigChange, so that CFG_ERROR is set beside the flag and must survive its clear.
++    reg_write(port_addr(3, R_ADMIN_LIST_LEN), 32'd0);
++    reg_write(port_addr(3, R_CONFIG_CHANGE), 32'd1);
++    reg_expect(port_addr(3, R_PORT_STATUS), 32'h4, 32'h4, "PORT_STATUS.CFG_ERROR after a ConfigChange with no entries");
 +    clear_overrun(3, "after a time step");
++    reg_expect(port_addr(3, R_PORT_STATUS), 32'h0, 32'h4, "PORT_STATUS.CFG_ERROR after clearing it with the other bits");
    endtask
  
    // Test: list swap, administrative read-back and refusals
-@@ -2556,6 +2739,8 @@ module tsn_tx_tb;
+@@ -2556,6 +2751,8 @@ module tsn_tx_tb;
          guard_reopen(3, 160);
        end
      join
@@ -301,7 +313,7 @@ index 7e39805..ec5949d 100644
    endtask
  
    // Test: drift and time steps
-@@ -3968,7 +4153,7 @@ module tsn_tx_tb;
+@@ -3968,7 +4165,7 @@ module tsn_tx_tb;
        trace_port = -1;
      void'($urandom(seed));
      time_ns = 64'h0000_0000_FFFF_C000 + 64'($urandom_range(4095));
@@ -310,7 +322,7 @@ index 7e39805..ec5949d 100644
  
      if (test_name != "reset") begin
        #(1.0);
-@@ -3991,6 +4176,7 @@ module tsn_tx_tb;
+@@ -3991,6 +4188,7 @@ module tsn_tx_tb;
        "latency": test_latency();
        "long_time": test_long_time();
        "tear": test_tear();
