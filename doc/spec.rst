@@ -1475,6 +1475,16 @@ timing. The ``tx_port`` level is tested where it stands, inside this bench.
        B, every fragment that ends with an mCRC holds a multiple of 8 data
        octets, and GATE_OVERRUN is set after the remainder past the close and
        is 0 after the held one and on the other ports.
+       After a reset of both domains, GATE_OVERRUN is set by a preempted
+       remainder that runs past its close, by a frame of queue 1 that runs past
+       a change that closes its gate, and by a 900 ns forward step during a
+       frame of queue 2 admitted 376 ns before its close. Writing 0, or 1 to
+       every other bit, leaves the flag set, writing 1 clears it, and a
+       CFG_ERROR beside it survives that clear. The flag stays 0 on the idle
+       ports and after preempted and guarded frames that end inside their
+       windows. These checks come with the testbench patch in ``eco/``, which
+       applies the stepping B rules when ``STEPPING_B`` is defined and expects
+       GATE_OVERRUN to read 0 otherwise.
    * - list_swap
      - Change time, cycle extension, list swap and copy, read-back after a
        swap, a change of the base time alone, refused writes while a change is
@@ -1532,16 +1542,6 @@ timing. The ``tx_port`` level is tested where it stands, inside this bench.
    * - tear
      - CHANGE_TIME and OPER_BASE read in halves, low half first, across an
        update of both halves. Each pair must read the old or the new value.
-   * - overrun
-     - GATE_OVERRUN set by a preempted remainder that runs past its close, by
-       a frame that runs past a change that closes its gate, and by a 900 ns
-       forward step during a frame admitted 376 ns before its close. Writing 0,
-       or 1 to every other bit, leaves the flag set, and writing 1 clears it.
-       It stays 0 on the idle ports and after preempted and guarded frames
-       that end inside their windows. This run and the stepping B checks of
-       the other runs come with the testbench patch in ``eco/``, which checks
-       the stepping B rules when ``STEPPING_B`` is defined and reads 0 for the
-       flag otherwise.
 
 Every run checks the read manager's rules at the AXI port: INCR bursts of 1 to
 12 beats that do not cross 4 KB, and at most 24 beats in three bursts in

@@ -23,7 +23,7 @@ index 7fc6bf7..5c9bcec 100644
          unsent = {q.number: len(q.frames) - q.frames_tx for q in self.queues if len(q.frames) > q.frames_tx}
          return {"title": self.case.get("title", ""), "packets": rows, "counters": counters, "unsent": unsent, "frame_done": self.frame_done}
 diff --git a/tb/tsn_tx_tb.sv b/tb/tsn_tx_tb.sv
-index 7e39805..ac95564 100644
+index 7e39805..379f0a0 100644
 --- a/tb/tsn_tx_tb.sv
 +++ b/tb/tsn_tx_tb.sv
 @@ -14,6 +14,14 @@ module tsn_tx_tb;
@@ -130,13 +130,13 @@ index 7e39805..ac95564 100644
    endtask
  
    // Disable a port and wait until it has drained.
-@@ -2076,6 +2104,173 @@ module tsn_tx_tb;
+@@ -2076,6 +2104,185 @@ module tsn_tx_tb;
        fragment_wrap(2);
        fragment_wrap(3);
      join
 +    for (int p = 0; p < PORTS; p++) begin
 +      progress($sformatf("port %0d: %0d fragments ended by mCRC in the run", p, cuts_rx[p]));
-+      expect_overrun(p, 1'b0, "at the end of the preemption run, with no octet after a close since the flag was cleared");
++      expect_overrun(p, 1'b0, "after the preemption cases, with no octet after a close since the flag was cleared");
 +    end
 +  endtask
 +
@@ -283,6 +283,18 @@ index 7e39805..ac95564 100644
 +    expect_overrun(p, 1'b1, "after a time step moved the close ahead of the frame's end");
 +  endtask
 +
++  // Reset both domains between the phases of a run, so that the next one starts from reset values.
++  task automatic restart_core();
++    for (int p = 0; p < PORTS; p++)
++      wait_port_idle(p, 20000, "before the reset between phases");
++    progress("reset between phases");
++    clear_bench_state();
++    latency_min = 16;
++    latency_max = 128;
++    apply_resets(200.0, 80.0);
++    core_cycles(20);
++  endtask
++
 +  task automatic test_overrun();
 +    progress("preempted remainder past the close, change during a frame, and traffic with no overrun");
 +    fork
@@ -304,7 +316,7 @@ index 7e39805..ac95564 100644
    endtask
  
    // Test: list swap, administrative read-back and refusals
-@@ -2556,6 +2751,8 @@ module tsn_tx_tb;
+@@ -2556,6 +2763,8 @@ module tsn_tx_tb;
          guard_reopen(3, 160);
        end
      join
@@ -313,7 +325,7 @@ index 7e39805..ac95564 100644
    endtask
  
    // Test: drift and time steps
-@@ -3968,7 +4165,7 @@ module tsn_tx_tb;
+@@ -3968,7 +4177,7 @@ module tsn_tx_tb;
        trace_port = -1;
      void'($urandom(seed));
      time_ns = 64'h0000_0000_FFFF_C000 + 64'($urandom_range(4095));
@@ -322,14 +334,19 @@ index 7e39805..ac95564 100644
  
      if (test_name != "reset") begin
        #(1.0);
-@@ -3991,6 +4188,7 @@ module tsn_tx_tb;
-       "latency": test_latency();
-       "long_time": test_long_time();
-       "tear": test_tear();
-+      "overrun": test_overrun();
-       default: fail($sformatf("unknown test %s", test_name));
-     endcase
-     core_cycles(50);
+@@ -3980,7 +4189,11 @@ module tsn_tx_tb;
+     case (test_name)
+       "workload": test_workload();
+       "gate_latency": test_gate_latency();
+-      "preempt": test_preempt();
++      "preempt": begin
++        test_preempt();
++        restart_core();
++        test_overrun();
++      end
+       "list": test_list();
+       "guard": test_guard();
+       "time": test_time();
 diff --git a/tests/cases/fragment_count_wrap_stepping_b.yaml b/tests/cases/fragment_count_wrap_stepping_b.yaml
 new file mode 100644
 index 0000000..d70ae4d
