@@ -268,8 +268,8 @@ $(STEPB_SRC)/patched: $(ECO_PATCHES) $(STEPB_INPUTS)
 
 # Testbench runs of stepping B
 # The design file names the patched sources under build/stepb/src, read here from STEPB_SRC.
-# Each run gets the clock period as the sign-off bench adds it, and passes on a last line of
-# BENCH PASS.
+# Each run gets the bench's defines and the clock period as the sign-off bench adds them, and
+# passes on a last line of BENCH PASS.
 STEPB_DESIGN := designs/tx_port_b.json
 STEPB_BENCH := $(STEPB)/bench
 STEPB_MEMORIES := $(foreach size,256x48 256x64 512x64,$(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v) \
@@ -281,6 +281,7 @@ stepb-bench: $(STEPB_SRC)/patched $(STEPB_DESIGN)
 	python3 -c "import json, sys; design = json.load(open('$(STEPB_DESIGN)')); \
 	  files = design['files'] + design['bench']['files']; \
 	  print('\n'.join(name.replace('build/stepb/src/', '$(STEPB_SRC)/', 1) for name in files)); \
+	  print('\n'.join('-D' + name for name in design['bench'].get('defines', []))); \
 	  print('--timescale', design['bench']['timescale'])" > $(STEPB_BENCH)/design.f
 	printf '%s\n' $(STEPB_MEMORIES) $(STEPB_SRC)/tb/clock_gate_cell.sv >> $(STEPB_BENCH)/design.f
 	python3 -c "import json; design = json.load(open('$(STEPB_DESIGN)')); \

@@ -73,6 +73,9 @@
       "+test=latency +seed=11",
       "+test=tear +seed=13"
     ],
+    "defines": [
+      "STEPPING_B"
+    ],
     "seconds": 10,
     "timescale": "1ns/1ps"
   },

@@ -60,6 +60,9 @@
       "+test=reset +seed=9",
       "+test=regs +seed=10"
     ],
+    "defines": [
+      "STEPPING_B"
+    ],
     "seconds": 10,
     "timescale": "1ns/1ps"
   },
