@@ -451,6 +451,15 @@ index 0000000..b3592ba
 +expect:
 +  kinds: [start, express, continuation]
 +  cuts: [64]
+diff --git a/tests/cases/remainder_after_close.yaml b/tests/cases/remainder_after_close.yaml
+index 0450d54..33dda88 100644
+--- a/tests/cases/remainder_after_close.yaml
++++ b/tests/cases/remainder_after_close.yaml
+@@ -22,3 +22,4 @@ queues:
+ expect:
+   frames_tx: {0: 1, 7: 1}
+   closed_gate_octets: {0: 108}
++  gate_overrun: false
 diff --git a/tests/cases/remainder_after_close_stepping_b.yaml b/tests/cases/remainder_after_close_stepping_b.yaml
 new file mode 100644
 index 0000000..d4017d9
