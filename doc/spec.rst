@@ -1473,12 +1473,12 @@ timing. The ``tx_port`` level is tested where it stands, inside this bench.
      - Fragment framing, permits, hold windows, and the remainder after a close
        with and without a hold window ahead of the express window. In stepping
        B, every fragment that ends with an mCRC holds a multiple of 8 data
-       octets, and GATE_OVERRUN is set after the remainder past the close and
-       is 0 after the held one and on the other ports.
-       After a reset of both domains, GATE_OVERRUN is set by a preempted
-       remainder that runs past its close, by a frame of queue 1 that runs past
-       a change that closes its gate, and by a 900 ns forward step during a
-       frame of queue 2 admitted 376 ns before its close. Writing 0, or 1 to
+       octets. GATE_OVERRUN is set by the remainder past the close, stays set
+       through the held one, stays 0 on the other ports, and reads 0 after a
+       reset of both domains. After that reset, the flag is set by a preempted
+       remainder that runs past its close, by a frame of queue 1 that runs
+       past a change that closes its gate, and by a 900 ns forward step during
+       a frame of queue 2 admitted 376 ns before its close. Writing 0, or 1 to
        every other bit, leaves the flag set, writing 1 clears it, and a
        CFG_ERROR beside it survives that clear. The flag stays 0 on the idle
        ports and after preempted and guarded frames that end inside their

@@ -23,7 +23,7 @@ index 7fc6bf7..5c9bcec 100644
          unsent = {q.number: len(q.frames) - q.frames_tx for q in self.queues if len(q.frames) > q.frames_tx}
          return {"title": self.case.get("title", ""), "packets": rows, "counters": counters, "unsent": unsent, "frame_done": self.frame_done}
 diff --git a/tb/tsn_tx_tb.sv b/tb/tsn_tx_tb.sv
-index 7e39805..379f0a0 100644
+index 7e39805..0b2f6b7 100644
 --- a/tb/tsn_tx_tb.sv
 +++ b/tb/tsn_tx_tb.sv
 @@ -14,6 +14,14 @@ module tsn_tx_tb;
@@ -113,30 +113,29 @@ index 7e39805..379f0a0 100644
      if (preempt)
        expect_true(fragments_rx[p] >= 3, $sformatf("port %0d: only %0d continuation fragments with preemption on", p, fragments_rx[p]));
      else
-@@ -1994,6 +2019,8 @@ module tsn_tx_tb;
+@@ -1994,6 +2019,7 @@ module tsn_tx_tb;
      progress($sformatf("port %0d: %0d octets of the preempted remainder left after its gate closed", p, remainder_late_octets[p]));
      expect_true(fragments_rx[p] == 1, $sformatf("port %0d: %0d continuation fragments, expected 1", p, fragments_rx[p]));
      expect_true(remainder_late_octets[p] > 0, "the preempted remainder did not run past the close (specified behaviour)");
 +    expect_overrun(p, 1'b1, "after a preempted remainder ran past its gate's close");
-+    reg_write(port_addr(p, R_PORT_STATUS), 32'h1 << GATE_OVERRUN_BIT);
  
      // Hold from the express window on, and release at the cycle start.
      progress($sformatf("port %0d: same schedule with a hold window", p));
-@@ -2013,6 +2040,7 @@ module tsn_tx_tb;
+@@ -2013,6 +2039,7 @@ module tsn_tx_tb;
      commit_queue(p, TOP_Q);
      wait_port_idle(p, 16000, "held remainder");
      expect_true(fragments_rx[p] >= 2, $sformatf("port %0d: the hold did not preempt the frame", p));
-+    expect_overrun(p, 1'b0, "after a held remainder that waited for its gate");
++    expect_overrun(p, 1'b1, "after a held remainder, with the flag of the first schedule still set");
    endtask
  
    // Disable a port and wait until it has drained.
-@@ -2076,6 +2104,185 @@ module tsn_tx_tb;
+@@ -2076,6 +2103,187 @@ module tsn_tx_tb;
        fragment_wrap(2);
        fragment_wrap(3);
      join
 +    for (int p = 0; p < PORTS; p++) begin
 +      progress($sformatf("port %0d: %0d fragments ended by mCRC in the run", p, cuts_rx[p]));
-+      expect_overrun(p, 1'b0, "after the preemption cases, with no octet after a close since the flag was cleared");
++      expect_overrun(p, p == 3, "after the preemption cases, where only port 3 sent octets after a close");
 +    end
 +  endtask
 +
@@ -296,6 +295,8 @@ index 7e39805..379f0a0 100644
 +  endtask
 +
 +  task automatic test_overrun();
++    for (int p = 0; p < PORTS; p++)
++      expect_overrun(p, 1'b0, "after the reset between phases");
 +    progress("preempted remainder past the close, change during a frame, and traffic with no overrun");
 +    fork
 +      overrun_remainder(0);
@@ -316,7 +317,7 @@ index 7e39805..379f0a0 100644
    endtask
  
    // Test: list swap, administrative read-back and refusals
-@@ -2556,6 +2763,8 @@ module tsn_tx_tb;
+@@ -2556,6 +2764,8 @@ module tsn_tx_tb;
          guard_reopen(3, 160);
        end
      join
@@ -325,7 +326,7 @@ index 7e39805..379f0a0 100644
    endtask
  
    // Test: drift and time steps
-@@ -3968,7 +4177,7 @@ module tsn_tx_tb;
+@@ -3968,7 +4178,7 @@ module tsn_tx_tb;
        trace_port = -1;
      void'($urandom(seed));
      time_ns = 64'h0000_0000_FFFF_C000 + 64'($urandom_range(4095));
@@ -334,7 +335,7 @@ index 7e39805..379f0a0 100644
  
      if (test_name != "reset") begin
        #(1.0);
-@@ -3980,7 +4189,11 @@ module tsn_tx_tb;
+@@ -3980,7 +4190,11 @@ module tsn_tx_tb;
      case (test_name)
        "workload": test_workload();
        "gate_latency": test_gate_latency();
