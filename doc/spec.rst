@@ -1472,7 +1472,20 @@ timing. The ``tx_port`` level is tested where it stands, inside this bench.
        Prints ``FIGURE gate_open_latency_cycles``.
    * - preemption
      - Fragment framing, permits, hold windows, and the remainder after a close
-       with and without a hold window ahead of the express window.
+       with and without a hold window ahead of the express window. In stepping
+       B, every fragment that ends with an mCRC holds a multiple of 8 data
+       octets. GATE_OVERRUN is set by the remainder past the close, stays set
+       through the held one, stays 0 on the other ports, and reads 0 after a
+       reset of both domains. After that reset, the flag is set by a preempted
+       remainder that runs past its close, by a frame of queue 1 that runs
+       past a change that closes its gate, and by a 900 ns forward step during
+       a frame of queue 2 admitted 376 ns before its close. Writing 0, or 1 to
+       every other bit, leaves the flag set, writing 1 clears it, and a
+       CFG_ERROR beside it survives that clear. The flag stays 0 on the idle
+       ports and after preempted and guarded frames that end inside their
+       windows. These checks come with the testbench patch in ``eco/``, which
+       applies the stepping B rules when ``STEPPING_B`` is defined and expects
+       GATE_OVERRUN to read 0 otherwise.
    * - list_swap
      - Change time, cycle extension, list swap and copy, read-back after a
        swap, a change of the base time alone, refused writes while a change is
@@ -1484,7 +1497,7 @@ timing. The ``tx_port`` level is tested where it stands, inside this bench.
      - One all-open entry with a 1 us cycle, a list that makes a long frame
        wait, a cycle time shorter than the list, and queue 0 switching every
        1 us while queue 7 stays open. A 20-entry list whose window outlasts
-       sixteen entries.
+       sixteen entries. GATE_OVERRUN reads 0 on every port at the end.
    * - time_step
      - Time drifting by 100 ppm, steps forward and back beyond 1,000 ns, with
        the assertion that no octet of a queue leaves while its gate is closed,
