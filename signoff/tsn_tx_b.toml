@@ -85,6 +85,7 @@ reason = "every read is an INCR burst of 64-bit beats and at most 12 beats, so a
 [[extra_bench]]
 top = "tsn_tx_tb"
 files = ["build/stepb/src/tb/tsn_tx_tb.sv"]
+defines = ["STEPPING_B"]
 plusargs = ["+test=long_time +seed=12"]
 timescale = "1ns/1ps"
 
