@@ -221,3 +221,23 @@ tree in place.
      - 0
      - 125,215 (top cells only)
      - ``area_recovery.rst``
+   * - pins with their joining metal in the slice's view (sign-off +1.322, +0.102)
+     - tsn_tx
+     - detailed route
+     - +1.36
+     - 0.000
+     - +0.09
+     - 864 tracks on 637 edges, 137 short of tracks
+     - 0
+     - 125,900 (top cells only)
+     - ``pin_landing.rst``
+   * - stepping B, metal-only change of the slice (sign-off +0.400, +0.013)
+     - tx_port
+     - detailed route of 33 nets
+     - +0.30
+     - 0.000
+     - +0.02
+     - incremental
+     - 0
+     - 699,330 (unchanged)
+     - ``stepping_b.rst``

@@ -1,19 +1,19 @@
 name,figure,value
 tsn_tx,bench_cycles_per_frame,84
 tsn_tx,bench_gate_open_latency_cycles,7
-tsn_tx,cell_area_um2,125220
+tsn_tx,cell_area_um2,125900
 tsn_tx,core_area_um2,6.9655e+06
 tsn_tx,die_area_um2,6.9696e+06
 tsn_tx,excepted_endpoints,844
 tsn_tx,exceptions,10
-tsn_tx,hold_slack_ns,0.12619
+tsn_tx,hold_slack_ns,0.10164
 tsn_tx,max_delays_ns,8
 tsn_tx,period_ns,8
-tsn_tx,power_mw,102.72
-tsn_tx,setup_slack_ns,1.2319
+tsn_tx,power_mw,102.76
+tsn_tx,setup_slack_ns,1.3216
 tsn_tx,synth_cells,3381
 tsn_tx,timed_endpoints,6219
-tsn_tx,wire_length_um,1.66e+06
+tsn_tx,wire_length_um,1.6652e+06
 tx_port,bench_cycles_per_frame,84
 tx_port,bench_gate_open_latency_cycles,7
 tx_port,cell_area_um2,699330
