@@ -500,9 +500,14 @@ equivalence-tx_port_b: $(STEPB_SRC)/patched
 STEPB_TOP_LEF = $(filter-out $(BUILD)/tx_port/%,$(call LEVEL_LEF,tsn_tx)) $(STEPB)/tx_port/views/tx_port.lef
 STEPB_TOP_GDS = $(filter-out $(BUILD)/tx_port/%,$(call LEVEL_GDS,tsn_tx)) $(STEPB)/tx_port/final.gds
 
-$(STEPB)/tsn_tx/final.gds: $(BUILD)/tsn_tx/final.odb $(STEPB)/tx_port/final.gds $(STEPB)/tx_port/views/tx_port.lef flow/gds.py
+# The top's routed DEF stands unchanged for stepping B, in a folder of its own
+$(STEPB)/tsn_tx/final.def: $(BUILD)/tsn_tx/final.odb
 	mkdir -p $(@D)
-	$(PYTHON) flow/gds.py --def $(BUILD)/tsn_tx/final.def --tech $(KIT)/sg13g2.lyt --top tsn_tx --out $@ \
+	cp $(BUILD)/tsn_tx/final.def $@
+
+$(STEPB)/tsn_tx/final.gds: $(STEPB)/tsn_tx/final.def $(STEPB)/tx_port/final.gds $(STEPB)/tx_port/views/tx_port.lef flow/gds.py
+	mkdir -p $(@D)
+	$(PYTHON) flow/gds.py --def $(STEPB)/tsn_tx/final.def --tech $(KIT)/sg13g2.lyt --top tsn_tx --out $@ \
 	  $(foreach file,$(STEPB_TOP_LEF),--lef $(file)) $(foreach file,$(STEPB_TOP_GDS),--gds $(file)) \
 	  > $(STEPB)/tsn_tx/gds.log 2>&1 || { tail -5 $(STEPB)/tsn_tx/gds.log; exit 1; }
 

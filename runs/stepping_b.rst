@@ -90,3 +90,10 @@ check reads its start with a database reader that can't read the flow's
 newer database, so the start is now stepping A's routed DEF. And the layers
 of the frozen table are the ones that must stay, not the ones the change may
 use: listing Metal1 to Metal5 failed on every rewired net.
+
+The top of stepping B is stepping A's routed top, its DEF copied byte for
+byte into ``build/stepb/tsn_tx``, with the changed slice merged into its GDS.
+The frozen check refuses a start that equals the final layout ("frozen.start
+is the final layout itself"), so at the top it starts from stepping A's
+routed netlist and judges ports, netlist and clock tree (3 of 3 passed).
+Placement, pins and outline of the top are the same file by construction.
