@@ -217,7 +217,8 @@ ci:
 
 # Sign-off of both steppings from a clean build, then the project's own checks
 # The two steppings' runs of a level go side by side, slices before tops, while the project's
-# own checks run beside them. Every step runs, and the target fails at the end if any failed.
+# own checks run beside them; the hand-off views follow, so that their manifests name the runs.
+# Every step runs, and the target fails at the end if any failed.
 SIGNOFF_LOGS = $(BUILD)/signoff_logs
 OWN_CHECKS = check flat-timing reset-x-check reset-x-check-netlist \
   $(foreach level,$(LEVELS),scan-flush-$(level) clock-report-$(level) equivalence-$(level)) \
@@ -244,6 +245,10 @@ signoff:
 	[ $$own_status -eq 0 ] || status=1; \
 	grep -E '^=== .*FAILED' $(SIGNOFF_LOGS)/own_checks.log; \
 	echo "own checks: exit $$own_status"; \
+	for stepping in A B; do \
+	  $(MAKE) handoff STEPPING=$$stepping > $(SIGNOFF_LOGS)/handoff_$$stepping.log 2>&1 || status=1; \
+	  tail -n 1 $(SIGNOFF_LOGS)/handoff_$$stepping.log; \
+	done; \
 	exit $$status
 
 # Flat timing of the top over its slices' netlists, one session for each corner and mode
