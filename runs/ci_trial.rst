@@ -55,3 +55,23 @@ run side by side. The top's mutants stay open on the pending list:
    === flow: passed in 339 s
    === floorplan: passed in 14 s
    10 passed, 0 failed
+
+CI trial of commit 4d34786, release 1.0
+=======================================
+
+``.ci/run`` ran on a clean checkout of commit 4d34786 with an empty HOME and
+``SIGNOFF_CORES=3``, beside the release's ``make signoff``. All 16 steps
+passed, the six of stepping B among them:
+
+.. code-block:: text
+
+   === function_tx_port: passed in 1757 s
+   === function_tsn_tx: passed in 2362 s
+   === flow: passed in 225 s
+   === stepb_tests: passed in 3 s
+   === stepb_bench: passed in 15 s
+   === stepb: passed in 43 s
+   === equivalence_tx_port_b: passed in 4 s
+   === frozen_tx_port_b: passed in 56 s
+   === xor_front: passed in 175 s
+   16 passed, 0 failed
