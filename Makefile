@@ -215,6 +215,34 @@ power-sources: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def)
 ci:
 	scripts/ci_checks.sh
 
+# Proofs of the mutation survivors
+# Each case of proofs/cases.txt applies its patch to a copy of the RTL and proves the changed unit
+# equal to the unchanged one, or, for a control, finds the cycle in which they differ. The
+# summary passes when every case gives the verdict that it expects; a proof without an answer
+# fails. Stepping B runs the same cases on its patched sources (mutant-proofs-b, further down).
+PROOF_CASES := $(shell awk '!/^\#/ && NF {print $$1}' proofs/cases.txt)
+PROOF_INPUTS := proofs/cases.txt $(wildcard proofs/*.patch) $(wildcard proofs/models/*.v) scripts/mutant_proof.py
+PROOF_SECONDS ?= 1200
+
+.PHONY: mutant-proofs mutant-proofs-b
+mutant-proofs: $(BUILD)/proofs/summary.txt
+	cat $<
+	grep -q '^MUTANT PROOFS PASS' $<
+
+# $(call mutant_proofs,SOURCES,FOLDER)
+mutant_proofs = rm -rf $(2) && mkdir -p $(2) && failed=0 && \
+  for case in $(PROOF_CASES); do \
+    $(PYTHON) scripts/mutant_proof.py --case $$case --sources $(1) --out $(2)/$$case \
+      --seconds $(PROOF_SECONDS) > $(2)/$$case.log 2>&1 || failed=$$((failed + 1)); \
+    tail -n 1 $(2)/$$case.log | tee -a $(2)/summary.new; \
+  done && \
+  if [ $$failed -eq 0 ]; then echo "MUTANT PROOFS PASS" >> $(2)/summary.new; \
+  else echo "MUTANT PROOFS FAIL: $$failed of $(words $(PROOF_CASES)) cases" >> $(2)/summary.new; fi && \
+  mv $(2)/summary.new $(2)/summary.txt
+
+$(BUILD)/proofs/summary.txt: $(PROOF_INPUTS) design.json $(wildcard rtl/*.sv)
+	$(call mutant_proofs,.,$(BUILD)/proofs)
+
 # Sign-off of both steppings from a clean build, then the project's own checks
 # The two steppings' runs of a level go side by side, slices before tops, while the project's
 # own checks run beside them; the hand-off views follow, so that their manifests name the runs.
@@ -222,7 +250,8 @@ ci:
 SIGNOFF_LOGS = $(BUILD)/signoff_logs
 OWN_CHECKS = check flat-timing reset-x-check reset-x-check-netlist \
   $(foreach level,$(LEVELS),scan-flush-$(level) clock-report-$(level) equivalence-$(level)) \
-  equivalence-tx_port_b flat-timing-b scan-flush-tx_port_b scan-flush-tsn_tx_b reset-x-check-b reset-x-check-netlist-b
+  equivalence-tx_port_b flat-timing-b scan-flush-tx_port_b scan-flush-tsn_tx_b reset-x-check-b reset-x-check-netlist-b \
+  mutant-proofs mutant-proofs-b
 
 .PHONY: signoff
 signoff:
@@ -518,6 +547,14 @@ $(STEPB)/tsn_tx/final.gds: $(STEPB)/tsn_tx/final.def $(STEPB)/tx_port/final.gds 
 
 # The slice files that the hand-off of stepping B copies come with the change's layout
 $(addprefix $(STEPB)/tx_port/,final.def $(foreach corner,slow typ fast,final_$(corner).spef)): $(STEPB)/tx_port/final.odb ;
+
+# The mutation proofs on stepping B's patched sources
+mutant-proofs-b: $(STEPB)/proofs/summary.txt
+	cat $<
+	grep -q '^MUTANT PROOFS PASS' $<
+
+$(STEPB)/proofs/summary.txt: $(PROOF_INPUTS) $(STEPB_SRC)/patched
+	$(call mutant_proofs,$(STEPB_SRC),$(STEPB)/proofs)
 
 # The project's own checks on stepping B: flat timing, scan flush and the four-state checks
 .PHONY: flat-timing-b scan-flush-tx_port_b scan-flush-tsn_tx_b reset-x-check-b reset-x-check-netlist-b

@@ -60,6 +60,9 @@ cat "${ci_logs}/function_tx_port.out"
 step function_tsn_tx wait "${top_job}"
 cat "${ci_logs}/function_tsn_tx.out"
 
+# proofs of the mutation survivors, each beside a control that has to differ
+step mutant_proofs make -s mutant-proofs
+
 # layout flow at full size, as far as it reaches
 step flow make -s ci-flow
 
@@ -85,6 +88,7 @@ step equivalence_tx_port_b make -s equivalence-tx_port_b
 step frozen_tx_port_b signoff_step "${ci_logs}/frozen_tx_port_b.log" \
   signoff/tx_port_b.toml --only frozen --out build/signoff/tx_port_b.frozen
 step xor_front make -s xor-front
+step mutant_proofs_b make -s mutant-proofs-b
 
 echo
 if [ "${failed}" -gt 0 ]; then
