@@ -1557,25 +1557,39 @@ Mutations without an effect at the pins
 
 A few single-bit changes to the RTL alter internal state but no output in any
 cycle, so no run of the testbench can catch them. Each is listed here with the
-reason.
+reason. Sign-off replaces such a mutant when its own proof shows that the
+change reaches no output, but that proof runs on the whole top under a fixed
+time limit and left all five of the top's survivors undecided. The project's
+mutation proofs (``make mutant-proofs``, cases in ``proofs/cases.txt``) prove
+two of them at the unit that they change, from a reset and with every input of
+that unit free, and show with each unit a mutant that the testbench catches
+failing the same proof. The other three rest on the reasons given.
 
 * The read data capture of a frame buffer enabled in every cycle instead of
-  after each read. The macro output changes only on a read, and ``mac_merge``
-  uses a word only after a read issued since the last reset, so the capture
-  register holds the same word whenever it is used.
+  after each read (draw 17, not proved). The macro output changes only on a
+  read, and ``mac_merge`` uses a word only after a read issued since the last
+  reset, so the capture register holds the same word whenever it is used. The
+  unit alone differs: a read that a reset cuts is captured only by the
+  changed copy.
 * A slice's reset synchronizer whose first flop is never reset, so that the
-  slice leaves a core reset one cycle before the top. After a reset a slice
-  starts nothing by itself and its GMII outputs idle at 0 as in reset, and
-  every register access and read reaches it through the top, which has left
-  reset by then.
+  slice leaves a core reset one cycle before the top (draw 18, not proved).
+  After a reset a slice starts nothing by itself and its GMII outputs idle at
+  0 as in reset, and every register access and read reaches it through the
+  top, which has left reset by then.
 * A queue walker's ``second_forever`` flag cleared at a cycle start that does
-  not complete a wrap. That step is taken only while the walker is not parked,
-  and the flag is only ever 1 while the walker is parked.
-* The descriptor prefetcher's ``ff_queue`` register without a reset. It is
-  loaded in the cycle in which ``ff_pending`` is set, and read only while
-  ``ff_pending`` is 1 or with a returned descriptor.
+  not complete a wrap (draw 29, proved on ``gate_walkers``). That step is
+  taken only while the walker is not parked, and the flag is only ever 1
+  while the walker is parked.
+* The descriptor prefetcher's ``ff_queue`` register without a reset (draw 31,
+  proved in two parts). It is loaded in the cycle in which ``ff_pending`` is
+  set, and read only while ``ff_pending`` is 1 or with a returned descriptor.
+  The proof shows that ``desc_prefetch`` changes no output, ``ff_desc_q``
+  compared only while ``ff_desc_valid`` is 1, and that ``frame_fetch``, the
+  only reader of ``ff_desc_q`` in ``tx_port``, gives the same outputs whatever
+  ``ff_desc_q`` holds while ``ff_desc_valid`` is 0.
 * The top bit of the saturated value inverted where a restart converts the
-  current entry's start into an offset. The start lies less than 2^33 ns
-  before the time, so it saturates only in the cycle in which a further time
-  step is detected, and the restart that this step starts writes the start
-  again before any walker walks from it.
+  current entry's start into an offset (draw 32, not proved: the proof of
+  ``gate_engine`` had no answer). The start lies less than 2^33 ns before the
+  time, so it saturates only in the cycle in which a further time step is
+  detected, and the restart that this step starts writes the start again
+  before any walker walks from it.

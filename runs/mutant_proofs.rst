@@ -1,0 +1,102 @@
+Proofs of the top's mutation survivors
+======================================
+
+The sign-off draw of the top catches 25 of 30 mutants against a bar of 26, in
+both steppings, with the RTL of the second freeze (e29b099). The five left,
+17, 18, 29, 31 and 32, change internal state only, and the specification
+lists each with its reason (section Verification, Mutations without an
+effect at the pins). This record gives what was run to settle them.
+
+Sign-off's own proof, with more time
+------------------------------------
+
+Sign-off replaces a mutant whose change its proof shows to reach no output.
+In the release run of 4d34786 that proof ran for every survivor on the whole
+flat top and stopped at a limit of 20 s of CPU time with no answer. The
+mutants check was run again alone on 48216a3, with ``patience = 6`` added to
+a scratch copy of ``signoff/tsn_tx.toml`` (``--only mutants``, 1,767 s). The
+proofs ran under the same limit of 20 s, and the result was the same:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 1767 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 2 set aside)
+
+The command so leaves these survivors undecided at the size of this top, and
+no setting of its configuration changes that. The pending rows of both tops
+therefore start with ``tool:``, and the proofs below stand in.
+
+The equivalence checker
+-----------------------
+
+The equivalence checker of the flow was tried first, with the changed unit
+synthesized and compared to the unchanged RTL from a reset with registers
+free (``tools/README.rst``). It proved survivor 29 on ``gate_walkers`` in
+93 s once, and gave no answer for the same case with a netlist synthesized
+again (1,246 s). It gave no answer for 31 on ``tx_port`` or for 32 on
+``gate_engine`` (about 1,200 s each), and it reads a memory macro as a box
+whose output follows its pins, so for 17 it found a difference that the
+macro cannot make. It does not serve this step, and Yosys and ABC stand in.
+
+The project's mutation proofs
+-----------------------------
+
+``scripts/mutant_proof.py`` applies a case's patch (``proofs/``) to a copy of
+the RTL and reads the unit from both copies with Yosys, with models of the
+clock gate cell and of the memory macros (``proofs/models/``). A miter drives
+both on registered copies of the same free inputs and compares every output
+and every memory request in every step. Every register starts at zero, so the
+reset acts in the first cycle; after it each input is free, further resets
+included. ABC merges the signals that it proves equal, searches for a
+difference over 200 steps and then tries an unbounded proof. The memory model
+holds its read value between reads and loads a value shared by both designs
+on each read; the proof compares the requests, so that sharing is sound.
+
+A case may compare an output only while another output is 1, or give an input
+the same value in both designs only while another input is 1. The proof of
+survivor 31 uses both: ``desc_prefetch`` with ``ff_desc_q`` compared while
+``ff_desc_valid`` is 1, and ``frame_fetch``, unchanged, whose ``ff_desc_q``
+differs between the designs while ``ff_desc_valid`` is 0. In ``tx_port`` the
+first drives ``ff_desc_q`` and the second is its only reader, so the two
+together give the slice's outputs unchanged.
+
+Each unit has a control: a mutant of the same unit that the testbench
+catches (from the same draw), or for ``frame_fetch`` a change that reads the
+queue input without a valid descriptor. Each control must fail the proof, so
+every run shows the proof finding a difference that matters.
+
+``make mutant-proofs`` on the working tree of this record's commit, on the
+RTL of e29b099:
+
+.. code-block:: text
+
+   survivor29: gate_walkers, expected equivalent: EQUIVALENT after 14 s: pass
+   control30: gate_walkers, expected differs: DIFFERS in cycle 2 of the clock after 1 s: pass
+   survivor31: desc_prefetch, expected equivalent: EQUIVALENT after 1 s: pass
+   control26: desc_prefetch, expected differs: DIFFERS in cycle 1 of the clock after 1 s: pass
+   use31: frame_fetch, expected equivalent: EQUIVALENT after 1 s: pass
+   control_use31: frame_fetch, expected differs: DIFFERS in cycle 1 of the clock after 2 s: pass
+   MUTANT PROOFS PASS
+
+``make mutant-proofs-b`` gave the same verdicts on stepping B's patched
+sources, whose patch leaves these three units as they are. Survivor 31
+without the condition on ``ff_desc_q`` differs in cycle 3, which shows that
+the patch takes effect and that the condition is what the proof rests on.
+
+What was not proved
+-------------------
+
+* 17, the frame buffer's read capture enabled in every cycle: the unit alone
+  differs, because a read that a reset cuts is captured only by the changed
+  copy, and ``mac_merge``, which never uses that word, is not part of the
+  unit. A proof over the slice was not tried.
+* 18, the slice's reset synchronizer without a reset on its first flop: the
+  slice leaves reset one cycle early, which only the top's timing of its own
+  reset hides, so a proof would need the whole top.
+* 32, the saturated start offset in ``gate_engine``: the unit's proof
+  (control 25 beside it) had no answer. Its reason rests on the ranges of
+  the times, which the proof would have to find.
+
+With 29 and 31 proved, 25 of the other 28 mutants of the draw are caught
+(89.3%), and three survivors remain, each with its reason in the
+specification.
