@@ -450,7 +450,11 @@ holds each miss with its figure, and the README gives the sign-off state.
 
 * The mutants of the top's draw stand at 25 of 30 caught against 85%. The
   five left change no output of the block in any cycle (specification,
-  section Verification, Mutations without an effect at the pins).
+  section Verification, Mutations without an effect at the pins). The
+  sign-off's proof leaves them undecided at the top's size, so the item is
+  listed as a fault of the command; the project's mutation proofs prove two
+  of them equivalent, which gives 25 of 28 (run record *Proofs of the top's
+  mutation survivors*).
 * The starting utilization is 66.8% flat against the specified 62%, and 75.6%
   in the slice against its 70%. The outline is kept.
 * The block has 174,099 placed cells after routing, against the planned

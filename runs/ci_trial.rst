@@ -75,3 +75,23 @@ passed, the six of stepping B among them:
    === frozen_tx_port_b: passed in 56 s
    === xor_front: passed in 175 s
    16 passed, 0 failed
+
+CI trial of commit 5dea7d8, mutation proofs
+===========================================
+
+``.ci/run`` ran on a clean checkout of commit 5dea7d8 with an empty HOME and
+``SIGNOFF_CORES=3``, beside the tops' release runs of 4d34786. All 18 steps
+passed, the two mutation proof steps among them, and the top's mutants stay
+open under their ``tool:`` row:
+
+.. code-block:: text
+
+   === function_tx_port: passed in 1815 s
+   OPEN  mutants      1 of 2 items passed, 4120 s          (tsn_tx)
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 2 set aside); ... [open: tool: ...]
+   === function_tsn_tx: passed in 2305 s
+   === mutant_proofs: passed in 47 s
+   === flow: passed in 248 s
+   === xor_front: passed in 175 s
+   === mutant_proofs_b: passed in 41 s
+   18 passed, 0 failed

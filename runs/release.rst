@@ -106,9 +106,26 @@ after it.
            note: the kit's extra rules were not run: this is a release of over 10,000 cells
 
 Both slices pass the release bars. The release runs of ``tsn_tx`` and
-``tsn_tx_b`` were started at 19:31 UTC and had not ended when this record was
-written; with the mutants row open they can't pass the release bars, which
-allow nothing open.
+``tsn_tx_b`` first started at 19:31 UTC had not ended when this record was
+first written, and ended with the session. Both were run again on the same
+build of 4d34786 on 2026-12-24 from 22:16 and 22:26 UTC, four jobs each.
+Every check passed but the mutants, which the release bars do not let stand
+on the pending list:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 3556 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 2 set aside)
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL tsn_tx (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+
+   FAIL  mutants      1 of 2 items passed, 3832 s
+   SIGNOFF FAIL tsn_tx_b (not signed off): 31 passed; failed: mutants; not applicable: rebuilt, faults
+
+The tops are therefore not signed off at release 1.0. Their one miss is the
+draw's five survivors, which the command's own proof leaves undecided at this
+size; the record *Proofs of the top's mutation survivors* gives what stands
+in.
 
 Front-end XOR
 -------------
