@@ -1562,8 +1562,10 @@ change reaches no output, but that proof runs on the whole top under a fixed
 time limit and left all five of the top's survivors undecided. The project's
 mutation proofs (``make mutant-proofs``, cases in ``proofs/cases.txt``) prove
 two of them at the unit that they change, from a reset and with every input of
-that unit free, and show with each unit a mutant that the testbench catches
-failing the same proof. The other three rest on the reasons given.
+that unit free, and show with each unit a change that matters (a mutant that
+the testbench catches, or for ``frame_fetch`` a read of the queue input
+without a valid descriptor) failing the same proof. The other three rest on
+the reasons given.
 
 * The read data capture of a frame buffer enabled in every cycle instead of
   after each read (draw 17, not proved). The macro output changes only on a

@@ -32,8 +32,9 @@ The equivalence checker
 The equivalence checker of the flow was tried first, with the changed unit
 synthesized and compared to the unchanged RTL from a reset with registers
 free (``tools/README.rst``). It proved survivor 29 on ``gate_walkers`` in
-93 s once, and gave no answer for the same case with a netlist synthesized
-again (1,246 s). It gave no answer for 31 on ``tx_port`` or for 32 on
+two runs whose netlists were synthesized from the unit's own three files (the
+second in 93 s), and gave no answer in a third whose netlist was synthesized
+from all RTL files (1,246 s). It gave no answer for 31 on ``tx_port`` or for 32 on
 ``gate_engine`` (about 1,200 s each), and it reads a memory macro as a box
 whose output follows its pins, so for 17 it found a difference that the
 macro cannot make. It does not serve this step, and Yosys and ABC stand in.
