@@ -133,3 +133,28 @@ Front-end XOR
 ``make xor-front`` on the same build compared the hand-off GDS of both
 steppings: ``XOR FRONT PASS: no difference below Metal1`` at ``tx_port`` and
 at ``tsn_tx``.
+
+Whole run after the mutation proofs
+-----------------------------------
+
+``make signoff`` ran again on a clean checkout of commit b906759 (2026-12-24
+23:38 to 2026-12-25 01:36 UTC, six threads), with the mutation proofs among
+the project's own checks and the tops' mutants row given as a fault of the
+command. The routed DEF files of both levels and of stepping B's slice are
+byte-identical to those of the release build of 4d34786. All 18 own checks
+passed, ``mutant-proofs`` and ``mutant-proofs-b`` among them, and the
+hand-off views of both steppings were built. The verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS tx_port: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS tx_port_b: 30 passed; not applicable: rebuilt, levels, goals, faults
+   OPEN  mutants      1 of 2 items passed, 3631 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 2 set aside); ... [open: tool: ...]
+   SIGNOFF OPEN tsn_tx (not signed off): 30 passed; open: mutants; not applicable: frozen, rebuilt, faults
+   SIGNOFF OPEN tsn_tx_b (not signed off): 31 passed; open: mutants; not applicable: rebuilt, faults
+   own checks: exit 0
+
+The figures equal those of the release run (slice setup +0.422 ns and hold
++0.013 ns, top +1.322 ns and +0.102 ns, 102.76 mW). Commit e16b32b after it
+changes only the wording of the top's pending row.
