@@ -43,15 +43,16 @@ The project's mutation proofs
 -----------------------------
 
 ``scripts/mutant_proof.py`` applies a case's patch (``proofs/``) to a copy of
-the RTL and reads the unit from both copies with Yosys, with models of the
-clock gate cell and of the memory macros (``proofs/models/``). A miter drives
-both on registered copies of the same free inputs and compares every output
-and every memory request in every step. Every register starts at zero, so the
-reset acts in the first cycle; after it each input is free, further resets
-included. ABC merges the signals that it proves equal, searches for a
-difference over 200 steps and then tries an unbounded proof. The memory model
-holds its read value between reads and loads a value shared by both designs
-on each read; the proof compares the requests, so that sharing is sound.
+the RTL and reads the unit from both copies with Yosys, with a model of the
+clock gate cell (``proofs/models/``). A miter drives both on registered
+copies of the same free inputs and compares every output in every step.
+Every register starts at zero, so the reset acts in the first cycle; after it
+each input is free, further resets included. ABC merges the signals that it
+proves equal, searches for a difference over 200 steps and then tries an
+unbounded proof. No unit proved holds a memory macro, and the script has no
+model of one, so a unit that does can't be read. An abstract macro model was
+written for survivor 17 while its proof was tried on ``sram_512x64`` (below),
+and removed once no case used it.
 
 A case may compare an output only while another output is 1, or give an input
 the same value in both designs only while another input is 1. The proof of

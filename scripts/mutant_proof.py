@@ -2,9 +2,10 @@
 """Prove that a mutation of the RTL changes no output of a unit, or find a run in which it does.
 
 The case's patch is applied to a copy of the RTL, and Yosys reads the unit from both copies, with
-the models of proofs/models/ for the clock gate cell and the memory macros. A miter drives both
-designs from the same inputs, each input registered on the rising clock edge, and raises its one
-output when any output of the unit, or any memory request, differs. Every register starts at zero,
+the model of the clock gate cell in proofs/models/. A unit that holds a memory macro can't be read,
+since there is no model of one. A miter drives both designs from the same inputs, each input
+registered on the rising clock edge, and raises its one output when any output of the unit
+differs. Every register starts at zero,
 so the reset is active in the first cycle; after it every input is free, the reset too. ABC then
 merges the signals that it proves equal, searches for a difference by bounded model checking and
 tries an unbounded proof by property-directed reachability.
@@ -134,7 +135,7 @@ def main():
     os.makedirs(out)
     sources = os.path.abspath(args.sources)
     rtl = json.load(open(os.path.join(sources, 'design.json')))['files']
-    models = [os.path.join(ROOT, 'proofs', 'models', name) for name in ('sg13g2_slgcp_1.v', 'memories.v')]
+    models = [os.path.join(ROOT, 'proofs', 'models', 'sg13g2_slgcp_1.v')]
 
     # both copies of the RTL, one with the patch
     for side in ('gold', 'gate'):
@@ -143,12 +144,11 @@ def main():
     if os.path.exists(patch):
         run(['patch', '-s', '-p1', '-d', os.path.join(out, 'gate'), '-i', patch], os.path.join(out, 'patch.log'))
 
-    # read each design flat, with the memories' read values as inputs and requests as outputs
+    # read each design flat
     for side in ('gold', 'gate'):
         files = ' '.join(models + [os.path.join(out, side, name) for name in rtl])
         script = (f'read_slang {files} --top {unit} --ignore-assertions; hierarchy -top {unit}; proc; flatten; '
                   'memory -nomap; memory_map; opt_clean; '
-                  'expose -input w:*.read_value; expose w:*.request; '
                   f'rename {unit} {side}; write_rtlil {out}/{side}.il')
         run(['yosys', '-q', '-p', script], os.path.join(out, f'read_{side}.log'))
     ports = unit_ports(f'{out}/gold.il', 'gold')
@@ -170,10 +170,11 @@ def main():
     start = time.time()
     run(['yosys-abc', '-c', f'read_aiger {out}/miter.aig; strash; print_stats; &get; &scorr; &put; '
          f'print_stats; write_aiger {out}/merged.aig'], os.path.join(out, 'merge.log'))
-    merged = re.findall(r'lat =\s*(\d+)\s+and =\s*(\d+)', open(os.path.join(out, 'merge.log')).read())
-    if len(merged) != 2:
+    sizes = re.findall(r'lat =\s*(\d+)\s+and =', open(os.path.join(out, 'merge.log')).read())
+    if len(sizes) != 2:
         raise SystemExit(f'no size of the merged miter in {out}/merge.log')
-    if merged[1][0] == '0':
+    registers_left = int(sizes[1])
+    if registers_left == 0:
         # no register is left: the difference is a function of the inputs alone
         search = f'read_aiger {out}/merged.aig; dsat'
     else:
@@ -185,9 +186,9 @@ def main():
         text_log = open(log).read()
     except subprocess.TimeoutExpired:
         text_log = ''
-    if merged[1][0] == '0' and re.search(r'^UNSATISFIABLE', text_log, re.M):
+    if registers_left == 0 and re.search(r'^UNSATISFIABLE', text_log, re.M):
         text_log += '\nProperty proved by the merge\n'
-    elif merged[1][0] == '0':
+    elif registers_left == 0:
         # find the cycle of the difference on the whole miter
         run(['yosys-abc', '-c', f'read_aiger {out}/miter.aig; bmc3 -F {args.frames} -T {args.seconds}'],
             log)
