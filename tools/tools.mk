@@ -80,6 +80,11 @@ equivalence = rm -rf $(3) $(4) && mkdir -p $(3)/in && \
 equivalence-tx_port equivalence-tsn_tx: equivalence-%:
 	$(call equivalence,$*,$(or $(NETLIST),$(BUILD)/$*/final.v),$(BUILD)/$*/equivalence,$(BUILD)/$*/equivalence.txt)
 
+# Clock reference pins of a routed level at one corner: $(call handoff_reference,LEVEL,CORNER,BUILD,OUT)
+handoff_reference = LEVEL=$(1) CORNER=$(2) BUILD=$(3) SLICE_VIEWS=$(HANDOFF_SLICE)/views OUT=$(4) THREADS=$(THREADS) \
+  laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(4:.txt=.log) flow/handoff_sdc.tcl > /dev/null \
+  || { tail -5 $(4:.txt=.log); exit 1; }
+
 # The top's views for chip integration at one corner: $(call top_view,CORNER,FOLDER,SLICE_VIEWS,WORK)
 # The slice's views are named apart, so that stepping B's top can be timed over its own slice.
 top_view = mkdir -p $(2) $(4) && BUILD=$(BUILD) THREADS=$(THREADS) CORNER=$(1) VIEWS=$(2) SLICE_VIEWS=$(3) WORK=$(4) \
