@@ -275,8 +275,8 @@ signoff:
 	grep -E '^=== .*FAILED' $(SIGNOFF_LOGS)/own_checks.log; \
 	echo "own checks: exit $$own_status"; \
 	for stepping in A B; do \
-	  $(MAKE) handoff STEPPING=$$stepping > $(SIGNOFF_LOGS)/handoff_$$stepping.log 2>&1 || status=1; \
-	  tail -n 1 $(SIGNOFF_LOGS)/handoff_$$stepping.log; \
+	  $(MAKE) handoff handoff-sdc-check STEPPING=$$stepping > $(SIGNOFF_LOGS)/handoff_$$stepping.log 2>&1 || status=1; \
+	  grep -E '^hand-off|^Wrote [0-9]+ entries' $(SIGNOFF_LOGS)/handoff_$$stepping.log; \
 	done; \
 	exit $$status
 
@@ -325,7 +325,7 @@ ifeq ($(HANDOFF_SLICE),)
 $(error STEPPING must be A or B, not $(STEPPING))
 endif
 
-.PHONY: handoff handoff-gds xor-front
+.PHONY: handoff handoff-gds handoff-sdc-check xor-front
 handoff: $(HANDOFF_VIEWS)
 	$(PYTHON) scripts/manifest.py --folder $(HANDOFF) --stepping $(STEPPING) --out $(HANDOFF)/MANIFEST.json \
 	  $(foreach pair,$(SIGNOFF_NAMES_$(STEPPING)),--signoff $(subst =,=$(SIGNOFF_REPORTS)/,$(pair))/report.json)
@@ -345,12 +345,39 @@ $(HANDOFF)/tsn_tx/tsn_tx.v: $(BUILD)/tsn_tx/final.v
 $(HANDOFF)/tsn_tx/tsn_tx_pg.v: $(BUILD)/tsn_tx/final_pg.v
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(HANDOFF)/tsn_tx/tsn_tx_$(corner).spef: $(BUILD)/tsn_tx/final_$(corner).spef))
 
-# Copy the constraints by mode, with the port file that both modes read
-$(foreach level,$(LEVELS),$(foreach name,func shift ports,$(eval $(HANDOFF)/$(level)/$(name).sdc: constraints/$(level)/$(name).sdc)))
+# Copy the constraints by mode
+$(foreach level,$(LEVELS),$(foreach name,func shift,$(eval $(HANDOFF)/$(level)/$(name).sdc: constraints/$(level)/$(name).sdc)))
+
+# Write the port file with each clock's reference pin, by corner, from the routed level
+# The flow's port file finds that pin with the sign-off's helper, which an integrator does not have.
+HANDOFF_BUILD_tx_port = $(patsubst %/,%,$(dir $(HANDOFF_SLICE)))
+HANDOFF_BUILD_tsn_tx = $(BUILD)
+$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(HANDOFF)/work/reference_$(level)_$(corner).txt: \
+  $(HANDOFF_BUILD_$(level))/$(level)/final.odb flow/handoff_sdc.tcl constraints/$(level)/func.sdc constraints/$(level)/ports.sdc)))
+$(HANDOFF)/work/reference_tx_port_%.txt:
+	mkdir -p $(@D)
+	$(call handoff_reference,tx_port,$*,$(HANDOFF_BUILD_tx_port),$@)
+
+$(HANDOFF)/work/reference_tsn_tx_%.txt:
+	mkdir -p $(@D)
+	$(call handoff_reference,tsn_tx,$*,$(HANDOFF_BUILD_tsn_tx),$@)
+
+$(foreach level,$(LEVELS),$(eval $(HANDOFF)/$(level)/ports.sdc: constraints/$(level)/ports.sdc scripts/handoff_sdc.py \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/work/reference_$(level)_$(corner).txt)))
+$(foreach level,$(LEVELS),$(HANDOFF)/$(level)/ports.sdc):
+	mkdir -p $(@D)
+	$(PYTHON) scripts/handoff_sdc.py --ports $< --out $@ $(foreach file,$(filter %.txt,$^),--reference $(file))
+
+# Load the hand-off constraints of each level in a timing session with the kit alone
+handoff-sdc-check: $(HANDOFF_VIEWS)
+	$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),LEVEL=$(level) CORNER=$(corner) FOLDER=$(HANDOFF) \
+	  sta -no_init -no_splash -exit scripts/handoff_sdc_check.tcl > $(HANDOFF)/work/sdc_check_$(level)_$(corner).log 2>&1 \
+	  || { tail -8 $(HANDOFF)/work/sdc_check_$(level)_$(corner).log; exit 1; }; \
+	  grep '^hand-off' $(HANDOFF)/work/sdc_check_$(level)_$(corner).log;))
 
 $(HANDOFF)/tx_port/tx_port.gds $(HANDOFF)/tx_port/tx_port.lef $(HANDOFF)/tx_port/tx_port.v $(HANDOFF)/tx_port/tx_port_pg.v \
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/tx_port/tx_port_$(corner).lib $(HANDOFF)/tx_port/tx_port_$(corner).spef $(HANDOFF)/tsn_tx/tsn_tx_$(corner).spef) \
-$(HANDOFF)/tsn_tx/tsn_tx.v $(HANDOFF)/tsn_tx/tsn_tx_pg.v $(foreach level,$(LEVELS),$(foreach name,func shift ports,$(HANDOFF)/$(level)/$(name).sdc)):
+$(HANDOFF)/tsn_tx/tsn_tx.v $(HANDOFF)/tsn_tx/tsn_tx_pg.v $(foreach level,$(LEVELS),$(foreach name,func shift,$(HANDOFF)/$(level)/$(name).sdc)):
 	mkdir -p $(@D)
 	cp $< $@
 

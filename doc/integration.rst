@@ -399,9 +399,13 @@ when you use the views.
   ``reg_clk`` and ``core_clk``, so it can be tighter than the block there.
 * The top's SPEF covers the top's own nets. For flat timing, read each
   slice's SPEF onto its instance (``u_port0`` to ``u_port3``) as well.
-* The constraints source the sign-off's helper ``/opt/signoff/sdc.tcl`` for the
-  clock arrival that the budgets count from. Where you have no such file, set
-  each budget against the clock with your own reference to that arrival.
+* The port budgets count from the clock arrival at one register clock pin of
+  the routed level, the one nearest the mean arrival of its tree. The hand-off
+  ``ports.sdc`` names that pin for each corner, and reads no other file. Set
+  ``timing_corner`` to ``fast`` or ``typ`` before you read the constraints in
+  a session of that corner; ``slow`` is the default. ``make
+  handoff-sdc-check`` loads them with the kit's views and the hand-off
+  netlists and parasitics alone, at every corner.
 
 Stepping B
 ==========

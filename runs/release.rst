@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 4d34786, tagged ``v1.0``. It holds both steppings:
+Release 1.0 is commit 4d34786 on main. It holds both steppings:
 stepping A as built from ``rtl/``, and stepping B, the metal-only change of
 stepping A's slice made by ``make stepb`` (``runs/stepping_b.rst``).
 
