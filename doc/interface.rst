@@ -856,7 +856,7 @@ A ConfigChange is refused in any of these cases.
 
 * GATE_EN is 0.
 * ADMIN_CYCLE_TIME is 0, or less than 128 ns times ADMIN_LIST_LEN. The
-  tracker needs about 7 cycles per entry, and this bound keeps it ahead of the
+  tracker needs about 6 cycles per entry, and this bound keeps it ahead of the
   schedule on average.
 * ADMIN_LIST_LEN is 0 or above 256.
 * CONFIG_PENDING is 1.
@@ -922,7 +922,7 @@ compare has no lookahead offset. The gate state register follows one cycle
 later, so for checking, the gate state in effect for an octet at the GMII pins
 in cycle c is the one for the time at the pins in cycle c - 4.
 
-The tracker takes about 7 cycles (56 ns) per entry, also for an entry of
+The tracker takes about 6 cycles (48 ns) per entry, also for an entry of
 interval 0. After shorter entries the gate states lag the schedule. They still
 change in order and no entry is skipped, and the tracker catches up during a
 longer entry. The guard band takes its close times from the schedule and not
@@ -967,7 +967,7 @@ gate states and MAC hold keep their last values and a frame in progress
 continues. At its end the gate states take those of the entry found. MAC hold
 takes the hold before the step with the operations of the entries from the
 cycle start up to the entry found applied in order. The tracker then catches up
-with the entries that passed during the restart, one in about 7 cycles.
+with the entries that passed during the restart, one in about 6 cycles.
 
 A smaller step is not a restart. The gates and the guard band follow the new
 time at once, except that after a backward step the entries already applied
@@ -989,7 +989,7 @@ The gate engine gives each queue a close time and an open-forever flag.
   a lower bound, since the gate is known to be open at least until then.
 * Each walker also keeps the close after the next opening, so that when q
   opens again its close is usually known already. If q opens again less than
-  about 8 cycles after it closed, the close time still holds the old close for
+  about 7 cycles after it closed, the close time still holds the old close for
   a few cycles and the frame waits.
 * q is open forever when its walker has passed two cycle starts of the same
   list with q open throughout, and that list is not going to be cut by a

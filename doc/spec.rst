@@ -459,12 +459,12 @@ offsets from a time reference (see Time offsets). A shared walker would
 stop at the queue with the most frequent closes and starve every other queue,
 which is why each queue has its own position.
 
-The tracker and the walkers share one pipelined datapath of six stages and
-one list read per cycle, the tracker first and the walkers in turn. With all
-nine busy, each walker steps about once every 9 cycles (72 ns), so it walks a
-list of 1 us entries about 14 times faster than the schedule runs. A walker
-that needs 12.24 us of known open time for a 1,518-octet frame finds it after
-13 entries, in under 1 us.
+The tracker and the walkers share one pipelined datapath of five stages and
+one list read per cycle, the tracker first and the walkers in turn (see Walker
+datapath). With all nine busy, each walker steps about once every 9 cycles
+(72 ns), so it walks a list of 1 us entries about 14 times faster than the
+schedule runs. A walker that needs 12.24 us of known open time for a
+1,518-octet frame finds it after 13 entries, in under 1 us.
 
 Until a walker reaches its queue's close, its own position serves as the close
 time. That is a lower bound, so a frame can be held back but never admitted
@@ -497,15 +497,96 @@ gate has closed, because express traffic is never held back for it. Schedules
 avoid this with SetAndHoldMAC ahead of express windows, and stepping B flags
 it.
 
+Walker datapath
+---------------
+
+A walker's step is issued, reads its list entry and writes the walker back in
+five cycles. The walker's own registers do not change while its step is in the
+datapath, apart from a move of the reference, so each stage reads the
+position, remaining cycle time, index and list of its walker from them and
+carries only what it computed itself.
+
+.. list-table:: Walker datapath stages
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - Stage
+     - Work
+     - Registers at its end
+   * - Issue
+     - Picks the walker and drives the list address
+     - ``a_valid``, ``a_id``, ``a_shift`` (5 flops)
+   * - a
+     - The SRAM reads the entry
+     - ``b_valid``, ``b_id``, ``b_shift`` (5 flops)
+   * - b
+     - Compares the index plus 1 with the list length
+     - ``c_valid``, ``c_id``, ``c_shift``, ``c_last`` (6 flops)
+   * - c
+     - Takes the entry from the read capture register, cuts it at the cycle
+       end, forms the entry end and the remaining cycle time after it
+     - ``w_end`` (37), ``w_next_remaining`` (32), ``w_at_end``,
+       ``w_effect``, ``w_gates`` (8), ``w_hold``, ``w_release`` and the
+       valid, id and shift flags (86 flops)
+   * - w
+     - Cuts or extends at the change, writes the walker, its close time or
+       the tracker's event
+     - Walker, close and event registers
+
+Stage c adds the interval and the remaining cycle time to the walker's start
+in parallel and compares the interval with the remaining time, so the compare
+selects one of two finished sums. Its logic depth is that of the compare and
+the select, as in the cut of the entry before. Stage w takes the entry's start
+from the walker's position register. The operation travels as two flags,
+SetAndHoldMAC and SetAndReleaseMAC, which is all that the tracker uses.
+
+A walker steps once every 5 cycles when the read slots allow it, and the
+tracker hands over an event 5 cycles after it issues the read, so it takes
+about 6 cycles per entry when it lags. Gate events are still applied only when
+the time reaches them. A lagging tracker applies its events up to one cycle
+sooner than a six-stage datapath would, and close times reach the guard band
+one cycle sooner, which can only admit a frame that a lower bound held back.
+
+The following cases are kept.
+
+* Rate. With four classes, five walkers share one read per cycle, and each
+  walker's step rate is set by the 5-cycle datapath. A walker that needs
+  12.24 us of open time for a 1,518-octet frame at 128 ns entries, the
+  shortest average that a change accepts, reads 96 entries in under 4 us,
+  while the schedule runs those 12.24 us.
+* List change and time step. A restart drops every step in the datapath at
+  each stage in the cycle in which it restarts the walkers, and a dropped
+  gate-fall step is raised again, as before, now from four stages.
+* Offsets at the range limits. Stage c adds to the position as moved in its
+  own cycle when the reference moves then. A move in stage w lowers the
+  position register at the same edge as every other offset, so the start that
+  stage w reads and the end that it carries stay on one reference. The range
+  check, the hold of a step at the edge of the range, the drop of a list step
+  in the cycle of a move and the tracker's event at the range edge are as
+  described in Time offsets.
+
+Two of the engine's registers serve twice. The phase divider keeps its partial
+remainder in the 32-bit gap register, which holds nothing else from the start
+of a division until the phase or the cycle remainder is taken from it. The gate
+list window takes the access fields (write, index, half and write data)
+straight from the port's entry register, which holds them from the request
+until the answer, so the engine holds only the GL_LO holding register and the
+SRAM write data.
+
+These changes remove 165 flops from the gate engine. The datapath loses 89
+flops and the event register 2, the divider's remainder 32 and the window's
+copy of the access fields 42. The timing at the pins is unchanged apart from
+the tracker and lookahead figures above.
+
 Time offsets
 ------------
 
 The walkers, the tracker and the shared datapath hold times as signed 36-bit
 offsets from one 64-bit reference R, not as 64-bit times. This covers the
-walker positions, the close times, the start and end of the entry in the
-datapath, the waiting event and the start of the current entry. R is a
-multiple of 2^34 ns (17.18 s), so only its upper 30 bits are stored, and an
-offset o stands for the time R + o.
+walker positions, the close times, the end of the entry in the datapath, the
+waiting event and the start of the current entry. R is a multiple of 2^34 ns
+(17.18 s), so only its upper 30 bits are stored, and an offset o stands for the
+time R + o.
 
 .. list-table:: Offset ranges
    :header-rows: 1
