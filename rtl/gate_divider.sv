@@ -2,25 +2,27 @@
 module gate_divider (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic        start,
   input  logic        dividend_bit,
   input  logic [31:0] divisor,
+  input  logic [31:0] remainder,
   output logic        busy,
   output logic        done,
-  output logic [31:0] remainder
+  output logic [31:0] next_remainder
 );
 
   logic [6:0]  count;
   logic [32:0] trial;
   logic        fits;
-  logic        step_clk;
 
   // subtract the divisor from the partial remainder with the next bit
   // The dividend's bits arrive from the most significant one, one a step, from the caller's rotating register.
   // The shifted remainder has 33 bits, but it is below twice the divisor, so 32 bits of difference suffice.
   assign trial = {1'b0, remainder[30:0], dividend_bit} - {1'b0, divisor};
   assign fits = remainder[31] | ~trial[32];
+
+  // restore on a borrow
+  assign next_remainder = fits ? trial[31:0] : {remainder[30:0], dividend_bit};
 
   // count the steps
   always_ff @(posedge clk or negedge rst_n) begin
@@ -40,26 +42,6 @@ module gate_divider (
           done <= 1'b1;
         end
       end
-    end
-  end
-
-  // restore on a borrow, one dividend bit per cycle
-  clock_gate u_step_gate (
-    .clk(clk),
-    .enable(start | busy),
-    .scan_en(scan_en),
-    .gated_clk(step_clk)
-  );
-
-  always_ff @(posedge step_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      remainder <= 32'd0;
-    end else if (start) begin
-      remainder <= 32'd0;
-    end else if (fits) begin
-      remainder <= trial[31:0];
-    end else begin
-      remainder <= {remainder[30:0], dividend_bit};
     end
   end
 

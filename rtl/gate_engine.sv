@@ -187,7 +187,7 @@ module gate_engine
   logic                   div_busy;
   logic                   div_rotate;
   logic                   div_done;
-  logic [31:0]            div_remainder;
+  logic [31:0]            div_next;
 
   // change request
   logic                   change_refused;
@@ -199,7 +199,8 @@ module gate_engine
   logic                   event_valid;
   logic [OFFSET_W-1:0]    event_time;
   logic [7:0]             event_gates;
-  logic [3:0]             event_op;
+  logic                   event_hold;
+  logic                   event_release;
   logic [7:0]             event_index;
   logic [31:0]            event_remaining;
   logic                   event_list;
@@ -250,10 +251,6 @@ module gate_engine
 
   // window
   logic                   window_pending;
-  logic                   window_we;
-  logic [7:0]             window_index;
-  logic                   window_hi;
-  logic [31:0]            window_wdata;
   logic [31:0]            window_held;
   logic [2:0]             window_pipe;
   logic                   window_write_ack;
@@ -264,7 +261,6 @@ module gate_engine
   logic [47:0]            window_entry;
   logic [47:0]            window_rdata;
   logic                   window_held_we;
-  logic                   window_clk;
   logic                   held_clk;
 
   // list reads of the walkers
@@ -407,12 +403,12 @@ module gate_engine
     case (state)
       S_CHANGE_GAP: begin
         short_a = admin_cycle_time;
-        short_b = ~div_remainder;
+        short_b = ~gap;
         short_carry = 1'b1;
       end
       S_STEP_PHASE: begin
         short_a = oper_cycle_time;
-        short_b = ~div_remainder;
+        short_b = ~gap;
       end
       S_STEP_REST: begin
         short_a = oper_cycle_time;
@@ -446,16 +442,17 @@ module gate_engine
 
   assign div_divisor = div_admin ? admin_cycle_time : oper_cycle_time;
 
+  // The partial remainder lives in the gap register, which is free from the start of a division to its end.
   gate_divider u_divider (
     .clk(clk),
     .rst_n(rst_n),
-    .scan_en(scan_en),
     .start(div_start),
     .dividend_bit(now_time[63]),
     .divisor(div_divisor),
+    .remainder(gap),
     .busy(div_busy),
     .done(div_done),
-    .remainder(div_remainder)
+    .next_remainder(div_next)
   );
 
   // sequence change computations and restarts
@@ -561,7 +558,8 @@ module gate_engine
   assign now_time_we = gate_en & (fsm_step | lead_now | div_start | div_rotate | (state == S_CHANGE_GAP)
                      | (state == S_STEP_PHASE) | (state == S_LOCATE_TIME));
   assign work_we = fsm_run & ((state == S_CHANGE_GAP) | (state == S_STEP_REST));
-  assign gap_we = fsm_run & ((state == S_STEP_PHASE) | (scan_arrive & (~scan_hit | (~scan_effect & scan_effect_seen))));
+  assign gap_we = div_start | div_rotate
+                | (fsm_run & ((state == S_STEP_PHASE) | (scan_arrive & (~scan_hit | (~scan_effect & scan_effect_seen)))));
   assign change_we = fsm_run & (((state == S_CHANGE_SUB) & alu_sum[64]) | (state == S_CHANGE_ADD));
 
   clock_gate u_now_gate (
@@ -612,15 +610,19 @@ module gate_engine
     if (!rst_n) begin
       work <= 32'd0;
     end else begin
-      work <= ((state == S_CHANGE_GAP) & (div_remainder == 32'd0)) ? 32'd0 : short_sum;
+      work <= ((state == S_CHANGE_GAP) & (gap == 32'd0)) ? 32'd0 : short_sum;
     end
   end
 
   always_ff @(posedge gap_clk or negedge rst_n) begin
     if (!rst_n) begin
       gap <= 32'd0;
+    end else if (div_start) begin
+      gap <= 32'd0;
+    end else if (div_rotate) begin
+      gap <= div_next;
     end else if (state == S_STEP_PHASE) begin
-      gap <= work_negative ? short_sum : div_remainder;
+      gap <= work_negative ? short_sum : gap;
     end else if (~scan_hit) begin
       gap <= scan_diff[31:0];
     end else begin
@@ -708,9 +710,9 @@ module gate_engine
 
   always_comb begin
     hold_next = mac_hold;
-    if (event_op == OP_SET_HOLD) begin
+    if (event_hold) begin
       hold_next = 1'b1;
-    end else if ((event_op == OP_SET_RELEASE) | swap) begin
+    end else if (event_release | swap) begin
       hold_next = 1'b0;
     end
   end
@@ -953,7 +955,8 @@ module gate_engine
     .event_valid(event_valid),
     .event_time(event_time),
     .event_gates(event_gates),
-    .event_op(event_op),
+    .event_hold(event_hold),
+    .event_release(event_release),
     .event_index(event_index),
     .event_remaining(event_remaining),
     .event_list(event_list),
@@ -993,34 +996,14 @@ module gate_engine
   end
 
   // hold a window access until the memory is free
+  // The port's entry register holds the access fields from the request until the answer.
   assign window_go = window_pending & ~list_copy;
-  assign window_sram_go = window_go & (~window_we | (window_hi & ~config_pending));
-  assign window_entry = {4'd0, window_wdata[11:8], window_wdata[7:0], window_held};
+  assign window_sram_go = window_go & (~gl_we | (gl_hi & ~config_pending));
+  assign window_entry = {4'd0, gl_wdata[11:8], gl_wdata[7:0], window_held};
   assign window_rdata = window_read_list ? glb_rdata : gla_rdata;
 
-  clock_gate u_window_gate (
-    .clk(clk),
-    .enable(reset_open || gl_req),
-    .scan_en(scan_en),
-    .gated_clk(window_clk)
-  );
-
-  always_ff @(posedge window_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      window_we <= 1'b0;
-      window_index <= 8'd0;
-      window_hi <= 1'b0;
-      window_wdata <= 32'd0;
-    end else begin
-      window_we <= gl_we;
-      window_index <= gl_index;
-      window_hi <= gl_hi;
-      window_wdata <= gl_wdata;
-    end
-  end
-
   // keep the low half of an entry until its high half is written
-  assign window_held_we = window_go & window_we & ~window_hi & ~config_pending;
+  assign window_held_we = window_go & gl_we & ~gl_hi & ~config_pending;
 
   clock_gate u_held_gate (
     .clk(clk),
@@ -1033,7 +1016,7 @@ module gate_engine
     if (!rst_n) begin
       window_held <= 32'd0;
     end else begin
-      window_held <= window_wdata;
+      window_held <= gl_wdata;
     end
   end
 
@@ -1049,21 +1032,21 @@ module gate_engine
     end else begin
       window_write_ack <= 1'b0;
       gl_err <= 1'b0;
-      window_pipe <= {window_pipe[1:0], window_go & ~window_we};
+      window_pipe <= {window_pipe[1:0], window_go & ~gl_we};
       if (gl_req) begin
         window_pending <= 1'b1;
       end else if (window_go) begin
         window_pending <= 1'b0;
       end
 
-      if (window_go & window_we) begin
+      if (window_go & gl_we) begin
         window_write_ack <= 1'b1;
         gl_err <= config_pending;
       end
 
-      if (window_go & ~window_we) begin
+      if (window_go & ~gl_we) begin
         window_read_list <= ~oper_list;
-        window_read_hi <= window_hi;
+        window_read_hi <= gl_hi;
       end
     end
   end
@@ -1086,7 +1069,7 @@ module gate_engine
     end else if (copy_arrive & oper_list) begin
       list_a_addr = copy_write;
     end else begin
-      list_a_addr = window_index;
+      list_a_addr = gl_index & {8{window_pending}};
     end
     if (scan_issue & oper_list) begin
       list_b_addr = scan_read[7:0];
@@ -1097,7 +1080,7 @@ module gate_engine
     end else if (copy_arrive & ~oper_list) begin
       list_b_addr = copy_write;
     end else begin
-      list_b_addr = window_index;
+      list_b_addr = gl_index & {8{window_pending}};
     end
   end
 
@@ -1112,11 +1095,11 @@ module gate_engine
     end else begin
       gla_en <= (scan_issue & ~oper_list) | issue_a | (copy_issue & ~oper_list) | (copy_arrive & oper_list)
               | (window_sram_go & oper_list);
-      gla_we <= (copy_arrive & oper_list) | (window_sram_go & oper_list & window_we);
+      gla_we <= (copy_arrive & oper_list) | (window_sram_go & oper_list & gl_we);
       gla_addr <= list_a_addr;
       glb_en <= (scan_issue & oper_list) | issue_b | (copy_issue & oper_list) | (copy_arrive & ~oper_list)
               | (window_sram_go & ~oper_list);
-      glb_we <= (copy_arrive & ~oper_list) | (window_sram_go & ~oper_list & window_we);
+      glb_we <= (copy_arrive & ~oper_list) | (window_sram_go & ~oper_list & gl_we);
       glb_addr <= list_b_addr;
     end
   end

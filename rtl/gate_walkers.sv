@@ -53,7 +53,8 @@ module gate_walkers
   output logic                     event_valid,
   output logic [OFFSET_W-1:0]      event_time,
   output logic [7:0]               event_gates,
-  output logic [3:0]               event_op,
+  output logic                     event_hold,
+  output logic                     event_release,
   output logic [7:0]               event_index,
   output logic [31:0]              event_remaining,
   output logic                     event_list,
@@ -104,8 +105,9 @@ module gate_walkers
   logic [7:0]            go_index;
   logic [7:0]            b_index;
   logic                  b_list;
-  logic [OFFSET_W-1:0]   d_position;
-  logic [OFFSET_W-1:0]   d_start;
+  logic [OFFSET_W-1:0]   c_position;
+  logic [OFFSET_W-1:0]   c_start;
+  logic [OFFSET_W-1:0]   w_start;
   logic [QW:0]           turn_sum;
 
   // pipeline, one stage per cycle after issue
@@ -121,19 +123,9 @@ module gate_walkers
   logic [31:0]           c_remaining;
   logic                  c_list;
   logic                  c_last;
-  logic                  d_valid;
-  logic [WW-1:0]         d_id;
-  logic                  d_shift;
-  logic [31:0]           d_remaining;
-  logic [31:0]           d_duration;
-  logic                  d_at_end;
-  logic                  d_effect;
-  logic [7:0]            d_gates;
-  logic [3:0]            d_op;
   logic                  w_valid;
   logic [WW-1:0]         w_id;
   logic                  w_shift;
-  logic [OFFSET_W-1:0]   w_start;
   logic [OFFSET_W:0]     w_end;
   logic [31:0]           w_remaining;
   logic [31:0]           w_next_remaining;
@@ -143,16 +135,19 @@ module gate_walkers
   logic                  w_at_end;
   logic                  w_effect;
   logic [7:0]            w_gates;
-  logic [3:0]            w_op;
+  logic                  w_hold;
+  logic                  w_release;
 
   // stage c inputs
   logic                  b_oper;
   logic [8:0]            b_length;
 
-  // stage d inputs
+  // stage c inputs
   logic [43:0]           entry;
   logic [31:0]           interval;
   logic                  entry_at_end;
+  logic [OFFSET_W:0]     interval_end;
+  logic [OFFSET_W:0]     cycle_end;
 
   // write-back
   logic                  in_old_list;
@@ -240,8 +235,8 @@ module gate_walkers
     b_list = 1'b0;
     c_remaining = 32'd0;
     c_list = 1'b0;
-    d_position = '0;
-    d_remaining = 32'd0;
+    c_position = '0;
+    w_start = '0;
     w_remaining = 32'd0;
     w_index = 8'd0;
     w_list = 1'b0;
@@ -255,14 +250,12 @@ module gate_walkers
         b_list = walker_list[w];
       end
       if (c_id == WW'(w)) begin
+        c_position = position[w];
         c_remaining = remaining[w];
         c_list = walker_list[w];
       end
-      if (d_id == WW'(w)) begin
-        d_position = position[w];
-        d_remaining = remaining[w];
-      end
       if (w_id == WW'(w)) begin
+        w_start = position[w];
         w_remaining = remaining[w];
         w_index = index[w];
         w_list = walker_list[w];
@@ -324,59 +317,38 @@ module gate_walkers
     end
   end
 
-  // cut the entry at the cycle end
+  // cut the entry at the cycle end and add it to the walker's position
+  // Both sums are formed beside the compare, which then only selects one.
   assign entry = c_list ? glb_rdata : gla_rdata;
   assign interval = entry[31:0];
   assign entry_at_end = c_last | (interval >= c_remaining);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      d_valid <= 1'b0;
-      d_id <= '0;
-      d_shift <= 1'b0;
-      d_duration <= 32'd0;
-      d_at_end <= 1'b0;
-      d_effect <= 1'b0;
-      d_gates <= 8'd0;
-      d_op <= 4'd0;
-    end else begin
-      d_valid <= c_valid & ~init;
-      d_id <= c_id;
-      d_shift <= c_shift;
-      d_duration <= entry_at_end ? c_remaining : interval;
-      d_at_end <= entry_at_end;
-      d_effect <= interval != 32'd0;
-      d_gates <= entry[39:32];
-      d_op <= entry[43:40];
-    end
-  end
-
-  // add the duration to the walker's position
-  assign d_start = ref_move ? {moved_top(d_position[OFFSET_W-1:LOW_W]), d_position[LOW_W-1:0]} : d_position;
+  assign c_start = ref_move ? {moved_top(c_position[OFFSET_W-1:LOW_W]), c_position[LOW_W-1:0]} : c_position;
+  assign interval_end = {c_start[OFFSET_W-1], c_start} + (OFFSET_W + 1)'(interval);
+  assign cycle_end = {c_start[OFFSET_W-1], c_start} + (OFFSET_W + 1)'(c_remaining);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       w_valid <= 1'b0;
       w_id <= '0;
       w_shift <= 1'b0;
-      w_start <= '0;
       w_end <= '0;
       w_next_remaining <= 32'd0;
       w_at_end <= 1'b0;
       w_effect <= 1'b0;
       w_gates <= 8'd0;
-      w_op <= 4'd0;
+      w_hold <= 1'b0;
+      w_release <= 1'b0;
     end else begin
-      w_valid <= d_valid & ~init;
-      w_id <= d_id;
-      w_shift <= d_shift;
-      w_start <= d_start;
-      w_end <= {d_start[OFFSET_W-1], d_start} + (OFFSET_W + 1)'(d_duration);
-      w_next_remaining <= d_remaining - d_duration;
-      w_at_end <= d_at_end;
-      w_effect <= d_effect;
-      w_gates <= d_gates;
-      w_op <= d_op;
+      w_valid <= c_valid & ~init;
+      w_id <= c_id;
+      w_shift <= c_shift;
+      w_end <= entry_at_end ? cycle_end : interval_end;
+      w_next_remaining <= c_remaining - interval;
+      w_at_end <= entry_at_end;
+      w_effect <= interval != 32'd0;
+      w_gates <= entry[39:32];
+      w_hold <= entry[43:40] == OP_SET_HOLD;
+      w_release <= entry[43:40] == OP_SET_RELEASE;
     end
   end
 
@@ -577,9 +549,6 @@ module gate_walkers
       if (c_valid & c_shift & (c_id != TRACKER)) begin
         shift_lost[c_id[QW-1:0]] = 1'b1;
       end
-      if (d_valid & d_shift & (d_id != TRACKER)) begin
-        shift_lost[d_id[QW-1:0]] = 1'b1;
-      end
       if (w_valid & w_shift & (w_id != TRACKER)) begin
         shift_lost[w_id[QW-1:0]] = 1'b1;
       end
@@ -734,14 +703,16 @@ module gate_walkers
     if (!rst_n) begin
       event_low_q <= '0;
       event_gates <= 8'd0;
-      event_op <= 4'd0;
+      event_hold <= 1'b0;
+      event_release <= 1'b0;
       event_index <= 8'd0;
       event_remaining <= 32'd0;
       event_list <= 1'b0;
     end else begin
       event_low_q <= w_start[LOW_W-1:0];
       event_gates <= w_gates;
-      event_op <= w_op;
+      event_hold <= w_hold;
+      event_release <= w_release;
       event_index <= w_index;
       event_remaining <= w_remaining;
       event_list <= w_list;
