@@ -889,7 +889,7 @@ List copy
 After each change the engine copies the new operational list into the other
 SRAM, so that the administrative list reads back as you wrote it. It moves all
 256 entries, one in each cycle in which no walker and no entry search reads
-that SRAM, and writes each to the same index of the other SRAM 3 cycles later.
+that SRAM, and writes each to the same index of the other SRAM 2 cycles later.
 LIST_COPY is 1 until the last write has been issued. The copy takes 259 cycles
 without walker traffic and typically 270 to 310 cycles with it. Window
 accesses wait while LIST_COPY is 1. The copy runs to its end even if GATE_EN

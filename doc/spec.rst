@@ -565,18 +565,43 @@ The following cases are kept.
   in the cycle of a move and the tracker's event at the range edge are as
   described in Time offsets.
 
-Two of the engine's registers serve twice. The phase divider keeps its partial
-remainder in the 32-bit gap register, which holds nothing else from the start
-of a division until the phase or the cycle remainder is taken from it. The gate
-list window takes the access fields (write, index, half and write data)
-straight from the port's entry register, which holds them from the request
-until the answer, so the engine holds only the GL_LO holding register and the
-SRAM write data.
+Several of the engine's registers serve twice, each at a time at which it
+holds nothing else.
 
-These changes remove 165 flops from the gate engine. The datapath loses 89
-flops and the event register 2, the divider's remainder 32 and the window's
-copy of the access fields 42. The timing at the pins is unchanged apart from
-the tracker and lookahead figures above.
+.. list-table:: Registers that serve twice
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Register
+     - Second use
+   * - ``gap`` (32)
+     - The phase divider's partial remainder, from the start of a division to
+       its end. In a change computation it then holds the cycle time less the
+       remainder, which is added to the time.
+   * - ``current_remaining`` (32)
+     - During a restart after a time step, the time left in the cycle after
+       the time, from the phase computation until the entry found is written.
+   * - ``current_start_low`` (low 32 bits)
+     - During the same restart, the gap before the last entry with an effect
+       that the entry search has passed.
+   * - ``window_held`` and the port's entry register
+     - The SRAM write data. A window write finds the held interval and the
+       access fields unchanged in its write cycle, because the port's entry
+       register holds the fields (write, index, half and data) from the
+       request until the answer.
+
+No event is applied and no walker starts during a restart until the entry
+found is written, so nothing reads the current entry's registers while the
+restart uses them. The list copy issues each write a cycle ahead of the
+entry's arrival and takes the entry from the read capture register of the
+operational list in the cycle in which it arrives, 2 cycles after its read
+instead of 3. LIST_COPY keeps its timing.
+
+These changes remove 277 flops from the gate engine. The datapath loses 89
+flops and the event register 2, the divider's remainder 32, the change and
+restart computation's own registers 64, the window's copy of the access
+fields 42 and the SRAM write data register 48. The timing at the pins is
+unchanged apart from the tracker and lookahead figures above.
 
 Time offsets
 ------------
