@@ -113,7 +113,6 @@ module gate_engine
   logic                   computed;
   logic                   reset_open;
   logic [63:0]            now_time;
-  logic [31:0]            work;
   logic                   work_negative;
   logic [31:0]            gap;
   logic                   gate_en_q;
@@ -148,8 +147,11 @@ module gate_engine
   logic                   current_list;
   logic                   current_we;
   logic                   current_remaining_we;
+  logic                   current_start_we;
+  logic                   rest_we;
   logic                   current_clk;
   logic                   current_remaining_clk;
+  logic                   current_start_clk;
 
   // time step detection
   logic [63:0]            prev_time;
@@ -171,11 +173,9 @@ module gate_engine
   logic                   fsm_step;
   logic                   fsm_run;
   logic                   now_time_we;
-  logic                   work_we;
   logic                   gap_we;
   logic                   change_we;
   logic                   now_clk;
-  logic                   work_clk;
   logic                   change_clk;
   logic                   gap_clk;
 
@@ -240,7 +240,7 @@ module gate_engine
   logic                   scan_hold_next;
   logic                   scan_effect;
   logic                   scan_effect_seen;
-  logic [31:0]            scan_effect_gap;
+  logic                   scan_keep;
 
   // list copy
   logic [8:0]             copy_read;
@@ -248,6 +248,7 @@ module gate_engine
   logic [2:0]             copy_pipe;
   logic                   copy_issue;
   logic                   copy_arrive;
+  logic                   copy_store;
 
   // window
   logic                   window_pending;
@@ -271,7 +272,6 @@ module gate_engine
   logic                   read_b_ok;
   logic [7:0]             list_a_addr;
   logic [7:0]             list_b_addr;
-  logic [47:0]            list_wdata;
 
   // detect a time step against the previous sample
   assign time_delta = time_q - prev_time;
@@ -368,7 +368,7 @@ module gate_engine
           alu_b = {1'b0, admin_base};
         end
         S_CHANGE_ADD: begin
-          alu_b = {33'd0, work};
+          alu_b = {33'd0, gap};
         end
         S_STEP_SUB: begin
           alu_b = ~{1'b0, oper_base};
@@ -397,7 +397,7 @@ module gate_engine
 
   // select the cycle adder's operands
   always_comb begin
-    short_a = work;
+    short_a = current_remaining;
     short_b = gap;
     short_carry = 1'b0;
     case (state)
@@ -416,7 +416,7 @@ module gate_engine
         short_carry = 1'b1;
       end
       default: begin
-        short_a = work;
+        short_a = current_remaining;
       end
     endcase
   end
@@ -557,9 +557,9 @@ module gate_engine
   assign div_rotate = div_busy & ((state == S_CHANGE_DIV) | (state == S_STEP_DIV));
   assign now_time_we = gate_en & (fsm_step | lead_now | div_start | div_rotate | (state == S_CHANGE_GAP)
                      | (state == S_STEP_PHASE) | (state == S_LOCATE_TIME));
-  assign work_we = fsm_run & ((state == S_CHANGE_GAP) | (state == S_STEP_REST));
   assign gap_we = div_start | div_rotate
-                | (fsm_run & ((state == S_STEP_PHASE) | (scan_arrive & (~scan_hit | (~scan_effect & scan_effect_seen)))));
+                | (fsm_run & ((state == S_CHANGE_GAP) | (state == S_STEP_PHASE)
+                | (scan_arrive & (~scan_hit | (~scan_effect & scan_effect_seen)))));
   assign change_we = fsm_run & (((state == S_CHANGE_SUB) & alu_sum[64]) | (state == S_CHANGE_ADD));
 
   clock_gate u_now_gate (
@@ -567,13 +567,6 @@ module gate_engine
     .enable(reset_open || now_time_we),
     .scan_en(scan_en),
     .gated_clk(now_clk)
-  );
-
-  clock_gate u_work_gate (
-    .clk(clk),
-    .enable(reset_open || work_we),
-    .scan_en(scan_en),
-    .gated_clk(work_clk)
   );
 
   clock_gate u_gap_gate (
@@ -606,14 +599,6 @@ module gate_engine
     end
   end
 
-  always_ff @(posedge work_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      work <= 32'd0;
-    end else begin
-      work <= ((state == S_CHANGE_GAP) & (gap == 32'd0)) ? 32'd0 : short_sum;
-    end
-  end
-
   always_ff @(posedge gap_clk or negedge rst_n) begin
     if (!rst_n) begin
       gap <= 32'd0;
@@ -621,12 +606,14 @@ module gate_engine
       gap <= 32'd0;
     end else if (div_rotate) begin
       gap <= div_next;
+    end else if (state == S_CHANGE_GAP) begin
+      gap <= (gap == 32'd0) ? 32'd0 : short_sum;
     end else if (state == S_STEP_PHASE) begin
       gap <= work_negative ? short_sum : gap;
     end else if (~scan_hit) begin
       gap <= scan_diff[31:0];
     end else begin
-      gap <= scan_effect_gap;
+      gap <= current_start_low[31:0];
     end
   end
 
@@ -645,6 +632,7 @@ module gate_engine
   assign scan_diff = {1'b0, gap} - {1'b0, oper_rdata[31:0]};
   assign scan_hit = (({1'b0, scan_entry} + 9'd1) == oper_list_len) | scan_diff[32];
   assign scan_effect = oper_rdata[31:0] != 32'd0;
+  assign scan_keep = scan_arrive & scan_effect & ~scan_hit;
 
   always_comb begin
     scan_hold_next = scan_hold;
@@ -665,7 +653,6 @@ module gate_engine
       scan_gates <= 8'd0;
       scan_hold <= 1'b0;
       scan_effect_seen <= 1'b0;
-      scan_effect_gap <= 32'd0;
     end else begin
       scan_pipe <= {scan_pipe[1:0], scan_issue};
       if (state != S_SCAN) begin
@@ -690,9 +677,8 @@ module gate_engine
             scan_index <= scan_entry;
             scan_gates <= oper_rdata[39:32];
           end
-          if (scan_effect & ~scan_hit) begin
+          if (scan_keep) begin
             scan_effect_seen <= 1'b1;
-            scan_effect_gap <= gap;
           end
         end
       end
@@ -743,6 +729,12 @@ module gate_engine
   assign current_we = apply | (state == S_LOCATE_TIME);
   assign current_remaining_we = apply | (state == S_LOCATE_REM);
 
+  // lend the current entry's remaining time and start to the restart until it writes them
+  // A restart keeps the time left in the cycle in the remaining time and the gap before the last entry with an
+  // effect in the start's low bits. No event is applied and no walker starts before it writes both.
+  assign rest_we = fsm_run & (state == S_STEP_REST);
+  assign current_start_we = current_remaining_we | scan_keep;
+
   clock_gate u_current_gate (
     .clk(clk),
     .enable(reset_open || current_we),
@@ -752,9 +744,16 @@ module gate_engine
 
   clock_gate u_current_remaining_gate (
     .clk(clk),
-    .enable(reset_open || current_remaining_we),
+    .enable(reset_open || current_remaining_we || rest_we),
     .scan_en(scan_en),
     .gated_clk(current_remaining_clk)
+  );
+
+  clock_gate u_current_start_gate (
+    .clk(clk),
+    .enable(reset_open || current_start_we),
+    .scan_en(scan_en),
+    .gated_clk(current_start_clk)
   );
 
   clock_gate u_current_top_gate (
@@ -783,9 +782,19 @@ module gate_engine
   always_ff @(posedge current_remaining_clk or negedge rst_n) begin
     if (!rst_n) begin
       current_remaining <= 32'd0;
-      current_start_low <= '0;
+    end else if ((state == S_STEP_REST) | (state == S_LOCATE_REM)) begin
+      current_remaining <= short_sum;
     end else begin
-      current_remaining <= (state == S_LOCATE_REM) ? short_sum : event_remaining;
+      current_remaining <= event_remaining;
+    end
+  end
+
+  always_ff @(posedge current_start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_start_low <= '0;
+    end else if (scan_keep) begin
+      current_start_low <= {{(LOW_W - 32){1'b0}}, gap};
+    end else begin
       current_start_low <= current_start_next[LOW_W-1:0];
     end
   end
@@ -966,7 +975,10 @@ module gate_engine
   );
 
   // copy the new operational list into the other memory in idle read cycles
+  // The write is issued a cycle ahead of the entry's arrival, so that the memory takes the entry from the read
+  // capture register in the cycle in which it arrives.
   assign copy_issue = list_copy & ~copy_read[8] & ~scan_issue & ~(oper_list ? issue_b : issue_a);
+  assign copy_store = copy_pipe[1];
   assign copy_arrive = copy_pipe[2];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -985,11 +997,11 @@ module gate_engine
         if (copy_issue) begin
           copy_read <= copy_read + 9'd1;
         end
-        if (copy_arrive) begin
+        if (copy_store) begin
           copy_write <= copy_write + 8'd1;
-          if (copy_write == 8'(GL_DEPTH - 1)) begin
-            list_copy <= 1'b0;
-          end
+        end
+        if (copy_arrive & (copy_write == 8'(GL_DEPTH))) begin
+          list_copy <= 1'b0;
         end
       end
     end
@@ -1056,8 +1068,8 @@ module gate_engine
   assign gl_rdata = window_read_hi ? {16'd0, window_rdata[47:32]} : window_rdata[31:0];
 
   // drive the list memories from registers
-  assign read_a_ok = ~oper_list | ~(window_sram_go | copy_arrive);
-  assign read_b_ok = oper_list | ~(window_sram_go | copy_arrive);
+  assign read_a_ok = ~oper_list | ~(window_sram_go | copy_store);
+  assign read_b_ok = oper_list | ~(window_sram_go | copy_store);
 
   always_comb begin
     if (scan_issue & ~oper_list) begin
@@ -1066,7 +1078,7 @@ module gate_engine
       list_a_addr = issue_addr;
     end else if (copy_issue & ~oper_list) begin
       list_a_addr = copy_read[7:0];
-    end else if (copy_arrive & oper_list) begin
+    end else if (copy_store & oper_list) begin
       list_a_addr = copy_write;
     end else begin
       list_a_addr = gl_index & {8{window_pending}};
@@ -1077,7 +1089,7 @@ module gate_engine
       list_b_addr = issue_addr;
     end else if (copy_issue & oper_list) begin
       list_b_addr = copy_read[7:0];
-    end else if (copy_arrive & ~oper_list) begin
+    end else if (copy_store & ~oper_list) begin
       list_b_addr = copy_write;
     end else begin
       list_b_addr = gl_index & {8{window_pending}};
@@ -1093,25 +1105,22 @@ module gate_engine
       glb_we <= 1'b0;
       glb_addr <= 8'd0;
     end else begin
-      gla_en <= (scan_issue & ~oper_list) | issue_a | (copy_issue & ~oper_list) | (copy_arrive & oper_list)
+      gla_en <= (scan_issue & ~oper_list) | issue_a | (copy_issue & ~oper_list) | (copy_store & oper_list)
               | (window_sram_go & oper_list);
-      gla_we <= (copy_arrive & oper_list) | (window_sram_go & oper_list & gl_we);
+      gla_we <= (copy_store & oper_list) | (window_sram_go & oper_list & gl_we);
       gla_addr <= list_a_addr;
-      glb_en <= (scan_issue & oper_list) | issue_b | (copy_issue & oper_list) | (copy_arrive & ~oper_list)
+      glb_en <= (scan_issue & oper_list) | issue_b | (copy_issue & oper_list) | (copy_store & ~oper_list)
               | (window_sram_go & ~oper_list);
-      glb_we <= (copy_arrive & ~oper_list) | (window_sram_go & ~oper_list & gl_we);
+      glb_we <= (copy_store & ~oper_list) | (window_sram_go & ~oper_list & gl_we);
       glb_addr <= list_b_addr;
     end
   end
 
-  // write data needs no reset
-  // Only the administrative list is ever written, so both memories share one data register.
-  always_ff @(posedge clk) begin
-    list_wdata <= copy_arrive ? oper_rdata : window_entry;
-  end
-
-  assign gla_wdata = list_wdata;
-  assign glb_wdata = list_wdata;
+  // drive the write data from registers that hold it through the write cycle
+  // Only the administrative list is ever written, so both memories share one data bus. A window write finds the
+  // held interval and the port's entry register unchanged in the cycle after it is issued.
+  assign gla_wdata = copy_arrive ? oper_rdata : window_entry;
+  assign glb_wdata = gla_wdata;
 
   // keep restart one cycle past the walker restart
   // The transmit selection registers its guard band check from close_ns and open_forever, so in the first cycle
