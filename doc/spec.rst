@@ -1319,6 +1319,12 @@ detection keep their widths. The budget is not met by about 85,000 um2 a
 slice. The top's own logic comes to about 97,000 um2 of starting cells with
 its spares (83,500 um2 before them), inside its 0.100 mm2.
 
+A second cut of the gate engine, its five-stage walker datapath and the
+registers that serve twice (see Walker datapath), takes the three gate units
+of the slice's scan netlist from 1,672 flops and 182,300 um2 of starting cells
+to 1,395 flops and 163,900 um2, by the register group breakdown of
+``scripts/register_groups.py``.
+
 With four slices of about 0.60 mm2, the top's 0.10 mm2 and 2.14 mm2 of
 macros, the block starts at about 66% in the 5,280 x 1,320 um outline,
 against the specified 62%. The outline is kept, and the miss is listed with
