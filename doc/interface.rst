@@ -1000,7 +1000,7 @@ The gate engine gives each queue a close time and an open-forever flag.
 * A walker that finds q closed through two cycle starts in a row stops, since
   q never opens.
 * Each queue has its own walker. The walkers share the list reads in turn, and
-  one walker steps at most once every 6 cycles. A walker that reaches the
+  one walker steps at most once every 5 cycles. A walker that reaches the
   pending change time continues at entry 0 of the administrative list at that
   time. A walker that falls a whole window behind the gate state register
   restarts from the current entry.

@@ -514,7 +514,8 @@ carries only what it computed itself.
      - Work
      - Registers at its end
    * - Issue
-     - Picks the walker and drives the list address
+     - Picks the walker and loads the list address register of its SRAM
+       (``gla_addr`` or ``glb_addr``, 8 flops each, with the enable)
      - ``a_valid``, ``a_id``, ``a_shift`` (5 flops)
    * - a
      - The SRAM reads the entry
@@ -533,10 +534,13 @@ carries only what it computed itself.
        the tracker's event
      - Walker, close and event registers
 
-Stage c adds the interval and the remaining cycle time to the walker's start
-in parallel and compares the interval with the remaining time, so the compare
-selects one of two finished sums. Its logic depth is that of the compare and
-the select, as in the cut of the entry before. Stage w takes the entry's start
+Stage c selects the walker's start by ``c_id`` (one of five at four classes),
+adds the interval and the remaining cycle time to it in parallel and compares
+the interval with the remaining time, so the compare selects one of two
+finished sums. Its logic depth is that of the walker select, the 37-bit sum
+and the final select. The address register loads at the end of the
+issue cycle, the macro takes the address at the end of stage a, its capture
+register loads the entry at the end of stage b, and stage c finds it there. Stage w takes the entry's start
 from the walker's position register. The operation travels as two flags,
 SetAndHoldMAC and SetAndReleaseMAC, which is all that the tracker uses.
 
@@ -549,14 +553,17 @@ one cycle sooner, which can only admit a frame that a lower bound held back.
 
 The following cases are kept.
 
-* Rate. With four classes, five walkers share one read per cycle, and each
+* Rate. With four classes, the tracker and four walkers share one read per
+  cycle (the flop counts in the stage table are for four classes, with a
+  3-bit walker id), and each
   walker's step rate is set by the 5-cycle datapath. A walker that needs
   12.24 us of open time for a 1,518-octet frame at 128 ns entries, the
-  shortest average that a change accepts, reads 96 entries in under 4 us,
+  shortest average that a change accepts, reads 96 entries in about 4.1 us with the tracker's reads first,
   while the schedule runs those 12.24 us.
-* List change and time step. A restart drops every step in the datapath at
-  each stage in the cycle in which it restarts the walkers, and a dropped
-  gate-fall step is raised again, as before, now from four stages.
+* List change and time step. Every restart, of all walkers or of one that
+  fell a whole window behind, drops every step in the datapath at each stage
+  in its cycle and issues none in that cycle, and a dropped gate-fall step is
+  raised again, as before, now from four stages.
 * Offsets at the range limits. Stage c adds to the position as moved in its
   own cycle when the reference moves then. A move in stage w lowers the
   position register at the same edge as every other offset, so the start that
