@@ -1,0 +1,2973 @@
+// Transmit scheduler testbench, further cases
+module tsn_tx_more_tb;
+  import tsn_pkg::*;
+
+  localparam int PORTS = 4;
+  localparam int SLOTS = 512;
+  localparam int HISTORY = 4096;
+  localparam int MAX_PACKET = 2048;
+  localparam int MAX_LISTS = 16;
+  localparam int MAX_ENTRIES = 256;
+  localparam int MAX_STARTS = 1024;
+  localparam int CFG_TIMEOUT = 4000;
+  localparam int IDS = 16;
+  localparam int BURST_SLOTS = 64;
+  localparam int TOP_Q = NUM_TC - 1;
+
+  // read manager limits of the interface specification, per ID {slice, kind}
+  localparam int AR_MAX_BEATS = 12;
+  localparam int AR_MAX_INFLIGHT = 24;
+  localparam int AR_MAX_BURSTS = 3;
+
+  // Allow the time pins to lead the gate seen at the GMII pins by this many cycles
+  // (time input, trunk and slice entry registers, gate state, and the output registers).
+  localparam int LAG_CYCLES = 9;
+
+  // run control
+  string test_name;
+  int seed;
+  int error_count;
+  int check_count;
+  longint cycle;
+  bit checks_on;
+  bit random_inputs;
+  real core_period;
+
+  // clocks and resets
+  logic core_clk;
+  logic reg_clk;
+  logic core_rst_n;
+  logic reg_rst_n;
+
+  // read manager
+  logic        axi_arvalid;
+  logic        axi_arready;
+  logic [39:0] axi_araddr;
+  logic [3:0]  axi_arid;
+  logic [7:0]  axi_arlen;
+  logic [2:0]  axi_arsize;
+  logic [1:0]  axi_arburst;
+  logic [3:0]  axi_arcache;
+  logic [2:0]  axi_arprot;
+  logic        axi_rvalid;
+  logic        axi_rready;
+  logic [63:0] axi_rdata;
+  logic [3:0]  axi_rid;
+  logic [1:0]  axi_rresp;
+  logic        axi_rlast;
+
+  // port transmit
+  logic [7:0] gmii0_txd;
+  logic       gmii0_tx_en;
+  logic       gmii0_tx_er;
+  logic [7:0] gmii1_txd;
+  logic       gmii1_tx_en;
+  logic       gmii1_tx_er;
+  logic [7:0] gmii2_txd;
+  logic       gmii2_tx_en;
+  logic       gmii2_tx_er;
+  logic [7:0] gmii3_txd;
+  logic       gmii3_tx_en;
+  logic       gmii3_tx_er;
+
+  // time and register port
+  logic [63:0] time_ns;
+  logic        cfg_req;
+  logic        cfg_we;
+  logic [13:0] cfg_addr;
+  logic [31:0] cfg_wdata;
+  logic        cfg_ack;
+  logic [31:0] cfg_rdata;
+  logic        cfg_err;
+
+  // test
+  logic        scan_en;
+  logic        test_mode;
+  logic [18:0] scan_in;
+  logic [18:0] scan_out;
+
+  tsn_tx dut (
+    .core_clk    (core_clk),
+    .reg_clk     (reg_clk),
+    .core_rst_n  (core_rst_n),
+    .reg_rst_n   (reg_rst_n),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_araddr  (axi_araddr),
+    .axi_arid    (axi_arid),
+    .axi_arlen   (axi_arlen),
+    .axi_arsize  (axi_arsize),
+    .axi_arburst (axi_arburst),
+    .axi_arcache (axi_arcache),
+    .axi_arprot  (axi_arprot),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_rdata   (axi_rdata),
+    .axi_rid     (axi_rid),
+    .axi_rresp   (axi_rresp),
+    .axi_rlast   (axi_rlast),
+    .gmii0_txd   (gmii0_txd),
+    .gmii0_tx_en (gmii0_tx_en),
+    .gmii0_tx_er (gmii0_tx_er),
+    .gmii1_txd   (gmii1_txd),
+    .gmii1_tx_en (gmii1_tx_en),
+    .gmii1_tx_er (gmii1_tx_er),
+    .gmii2_txd   (gmii2_txd),
+    .gmii2_tx_en (gmii2_tx_en),
+    .gmii2_tx_er (gmii2_tx_er),
+    .gmii3_txd   (gmii3_txd),
+    .gmii3_tx_en (gmii3_tx_en),
+    .gmii3_tx_er (gmii3_tx_er),
+    .time_ns     (time_ns),
+    .cfg_req     (cfg_req),
+    .cfg_we      (cfg_we),
+    .cfg_addr    (cfg_addr),
+    .cfg_wdata   (cfg_wdata),
+    .cfg_ack     (cfg_ack),
+    .cfg_rdata   (cfg_rdata),
+    .cfg_err     (cfg_err),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // GMII pins by port
+  wire [3:0]  gm_en  = {gmii3_tx_en, gmii2_tx_en, gmii1_tx_en, gmii0_tx_en};
+  wire [3:0]  gm_er  = {gmii3_tx_er, gmii2_tx_er, gmii1_tx_er, gmii0_tx_er};
+  wire [31:0] gm_txd = {gmii3_txd, gmii2_txd, gmii1_txd, gmii0_txd};
+
+  // Report
+
+  function automatic void fail(input string message);
+    error_count++;
+    if (error_count <= 60)
+      $display("ERROR %0d ns: %s", $time, message);
+    if (error_count == 60)
+      $display("ERROR further errors are counted but not printed");
+  endfunction
+
+  function automatic void expect_true(input bit condition, input string message);
+    check_count++;
+    if (!condition)
+      fail(message);
+  endfunction
+
+  task automatic progress(input string message);
+    $display("[%0d ns] %s: %s", $time, test_name, message);
+  endtask
+
+  // Clocks
+
+  initial begin
+    core_clk = 1'b0;
+    core_period = 8.0;
+    if ($value$plusargs("period_ns=%f", core_period))
+      $display("core_clk period %0.3f ns", core_period);
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    reg_clk = 1'b0;
+    #(3.3);
+    forever begin
+      #(10.0);
+      reg_clk = ~reg_clk;
+    end
+  end
+
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic reg_cycles(input int count);
+    repeat (count) @(posedge reg_clk);
+  endtask
+
+  // Time source
+
+  longint time_hist [HISTORY];
+  int drift_sign;
+  int drift_count;
+  longint step_request;
+  bit time_load;
+  logic [63:0] time_load_value;
+  longint last_step_cycle;
+  int step_count;
+  longint time_rate;
+
+  always @(posedge core_clk) begin
+    logic [63:0] next_time;
+    time_hist[cycle % HISTORY] = longint'(time_ns);
+    next_time = time_ns + 64'(time_rate);
+    if (drift_sign != 0) begin
+      drift_count++;
+      if (drift_count >= 1250) begin
+        drift_count = 0;
+        next_time = next_time + 64'(longint'(drift_sign));
+      end
+    end
+    if (step_request != 0) begin
+      next_time = next_time + 64'(step_request);
+      step_request = 0;
+      last_step_cycle = cycle;
+      step_count++;
+    end
+    if (random_inputs)
+      next_time = {$urandom(), $urandom()};
+    if (time_load) begin
+      next_time = time_load_value;
+      time_load = 1'b0;
+    end
+    time_ns <= next_time;
+  end
+
+  function automatic longint now_ns();
+    return longint'(time_ns);
+  endfunction
+
+  task automatic wait_until_time(input longint target);
+    while (longint'(time_ns) < target)
+      @(posedge core_clk);
+  endtask
+
+  task automatic step_time(input longint delta);
+    progress($sformatf("time step %0d ns at %0d ns", delta, now_ns()));
+    step_request = delta;
+    @(posedge core_clk);
+    @(posedge core_clk);
+  endtask
+
+  // Memory model contents, kept in a class so that its accesses stay calls
+
+  class memory_model;
+    logic [63:0] words [longint];
+    int tags [longint];
+
+    function void write_byte(input longint address, input logic [7:0] value);
+      longint word;
+      logic [63:0] data;
+      word = address >>> 3;
+      data = words.exists(word) ? words[word] : 64'd0;
+      data[int'(address & 7) * 8 +: 8] = value;
+      words[word] = data;
+    endfunction
+
+    function logic [7:0] read_byte(input longint address);
+      longint word;
+      logic [63:0] data;
+      word = address >>> 3;
+      data = words.exists(word) ? words[word] : 64'hDEAD_BEEF_DEAD_BEEF;
+      return data[int'(address & 7) * 8 +: 8];
+    endfunction
+
+    function logic [63:0] read_word(input longint word);
+      return words.exists(word) ? words[word] : 64'hDEAD_BEEF_DEAD_BEEF;
+    endfunction
+
+    function bit has_tag(input longint word);
+      return tags.exists(word);
+    endfunction
+
+    function int tag(input longint word);
+      return tags.exists(word) ? tags[word] : 0;
+    endfunction
+  endclass
+
+  memory_model memory = new();
+
+  localparam int TAG_DESC = 1;
+  localparam int TAG_FRAME = 2;
+
+  function automatic int make_tag(input int kind, input int p, input int q, input bit last, input int seq);
+    return (kind << 28) | (p << 24) | (q << 20) | (int'(last) << 16) | (seq & 16'hFFFF);
+  endfunction
+
+  // Configuration as the bench programmed it
+
+  bit port_en_ref [PORTS];
+  bit preempt_ref [PORTS];
+  bit gate_en_ref [PORTS];
+  bit queue_en_ref [PORTS][NUM_TC];
+  bit preemptable_ref [PORTS][NUM_TC];
+  bit cbs_ref [PORTS][NUM_TC];
+  longint ring_base_ref [PORTS][NUM_TC];
+  int ring_size_ref [PORTS][NUM_TC];
+  longint data_next [PORTS];
+  logic [31:0] axi_ctrl_ref;
+  longint axi_ctrl_cycle;
+
+  // Scoreboard
+
+  int prod_seq [PORTS][NUM_TC];
+  int prod_written [PORTS][NUM_TC];
+  int rx_seq [PORTS][NUM_TC];
+  longint exp_addr [PORTS][NUM_TC][SLOTS];
+  int exp_len [PORTS][NUM_TC][SLOTS];
+  longint delivered [PORTS][NUM_TC][SLOTS];
+  longint queued_cycle [PORTS][NUM_TC][SLOTS];
+  longint done_cycle [PORTS][NUM_TC];
+  int frames_rx [PORTS][NUM_TC];
+  longint wire_octets_rx [PORTS][NUM_TC];
+  longint data_octets_rx [PORTS][NUM_TC];
+  longint start_cycles [PORTS][MAX_STARTS];
+  longint start_times [PORTS][MAX_STARTS];
+  int start_queue [PORTS][MAX_STARTS];
+  int starts [PORTS];
+  int fragments_rx [PORTS];
+  int underruns_rx [PORTS];
+  bit underrun_ok [PORTS];
+  bit stop_feed [PORTS];
+  bit express_done [PORTS];
+  bit prio_check [PORTS];
+  bit ipg_exact [PORTS];
+  bit strict_remainder [PORTS];
+  int remainder_late_octets [PORTS];
+  int run_queue [PORTS];
+  int run_length [PORTS];
+  int max_run [PORTS][NUM_TC];
+  bit run_track [PORTS];
+  longint last_end_cycle [PORTS][NUM_TC];
+  longint max_gap [PORTS][NUM_TC];
+
+  // Gate reference
+
+  int list_count [PORTS];
+  int list_len [PORTS][MAX_LISTS];
+  longint list_interval [PORTS][MAX_LISTS][MAX_ENTRIES];
+  logic [7:0] list_gates [PORTS][MAX_LISTS][MAX_ENTRIES];
+  logic [3:0] list_op [PORTS][MAX_LISTS][MAX_ENTRIES];
+  longint list_cycle [PORTS][MAX_LISTS];
+  longint list_ext [PORTS][MAX_LISTS];
+  longint list_base [PORTS][MAX_LISTS];
+  longint list_change [PORTS][MAX_LISTS];
+  logic [7:0] admin_states_ref [PORTS];
+
+  // administrative copy as written
+  int adm_len [PORTS];
+  longint adm_interval [PORTS][256];
+  logic [7:0] adm_gates [PORTS][256];
+  logic [3:0] adm_op [PORTS][256];
+  longint adm_cycle [PORTS];
+  longint adm_ext [PORTS];
+  longint adm_base [PORTS];
+
+  // Find the entry of list k active at time t and the MAC hold in force.
+  function automatic void list_lookup(input int p, input int k, input longint t,
+                                      output logic [7:0] gates, output bit hold);
+    longint start;
+    longint offset;
+    longint sum;
+    longint next_change;
+    bit extended;
+    int active;
+    int last_hold_op;
+    bit seen_first_cycle;
+    start = list_base[p][k] + ((t - list_base[p][k]) / list_cycle[p][k]) * list_cycle[p][k];
+    extended = 1'b0;
+    if (k + 1 < list_count[p]) begin
+      next_change = list_change[p][k + 1];
+      if (start > list_change[p][k] && next_change - start < list_ext[p][k] && next_change > start) begin
+        start = start - list_cycle[p][k];
+        extended = 1'b1;
+      end
+    end
+    offset = t - start;
+    if (offset >= list_cycle[p][k])
+      offset = list_cycle[p][k] - 1;
+    sum = 0;
+    active = list_len[p][k] - 1;
+    for (int i = 0; i < list_len[p][k]; i++) begin
+      sum += list_interval[p][k][i];
+      if (offset < sum) begin
+        active = i;
+        break;
+      end
+    end
+    gates = list_gates[p][k][active];
+
+    // Take the hold from the last hold or release entry reached so far.
+    last_hold_op = -1;
+    for (int i = 0; i <= active; i++)
+      if (list_interval[p][k][i] != 0 && (list_op[p][k][i] == OP_SET_HOLD || list_op[p][k][i] == OP_SET_RELEASE))
+        last_hold_op = list_op[p][k][i];
+    seen_first_cycle = (start <= list_change[p][k]);
+    if (last_hold_op < 0 && !seen_first_cycle) begin
+      sum = 0;
+      for (int i = 0; i < list_len[p][k]; i++) begin
+        if (sum < list_cycle[p][k] && list_interval[p][k][i] != 0 &&
+            (list_op[p][k][i] == OP_SET_HOLD || list_op[p][k][i] == OP_SET_RELEASE))
+          last_hold_op = list_op[p][k][i];
+        sum += list_interval[p][k][i];
+      end
+    end
+    hold = (last_hold_op == OP_SET_HOLD);
+  endfunction
+
+  function automatic void gate_at(input int p, input longint t, output logic [7:0] gates, output bit hold);
+    int k;
+    gates = 8'hFF;
+    hold = 1'b0;
+    if (!gate_en_ref[p])
+      return;
+    k = -1;
+    for (int i = 0; i < list_count[p]; i++)
+      if (list_change[p][i] <= t)
+        k = i;
+    if (k < 0) begin
+      gates = admin_states_ref[p];
+      return;
+    end
+    list_lookup(p, k, t, gates, hold);
+  endfunction
+
+  function automatic bit gate_open(input int p, input int q, input longint t);
+    logic [7:0] gates;
+    bit hold;
+    gate_at(p, t, gates, hold);
+    return gates[q];
+  endfunction
+
+  function automatic bit hold_at(input int p, input longint t);
+    logic [7:0] gates;
+    bit hold;
+    gate_at(p, t, gates, hold);
+    return hold;
+  endfunction
+
+  // Check that the gate of q was open within the allowed lag of cycle c.
+  function automatic bit open_near(input int p, input int q, input longint c);
+    for (int j = 0; j <= LAG_CYCLES; j++) begin
+      if (c - j < 0)
+        return 1'b1;
+      if (gate_open(p, q, time_hist[(c - j) % HISTORY]))
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit hold_throughout(input int p, input longint c, input int span);
+    for (int j = 0; j <= span; j++) begin
+      if (c - j < 0)
+        return 1'b0;
+      if (!hold_at(p, time_hist[(c - j) % HISTORY]))
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // CRC-32 of IEEE 802.3
+
+  function automatic logic [31:0] crc_step(input logic [31:0] crc, input logic [7:0] value);
+    logic [31:0] next_crc;
+    next_crc = crc ^ {24'd0, value};
+    for (int b = 0; b < 8; b++)
+      next_crc = next_crc[0] ? ((next_crc >> 1) ^ 32'hEDB8_8320) : (next_crc >> 1);
+    return next_crc;
+  endfunction
+
+  function automatic int smd_index(input logic [7:0] value, input bit continuation);
+    logic [7:0] codes [4];
+    if (continuation) begin
+      codes[0] = 8'h61;
+      codes[1] = 8'h52;
+      codes[2] = 8'h9E;
+      codes[3] = 8'h2A;
+    end else begin
+      codes[0] = 8'hE6;
+      codes[1] = 8'h4C;
+      codes[2] = 8'h7F;
+      codes[3] = 8'hB3;
+    end
+    for (int i = 0; i < 4; i++)
+      if (value == codes[i])
+        return i;
+    return -1;
+  endfunction
+
+  // AXI read memory model
+
+  longint burst_word [IDS][BURST_SLOTS];
+  int burst_beats [IDS][BURST_SLOTS];
+  longint burst_ready [IDS][BURST_SLOTS];
+  bit burst_error [IDS][BURST_SLOTS];
+  int burst_head [IDS];
+  int burst_count [IDS];
+  int beat_index [IDS];
+  int inflight_beats [IDS];
+  int current_id;
+  int latency_min;
+  int latency_max;
+  int ar_ready_pct;
+  int r_gap_pct;
+  bit interleave;
+  int slow_gap [PORTS];
+  longint slow_next [PORTS];
+  int error_inject [PORTS];
+  longint since_core_reset;
+  int core_reset_edges;
+  int monitor_reset_edges;
+  bit ar_waiting;
+  logic [39:0] ar_held_addr;
+  logic [3:0] ar_held_id;
+  logic [7:0] ar_held_len;
+  int ar_count;
+  int trace_port;
+  int beat_count;
+  int interleave_count;
+  int last_beat_id;
+  longint last_beat_cycle;
+  int beat_run;
+  int longest_beat_run [IDS];
+  int most_inflight [IDS];
+  bit hold_express [PORTS];
+  bit hold_desc [PORTS];
+  bit first_express [PORTS];
+  int longest_burst;
+  int word_frame [PORTS][NUM_TC];
+  int frame_words [PORTS][NUM_TC];
+  int threshold_words [PORTS];
+  longint threshold_cycle [PORTS][NUM_TC];
+
+  function automatic void clear_bursts();
+    for (int id = 0; id < IDS; id++) begin
+      burst_head[id] = 0;
+      burst_count[id] = 0;
+      beat_index[id] = 0;
+      inflight_beats[id] = 0;
+    end
+    current_id = -1;
+    last_beat_id = -1;
+    last_beat_cycle = -10;
+    beat_run = 0;
+  endfunction
+
+  function automatic void accept_request();
+    int id;
+    int slice;
+    int kind;
+    int beats;
+    longint address;
+    longint word;
+    int slot;
+    int tag;
+    bit outside;
+    id = int'(axi_arid);
+    slice = id >> 2;
+    kind = id & 3;
+    beats = int'(axi_arlen) + 1;
+    address = longint'(axi_araddr);
+    ar_count++;
+    if (trace_port == slice)
+      $display("TRACE %0d request id %h address %h beats %0d", cycle, id, address, beats);
+
+    // check the manager's rules
+    expect_true(axi_arburst == 2'b01, $sformatf("AR burst type %0d is not INCR", axi_arburst));
+    expect_true(axi_arsize == 3'b011, $sformatf("AR size %0d is not 8 bytes", axi_arsize));
+    expect_true(axi_arlen <= 8'(AR_MAX_BEATS - 1), $sformatf("AR length %0d beats exceeds %0d", beats, AR_MAX_BEATS));
+    expect_true(axi_araddr[2:0] == 3'd0, $sformatf("AR address %h is not 8-byte aligned", axi_araddr));
+    expect_true((address & 4095) + 8 * beats <= 4096,
+                $sformatf("AR burst at %h of %0d beats crosses 4 KB", axi_araddr, beats));
+    expect_true(kind <= 2, $sformatf("AR ID %h has an unknown kind", axi_arid));
+    expect_true(inflight_beats[id] + beats <= AR_MAX_INFLIGHT,
+                $sformatf("ID %h has %0d beats in flight, more than %0d", axi_arid, inflight_beats[id] + beats, AR_MAX_INFLIGHT));
+    expect_true(burst_count[id] < AR_MAX_BURSTS,
+                $sformatf("ID %h has %0d bursts in flight, more than %0d", axi_arid, burst_count[id] + 1, AR_MAX_BURSTS));
+    if (inflight_beats[id] + beats > most_inflight[id])
+      most_inflight[id] = inflight_beats[id] + beats;
+    if (beats > longest_burst)
+      longest_burst = beats;
+    if (cycle > axi_ctrl_cycle + 40) begin
+      expect_true(axi_arcache == axi_ctrl_ref[3:0], $sformatf("arcache %h, AXI_CTRL gives %h", axi_arcache, axi_ctrl_ref[3:0]));
+      expect_true(axi_arprot == axi_ctrl_ref[6:4], $sformatf("arprot %h, AXI_CTRL gives %h", axi_arprot, axi_ctrl_ref[6:4]));
+    end
+
+    // Check that every word belongs to this slice and kind.
+    outside = 1'b0;
+    for (int b = 0; b < beats && b < 16; b++) begin
+      word = (address >>> 3) + b;
+      if (!memory.has_tag(word)) begin
+        outside = 1'b1;
+      end else begin
+        tag = memory.tag(word);
+        if (((tag >> 24) & 3) != slice)
+          outside = 1'b1;
+        else if (kind == KIND_DESC && (tag >> 28) != TAG_DESC)
+          outside = 1'b1;
+        else if (kind != KIND_DESC && (tag >> 28) != TAG_FRAME)
+          outside = 1'b1;
+        else if (kind == KIND_EXP && preemptable_ref[slice][(tag >> 20) & 15] && preempt_ref[slice])
+          outside = 1'b1;
+        else if (kind == KIND_PRE && !(preemptable_ref[slice][(tag >> 20) & 15] && preempt_ref[slice]))
+          outside = 1'b1;
+      end
+    end
+    expect_true(!outside, $sformatf("AR ID %h at %h (%0d beats) reads outside the slice's %s data",
+                                    axi_arid, axi_araddr, beats, kind == KIND_DESC ? "descriptor" : "frame"));
+
+    // queue the burst
+    if (burst_count[id] >= BURST_SLOTS) begin
+      fail($sformatf("more than %0d bursts outstanding on ID %h", BURST_SLOTS, axi_arid));
+      return;
+    end
+    slot = (burst_head[id] + burst_count[id]) % BURST_SLOTS;
+    burst_word[id][slot] = address >>> 3;
+    burst_beats[id][slot] = beats;
+    burst_ready[id][slot] = cycle + latency_min + $urandom_range(latency_max - latency_min);
+    burst_error[id][slot] = 1'b0;
+    if (kind != KIND_DESC && error_inject[slice] > 0) begin
+      burst_error[id][slot] = 1'b1;
+      error_inject[slice]--;
+    end
+    burst_count[id]++;
+    inflight_beats[id] += beats;
+  endfunction
+
+  function automatic bit beat_ready(input int id);
+    int slice;
+    if (burst_count[id] == 0)
+      return 1'b0;
+    if (burst_ready[id][burst_head[id]] > cycle)
+      return 1'b0;
+    slice = id >> 2;
+    if ((id & 3) != KIND_DESC && slow_gap[slice] > 0 && slow_next[slice] > cycle)
+      return 1'b0;
+    if ((id & 3) == KIND_EXP && hold_express[slice])
+      return 1'b0;
+    if ((id & 3) == KIND_DESC && hold_desc[slice])
+      return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void retire_beat();
+    int id;
+    int slot;
+    longint word;
+    int tag;
+    int p;
+    int q;
+    id = int'(axi_rid);
+    if (burst_count[id] == 0) begin
+      if (checks_on)
+        fail($sformatf("a beat of ID %h was taken with no burst outstanding", id));
+      return;
+    end
+    slot = burst_head[id];
+    word = burst_word[id][slot] + beat_index[id];
+    if (memory.has_tag(word)) begin
+      tag = memory.tag(word);
+      if ((tag >> 28) == TAG_FRAME) begin
+        p = (tag >> 24) & 3;
+        q = (tag >> 20) & 15;
+        if ((tag & 16'hFFFF) != word_frame[p][q]) begin
+          word_frame[p][q] = tag & 16'hFFFF;
+          frame_words[p][q] = 0;
+        end
+        frame_words[p][q]++;
+        if (frame_words[p][q] == threshold_words[p])
+          threshold_cycle[p][q] = cycle;
+        if ((tag >> 16) & 1)
+          delivered[p][q][(tag & 16'hFFFF) % SLOTS] = cycle;
+      end
+    end
+    if (trace_port == (id >> 2))
+      $display("TRACE %0d beat id %h word %h tag %h", cycle, id, word << 3, memory.tag(word));
+    beat_count++;
+    if (last_beat_id >= 0 && last_beat_id != id && beat_index[last_beat_id] != 0)
+      interleave_count++;
+    if (id == last_beat_id && cycle == last_beat_cycle + 1)
+      beat_run++;
+    else
+      beat_run = 1;
+    if (beat_run > longest_beat_run[id])
+      longest_beat_run[id] = beat_run;
+    last_beat_cycle = cycle;
+    last_beat_id = id;
+    beat_index[id]++;
+    inflight_beats[id]--;
+    if (beat_index[id] == burst_beats[id][slot]) begin
+      beat_index[id] = 0;
+      burst_head[id] = (burst_head[id] + 1) % BURST_SLOTS;
+      burst_count[id]--;
+    end
+  endfunction
+
+  function automatic void issue_beat();
+    int candidates [IDS];
+    int count;
+    int id;
+    int slot;
+    longint word;
+    count = 0;
+    for (int i = 0; i < IDS; i++)
+      if (beat_ready(i)) begin
+        candidates[count] = i;
+        count++;
+      end
+    axi_rvalid <= 1'b0;
+    axi_rlast <= 1'b0;
+    if (count == 0 || $urandom_range(99) < r_gap_pct)
+      return;
+    // Without interleaving, finish the burst in progress, then pick any ready ID.
+    if (!interleave && current_id >= 0 && beat_index[current_id] != 0 && beat_ready(current_id))
+      id = current_id;
+    else
+      id = candidates[$urandom_range(count - 1)];
+
+    // Send released express bursts first, so that they return back to back.
+    for (int p = 0; p < PORTS; p++)
+      if (first_express[p] && beat_ready(4 * p + KIND_EXP))
+        id = 4 * p + KIND_EXP;
+    current_id = id;
+    slot = burst_head[id];
+    word = burst_word[id][slot] + beat_index[id];
+    if ((id & 3) != KIND_DESC && slow_gap[id >> 2] > 0)
+      slow_next[id >> 2] = cycle + slow_gap[id >> 2];
+    axi_rvalid <= 1'b1;
+    axi_rid <= 4'(id);
+    axi_rdata <= memory.read_word(word);
+    axi_rresp <= burst_error[id][slot] ? 2'b10 : 2'b00;
+    axi_rlast <= (beat_index[id] == burst_beats[id][slot] - 1);
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (random_inputs) begin
+      axi_arready <= 1'($urandom());
+      axi_rvalid <= 1'b0;
+    end else if (!core_rst_n) begin
+
+      // Skip the first edge: from a random start the synchronizer may already be low,
+      // so that the simulated flops reset on that edge rather than at the assertion.
+      if (checks_on && core_reset_edges > 0) begin
+        expect_true(axi_arvalid === 1'b0, "arvalid is not 0 during core reset");
+        expect_true(axi_rready === 1'b0, "rready is not 0 during core reset");
+      end
+      core_reset_edges++;
+      since_core_reset = 0;
+      clear_bursts();
+      ar_waiting = 1'b0;
+      axi_arready <= 1'b0;
+      axi_rvalid <= 1'b0;
+      axi_rlast <= 1'b0;
+      axi_rresp <= 2'b00;
+    end else begin
+      core_reset_edges = 0;
+      since_core_reset++;
+      if (checks_on && since_core_reset > 8) begin
+        expect_true(axi_rready === 1'b1, "rready is not 1 out of reset");
+        expect_true(!$isunknown(axi_arvalid), "arvalid is unknown out of reset");
+      end
+
+      // request channel
+      if (checks_on && ar_waiting) begin
+        expect_true(axi_arvalid === 1'b1, "arvalid fell before arready");
+        expect_true(axi_araddr == ar_held_addr && axi_arid == ar_held_id && axi_arlen == ar_held_len,
+                    "AR fields changed before arready");
+      end
+      ar_waiting = 1'b0;
+      if (axi_arvalid === 1'b1 && axi_arready === 1'b1 && checks_on) begin
+        accept_request();
+      end else if (axi_arvalid === 1'b1) begin
+        ar_waiting = 1'b1;
+        ar_held_addr = axi_araddr;
+        ar_held_id = axi_arid;
+        ar_held_len = axi_arlen;
+      end
+      axi_arready <= ($urandom_range(99) < ar_ready_pct);
+
+      // read data channel
+      if (axi_rvalid === 1'b1 && axi_rready === 1'b1)
+        retire_beat();
+      if (axi_rvalid !== 1'b1 || axi_rready === 1'b1)
+        issue_beat();
+    end
+  end
+
+  // Count core_clk edges from each release of core_rst_n to the rise of axi_rready, which the
+  // specification gives as three or four; sample in mid-cycle, after the edge's updates.
+  // A release at least 1 ns clear of every core_clk edge must give exactly three.
+  bit release_watch;
+  bit release_clear;
+  int release_edges;
+  int releases_seen;
+  int exact_releases;
+  realtime last_core_edge;
+
+  always @(posedge core_rst_n) begin
+    release_watch = checks_on && !random_inputs;
+    release_clear = ($realtime - last_core_edge >= 1.0) && (last_core_edge + core_period - $realtime >= 1.0);
+    release_edges = 0;
+  end
+
+  always @(posedge core_clk) begin
+    last_core_edge = $realtime;
+    if (release_watch && core_rst_n)
+      release_edges++;
+  end
+
+  always @(negedge core_clk) begin
+    if (!core_rst_n) begin
+      release_watch = 1'b0;
+    end else if (release_watch && release_edges > 0) begin
+      if (axi_rready === 1'b1) begin
+        if (release_clear) begin
+          expect_true(release_edges == 3,
+                      $sformatf("axi_rready rose %0d cycles after core_rst_n, which rose clear of the clock edges, expected 3",
+                                release_edges));
+          exact_releases++;
+        end else begin
+          expect_true(release_edges == 3 || release_edges == 4,
+                      $sformatf("axi_rready rose %0d cycles after core_rst_n, expected 3 or 4", release_edges));
+        end
+        releases_seen++;
+        release_watch = 1'b0;
+      end else if (release_edges >= 4) begin
+        fail($sformatf("axi_rready still 0 %0d cycles after core_rst_n rose", release_edges));
+        release_watch = 1'b0;
+      end
+    end
+  end
+
+  // Register port driver
+
+  bit cfg_lock;
+  int cfg_ticket_next;
+  int cfg_ticket_serving;
+  bit cfg_now;
+  int cfg_count;
+  longint cfg_last_cycles;
+
+  function automatic logic [13:0] port_addr(input int p, input int offset);
+    return {1'b0, 2'(p), 11'(offset)};
+  endfunction
+
+  function automatic logic [13:0] queue_addr(input int p, input int q, input int k);
+    return port_addr(p, 'h100 + 32 * q + k);
+  endfunction
+
+  function automatic logic [13:0] global_addr(input int offset);
+    return 14'h2000 + 14'(offset);
+  endfunction
+
+  // Run transfers for every caller from one process.
+  bit cfg_pending;
+  bit cfg_pending_write;
+  logic [13:0] cfg_pending_addr;
+  logic [31:0] cfg_pending_wdata;
+  logic [31:0] cfg_result_data;
+  bit cfg_result_err;
+  bit cfg_result_done;
+
+  initial begin : cfg_server
+    int waited;
+    cfg_pending = 1'b0;
+    forever begin
+      wait (cfg_pending);
+      cfg_result_done = 1'b0;
+      cfg_result_data = 32'd0;
+      cfg_result_err = 1'b0;
+
+      // Drive at once for an access in the first cycle after a reset, else at the next edge.
+      if (cfg_now) begin
+        cfg_now = 1'b0;
+        cfg_req = 1'b1;
+        cfg_we = cfg_pending_write;
+        cfg_addr = cfg_pending_addr;
+        cfg_wdata = cfg_pending_wdata;
+      end else begin
+        @(posedge reg_clk);
+        cfg_req <= 1'b1;
+        cfg_we <= cfg_pending_write;
+        cfg_addr <= cfg_pending_addr;
+        cfg_wdata <= cfg_pending_wdata;
+      end
+      waited = 0;
+      forever begin
+        @(posedge reg_clk);
+        if (!reg_rst_n) begin
+          cfg_req <= 1'b0;
+          break;
+        end
+        if (cfg_ack === 1'b1) begin
+          cfg_result_data = cfg_rdata;
+          cfg_result_err = cfg_err;
+          cfg_result_done = 1'b1;
+          cfg_req <= 1'b0;
+          break;
+        end
+        waited++;
+        if (waited > CFG_TIMEOUT) begin
+          fail($sformatf("no cfg_ack for the %s of %h after %0d reg_clk cycles", cfg_pending_write ? "write" : "read",
+                         cfg_pending_addr, waited));
+          cfg_req <= 1'b0;
+          break;
+        end
+      end
+      cfg_last_cycles = waited;
+      cfg_pending = 1'b0;
+    end
+  end
+
+  // Run one transfer; done is 0 when a register-port reset cut it off.
+  task automatic cfg_access(input bit write, input logic [13:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit err, output bit done);
+    int ticket;
+
+    // Serve callers in the order of their requests, so that no port's process waits behind
+    // another's long list of writes.
+    ticket = cfg_ticket_next;
+    cfg_ticket_next++;
+    while (cfg_lock || cfg_ticket_serving != ticket)
+      @(posedge reg_clk);
+    cfg_lock = 1'b1;
+    cfg_pending_write = write;
+    cfg_pending_addr = address;
+    cfg_pending_wdata = wdata;
+    cfg_pending = 1'b1;
+    wait (!cfg_pending);
+    rdata = cfg_result_data;
+    err = cfg_result_err;
+    done = cfg_result_done;
+    cfg_count++;
+    cfg_ticket_serving++;
+    cfg_lock = 1'b0;
+  endtask
+
+  task automatic reg_write(input logic [13:0] address, input logic [31:0] data, input bit expect_err = 1'b0);
+    logic [31:0] rdata;
+    bit err;
+    bit done;
+    cfg_access(1'b1, address, data, rdata, err, done);
+    if (done)
+      expect_true(err == expect_err, $sformatf("write of %h to %h gave cfg_err %0d, expected %0d", data, address, err, expect_err));
+  endtask
+
+  task automatic reg_read(input logic [13:0] address, output logic [31:0] data);
+    bit err;
+    bit done;
+    cfg_access(1'b0, address, 32'd0, data, err, done);
+    if (done)
+      expect_true(!err, $sformatf("read of %h gave cfg_err", address));
+  endtask
+
+  task automatic reg_expect(input logic [13:0] address, input logic [31:0] expected, input logic [31:0] mask, input string name);
+    logic [31:0] data;
+    reg_read(address, data);
+    expect_true((data & mask) == (expected & mask), $sformatf("%s (%h) reads %h, expected %h", name, address, data & mask, expected & mask));
+  endtask
+
+  // check the handshake
+  logic cfg_ack_prev;
+  int reg_reset_age;
+  int core_reset_age_reg;
+
+  // Sample in mid-cycle, so that the driver's own updates at the edge do not matter.
+  always @(negedge reg_clk) begin
+    if (!reg_rst_n) begin
+      if (checks_on && reg_reset_age > 0)
+        expect_true(cfg_ack === 1'b0, "cfg_ack is not 0 during register-port reset");
+      reg_reset_age++;
+    end else begin
+      reg_reset_age = 0;
+      if (checks_on && !random_inputs) begin
+        expect_true(!$isunknown(cfg_ack), "cfg_ack is unknown out of reset");
+        if (cfg_ack === 1'b1)
+          expect_true(cfg_req === 1'b1 && cfg_ack_prev !== 1'b1,
+                      $sformatf("cfg_ack without a waiting request or longer than one cycle (cfg_req %b, previous cfg_ack %b)", cfg_req, cfg_ack_prev));
+        if (cfg_ack === 1'b1 && core_reset_age_reg > 3)
+          fail("cfg_ack during core reset");
+      end
+    end
+    if (!core_rst_n)
+      core_reset_age_reg++;
+    else
+      core_reset_age_reg = 0;
+    cfg_ack_prev = cfg_ack;
+  end
+
+  // GMII monitors
+
+  bit in_packet [PORTS];
+  int packet_len [PORTS];
+  logic [7:0] packet_data [PORTS][MAX_PACKET];
+  int packet_error_at [PORTS];
+  longint packet_start [PORTS];
+  int idle_count [PORTS];
+  longint octets_total [PORTS];
+  longint no_start_after [PORTS];
+  bit gate_check_on [PORTS];
+  longint change_request_cycle [PORTS];
+  longint underrun_octets [PORTS][NUM_TC];
+
+  // reassembly of a preempted frame
+  bit re_active [PORTS];
+  int re_queue [PORTS];
+  int re_seq [PORTS];
+  int re_sent [PORTS];
+  int re_frame_count [PORTS];
+  int re_fragment_count [PORTS];
+  logic [31:0] re_crc [PORTS];
+  logic [7:0] re_data [PORTS][MAX_PACKET];
+  int last_frame_count [PORTS];
+
+  // checks requested by the decode
+  int check_queue;
+  bit check_remainder;
+  bit check_hold;
+  int check_prior;
+  int check_frame_len;
+  bit check_first;
+
+  // Read the queue and sequence number that the bench wrote into a frame's first octets.
+  function automatic bit identify(input int p, input int first, output int q, output int seq);
+    logic [7:0] b0;
+    logic [7:0] b1;
+    b0 = packet_data[p][first];
+    b1 = packet_data[p][first + 1];
+    q = int'(b1[5:2]);
+    seq = int'({packet_data[p][first + 3], packet_data[p][first + 2]});
+    if (b0 != 8'h5A || int'(b1[7:6]) != p || q >= NUM_TC) begin
+      fail($sformatf("port %0d: frame header %h %h names no frame of this port", p, b0, b1));
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Compare received octets with the queued frame; from_reassembly selects the reassembly buffer.
+  function automatic bit frame_matches(input int p, input int q, input int seq, input bit from_reassembly,
+                                       input int first, input int count, input bit whole);
+    int slot;
+    longint address;
+    logic [7:0] value;
+    slot = seq % SLOTS;
+    if (seq >= prod_seq[p][q]) begin
+      fail($sformatf("port %0d queue %0d: frame %0d was never queued", p, q, seq));
+      return 1'b0;
+    end
+    if (whole && count != exp_len[p][q][slot]) begin
+      fail($sformatf("port %0d queue %0d frame %0d: %0d data octets, queued %0d", p, q, seq, count, exp_len[p][q][slot]));
+      return 1'b0;
+    end
+    address = exp_addr[p][q][slot];
+    for (int i = 0; i < count; i++) begin
+      value = from_reassembly ? re_data[p][i] : packet_data[p][first + i];
+      if (value !== memory.read_byte(address + i)) begin
+        fail($sformatf("port %0d queue %0d frame %0d: octet %0d is %h, expected %h", p, q, seq, i, value, memory.read_byte(address + i)));
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void frame_complete(input int p, input int q, input int seq, input int length);
+    if (seq != rx_seq[p][q])
+      fail($sformatf("port %0d queue %0d: frame %0d arrived, expected %0d (order within the queue)", p, q, seq, rx_seq[p][q]));
+    rx_seq[p][q] = seq + 1;
+    frames_rx[p][q]++;
+    wire_octets_rx[p][q] += length + 12;
+    data_octets_rx[p][q] += length;
+    done_cycle[p][q] = cycle;
+    last_end_cycle[p][q] = cycle;
+  endfunction
+
+  // Record a frame start and check strict priority and draining.
+  function automatic void frame_started(input int p, input int q, input longint start);
+    int slot;
+    if (trace_port == p)
+      $display("TRACE %0d frame start queue %0d at time %0d", start, q, time_hist[start % HISTORY]);
+    if (starts[p] < MAX_STARTS) begin
+      start_cycles[p][starts[p]] = start;
+      start_queue[p][starts[p]] = q;
+      start_times[p][starts[p]] = time_hist[start % HISTORY];
+    end
+    starts[p]++;
+    if (start > no_start_after[p])
+      fail($sformatf("port %0d: queue %0d started a frame after PORT_EN was cleared", p, q));
+    if (run_track[p]) begin
+      if (q == run_queue[p])
+        run_length[p]++;
+      else
+        run_length[p] = 1;
+      run_queue[p] = q;
+      if (run_length[p] > max_run[p][q])
+        max_run[p][q] = run_length[p];
+    end
+    if (last_end_cycle[p][q] > 0 && start - last_end_cycle[p][q] > max_gap[p][q])
+      max_gap[p][q] = start - last_end_cycle[p][q];
+    if (!prio_check[p])
+      return;
+    for (int h = q + 1; h < NUM_TC; h++) begin
+      if (!queue_en_ref[p][h] || cbs_ref[p][h] || rx_seq[p][h] >= prod_seq[p][h])
+        continue;
+      slot = rx_seq[p][h] % SLOTS;
+      if (delivered[p][h][slot] < 0 || delivered[p][h][slot] > start - 40)
+        continue;
+      if (done_cycle[p][h] > start - 40 || queued_cycle[p][h][slot] > start - 200)
+        continue;
+      if (!open_near(p, h, start - LAG_CYCLES))
+        continue;
+      fail($sformatf("port %0d: queue %0d started while queue %0d had frame %0d ready (priority)", p, q, h, rx_seq[p][h]));
+    end
+  endfunction
+
+  // Check every octet of the packet against the gate of q.
+  function automatic void check_packet_gate(input int p, input int q, input bit remainder);
+    longint c;
+    if (!gate_check_on[p] || !gate_en_ref[p])
+      return;
+    if (packet_start[p] <= change_request_cycle[p] + 2 && cycle >= change_request_cycle[p])
+      return;
+    for (int i = 0; i < packet_len[p]; i++) begin
+      c = packet_start[p] + i;
+      if (packet_start[p] <= last_step_cycle + LAG_CYCLES && c > last_step_cycle && step_count > 0)
+        continue;
+      if (!open_near(p, q, c)) begin
+        if (remainder && !strict_remainder[p]) begin
+          remainder_late_octets[p]++;
+        end else begin
+          fail($sformatf("port %0d queue %0d: octet %0d of a %0d-octet %s leaves while the gate is closed (time %0d)",
+                         p, q, i, packet_len[p], remainder ? "remainder" : "packet", time_hist[c % HISTORY]));
+          return;
+        end
+      end
+    end
+  endfunction
+
+  // Check MAC hold rules for a preemptable fragment.
+  function automatic void check_packet_hold(input int p, input int header, input int prior, input int frame_len, input bit first);
+    int sent;
+    if (!gate_en_ref[p])
+      return;
+    if (hold_throughout(p, packet_start[p], LAG_CYCLES))
+      fail($sformatf("port %0d: a preemptable %s started under MAC hold", p, first ? "frame" : "continuation"));
+    for (int i = header; i < packet_len[p] - 4; i++) begin
+      sent = i - header;
+      if (sent >= MIN_FRAG_OCTETS && frame_len - prior - sent >= MIN_REST_OCTETS &&
+          hold_throughout(p, packet_start[p] + i, LAG_CYCLES + 4)) begin
+        fail($sformatf("port %0d: preemptable fragment not preempted under MAC hold after %0d octets", p, sent));
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void handle_underrun(input int p, input int preamble);
+    int header;
+    int q;
+    int seq;
+    int count;
+    header = preamble + 1;
+    count = packet_error_at[p] - header;
+    if (!underrun_ok[p])
+      fail($sformatf("port %0d: tx_er at octet %0d of a packet (no underrun was intended)", p, packet_error_at[p]));
+    underruns_rx[p]++;
+    if (packet_error_at[p] != packet_len[p] - 1)
+      fail($sformatf("port %0d: the packet went on for %0d octets after tx_er", p, packet_len[p] - 1 - packet_error_at[p]));
+    if (preamble == 6 && re_active[p]) begin
+      underrun_octets[p][re_queue[p]] += re_sent[p] + (count > 1 ? count - 1 : 0);
+      rx_seq[p][re_queue[p]] = re_seq[p] + 1;
+      re_active[p] = 1'b0;
+      return;
+    end
+    if (count < 6) begin
+      fail($sformatf("port %0d: underrun within the frame header", p));
+      return;
+    end
+    if (!identify(p, header, q, seq))
+      return;
+    underrun_octets[p][q] += count;
+
+    // An underrun preemptable frame still takes its frame count.
+    if (preamble == 7 && smd_index(packet_data[p][preamble], 1'b0) >= 0) begin
+      if (last_frame_count[p] >= 0)
+        expect_true(smd_index(packet_data[p][preamble], 1'b0) == (last_frame_count[p] + 1) % 4,
+                    $sformatf("port %0d: SMD-S frame count %0d of an underrun frame after %0d", p,
+                              smd_index(packet_data[p][preamble], 1'b0), last_frame_count[p]));
+      last_frame_count[p] = smd_index(packet_data[p][preamble], 1'b0);
+    end
+    void'(frame_matches(p, q, seq, 1'b0, header, count, 1'b0));
+    if (seq != rx_seq[p][q])
+      fail($sformatf("port %0d queue %0d: underrun frame %0d, expected %0d", p, q, seq, rx_seq[p][q]));
+    rx_seq[p][q] = seq + 1;
+    if (re_active[p])
+      fail($sformatf("port %0d: underrun in a new frame while a preempted frame is open", p));
+  endfunction
+
+  function automatic void process_packet(input int p);
+    int n;
+    int preamble;
+    logic [7:0] smd;
+    int header;
+    int data_len;
+    logic [31:0] tail;
+    logic [31:0] crc;
+    logic [31:0] fcs;
+    int q;
+    int seq;
+    int frame_count;
+    int fragment_count;
+    int slot;
+    n = packet_len[p];
+    preamble = 0;
+    while (preamble < n && packet_data[p][preamble] == 8'h55)
+      preamble++;
+    if (packet_error_at[p] >= 0) begin
+      handle_underrun(p, preamble);
+      return;
+    end
+    if (preamble + 1 + 4 + 6 > n) begin
+      fail($sformatf("port %0d: %0d-octet packet with %0d preamble octets is too short", p, n, preamble));
+      return;
+    end
+    smd = packet_data[p][preamble];
+    tail = {packet_data[p][n - 1], packet_data[p][n - 2], packet_data[p][n - 3], packet_data[p][n - 4]};
+
+    // Decode an express frame.
+    if (preamble == 7 && smd == 8'hD5) begin
+      header = 8;
+      data_len = n - header - 4;
+      crc = 32'hFFFF_FFFF;
+      for (int i = header; i < header + data_len; i++)
+        crc = crc_step(crc, packet_data[p][i]);
+      if (!identify(p, header, q, seq))
+        return;
+      expect_true(!(preempt_ref[p] && preemptable_ref[p][q]),
+                  $sformatf("port %0d queue %0d is preemptable, its frame went with SMD-E", p, q));
+      frame_started(p, q, packet_start[p]);
+      check_queue = q;
+      check_remainder = 1'b0;
+      if (tail != ~crc) begin
+        fail($sformatf("port %0d queue %0d frame %0d: FCS %h, expected %h", p, q, seq, tail, ~crc));
+        return;
+      end
+      expect_true(data_len >= 60 && data_len <= 1522, $sformatf("port %0d: express frame of %0d octets", p, data_len));
+      void'(frame_matches(p, q, seq, 1'b0, header, data_len, 1'b1));
+      frame_complete(p, q, seq, data_len);
+      return;
+    end
+
+    // Decode the first fragment of a preemptable frame.
+    if (preamble == 7 && smd_index(smd, 1'b0) >= 0) begin
+      header = 8;
+      data_len = n - header - 4;
+      frame_count = smd_index(smd, 1'b0);
+      if (!identify(p, header, q, seq))
+        return;
+      expect_true(preempt_ref[p] && preemptable_ref[p][q],
+                  $sformatf("port %0d queue %0d is express, its frame went with SMD-S", p, q));
+      if (re_active[p])
+        fail($sformatf("port %0d: new preemptable frame before the preempted frame %0d of queue %0d finished", p, re_seq[p], re_queue[p]));
+      if (last_frame_count[p] >= 0)
+        expect_true(frame_count == (last_frame_count[p] + 1) % 4,
+                    $sformatf("port %0d: SMD-S frame count %0d after %0d", p, frame_count, last_frame_count[p]));
+      last_frame_count[p] = frame_count;
+      frame_started(p, q, packet_start[p]);
+      slot = seq % SLOTS;
+      check_queue = q;
+      check_remainder = 1'b0;
+      check_hold = 1'b1;
+      check_prior = 0;
+      check_frame_len = exp_len[p][q][slot];
+      check_first = 1'b1;
+      crc = 32'hFFFF_FFFF;
+      for (int i = header; i < header + data_len; i++)
+        crc = crc_step(crc, packet_data[p][i]);
+      fcs = ~crc;
+      if (tail == fcs) begin
+        void'(frame_matches(p, q, seq, 1'b0, header, data_len, 1'b1));
+        frame_complete(p, q, seq, data_len);
+        re_active[p] = 1'b0;
+      end else if (tail == (fcs ^ 32'h0000_FFFF)) begin
+        expect_true(data_len >= MIN_FRAG_OCTETS, $sformatf("port %0d: first fragment of %0d data octets", p, data_len));
+        expect_true(exp_len[p][q][slot] - data_len >= MIN_REST_OCTETS,
+                    $sformatf("port %0d: preempted with %0d of %0d octets left", p, exp_len[p][q][slot] - data_len, exp_len[p][q][slot]));
+        re_active[p] = 1'b1;
+        re_queue[p] = q;
+        re_seq[p] = seq;
+        re_sent[p] = data_len;
+        re_frame_count[p] = frame_count;
+        re_fragment_count[p] = 0;
+        re_crc[p] = crc;
+        for (int i = 0; i < data_len; i++)
+          re_data[p][i] = packet_data[p][header + i];
+      end else begin
+        fail($sformatf("port %0d queue %0d frame %0d: first fragment ends with %h, neither FCS %h nor mCRC", p, q, seq, tail, fcs));
+        re_active[p] = 1'b0;
+      end
+      return;
+    end
+
+    // Decode a continuation fragment.
+    if (preamble == 6 && smd_index(smd, 1'b1) >= 0) begin
+      header = 8;
+      data_len = n - header - 4;
+      frame_count = smd_index(smd, 1'b1);
+      fragment_count = smd_index(packet_data[p][7], 1'b0);
+      fragments_rx[p]++;
+      if (!re_active[p]) begin
+        fail($sformatf("port %0d: continuation fragment with no preempted frame", p));
+        return;
+      end
+      q = re_queue[p];
+      seq = re_seq[p];
+      slot = seq % SLOTS;
+      expect_true(frame_count == re_frame_count[p],
+                  $sformatf("port %0d: SMD-C frame count %0d, the frame started with %0d", p, frame_count, re_frame_count[p]));
+      expect_true(fragment_count == re_fragment_count[p] % 4,
+                  $sformatf("port %0d: fragment count %0d, expected %0d", p, fragment_count, re_fragment_count[p] % 4));
+      check_queue = q;
+      check_remainder = 1'b1;
+      check_hold = 1'b1;
+      check_prior = re_sent[p];
+      check_frame_len = exp_len[p][q][slot];
+      check_first = 1'b0;
+      crc = re_crc[p];
+      for (int i = header; i < header + data_len; i++) begin
+        crc = crc_step(crc, packet_data[p][i]);
+        if (re_sent[p] + i - header < MAX_PACKET)
+          re_data[p][re_sent[p] + i - header] = packet_data[p][i];
+      end
+      re_sent[p] += data_len;
+      re_crc[p] = crc;
+      fcs = ~crc;
+      expect_true(data_len >= MIN_REST_OCTETS, $sformatf("port %0d: continuation fragment of %0d data octets", p, data_len));
+      if (tail == fcs) begin
+        void'(frame_matches(p, q, seq, 1'b1, 0, re_sent[p], 1'b1));
+        frame_complete(p, q, seq, re_sent[p]);
+        re_active[p] = 1'b0;
+      end else if (tail == (fcs ^ 32'h0000_FFFF)) begin
+        expect_true(exp_len[p][q][slot] - re_sent[p] >= MIN_REST_OCTETS,
+                    $sformatf("port %0d: preempted with %0d octets left", p, exp_len[p][q][slot] - re_sent[p]));
+        re_fragment_count[p]++;
+      end else begin
+        fail($sformatf("port %0d queue %0d frame %0d: continuation ends with %h, neither FCS %h nor mCRC", p, q, seq, tail, fcs));
+        re_active[p] = 1'b0;
+      end
+      return;
+    end
+    fail($sformatf("port %0d: packet with %0d preamble octets and SMD %h", p, preamble, smd));
+  endfunction
+
+  // Run the gate and hold checks that the decode of a packet asked for.
+  function automatic void check_packet(input int p);
+    check_queue = -1;
+    check_hold = 1'b0;
+    process_packet(p);
+    if (check_queue >= 0)
+      check_packet_gate(p, check_queue, check_remainder);
+    if (check_hold)
+      check_packet_hold(p, 8, check_prior, check_frame_len, check_first);
+  endfunction
+
+  function automatic void monitor_step(input int p);
+    logic en;
+    logic er;
+    logic [7:0] data;
+    if (random_inputs)
+      return;
+    en = gm_en[p];
+    er = gm_er[p];
+    data = gm_txd[p * 8 +: 8];
+    if (!core_rst_n) begin
+      if (checks_on && monitor_reset_edges > 0)
+        expect_true(en === 1'b0, $sformatf("port %0d: tx_en is not 0 during core reset", p));
+      in_packet[p] = 1'b0;
+      re_active[p] = 1'b0;
+      last_frame_count[p] = -1;
+      idle_count[p] = 100;
+      return;
+    end
+    if (!checks_on)
+      return;
+    if ($isunknown(en) || $isunknown(er)) begin
+      if (since_core_reset > 8)
+        fail($sformatf("port %0d: tx_en or tx_er is unknown", p));
+      return;
+    end
+    if (en) begin
+      if (!in_packet[p]) begin
+        in_packet[p] = 1'b1;
+        packet_len[p] = 0;
+        packet_start[p] = cycle;
+        packet_error_at[p] = -1;
+        if (idle_count[p] < IPG_CYCLES)
+          fail($sformatf("port %0d: IPG of %0d cycles", p, idle_count[p]));
+        else if (ipg_exact[p] && idle_count[p] != IPG_CYCLES)
+          fail($sformatf("port %0d: IPG of %0d cycles between buffered frames, expected %0d", p, idle_count[p], IPG_CYCLES));
+      end
+      if ($isunknown(data))
+        fail($sformatf("port %0d: txd is unknown while tx_en is 1", p));
+      if (packet_len[p] < MAX_PACKET) begin
+        packet_data[p][packet_len[p]] = data;
+        if (er && packet_error_at[p] < 0)
+          packet_error_at[p] = packet_len[p];
+        packet_len[p]++;
+      end else if (packet_len[p] == MAX_PACKET) begin
+        fail($sformatf("port %0d: packet longer than %0d octets", p, MAX_PACKET));
+        packet_len[p]++;
+      end
+      octets_total[p]++;
+    end else begin
+      if (er)
+        fail($sformatf("port %0d: tx_er while tx_en is 0", p));
+      if (in_packet[p]) begin
+        in_packet[p] = 1'b0;
+        if (packet_len[p] <= MAX_PACKET)
+          check_packet(p);
+        idle_count[p] = 0;
+      end
+      if (idle_count[p] < 1000)
+        idle_count[p]++;
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    for (int p = 0; p < PORTS; p++)
+      monitor_step(p);
+    if (!core_rst_n)
+      monitor_reset_edges++;
+    else
+      monitor_reset_edges = 0;
+  end
+
+  // Bench state
+
+  function automatic void clear_port_state(input int p);
+    port_en_ref[p] = 1'b0;
+    preempt_ref[p] = 1'b0;
+    gate_en_ref[p] = 1'b0;
+    admin_states_ref[p] = 8'hFF;
+    list_count[p] = 0;
+    adm_len[p] = 0;
+    in_packet[p] = 1'b0;
+    re_active[p] = 1'b0;
+    last_frame_count[p] = -1;
+    idle_count[p] = 100;
+    starts[p] = 0;
+    fragments_rx[p] = 0;
+    underruns_rx[p] = 0;
+    underrun_ok[p] = 1'b0;
+    prio_check[p] = 1'b0;
+    ipg_exact[p] = 1'b0;
+    strict_remainder[p] = 1'b0;
+    remainder_late_octets[p] = 0;
+    run_track[p] = 1'b0;
+    run_queue[p] = -1;
+    run_length[p] = 0;
+    no_start_after[p] = 64'h7FFF_FFFF_FFFF_FFFF;
+    gate_check_on[p] = 1'b1;
+    change_request_cycle[p] = -100;
+    slow_gap[p] = 0;
+    slow_next[p] = 0;
+    stop_feed[p] = 1'b0;
+    error_inject[p] = 0;
+    for (int q = 0; q < NUM_TC; q++) begin
+      queue_en_ref[p][q] = 1'b0;
+      preemptable_ref[p][q] = 1'b0;
+      cbs_ref[p][q] = 1'b0;
+      ring_base_ref[p][q] = 0;
+      ring_size_ref[p][q] = 0;
+      prod_seq[p][q] = 0;
+      rx_seq[p][q] = 0;
+      done_cycle[p][q] = 0;
+      frames_rx[p][q] = 0;
+      wire_octets_rx[p][q] = 0;
+      data_octets_rx[p][q] = 0;
+      underrun_octets[p][q] = 0;
+      threshold_cycle[p][q] = 0;
+      max_run[p][q] = 0;
+      last_end_cycle[p][q] = 0;
+      max_gap[p][q] = 0;
+      for (int s = 0; s < SLOTS; s++)
+        delivered[p][q][s] = -1;
+    end
+  endfunction
+
+  function automatic void clear_bench_state();
+    for (int p = 0; p < PORTS; p++)
+      clear_port_state(p);
+    axi_ctrl_ref = 32'h3;
+    axi_ctrl_cycle = 0;
+    clear_bursts();
+  endfunction
+
+  // Start with both resets asserted for their minimum lengths, releasing the register port first.
+  task automatic apply_resets(input real core_ns, input real reg_ns);
+    #(1.3);
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    #(reg_ns);
+    reg_rst_n = 1'b1;
+    #(core_ns - reg_ns);
+    core_rst_n = 1'b1;
+  endtask
+
+  // Queue setup
+
+  function automatic longint port_base(input int p);
+    return 64'h80_0000_0000 | (longint'(p) << 36);
+  endfunction
+
+  // Program one queue's ring while the port is disabled.
+  task automatic setup_queue(input int p, input int q, input int ring_size, input bit preemptable, input bit cbs,
+                             input int idle_slope = 0);
+    longint base;
+    base = port_base(p) + longint'(q) * 64'h10_0000 + 64'h8 * longint'($urandom_range(64));
+    ring_base_ref[p][q] = base;
+    ring_size_ref[p][q] = ring_size;
+    queue_en_ref[p][q] = 1'b1;
+    preemptable_ref[p][q] = preemptable;
+    cbs_ref[p][q] = cbs;
+    for (int i = 0; i < ring_size; i++) begin
+      memory.words[(base >>> 3) + i] = 64'd0;
+      memory.tags[(base >>> 3) + i] = make_tag(TAG_DESC, p, q, 1'b0, 0);
+    end
+    reg_write(queue_addr(p, q, Q_RING_BASE_LO), base[31:0]);
+    reg_write(queue_addr(p, q, Q_RING_BASE_HI), {24'd0, base[39:32]});
+    reg_write(queue_addr(p, q, Q_RING_SIZE), ring_size);
+    if (cbs)
+      reg_write(queue_addr(p, q, Q_IDLE_SLOPE), idle_slope);
+    reg_write(queue_addr(p, q, Q_QUEUE_CTRL), {29'd0, cbs, preemptable, 1'b1});
+  endtask
+
+  // Enable a port; by default a frame starts only when wholly buffered, so that
+  // frames underrun only where a test means them to.
+  task automatic enable_port(input int p, input bit preempt, input bit gate, input int threshold = 1023);
+    preempt_ref[p] = preempt;
+    gate_en_ref[p] = gate;
+    port_en_ref[p] = 1'b1;
+    if (data_next[p] == 0)
+      data_next[p] = port_base(p) + 64'h1_0000_0000 + 64'h1000 * longint'($urandom_range(15));
+    reg_write(port_addr(p, R_CT_THRESHOLD), threshold);
+    reg_write(port_addr(p, R_PORT_CTRL), {29'd0, gate, preempt, 1'b1});
+  endtask
+
+  // Give two queues half of each frame buffer, so that a 1,518-octet frame fits wholly.
+  task automatic wide_regions(input int p, input int first, input int second);
+    reg_write(queue_addr(p, first, Q_EXP_REGION), {6'd0, 10'd256, 7'd0, 9'd0});
+    reg_write(queue_addr(p, first, Q_PRE_REGION), {6'd0, 10'd256, 7'd0, 9'd0});
+    reg_write(queue_addr(p, second, Q_EXP_REGION), {6'd0, 10'd256, 7'd0, 9'd256});
+    reg_write(queue_addr(p, second, Q_PRE_REGION), {6'd0, 10'd256, 7'd0, 9'd256});
+  endtask
+
+  task automatic set_region(input int p, input int q, input int base, input int size);
+    reg_write(queue_addr(p, q, Q_EXP_REGION), {6'd0, 10'(size), 7'd0, 9'(base)});
+    reg_write(queue_addr(p, q, Q_PRE_REGION), {6'd0, 10'(size), 7'd0, 9'(base)});
+  endtask
+
+  // Place a frame in memory and its descriptor in the ring; offset -1 picks one at random.
+  function automatic void place_frame(input int p, input int q, input int length, input int offset = -1);
+    int seq;
+    int slot;
+    longint address;
+    longint first_word;
+    longint last_word;
+    int index;
+    logic [7:0] value;
+    seq = prod_seq[p][q];
+    slot = seq % SLOTS;
+    if (offset < 0)
+      offset = $urandom_range(7);
+    address = ((data_next[p] + 7) & ~longint'(7)) + offset;
+    for (int i = 0; i < length; i++) begin
+      case (i)
+        0: value = 8'h5A;
+        1: value = {2'(p), 4'(q), 2'b00};
+        2: value = seq[7:0];
+        3: value = seq[15:8];
+        4: value = length[7:0];
+        5: value = length[15:8];
+        default: value = 8'($urandom());
+      endcase
+      memory.write_byte(address + i, value);
+    end
+    first_word = address >>> 3;
+    last_word = (address + length - 1) >>> 3;
+    for (longint w = first_word; w <= last_word; w++)
+      memory.tags[w] = make_tag(TAG_FRAME, p, q, w == last_word, seq);
+    data_next[p] = ((last_word + 1) << 3) + 64'h8 * longint'($urandom_range(2));
+    index = seq % ring_size_ref[p][q];
+    memory.words[(ring_base_ref[p][q] >>> 3) + index] = {12'd0, 12'(length), address[39:0]};
+    exp_addr[p][q][slot] = address;
+    exp_len[p][q][slot] = length;
+    delivered[p][q][slot] = -1;
+    queued_cycle[p][q][slot] = cycle;
+    prod_seq[p][q]++;
+  endfunction
+
+  task automatic commit_queue(input int p, input int q);
+    int index;
+    index = prod_seq[p][q] % ring_size_ref[p][q];
+    reg_write(queue_addr(p, q, Q_PROD_INDEX), index);
+    prod_written[p][q] = index;
+  endtask
+
+  function automatic int pending_frames(input int p, input int q);
+    return prod_seq[p][q] - rx_seq[p][q];
+  endfunction
+
+  function automatic int random_length(input int low, input int high);
+    return low + $urandom_range(high - low);
+  endfunction
+
+  task automatic queue_frames(input int p, input int q, input int count, input int low, input int high);
+    for (int i = 0; i < count; i++)
+      place_frame(p, q, random_length(low, high));
+    commit_queue(p, q);
+  endtask
+
+  // Wait until every queued frame of the port has been received.
+  task automatic wait_port_idle(input int p, input longint timeout_cycles, input string what);
+    longint limit;
+    int left;
+    limit = cycle + timeout_cycles;
+    forever begin
+      left = 0;
+      for (int q = 0; q < NUM_TC; q++)
+        left += pending_frames(p, q);
+      if (left == 0 && !in_packet[p] && !re_active[p])
+        break;
+      if (cycle > limit) begin
+        fail($sformatf("port %0d: %0d frames still not sent after %0d cycles (%s)", p, left, timeout_cycles, what));
+        for (int q = 0; q < NUM_TC; q++)
+          if (pending_frames(p, q) > 0)
+            $display("  queue %0d: %0d queued, %0d received", q, prod_seq[p][q], rx_seq[p][q]);
+        break;
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Keep a queue topped up until stop_feed is set.
+
+  task automatic feed_queue(input int p, input int q, input int depth, input int low, input int high, input int gap_cycles);
+    while (!stop_feed[p]) begin
+      if (pending_frames(p, q) < depth && pending_frames(p, q) < ring_size_ref[p][q] - 2) begin
+        while (pending_frames(p, q) < depth && pending_frames(p, q) < ring_size_ref[p][q] - 2)
+          place_frame(p, q, random_length(low, high));
+        commit_queue(p, q);
+      end
+      core_cycles(gap_cycles);
+    end
+  endtask
+
+  // Gate lists
+
+  function automatic void set_admin_entry(input int p, input int i, input longint interval, input logic [7:0] gates,
+                                          input logic [3:0] op = OP_SET_GATES);
+    adm_interval[p][i] = interval;
+    adm_gates[p][i] = gates;
+    adm_op[p][i] = op;
+  endfunction
+
+  // Write the administrative list and cycle settings of the port.
+  task automatic write_admin(input int p, input int length, input longint base, input longint cycle_time, input longint extension);
+    adm_len[p] = length;
+    adm_base[p] = base;
+    adm_cycle[p] = cycle_time;
+    adm_ext[p] = extension;
+    for (int i = 0; i < length; i++) begin
+      reg_write(port_addr(p, 'h400 + 2 * i), 32'(adm_interval[p][i]));
+      reg_write(port_addr(p, 'h401 + 2 * i), {20'd0, adm_op[p][i], adm_gates[p][i]});
+    end
+    reg_write(port_addr(p, R_ADMIN_LIST_LEN), length);
+    reg_write(port_addr(p, R_ADMIN_CYCLE_TIME), 32'(cycle_time));
+    reg_write(port_addr(p, R_ADMIN_CYCLE_EXT), 32'(extension));
+    write_admin_base(p, base);
+  endtask
+
+  task automatic write_admin_base(input int p, input longint base);
+    adm_base[p] = base;
+    reg_write(port_addr(p, R_ADMIN_BASE_LO), base[31:0]);
+    reg_write(port_addr(p, R_ADMIN_BASE_HI), base[63:32]);
+  endtask
+
+  function automatic longint first_change(input longint base, input longint cycle_time, input longint now_time);
+    longint n;
+    if (base >= now_time + CHANGE_LEAD_NS)
+      return base;
+    n = (now_time + CHANGE_LEAD_NS - base + cycle_time - 1) / cycle_time;
+    return base + n * cycle_time;
+  endfunction
+
+  // Request a ConfigChange and enter the administrative list into the reference.
+  task automatic config_change(input int p, output longint change);
+    longint t0;
+    longint t1;
+    longint c0;
+    longint c1;
+    logic [31:0] low;
+    logic [31:0] high;
+    int k;
+    t0 = now_ns() - 8 * 6;
+    reg_write(port_addr(p, R_CONFIG_CHANGE), 32'd1);
+    change_request_cycle[p] = cycle;
+    t1 = now_ns();
+    c0 = first_change(adm_base[p], adm_cycle[p], t0);
+    c1 = first_change(adm_base[p], adm_cycle[p], t1);
+
+    // Give the sequential divider its 64 cycles before reading the change time.
+    core_cycles(100);
+    reg_read(port_addr(p, R_CHANGE_TIME_LO), low);
+    reg_read(port_addr(p, R_CHANGE_TIME_HI), high);
+    change = longint'({high, low});
+    if (change != c0 && change != c1) begin
+      fail($sformatf("port %0d: CHANGE_TIME %0d, the list gives %0d (or %0d)", p, change, c0, c1));
+      change = c1;
+    end
+    k = list_count[p];
+    if (k >= MAX_LISTS) begin
+      fail("bench list table is full");
+      return;
+    end
+    list_len[p][k] = adm_len[p] > MAX_ENTRIES ? MAX_ENTRIES : adm_len[p];
+    for (int i = 0; i < list_len[p][k]; i++) begin
+      list_interval[p][k][i] = adm_interval[p][i];
+      list_gates[p][k][i] = adm_gates[p][i];
+      list_op[p][k][i] = adm_op[p][i];
+    end
+    list_cycle[p][k] = adm_cycle[p];
+    list_ext[p][k] = adm_ext[p];
+    list_base[p][k] = adm_base[p];
+    list_change[p][k] = change;
+    list_count[p] = k + 1;
+  endtask
+
+  // Compare OPER_GATE_STATES with the reference when the gates do not change during the read.
+  task automatic check_oper_gates(input int p, input string when);
+    logic [31:0] data;
+    logic [7:0] gates_early;
+    logic [7:0] gates_late;
+    logic [7:0] mask;
+    bit hold;
+    gate_at(p, now_ns() - 8 * LAG_CYCLES, gates_early, hold);
+    reg_read(port_addr(p, R_OPER_GATE_STATES), data);
+    gate_at(p, now_ns(), gates_late, hold);
+    mask = 8'((1 << NUM_TC) - 1);
+    if (gates_early == gates_late)
+      expect_true((data[7:0] & mask) == (gates_late & mask),
+                  $sformatf("port %0d: OPER_GATE_STATES %h, the list gives %h (%s)", p, data[7:0], gates_late, when));
+  endtask
+
+  // Run control
+
+  task automatic finish_run();
+    int most;
+    most = 0;
+    for (int id = 0; id < IDS; id++)
+      if (most_inflight[id] > most)
+        most = most_inflight[id];
+    progress($sformatf("longest burst %0d beats, at most %0d beats in flight on one ID", longest_burst, most));
+    progress($sformatf("%0d checks, %0d errors, %0d AR, %0d beats (%0d interleaved), %0d register accesses",
+                       check_count, error_count, ar_count, beat_count, interleave_count, cfg_count));
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  endtask
+
+  // watchdog
+  initial begin
+    real limit_ns;
+    #(1.0);
+    limit_ns = 1_500_000.0;
+    #(limit_ns);
+    fail($sformatf("watchdog: the run did not end within %0.0f us", limit_ns / 1000.0));
+    finish_run();
+  end
+
+  // Measure the mean interval between frame starts of one port from its skip-th start on.
+  function automatic real mean_interval(input int p, input int skip);
+    int last;
+    last = (starts[p] < MAX_STARTS ? starts[p] : MAX_STARTS) - 1 - skip;
+    if (last - skip < 4)
+      return 1.0e9;
+    return real'(start_cycles[p][last] - start_cycles[p][skip]) / real'(last - skip);
+  endfunction
+
+  task automatic disable_port(input int p);
+    logic [31:0] data;
+    // Keep PREEMPT_EN, which may change only once the port has drained.
+    reg_write(port_addr(p, R_PORT_CTRL), {30'd0, preempt_ref[p], 1'b0});
+    port_en_ref[p] = 1'b0;
+    gate_en_ref[p] = 1'b0;
+    data = 32'h1000;
+    for (int i = 0; i < 200 && data[S_DRAINING]; i++)
+      reg_read(port_addr(p, R_PORT_STATUS), data);
+    expect_true(!data[S_DRAINING], $sformatf("port %0d: DRAINING stays 1 with nothing to send", p));
+  endtask
+
+
+  // Shared checks
+
+  localparam longint LONGEST = 1522;
+  localparam longint GUARD_NS = 8 * (8 + LONGEST + 4 + 4);
+  localparam longint ADMIT_NS = GUARD_NS + 96;
+  localparam longint HOLD_NS = GUARD_NS - 8;
+  localparam longint GAP_NS = 10000;
+  localparam longint WINDOW_CYCLE = ADMIT_NS + GAP_NS + HOLD_NS + GAP_NS;
+  localparam longint HOLD_AT = ADMIT_NS + GAP_NS;
+
+  function automatic longint octets_ref(input int p, input int q);
+    return data_octets_rx[p][q] + underrun_octets[p][q];
+  endfunction
+
+  // Read both counters of every queue of a port once no frame is in flight.
+  task automatic expect_counters(input int p, input string when);
+    for (int q = 0; q < NUM_TC; q++) begin
+      reg_expect(queue_addr(p, q, Q_FRAMES_TX), frames_rx[p][q], 32'hFFFF_FFFF,
+                 $sformatf("port %0d queue %0d FRAMES_TX %s", p, q, when));
+      reg_expect(queue_addr(p, q, Q_OCTETS_TX), 32'(octets_ref(p, q)), 32'hFFFF_FFFF,
+                 $sformatf("port %0d queue %0d OCTETS_TX %s", p, q, when));
+    end
+  endtask
+
+  // Read one counter during traffic. A frame ended before the request must be in the value, and
+  // nothing beyond the frames ended a few cycles after the answer and the one of the queue in flight.
+  task automatic bounded_counter_read(input int p, input int q, input bit octets);
+    longint low;
+    longint high;
+    logic [31:0] data;
+    low = octets ? octets_ref(p, q) : frames_rx[p][q];
+    reg_read(queue_addr(p, q, octets ? Q_OCTETS_TX : Q_FRAMES_TX), data);
+    core_cycles(6);
+    high = octets ? octets_ref(p, q) : frames_rx[p][q];
+    if (octets && rx_seq[p][q] < prod_seq[p][q])
+      high += exp_len[p][q][rx_seq[p][q] % SLOTS];
+    expect_true(longint'(data) >= low && longint'(data) <= high,
+                $sformatf("port %0d queue %0d %s reads %0d during traffic, expected %0d to %0d", p, q,
+                          octets ? "OCTETS_TX" : "FRAMES_TX", data, low, high));
+  endtask
+
+  task automatic expect_status_bits(input int p, input logic [31:0] value, input logic [31:0] mask, input string when);
+    reg_expect(port_addr(p, R_PORT_STATUS), value, mask, $sformatf("port %0d PORT_STATUS %s", p, when));
+  endtask
+
+  // Give every queue of a port a ring and its default region, with q0 and q1 preemptable on request.
+  task automatic four_queues(input int p, input int ring_size, input bit preempt);
+    for (int q = 0; q < NUM_TC; q++)
+      setup_queue(p, q, ring_size, preempt && q < 2, 1'b0);
+  endtask
+
+  task automatic wait_all_idle(input longint timeout_cycles, input string what);
+    fork
+      wait_port_idle(0, timeout_cycles, what);
+      wait_port_idle(1, timeout_cycles, what);
+      wait_port_idle(2, timeout_cycles, what);
+      wait_port_idle(3, timeout_cycles, what);
+    join
+  endtask
+
+  // Pulse the core reset for its minimum length, with a counter read held through it.
+  task automatic core_reset_with_read(input int p, input int q);
+    logic [31:0] data;
+    bit err;
+    bit done;
+    fork
+      begin
+        cfg_access(1'b0, queue_addr(p, q, Q_OCTETS_TX), 32'd0, data, err, done);
+        expect_true(done && !err && data == 0,
+                    $sformatf("OCTETS_TX read held through a core reset gave %h (cfg_err %0d, done %0d), expected 0", data, err, done));
+      end
+      begin
+        #(30.0);
+        core_rst_n = 1'b0;
+        #(128.0);
+        core_rst_n = 1'b1;
+      end
+    join
+    clear_bench_state();
+  endtask
+
+  // Test: queue counters
+
+  task automatic counter_traffic(input int count, input int reads);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int q = 0; q < NUM_TC; q++) begin
+        for (int f = 0; f < count; f++)
+          place_frame(p, q, random_length(60, 600));
+        commit_queue(p, q);
+      end
+    end
+    for (int i = 0; i < reads; i++)
+      bounded_counter_read($urandom_range(PORTS - 1), $urandom_range(NUM_TC - 1), 1'($urandom()));
+  endtask
+
+  task automatic start_counter_ports();
+    for (int p = 0; p < PORTS; p++) begin
+      four_queues(p, 64, p == 1 || p == 3);
+      enable_port(p, p == 1 || p == 3, 1'b0);
+    end
+  endtask
+
+  task automatic test_counters();
+    logic [31:0] data;
+    bit err;
+    bit done;
+    progress("reset values of FRAMES_TX and OCTETS_TX");
+    for (int p = 0; p < PORTS; p++)
+      expect_counters(p, "after reset");
+
+    progress("a counter read in the first reg_clk cycle after a core reset");
+    #(2.9);
+    core_rst_n = 1'b0;
+    #(128.0);
+    core_rst_n = 1'b1;
+    cfg_now = 1'b1;
+    cfg_access(1'b0, queue_addr(2, 1, Q_FRAMES_TX), 32'd0, data, err, done);
+    expect_true(done && !err && data == 0, $sformatf("FRAMES_TX right after a core reset gave %h (cfg_err %0d)", data, err));
+    clear_bench_state();
+
+    progress("frames on every queue of every port, counters read while frames complete");
+    start_counter_ports();
+    counter_traffic(10, 120);
+    wait_all_idle(60000, "counter traffic");
+    for (int p = 0; p < PORTS; p++) begin
+      progress($sformatf("port %0d: %0d frames, %0d fragments", p, starts[p], fragments_rx[p]));
+      expect_counters(p, "after the traffic");
+    end
+
+    progress("core reset in mid-traffic, counter read held through it");
+    for (int p = 0; p < PORTS; p++)
+      for (int q = 0; q < NUM_TC; q++)
+        queue_frames(p, q, 6, 60, 600);
+    core_cycles(300 + $urandom_range(2000));
+    core_reset_with_read($urandom_range(PORTS - 1), $urandom_range(NUM_TC - 1));
+    for (int p = 0; p < PORTS; p++)
+      expect_counters(p, "after a core reset in mid-traffic");
+
+    // The counters start again from 0, whatever they held before the reset.
+    progress("frames after the core reset");
+    start_counter_ports();
+    counter_traffic(4, 24);
+    wait_all_idle(40000, "traffic after the core reset");
+    for (int p = 0; p < PORTS; p++)
+      expect_counters(p, "after the traffic that followed the core reset");
+    progress("a 32-bit counter wrap is out of reach: the counters are read-only with no preset");
+  endtask
+
+  // Test: ring registers
+
+  task automatic ring_register_values();
+    logic [31:0] written [PORTS][NUM_TC][4];
+    logic [31:0] masks [4];
+    logic [4:0] regs [4];
+    regs[0] = Q_RING_BASE_LO;
+    regs[1] = Q_RING_BASE_HI;
+    regs[2] = Q_RING_SIZE;
+    regs[3] = Q_PROD_INDEX;
+    masks[0] = 32'hFFFF_FFF8;
+    masks[1] = 32'h0000_00FF;
+    masks[2] = 32'h0000_FFFF;
+    masks[3] = 32'h0000_FFFF;
+    progress("distinct ring values on every queue of a disabled port, read back twice");
+    for (int p = 0; p < PORTS; p++)
+      for (int q = 0; q < NUM_TC; q++)
+        for (int k = 0; k < 4; k++) begin
+          written[p][q][k] = $urandom();
+          reg_write(queue_addr(p, q, regs[k]), written[p][q][k]);
+        end
+    for (int pass = 0; pass < 2; pass++)
+      for (int p = 0; p < PORTS; p++)
+        for (int q = 0; q < NUM_TC; q++)
+          for (int k = 0; k < 4; k++)
+            reg_expect(queue_addr(p, q, regs[k]), written[p][q][k] & masks[k], 32'hFFFF_FFFF,
+                       $sformatf("port %0d queue %0d ring register %0d, read %0d", p, q, regs[k], pass + 1));
+    for (int p = 0; p < PORTS; p++)
+      for (int q = 0; q < NUM_TC; q++) begin
+        reg_write(queue_addr(p, q, Q_RING_SIZE), 32'd0);
+        reg_write(queue_addr(p, q, Q_PROD_INDEX), 32'd0);
+      end
+  endtask
+
+  // Refused ring writes and reads of every ring register while descriptors are fetched.
+  task automatic ring_checks_enabled(input int p, input int rounds);
+    logic [31:0] data;
+    int q;
+    int written_early;
+    int written_late;
+    int first;
+    int last;
+    bit found;
+    for (int i = 0; i < rounds; i++) begin
+      q = $urandom_range(NUM_TC - 1);
+      reg_write(queue_addr(p, q, Q_RING_BASE_LO), ring_base_ref[p][q][31:0] ^ 32'h40, 1'b1);
+      reg_expect(queue_addr(p, q, Q_RING_BASE_LO), ring_base_ref[p][q][31:0], 32'hFFFF_FFFF,
+                 $sformatf("port %0d queue %0d RING_BASE_LO after a refused write", p, q));
+      reg_write(queue_addr(p, q, Q_RING_BASE_HI), 32'h11, 1'b1);
+      reg_expect(queue_addr(p, q, Q_RING_BASE_HI), {24'd0, ring_base_ref[p][q][39:32]}, 32'hFFFF_FFFF,
+                 $sformatf("port %0d queue %0d RING_BASE_HI after a refused write", p, q));
+      reg_write(queue_addr(p, q, Q_RING_SIZE), 32'd3, 1'b1);
+      reg_expect(queue_addr(p, q, Q_RING_SIZE), ring_size_ref[p][q], 32'hFFFF_FFFF,
+                 $sformatf("port %0d queue %0d RING_SIZE after a refused write", p, q));
+
+      // PROD_INDEX holds the last write; another process may write it meanwhile.
+      written_early = prod_written[p][q];
+      reg_read(queue_addr(p, q, Q_PROD_INDEX), data);
+      written_late = prod_written[p][q];
+      expect_true(data == written_early || data == written_late,
+                  $sformatf("port %0d queue %0d PROD_INDEX reads %0d, last written %0d or %0d", p, q, data, written_early, written_late));
+
+      // CONS_INDEX lies between the frames ended before the read and one past those ended after it.
+      first = rx_seq[p][q];
+      reg_read(queue_addr(p, q, Q_CONS_INDEX), data);
+      core_cycles(6);
+      last = rx_seq[p][q] + 1;
+      if (last > prod_seq[p][q])
+        last = prod_seq[p][q];
+      found = 1'b0;
+      for (int s = first; s <= last; s++)
+        if (data == s % ring_size_ref[p][q])
+          found = 1'b1;
+      expect_true(found, $sformatf("port %0d queue %0d CONS_INDEX reads %0d, expected %0d to %0d modulo %0d", p, q, data,
+                                   first, last, ring_size_ref[p][q]));
+      bounded_counter_read(p, q, 1'($urandom()));
+    end
+  endtask
+
+  task automatic test_queue_regs();
+    logic [31:0] data;
+    ring_register_values();
+
+    progress("small rings and short frames, so that descriptor bursts are frequent; refused writes and reads meet them");
+    for (int p = 0; p < PORTS; p++) begin
+      four_queues(p, 8, 1'b0);
+      enable_port(p, 1'b0, 1'b0, 16);
+    end
+    fork
+      begin
+        fork
+          feed_queue(0, 0, 5, 60, 100, 40);
+          feed_queue(0, 3, 5, 60, 100, 40);
+          feed_queue(1, 1, 5, 60, 100, 40);
+          feed_queue(1, 2, 5, 60, 100, 40);
+          feed_queue(2, 0, 5, 60, 100, 40);
+          feed_queue(2, 2, 5, 60, 100, 40);
+          feed_queue(3, 1, 5, 60, 100, 40);
+          feed_queue(3, 3, 5, 60, 100, 40);
+        join
+      end
+      begin
+        for (int round = 0; round < 3; round++)
+          for (int p = 0; p < PORTS; p++)
+            ring_checks_enabled(p, 2);
+        for (int p = 0; p < PORTS; p++)
+          stop_feed[p] = 1'b1;
+      end
+    join
+    wait_all_idle(20000, "ring traffic");
+    for (int p = 0; p < PORTS; p++) begin
+      progress($sformatf("port %0d: %0d frames", p, starts[p]));
+      expect_counters(p, "after the ring traffic");
+      for (int q = 0; q < NUM_TC; q++)
+        reg_expect(queue_addr(p, q, Q_CONS_INDEX), prod_seq[p][q] % 8, 32'hFFFF_FFFF,
+                   $sformatf("port %0d queue %0d CONS_INDEX after the traffic", p, q));
+    end
+
+    // A ring write is refused while a frame drains after PORT_EN is cleared.
+    progress("port 0: ring writes refused while DRAINING, accepted once drained");
+    stop_feed[0] = 1'b0;
+    place_frame(0, 0, LONGEST);
+    commit_queue(0, 0);
+    while (!in_packet[0])
+      @(posedge core_clk);
+    reg_write(port_addr(0, R_PORT_CTRL), 32'h0);
+    port_en_ref[0] = 1'b0;
+    reg_read(port_addr(0, R_PORT_STATUS), data);
+    expect_true(data[S_DRAINING], "PORT_STATUS.DRAINING is 0 while a 1522-octet frame is sent after PORT_EN was cleared");
+    reg_write(queue_addr(0, 0, Q_RING_SIZE), 32'd12, 1'b1);
+    reg_expect(queue_addr(0, 0, Q_RING_SIZE), 32'd8, 32'hFFFF_FFFF, "RING_SIZE after a write refused while DRAINING");
+    wait_port_idle(0, 4000, "the frame that drains");
+    for (int i = 0; i < 50 && data[S_DRAINING]; i++)
+      reg_read(port_addr(0, R_PORT_STATUS), data);
+    expect_true(!data[S_DRAINING], "DRAINING stays 1 after the last frame");
+    reg_write(queue_addr(0, 0, Q_RING_SIZE), 32'd12);
+    reg_write(queue_addr(0, 0, Q_RING_BASE_LO), 32'h0012_3458);
+    reg_write(queue_addr(0, 0, Q_RING_BASE_HI), 32'h0000_00A5);
+    reg_expect(queue_addr(0, 0, Q_RING_SIZE), 32'd12, 32'hFFFF_FFFF, "RING_SIZE written after the drain");
+    reg_expect(queue_addr(0, 0, Q_RING_BASE_LO), 32'h0012_3458, 32'hFFFF_FFFF, "RING_BASE_LO written after the drain");
+    reg_expect(queue_addr(0, 0, Q_RING_BASE_HI), 32'h0000_00A5, 32'hFFFF_FFFF, "RING_BASE_HI written after the drain");
+  endtask
+
+  // Gate lists for the lookahead
+
+  int build_len [PORTS];
+
+  function automatic void add_entry(input int p, input longint interval, input logic [7:0] gates);
+    set_admin_entry(p, build_len[p], interval, gates);
+    build_len[p]++;
+  endfunction
+
+  // Fill a span with 128 ns entries, the shortest average that a change accepts, keeping q open
+  // while the other gates change at random.
+  function automatic void add_open_span(input int p, input int q, input longint span);
+    longint left;
+    left = span;
+    while (left > 256) begin
+      add_entry(p, 128, 8'($urandom()) | (8'h1 << q));
+      left -= 128;
+    end
+    add_entry(p, left / 2, 8'($urandom()) | (8'h1 << q));
+    add_entry(p, left - left / 2, 8'($urandom()) | (8'h1 << q));
+  endfunction
+
+  function automatic logic [7:0] closed_gates(input int q);
+    return 8'($urandom()) & ~(8'h1 << q);
+  endfunction
+
+  // An admit window that a longest frame fits by 96 ns, a gap, a hold window 8 ns too short, a gap.
+  // The admit window starts with entries of 0 and 8 ns, which the tracker must step too.
+  function automatic void window_list(input int p, input int q);
+    build_len[p] = 0;
+    add_entry(p, 0, 8'h1 << q);
+    add_entry(p, 8, 8'hFF);
+    add_open_span(p, q, ADMIT_NS - 8);
+    add_entry(p, GAP_NS, closed_gates(q));
+    add_open_span(p, q, HOLD_NS);
+    add_entry(p, GAP_NS, closed_gates(q));
+  endfunction
+
+  // Count the frame starts of port p from open to open + span. With admit, exactly count starts,
+  // the first within the gate-open latency of 9 cycles; else none.
+  task automatic check_window(input int p, input longint open, input longint span, input int count, input string what);
+    int found;
+    int first;
+    longint latency;
+    found = 0;
+    first = -1;
+    for (int i = 0; i < starts[p] && i < MAX_STARTS; i++)
+      if (start_times[p][i] >= open && start_times[p][i] < open + span) begin
+        if (first < 0)
+          first = i;
+        found++;
+      end
+    expect_true(found == count, $sformatf("port %0d: %0d frames started in the %s window at %0d ns, expected %0d",
+                                          p, found, what, open, count));
+    if (count > 0 && first >= 0) begin
+      latency = (start_times[p][first] - open) / 8;
+      progress($sformatf("port %0d: %s window at %0d ns, first preamble octet %0d cycles after it opened", p, what, open, latency));
+      expect_true(latency <= 9, $sformatf("port %0d: the frame of the %s window started %0d cycles after the gate opened, more than 9",
+                                          p, what, latency));
+    end
+  endtask
+
+  task automatic gated_port(input int p, input int q, input bit preempt, input int frames = 0);
+    setup_queue(p, q, 16, preempt, 1'b0);
+    if (q == 0 || q == TOP_Q)
+      wide_regions(p, 0, TOP_Q);
+    else
+      wide_regions(p, q, q == 1 ? 2 : 1);
+    admin_states_ref[p] = 8'h00;
+    reg_write(port_addr(p, R_ADMIN_GATE_STATES), 32'h0);
+    enable_port(p, preempt, 1'b1);
+    if (frames > 0) begin
+      queue_longest(p, q, frames);
+      commit_queue(p, q);
+    end
+  endtask
+
+  function automatic void queue_longest(input int p, input int q, input int count);
+    for (int i = 0; i < count; i++)
+      place_frame(p, q, LONGEST);
+  endfunction
+
+  // Test: lookahead at the shortest entries
+
+  // 256 entries of 128 ns; the cycle is exactly 128 ns times the length, one less is refused.
+  task automatic full_short_list(input int p);
+    longint change;
+    logic [31:0] data;
+    longint span;
+    gated_port(p, TOP_Q, 1'b0, 4);
+    build_len[p] = 0;
+    for (int i = 0; i < 256; i++)
+      add_entry(p, 128, i < 100 ? (8'($urandom()) | (8'h1 << TOP_Q)) : closed_gates(TOP_Q));
+    span = 100 * 128;
+    write_admin(p, 256, now_ns() + 400000, 32767, 0);
+    reg_write(port_addr(p, R_CONFIG_CHANGE), 32'd1);
+    core_cycles(20);
+    reg_read(port_addr(p, R_PORT_STATUS), data);
+    expect_true(data[S_CFG_ERROR] && !data[S_CONFIG_PENDING],
+                $sformatf("port %0d: a 256-entry list with a 32767 ns cycle gave PORT_STATUS %h, expected CFG_ERROR and no change pending", p, data));
+    reg_write(port_addr(p, R_PORT_STATUS), 32'h1 << S_CFG_ERROR);
+    expect_status_bits(p, 32'h0, 32'h1 << S_CFG_ERROR, "after clearing CFG_ERROR");
+    adm_cycle[p] = 32768;
+    reg_write(port_addr(p, R_ADMIN_CYCLE_TIME), 32'd32768);
+    write_admin_base(p, now_ns() + 20000);
+    config_change(p, change);
+    wait_until_time(change + 3 * 32768 + span + 1000);
+    for (int k = 1; k < 3; k++)
+      check_window(p, change + k * 32768, span, 1, "256-entry");
+    check_window(p, change + span, 32768 - span, 0, "256-entry closed part");
+  endtask
+
+  task automatic window_port(input int p, input int q, input bit preempt, input int cycles);
+    longint change;
+    gated_port(p, q, preempt, cycles + 1);
+    window_list(p, q);
+    write_admin(p, build_len[p], now_ns() + 20000, WINDOW_CYCLE, 0);
+    config_change(p, change);
+    wait_until_time(change + cycles * WINDOW_CYCLE + 1000);
+    for (int k = 0; k < cycles; k++) begin
+      if (k > 0)
+        check_window(p, change + k * WINDOW_CYCLE, ADMIT_NS, 1, "admit");
+      check_window(p, change + k * WINDOW_CYCLE + HOLD_AT, HOLD_NS, 0, "hold");
+    end
+  endtask
+
+  task automatic test_lookahead_short();
+    fork
+      full_short_list(0);
+      window_port(1, TOP_Q, 1'b0, 3);
+      window_port(2, 0, 1'b1, 3);
+      window_port(3, 1, 1'b0, 3);
+    join
+  endtask
+
+  // Test: list changes while the walkers walk
+
+  // Move the base so that the change falls 3 us into a gap; the new list opens the admit window there.
+  task automatic change_into_gap(input int p);
+    longint first;
+    longint second;
+    longint target;
+    gated_port(p, TOP_Q, 1'b0, 6);
+    window_list(p, TOP_Q);
+    write_admin(p, build_len[p], now_ns() + 20000, WINDOW_CYCLE, 0);
+    config_change(p, first);
+    wait_until_time(first + WINDOW_CYCLE + 1000);
+    target = first + ADMIT_NS + 3000 + WINDOW_CYCLE * ((now_ns() + 30000 - first - ADMIT_NS - 3000 + WINDOW_CYCLE - 1) / WINDOW_CYCLE);
+    progress($sformatf("port %0d: change to the same list 3 us into the gap at %0d ns, while a frame is sent", p, target));
+    write_admin_base(p, target);
+    config_change(p, second);
+    expect_true(second == target, $sformatf("port %0d: change time %0d, expected %0d", p, second, target));
+    wait_until_time(second + ADMIT_NS + HOLD_AT + HOLD_NS);
+    check_window(p, target - 3000 - ADMIT_NS, ADMIT_NS, 1, "last old admit");
+    check_window(p, second, ADMIT_NS, 1, "first new admit");
+    check_window(p, second + HOLD_AT, HOLD_NS, 0, "first new hold");
+    reg_expect(port_addr(p, R_OPER_BASE_LO), second[31:0], 32'hFFFF_FFFF, "OPER_BASE_LO after the change");
+    reg_expect(port_addr(p, R_OPER_BASE_HI), second[63:32], 32'hFFFF_FFFF, "OPER_BASE_HI after the change");
+    reg_expect(port_addr(p, R_OPER_LIST_LEN), build_len[p], 32'hFFFF_FFFF, "OPER_LIST_LEN after the change");
+    reg_expect(port_addr(p, R_OPER_CYCLE_TIME), 32'(WINDOW_CYCLE), 32'hFFFF_FFFF, "OPER_CYCLE_TIME after the change");
+  endtask
+
+  // Write only the entries from first on, keeping the ones before as the list copy left them.
+  task automatic write_admin_from(input int p, input int first, input int length, input longint cycle_time);
+    adm_len[p] = length;
+    adm_cycle[p] = cycle_time;
+    adm_ext[p] = 0;
+    for (int i = first; i < length; i++) begin
+      reg_write(port_addr(p, 'h400 + 2 * i), 32'(adm_interval[p][i]));
+      reg_write(port_addr(p, 'h401 + 2 * i), {20'd0, adm_op[p][i], adm_gates[p][i]});
+    end
+    reg_write(port_addr(p, R_ADMIN_LIST_LEN), length);
+    reg_write(port_addr(p, R_ADMIN_CYCLE_TIME), 32'(cycle_time));
+    reg_write(port_addr(p, R_ADMIN_CYCLE_EXT), 32'd0);
+  endtask
+
+  // The change falls 3 us into an admit window, and the new list keeps the gate open for 22 us
+  // more, so two longest frames fit only if the walker crosses into the new list.
+  task automatic change_extends_window(input int p);
+    longint first;
+    longint second;
+    longint open;
+    int kept;
+    gated_port(p, TOP_Q, 1'b0);
+    window_list(p, TOP_Q);
+    write_admin(p, build_len[p], now_ns() + 20000, WINDOW_CYCLE, 0);
+    config_change(p, first);
+
+    // Write the new list once the first one is operational, since a pending change refuses writes.
+    wait_until_time(first + 100);
+    kept = 97;
+    build_len[p] = kept;
+    add_open_span(p, TOP_Q, 22000 - 8 - 95 * 128);
+    add_entry(p, 20000, closed_gates(TOP_Q));
+    write_admin_from(p, kept, build_len[p], 42000);
+    open = first + WINDOW_CYCLE * ((now_ns() + 40000 - first + WINDOW_CYCLE - 1) / WINDOW_CYCLE);
+    write_admin_base(p, open + 3000);
+    progress($sformatf("port %0d: change 3 us into the admit window at %0d ns to a list open for 22 us", p, open));
+    config_change(p, second);
+    expect_true(now_ns() < open - 30000, $sformatf("port %0d: the change was requested too late", p));
+    wait_until_time(open - 25000);
+    queue_longest(p, TOP_Q, 3);
+    commit_queue(p, TOP_Q);
+    wait_until_time(second + 42000 + 23000);
+    check_window(p, open - 25000, 25000, 0, "before the widened");
+    check_window(p, open, second + 22000 - open, 2, "widened");
+    check_window(p, second + 22000, 20000, 0, "new closed");
+    check_window(p, second + 42000, 22000, 1, "second new");
+  endtask
+
+  // The change falls 6 us into an admit window and the new list starts closed, so the frame that
+  // the old list would admit must wait.
+  task automatic change_cuts_window(input int p);
+    longint first;
+    longint second;
+    longint open;
+    gated_port(p, TOP_Q, 1'b0);
+    window_list(p, TOP_Q);
+    write_admin(p, build_len[p], now_ns() + 20000, WINDOW_CYCLE, 0);
+    config_change(p, first);
+    wait_until_time(first + 100);
+    set_admin_entry(p, 0, 20000, closed_gates(TOP_Q));
+    set_admin_entry(p, 1, 24000, 8'hFF);
+    write_admin_from(p, 0, 2, 44000);
+    open = first + WINDOW_CYCLE * ((now_ns() + 40000 - first + WINDOW_CYCLE - 1) / WINDOW_CYCLE);
+    write_admin_base(p, open + 6000);
+    progress($sformatf("port %0d: change 6 us into the admit window at %0d ns to a list that starts closed", p, open));
+    config_change(p, second);
+    expect_true(now_ns() < open - 30000, $sformatf("port %0d: the change was requested too late", p));
+    wait_until_time(open - 25000);
+    queue_longest(p, TOP_Q, 2);
+    commit_queue(p, TOP_Q);
+    wait_until_time(second + 44000);
+    check_window(p, open - 25000, 25000 + 6000 + 20000, 0, "cut");
+    check_window(p, second + 20000, 24000, 1, "new open");
+  endtask
+
+  // A change requested during the list copy is refused; the running list goes on.
+  task automatic change_during_copy(input int p);
+    longint first;
+    logic [31:0] data;
+    gated_port(p, TOP_Q, 1'b0, 3);
+    window_list(p, TOP_Q);
+    write_admin(p, build_len[p], now_ns() + 20000, WINDOW_CYCLE, 0);
+    config_change(p, first);
+    wait_until_time(first + 40);
+    reg_write(port_addr(p, R_CONFIG_CHANGE), 32'd1);
+    core_cycles(4);
+    reg_read(port_addr(p, R_PORT_STATUS), data);
+    expect_true(data[S_CFG_ERROR] && !data[S_CONFIG_PENDING],
+                $sformatf("port %0d: PORT_STATUS %h after a change during the list copy, expected CFG_ERROR and no change pending", p, data));
+    wait_until_time(first + 2 * WINDOW_CYCLE + 1000);
+    check_window(p, first + WINDOW_CYCLE, ADMIT_NS, 1, "admit after a refused change");
+    check_window(p, first + HOLD_AT, HOLD_NS, 0, "hold");
+    check_window(p, first + WINDOW_CYCLE + HOLD_AT, HOLD_NS, 0, "hold");
+  endtask
+
+  task automatic test_lookahead_change();
+    fork
+      change_into_gap(0);
+      change_extends_window(1);
+      change_cuts_window(2);
+      change_during_copy(3);
+    join
+  endtask
+
+  // Test: time steps while the walkers walk
+
+  longint step_first [PORTS];
+  longint step_cycles [8];
+  int steps_taken;
+
+  task automatic step_port(input int p);
+    gated_port(p, TOP_Q, 1'b0);
+    window_list(p, TOP_Q);
+    write_admin(p, build_len[p], now_ns() + 60000 + 11000 * p, WINDOW_CYCLE, 0);
+    config_change(p, step_first[p]);
+  endtask
+
+  function automatic bit near_step(input longint c);
+    for (int i = 0; i < steps_taken; i++)
+      if (c > step_cycles[i] - 2 && c <= step_cycles[i] + LAG_CYCLES)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Find the admit and hold windows that the time t falls in, after the last step.
+  function automatic longint window_phase(input int p, input longint t);
+    longint phase;
+    phase = (t - step_first[p]) % WINDOW_CYCLE;
+    if (phase < 0)
+      phase += WINDOW_CYCLE;
+    return phase;
+  endfunction
+
+  task automatic jump(input longint delta);
+    step_time(delta);
+    step_cycles[steps_taken] = last_step_cycle;
+    steps_taken++;
+  endtask
+
+  task automatic test_lookahead_step();
+    longint start;
+    longint settle;
+    longint phase;
+    steps_taken = 0;
+    fork
+      step_port(0);
+      step_port(1);
+      step_port(2);
+      step_port(3);
+    join
+    for (int p = 0; p < PORTS; p++)
+      fork
+        automatic int port = p;
+        feed_queue(port, TOP_Q, 2, LONGEST, LONGEST, 400);
+      join_none
+    start = step_first[3] + WINDOW_CYCLE;
+    wait_until_time(start);
+    progress("steps of +800, -900, +20000 and -5000 ns, 30 us apart, each port at another phase of its list");
+    jump(800);
+    core_cycles(3750);
+    jump(-900);
+    core_cycles(3750);
+    jump(20000);
+    core_cycles(3750);
+    jump(-5000);
+    settle = now_ns() + 30000;
+    wait_until_time(settle + 2 * WINDOW_CYCLE);
+    for (int p = 0; p < PORTS; p++)
+      stop_feed[p] = 1'b1;
+
+    // No frame starts in a hold window, and after the last step each admit window has its frame.
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < starts[p] && i < MAX_STARTS; i++) begin
+        phase = window_phase(p, start_times[p][i]);
+        expect_true(phase < HOLD_AT || phase >= HOLD_AT + HOLD_NS || near_step(start_cycles[p][i]),
+                    $sformatf("port %0d: a frame started %0d ns into a hold window", p, phase - HOLD_AT));
+      end
+      for (longint open = step_first[p]; open < settle + WINDOW_CYCLE; open += WINDOW_CYCLE)
+        if (open >= settle)
+          check_window(p, open, ADMIT_NS, 1, "admit after the steps");
+    end
+  endtask
+
+  // Test: offsets at their range limits
+
+  localparam longint MAX_CYCLE = 64'hFFFF_FFFF;
+  localparam longint MOVE = 64'h8_0000_0000;
+  localparam longint SPAN = 64'h4_0000_0000;
+
+  // Two entries: the top queue open for 20 us, then closed for the rest of a 2^32 - 1 ns cycle.
+  task automatic far_port(input int p, input longint base);
+    gated_port(p, TOP_Q, 1'b0);
+    build_len[p] = 0;
+    add_entry(p, 20000, 8'h1 << TOP_Q);
+    add_entry(p, MAX_CYCLE - 20000, 8'h00);
+    write_admin(p, 2, base, MAX_CYCLE, 0);
+    queue_longest(p, TOP_Q, 4);
+    commit_queue(p, TOP_Q);
+  endtask
+
+  task automatic load_time(input longint value);
+    progress($sformatf("time loaded with %0d ns", value));
+    time_load_value = value;
+    time_load = 1'b1;
+    core_cycles(2);
+    last_step_cycle = cycle;
+    step_count++;
+  endtask
+
+  task automatic expect_far_change(input int p, input logic [63:0] expected);
+    logic [31:0] low;
+    logic [31:0] high;
+    reg_read(port_addr(p, R_CHANGE_TIME_LO), low);
+    reg_read(port_addr(p, R_CHANGE_TIME_HI), high);
+    expect_true({high, low} == expected, $sformatf("port %0d: CHANGE_TIME %h, expected %h", p, {high, low}, expected));
+  endtask
+
+  task automatic test_lookahead_limits();
+    longint change [PORTS];
+    longint near_change;
+    longint ahead;
+    longint saturated;
+    logic [63:0] top_base;
+    logic [31:0] data;
+    near_change = MOVE - 8000;
+    ahead = now_ns() + 64'd10_000_000_000;
+    saturated = 3 * SPAN + 64'd5_000_000_000;
+    top_base = 64'hFFFF_FFFF_FFFF_F000;
+
+    progress("cycle time 2^32 - 1 ns on every port; a window across the move of the time reference");
+    far_port(0, near_change - MAX_CYCLE);
+    far_port(1, ahead);
+    far_port(2, saturated);
+    far_port(3, 0);
+    config_change(0, change[0]);
+    config_change(1, change[1]);
+    config_change(2, change[2]);
+    write_admin_base(3, top_base);
+    reg_write(port_addr(3, R_CONFIG_CHANGE), 32'd1);
+    core_cycles(100);
+    expect_far_change(3, top_base);
+    reg_read(port_addr(3, R_PORT_STATUS), data);
+    expect_true(data[S_CONFIG_PENDING], $sformatf("port 3: PORT_STATUS %h after a change at the largest base, expected CONFIG_PENDING", data));
+    reg_expect(port_addr(3, R_OPER_LIST_LEN), 32'd0, 32'hFFFF_FFFF, "OPER_LIST_LEN of port 3 with its first change pending");
+    expect_true(change[0] == near_change, "port 0: the change is not one cycle after the base");
+    wait_until_time(near_change + 21000);
+    check_window(0, near_change, 20000, 1, "across the reference move");
+
+    progress("one cycle time on, after a step");
+    load_time(near_change + 2 * MAX_CYCLE - 50000);
+    wait_until_time(near_change + 2 * MAX_CYCLE + 21000);
+    check_window(0, near_change + 2 * MAX_CYCLE, 20000, 1, "two cycles on");
+
+    progress("a change 10 s ahead of the time at its request");
+    load_time(ahead - 50000);
+    wait_until_time(ahead + 21000);
+    check_window(1, ahead, 20000, 1, "10 s ahead");
+
+    progress("a change beyond the offset range at its request, in range after the move");
+    load_time(saturated - 50000);
+    wait_until_time(saturated + 21000);
+    check_window(2, saturated, 20000, 1, "saturated");
+
+    progress("a change at the largest base, cancelled by clearing GATE_EN");
+    expect_far_change(3, top_base);
+    check_window(3, 0, 64'h7FFF_FFFF_FFFF_FFFF, 0, "pending at the largest base");
+    reg_read(port_addr(3, R_PORT_STATUS), data);
+    expect_true(data[S_CONFIG_PENDING], "port 3: no change pending at the largest base");
+    gate_en_ref[3] = 1'b0;
+    reg_write(port_addr(3, R_PORT_CTRL), 32'h1);
+    core_cycles(10);
+    reg_read(port_addr(3, R_PORT_STATUS), data);
+    expect_true(!data[S_CONFIG_PENDING], "port 3: the change stays pending after GATE_EN was cleared");
+    while (starts[3] == 0 && cycle < 400000)
+      @(posedge core_clk);
+    expect_true(starts[3] > 0, "port 3: no frame after GATE_EN was cleared");
+    gate_en_ref[3] = 1'b1;
+  endtask
+
+  // Test: region sizes
+
+  // Eight-word regions: frames of eight words go, a nine-word one waits until cut-through.
+  task automatic smallest_regions(input int p);
+    int earlier;
+    for (int q = 0; q < NUM_TC; q++) begin
+      setup_queue(p, q, 16, 1'b0, 1'b0);
+      set_region(p, q, q == TOP_Q ? 504 : 8 * q, 8);
+    end
+    enable_port(p, 1'b0, 1'b0);
+    progress($sformatf("port %0d: eight-word regions, frames of eight words", p));
+    for (int i = 0; i < 6; i++)
+      for (int q = 0; q < NUM_TC; q++)
+        place_frame(p, q, i < 3 ? 60 : 64 - $urandom_range(4), i < 3 ? $urandom_range(4) : 0);
+    for (int q = 0; q < NUM_TC; q++)
+      commit_queue(p, q);
+    wait_port_idle(p, 20000, "eight-word regions");
+    expect_counters(p, "after the eight-word regions");
+
+    progress($sformatf("port %0d: a nine-word frame in an eight-word region never starts until cut-through", p));
+    earlier = starts[p];
+    place_frame(p, 0, 60, 5);
+    place_frame(p, 0, 60, 0);
+    commit_queue(p, 0);
+    core_cycles(3000);
+    expect_true(starts[p] == earlier, $sformatf("port %0d: a frame longer than its region started without cut-through", p));
+    disable_port(p);
+    underrun_ok[p] = 1'b1;
+    reg_write(port_addr(p, R_CT_THRESHOLD), 32'd4);
+    reg_write(port_addr(p, R_PORT_CTRL), 32'h1);
+    port_en_ref[p] = 1'b1;
+    wait_port_idle(p, 4000, "cut-through through an eight-word region");
+
+    // Longer frames stream through eight words; memory latency may cut them short.
+    for (int q = 0; q < NUM_TC; q++)
+      queue_frames(p, q, 2, 100, 600);
+    wait_port_idle(p, 40000, "long frames through eight-word regions");
+    progress($sformatf("port %0d: %0d underruns among the long frames through eight words", p, underruns_rx[p]));
+    core_cycles(200);
+    expect_counters(p, "after the long frames through eight words");
+  endtask
+
+  // The whole buffer for one queue: two longest frames wait buffered behind a closed gate and
+  // then leave 12 cycles apart.
+  task automatic largest_region(input int p, input bit preempt);
+    int first;
+    setup_queue(p, 0, 16, preempt, 1'b0);
+    reg_write(queue_addr(p, 0, preempt ? Q_PRE_REGION : Q_EXP_REGION), {6'd0, 10'd512, 7'd0, 9'd0});
+    admin_states_ref[p] = 8'h00;
+    reg_write(port_addr(p, R_ADMIN_GATE_STATES), 32'h0);
+    enable_port(p, preempt, 1'b1);
+    progress($sformatf("port %0d: a 512-word %s region, three longest frames behind a closed gate", p, preempt ? "preemptable" : "express"));
+    queue_longest(p, 0, 3);
+    commit_queue(p, 0);
+    while (delivered[p][0][1] < 0 && cycle < 400000)
+      @(posedge core_clk);
+    core_cycles(20);
+    first = starts[p];
+    expect_true(first == 0, $sformatf("port %0d: a frame left behind a closed gate", p));
+    admin_states_ref[p] = 8'hFF;
+    reg_write(port_addr(p, R_ADMIN_GATE_STATES), 32'hFF);
+    while (starts[p] < 1 && !in_packet[p])
+      @(posedge core_clk);
+    ipg_exact[p] = 1'b1;
+    while (starts[p] < 2)
+      @(posedge core_clk);
+    ipg_exact[p] = 1'b0;
+    wait_port_idle(p, 8000, "the 512-word region");
+    expect_counters(p, "after the 512-word region");
+  endtask
+
+  task automatic test_region_sizes();
+    fork
+      smallest_regions(0);
+      largest_region(1, 1'b0);
+      largest_region(2, 1'b1);
+      smallest_regions(3);
+    join
+  endtask
+
+  // Test: regions at the end of the buffer
+
+  task automatic wrap_port(input int p, input bit preempt, input int bases[NUM_TC], input int sizes[NUM_TC]);
+    int high [NUM_TC];
+    for (int q = 0; q < NUM_TC; q++) begin
+      setup_queue(p, q, 32, preempt && q < TOP_Q, 1'b0);
+      set_region(p, q, bases[q], sizes[q]);
+      high[q] = 8 * sizes[q] - 14;
+      if (high[q] > LONGEST)
+        high[q] = LONGEST;
+    end
+    enable_port(p, preempt, 1'b0);
+    progress($sformatf("port %0d: regions of %0d, %0d, %0d and %0d words, the last ending at word 511", p,
+                       sizes[0], sizes[1], sizes[2], sizes[3]));
+    for (int round = 0; round < 3; round++) begin
+      for (int q = 0; q < NUM_TC; q++)
+        queue_frames(p, q, 5, 60, high[q]);
+      core_cycles(1000);
+    end
+    wait_port_idle(p, 80000, "regions at the end of the buffer");
+    expect_counters(p, "after the wrapping regions");
+  endtask
+
+  task automatic test_region_wrap();
+    int bases [NUM_TC];
+    int sizes [NUM_TC];
+    int bases_b [NUM_TC];
+    int sizes_b [NUM_TC];
+    int bases_c [NUM_TC];
+    int sizes_c [NUM_TC];
+    bases = '{0, 100, 113, 413};
+    sizes = '{100, 13, 300, 99};
+    bases_b = '{412, 399, 99, 0};
+    sizes_b = '{100, 13, 300, 99};
+    bases_c = '{0, 201, 298, 400};
+    sizes_c = '{201, 97, 214, 112};
+    fork
+      wrap_port(0, 1'b0, bases, sizes);
+      wrap_port(1, 1'b1, bases_c, sizes_c);
+      wrap_port(2, 1'b0, bases_b, sizes_b);
+      wrap_port(3, 1'b1, bases, sizes);
+    join
+  endtask
+
+  // Test: cut-through thresholds
+
+  task automatic threshold_port(input int p, input int threshold, input int words);
+    int earlier;
+    int slot;
+    int cut;
+    setup_queue(p, 0, 16, 1'b0, 1'b0);
+    wide_regions(p, 0, 1);
+    threshold_words[p] = words;
+    enable_port(p, 1'b0, 1'b0, threshold);
+    progress($sformatf("port %0d: CT_THRESHOLD %0d with longest frames", p, threshold));
+    cut = 0;
+    for (int i = 0; i < 4; i++) begin
+      earlier = starts[p];
+      place_frame(p, 0, LONGEST);
+      commit_queue(p, 0);
+      wait_port_idle(p, 8000, "a frame under a threshold");
+      slot = (prod_seq[p][0] - 1) % SLOTS;
+      if (starts[p] > earlier) begin
+        if (start_cycles[p][earlier] < delivered[p][0][slot])
+          cut++;
+        if (words >= 192)
+          expect_true(start_cycles[p][earlier] > delivered[p][0][slot],
+                      $sformatf("port %0d: frame started at %0d before its last word arrived at %0d, with CT_THRESHOLD %0d",
+                                p, start_cycles[p][earlier], delivered[p][0][slot], threshold));
+        else
+          expect_true(start_cycles[p][earlier] > threshold_cycle[p][0],
+                      $sformatf("port %0d: frame started at %0d before its word %0d arrived at %0d", p,
+                                start_cycles[p][earlier], words, threshold_cycle[p][0]));
+      end
+    end
+    progress($sformatf("port %0d: %0d of 4 frames started before they were wholly buffered", p, cut));
+    if (threshold <= 1)
+      expect_true(cut == 4, $sformatf("port %0d: only %0d of 4 frames started by cut-through with CT_THRESHOLD %0d", p, cut, threshold));
+    expect_counters(p, "after the threshold frames");
+  endtask
+
+  // A frame longer than its region starts only once CT_THRESHOLD is below the region size.
+  task automatic region_bound(input int p);
+    setup_queue(p, 0, 16, 1'b0, 1'b0);
+    enable_port(p, 1'b0, 1'b0, 1023);
+    progress($sformatf("port %0d: a longest frame in a 128-word region with CT_THRESHOLD 1023", p));
+    place_frame(p, 0, LONGEST);
+    commit_queue(p, 0);
+    core_cycles(5000);
+    expect_true(starts[p] == 0 && !in_packet[p], $sformatf("port %0d: a frame longer than its region started with CT_THRESHOLD 1023", p));
+    disable_port(p);
+    reg_write(port_addr(p, R_CT_THRESHOLD), 32'd100);
+    reg_write(port_addr(p, R_PORT_CTRL), 32'h1);
+    port_en_ref[p] = 1'b1;
+    wait_port_idle(p, 8000, "a frame longer than its region after CT_THRESHOLD 100");
+    expect_counters(p, "after the frame longer than its region");
+  endtask
+
+  task automatic test_cut_through();
+    fork
+      threshold_port(0, 0, 1);
+      threshold_port(1, 1023, 192);
+      threshold_port(2, 64, 64);
+      region_bound(3);
+    join
+  endtask
+
+  // Test: underrun
+
+  task automatic underrun_case(input int p, input bit preempt, input int threshold, input int length);
+    int earlier;
+    logic [31:0] data;
+    setup_queue(p, 0, 16, preempt, 1'b0);
+    setup_queue(p, 1, 16, preempt, 1'b0);
+    wide_regions(p, 0, 1);
+    enable_port(p, preempt, 1'b0, threshold);
+    underrun_ok[p] = 1'b1;
+    progress($sformatf("port %0d: %s frames of %0d octets, CT_THRESHOLD %0d, memory slower than the line",
+                       p, preempt ? "preemptable" : "express", length, threshold));
+    place_frame(p, 1, 200);
+    commit_queue(p, 1);
+    wait_port_idle(p, 4000, "the frame before the underrun");
+    slow_gap[p] = 24;
+    earlier = underruns_rx[p];
+    place_frame(p, 0, length, 0);
+    place_frame(p, 0, 200, 0);
+    commit_queue(p, 0);
+    while (underruns_rx[p] == earlier && cycle < 400000)
+      @(posedge core_clk);
+    expect_true(underruns_rx[p] > earlier, $sformatf("port %0d: no underrun with memory slower than the line", p));
+    wait_port_idle(p, 40000, "after the underrun");
+    slow_gap[p] = 0;
+    core_cycles(400);
+    underrun_ok[p] = 1'b0;
+    place_frame(p, 1, 300);
+    commit_queue(p, 1);
+    wait_port_idle(p, 8000, "the frame after the underrun");
+    core_cycles(100);
+    expect_status_bits(p, 32'h1, 32'h1, "UNDERRUN after an underrun");
+    reg_expect(port_addr(p, R_UNDERRUNS), underruns_rx[p], 32'hFFFF_FFFF, $sformatf("port %0d UNDERRUNS", p));
+    reg_expect(queue_addr(p, 0, Q_CONS_INDEX), prod_seq[p][0] % 16, 32'hFFFF_FFFF,
+               $sformatf("port %0d CONS_INDEX past the underrun frames", p));
+    expect_true(underrun_octets[p][0] > 0, $sformatf("port %0d: no data octet before the error octet", p));
+    expect_counters(p, "after the underrun");
+    reg_write(port_addr(p, R_PORT_STATUS), 32'h1);
+    expect_status_bits(p, 32'h0, 32'h1, "UNDERRUN after writing 1");
+  endtask
+
+  task automatic test_underrun();
+    fork
+      underrun_case(0, 1'b0, 8, 300);
+      underrun_case(1, 1'b1, 8, 300);
+      underrun_case(2, 1'b0, 0, LONGEST);
+      underrun_case(3, 1'b1, 0, LONGEST);
+    join
+  endtask
+
+  // Test: buffered frames back to back on all four queues
+
+  task automatic back_to_back_port(input int p, input bit preempt);
+    int first;
+    int index;
+    four_queues(p, 16, preempt);
+    admin_states_ref[p] = 8'h00;
+    reg_write(port_addr(p, R_ADMIN_GATE_STATES), 32'h0);
+    enable_port(p, preempt, 1'b1);
+    for (int q = 0; q < NUM_TC; q++)
+      queue_frames(p, q, 4, 60, 124);
+    for (int q = 0; q < NUM_TC; q++)
+      while (delivered[p][q][3] < 0 && cycle < 400000)
+        @(posedge core_clk);
+    core_cycles(20);
+    expect_true(starts[p] == 0, $sformatf("port %0d: a frame left behind closed gates", p));
+    progress($sformatf("port %0d: sixteen buffered frames on four queues, gates opened together", p));
+    admin_states_ref[p] = 8'hFF;
+    reg_write(port_addr(p, R_ADMIN_GATE_STATES), 32'hFF);
+    while (!in_packet[p])
+      @(posedge core_clk);
+    ipg_exact[p] = 1'b1;
+    wait_port_idle(p, 8000, "buffered frames of four queues");
+    ipg_exact[p] = 1'b0;
+
+    // Strict priority empties the top queue first, then each lower one in turn.
+    index = 0;
+    for (int q = NUM_TC - 1; q >= 0; q--)
+      for (int f = 0; f < 4; f++) begin
+        expect_true(start_queue[p][index] == q, $sformatf("port %0d: frame %0d came from queue %0d, expected queue %0d",
+                                                          p, index, start_queue[p][index], q));
+        index++;
+      end
+    expect_counters(p, "after the buffered frames");
+
+    progress($sformatf("port %0d: frames appended to all four queues while the port sends", p));
+    for (int round = 0; round < 4; round++) begin
+      for (int q = 0; q < NUM_TC; q++)
+        queue_frames(p, q, 3, 60, 300);
+      core_cycles(300);
+    end
+    wait_port_idle(p, 30000, "appended frames");
+    expect_counters(p, "after the appended frames");
+  endtask
+
+  task automatic test_back_to_back();
+    fork
+      back_to_back_port(0, 1'b0);
+      back_to_back_port(1, 1'b1);
+      back_to_back_port(2, 1'b0);
+      back_to_back_port(3, 1'b1);
+    join
+  endtask
+
+  // Test: line rate of 64-byte frames
+
+  task automatic test_line_rate();
+    int bad;
+    longint gap;
+    real interval;
+    latency_min = 128;
+    latency_max = 128;
+    progress("four queues a port, 40 frames each of 60 data octets at byte offsets 5 to 7, memory latency 128 cycles");
+    for (int p = 0; p < PORTS; p++) begin
+      four_queues(p, 64, 1'b0);
+      for (int q = 0; q < NUM_TC; q++) begin
+        for (int f = 0; f < 40; f++)
+          place_frame(p, q, 60, 5 + $urandom_range(2));
+        commit_queue(p, q);
+      end
+    end
+    for (int p = 0; p < PORTS; p++)
+      enable_port(p, 1'b0, 1'b0, 16);
+    wait_all_idle(40000, "line rate");
+    for (int p = 0; p < PORTS; p++) begin
+      bad = 0;
+      for (int i = 17; i < starts[p] - 8; i++) begin
+        gap = start_cycles[p][i] - start_cycles[p][i - 1];
+        if (gap != 84) begin
+          if (bad < 4)
+            fail($sformatf("port %0d: frames %0d and %0d started %0d cycles apart, expected 84", p, i - 1, i, gap));
+          bad++;
+        end
+      end
+      interval = mean_interval(p, 16);
+      progress($sformatf("port %0d: %0d frames, %0.2f cycles a frame from the 17th on, %0d intervals not 84", p, starts[p], interval, bad));
+      expect_true(starts[p] == 4 * 40, $sformatf("port %0d: %0d of 160 frames", p, starts[p]));
+      expect_counters(p, "after the line-rate run");
+    end
+  endtask
+
+  // Main sequence
+
+  initial begin
+    cycle = 0;
+    error_count = 0;
+    check_count = 0;
+    checks_on = 1'b0;
+    random_inputs = 1'b0;
+    drift_sign = 0;
+    drift_count = 0;
+    step_request = 0;
+    step_count = 0;
+    time_rate = 8;
+    release_watch = 1'b0;
+    release_edges = 0;
+    releases_seen = 0;
+    last_step_cycle = -100000;
+    time_load = 1'b0;
+    cfg_lock = 1'b0;
+    cfg_ticket_next = 0;
+    cfg_ticket_serving = 0;
+    cfg_now = 1'b0;
+    cfg_count = 0;
+    core_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    cfg_req = 1'b0;
+    cfg_we = 1'b0;
+    cfg_addr = 14'd0;
+    cfg_wdata = 32'd0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 19'd0;
+    axi_arready = 1'b0;
+    axi_rvalid = 1'b0;
+    axi_rdata = 64'd0;
+    axi_rid = 4'd0;
+    axi_rresp = 2'd0;
+    axi_rlast = 1'b0;
+    latency_min = 16;
+    latency_max = 40;
+    ar_ready_pct = 85;
+    r_gap_pct = 0;
+    interleave = 1'b1;
+    ar_count = 0;
+    exact_releases = 0;
+    last_core_edge = 0.0;
+    longest_burst = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      hold_express[p] = 1'b0;
+      hold_desc[p] = 1'b0;
+      first_express[p] = 1'b0;
+      threshold_words[p] = 0;
+      data_next[p] = port_base(p) + 64'h1_0000_0000 + 64'h1000 * longint'($urandom_range(15));
+      octets_total[p] = 0;
+      for (int q = 0; q < NUM_TC; q++) begin
+        word_frame[p][q] = -1;
+        frame_words[p][q] = 0;
+      end
+    end
+    for (int id = 0; id < IDS; id++)
+      most_inflight[id] = 0;
+    beat_count = 0;
+    interleave_count = 0;
+    since_core_reset = 0;
+    core_reset_edges = 0;
+    monitor_reset_edges = 0;
+    clear_bench_state();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "counters";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("trace_port=%d", trace_port))
+      trace_port = -1;
+    void'($urandom(seed));
+
+    // Start the limits run 150 us before the time reference moves from 2^34 to 2^35.
+    if (test_name == "lookahead_limits")
+      time_ns = MOVE - 150000;
+    else
+      time_ns = 64'h0000_0000_FFFF_C000 + 64'($urandom_range(4095));
+    $display("tsn_tx_more_tb: test %s, seed %0d, %0d traffic classes", test_name, seed, NUM_TC);
+
+    #(1.0);
+    checks_on = 1'b1;
+    apply_resets(200.0, 80.0);
+    core_cycles(20);
+    progress("start");
+    case (test_name)
+      "counters": test_counters();
+      "queue_regs": test_queue_regs();
+      "lookahead_short": test_lookahead_short();
+      "lookahead_change": test_lookahead_change();
+      "lookahead_step": test_lookahead_step();
+      "lookahead_limits": test_lookahead_limits();
+      "region_sizes": test_region_sizes();
+      "region_wrap": test_region_wrap();
+      "cut_through": test_cut_through();
+      "underrun": test_underrun();
+      "back_to_back": test_back_to_back();
+      "line_rate": test_line_rate();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    core_cycles(50);
+    finish_run();
+  end
+
+endmodule
