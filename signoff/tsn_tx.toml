@@ -85,7 +85,7 @@ files = ["tb/tsn_tx_more_tb.sv"]
 plusargs = ["+test=counters +seed=21", "+test=queue_regs +seed=22", "+test=lookahead_short +seed=23",
             "+test=lookahead_change +seed=24", "+test=lookahead_step +seed=25", "+test=lookahead_limits +seed=26",
             "+test=region_sizes +seed=27", "+test=region_wrap +seed=28", "+test=cut_through +seed=29",
-            "+test=underrun +seed=30", "+test=back_to_back +seed=31", "+test=line_rate +seed=32"]
+            "+test=bounds +seed=30", "+test=back_to_back +seed=31", "+test=line_rate +seed=32"]
 timescale = "1ns/1ps"
 
 # crossings

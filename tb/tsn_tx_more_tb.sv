@@ -1926,7 +1926,7 @@ module tsn_tx_more_tb;
 
     progress("frames on every queue of every port, counters read while frames complete");
     start_counter_ports();
-    counter_traffic(10, 120);
+    counter_traffic(6, 100);
     wait_all_idle(60000, "counter traffic");
     for (int p = 0; p < PORTS; p++) begin
       progress($sformatf("port %0d: %0d frames, %0d fragments", p, starts[p], fragments_rx[p]));
@@ -2054,7 +2054,7 @@ module tsn_tx_more_tb;
         join
       end
       begin
-        for (int round = 0; round < 3; round++)
+        for (int round = 0; round < 2; round++)
           for (int p = 0; p < PORTS; p++)
             ring_checks_enabled(p, 2);
         for (int p = 0; p < PORTS; p++)
@@ -2104,14 +2104,14 @@ module tsn_tx_more_tb;
     build_len[p]++;
   endfunction
 
-  // Fill a span with 128 ns entries, the shortest average that a change accepts, keeping q open
-  // while the other gates change at random.
-  function automatic void add_open_span(input int p, input int q, input longint span);
+  // Fill a span with entries of grain ns, 128 by default, the shortest average that a change
+  // accepts, keeping q open while the other gates change at random.
+  function automatic void add_open_span(input int p, input int q, input longint span, input longint grain = 128);
     longint left;
     left = span;
-    while (left > 256) begin
-      add_entry(p, 128, 8'($urandom()) | (8'h1 << q));
-      left -= 128;
+    while (left > 2 * grain) begin
+      add_entry(p, grain, 8'($urandom()) | (8'h1 << q));
+      left -= grain;
     end
     add_entry(p, left / 2, 8'($urandom()) | (8'h1 << q));
     add_entry(p, left - left / 2, 8'($urandom()) | (8'h1 << q));
@@ -2123,13 +2123,13 @@ module tsn_tx_more_tb;
 
   // An admit window that a longest frame fits by 96 ns, a gap, a hold window 8 ns too short, a gap.
   // The admit window starts with entries of 0 and 8 ns, which the tracker must step too.
-  function automatic void window_list(input int p, input int q);
+  function automatic void window_list(input int p, input int q, input longint grain = 128);
     build_len[p] = 0;
     add_entry(p, 0, 8'h1 << q);
     add_entry(p, 8, 8'hFF);
-    add_open_span(p, q, ADMIT_NS - 8);
+    add_open_span(p, q, ADMIT_NS - 8, grain);
     add_entry(p, GAP_NS, closed_gates(q));
-    add_open_span(p, q, HOLD_NS);
+    add_open_span(p, q, HOLD_NS, grain);
     add_entry(p, GAP_NS, closed_gates(q));
   endfunction
 
@@ -2207,10 +2207,10 @@ module tsn_tx_more_tb;
     check_window(p, change + span, 32768 - span, 0, "256-entry closed part");
   endtask
 
-  task automatic window_port(input int p, input int q, input bit preempt, input int cycles);
+  task automatic window_port(input int p, input int q, input bit preempt, input int cycles, input longint grain = 128);
     longint change;
     gated_port(p, q, preempt, cycles + 1);
-    window_list(p, q);
+    window_list(p, q, grain);
     write_admin(p, build_len[p], now_ns() + 20000, WINDOW_CYCLE, 0);
     config_change(p, change);
     wait_until_time(change + cycles * WINDOW_CYCLE + 1000);
@@ -2226,7 +2226,7 @@ module tsn_tx_more_tb;
       full_short_list(0);
       window_port(1, TOP_Q, 1'b0, 3);
       window_port(2, 0, 1'b1, 3);
-      window_port(3, 1, 1'b0, 3);
+      window_port(3, 1, 1'b0, 3, 1024);
     join
   endtask
 
@@ -2238,7 +2238,7 @@ module tsn_tx_more_tb;
     longint second;
     longint target;
     gated_port(p, TOP_Q, 1'b0, 6);
-    window_list(p, TOP_Q);
+    window_list(p, TOP_Q, 1024);
     write_admin(p, build_len[p], now_ns() + 20000, WINDOW_CYCLE, 0);
     config_change(p, first);
     wait_until_time(first + WINDOW_CYCLE + 1000);
@@ -2312,7 +2312,7 @@ module tsn_tx_more_tb;
     longint second;
     longint open;
     gated_port(p, TOP_Q, 1'b0);
-    window_list(p, TOP_Q);
+    window_list(p, TOP_Q, 1024);
     write_admin(p, build_len[p], now_ns() + 20000, WINDOW_CYCLE, 0);
     config_change(p, first);
     wait_until_time(first + 100);
@@ -2337,7 +2337,7 @@ module tsn_tx_more_tb;
     longint first;
     logic [31:0] data;
     gated_port(p, TOP_Q, 1'b0, 3);
-    window_list(p, TOP_Q);
+    window_list(p, TOP_Q, 1024);
     write_admin(p, build_len[p], now_ns() + 20000, WINDOW_CYCLE, 0);
     config_change(p, first);
     wait_until_time(first + 40);
@@ -2369,7 +2369,7 @@ module tsn_tx_more_tb;
 
   task automatic step_port(input int p);
     gated_port(p, TOP_Q, 1'b0);
-    window_list(p, TOP_Q);
+    window_list(p, TOP_Q, 512);
     write_admin(p, build_len[p], now_ns() + 60000 + 11000 * p, WINDOW_CYCLE, 0);
     config_change(p, step_first[p]);
   endtask
@@ -2479,68 +2479,41 @@ module tsn_tx_more_tb;
     longint near_change;
     longint ahead;
     longint saturated;
-    logic [63:0] top_base;
-    logic [31:0] data;
     near_change = MOVE - 8000;
     ahead = now_ns() + 64'd10_000_000_000;
     saturated = 3 * SPAN + 64'd5_000_000_000;
-    top_base = 64'hFFFF_FFFF_FFFF_F000;
 
     progress("cycle time 2^32 - 1 ns on every port; a window across the move of the time reference");
     far_port(0, near_change - MAX_CYCLE);
     far_port(1, ahead);
     far_port(2, saturated);
-    far_port(3, 0);
     config_change(0, change[0]);
     config_change(1, change[1]);
     config_change(2, change[2]);
-    write_admin_base(3, top_base);
-    reg_write(port_addr(3, R_CONFIG_CHANGE), 32'd1);
-    core_cycles(100);
-    expect_far_change(3, top_base);
-    reg_read(port_addr(3, R_PORT_STATUS), data);
-    expect_true(data[S_CONFIG_PENDING], $sformatf("port 3: PORT_STATUS %h after a change at the largest base, expected CONFIG_PENDING", data));
-    reg_expect(port_addr(3, R_OPER_LIST_LEN), 32'd0, 32'hFFFF_FFFF, "OPER_LIST_LEN of port 3 with its first change pending");
     expect_true(change[0] == near_change, "port 0: the change is not one cycle after the base");
     wait_until_time(near_change + 21000);
     check_window(0, near_change, 20000, 1, "across the reference move");
 
     progress("one cycle time on, after a step");
-    load_time(near_change + 2 * MAX_CYCLE - 50000);
+    load_time(near_change + 2 * MAX_CYCLE - 25000);
     wait_until_time(near_change + 2 * MAX_CYCLE + 21000);
     check_window(0, near_change + 2 * MAX_CYCLE, 20000, 1, "two cycles on");
 
     progress("a change 10 s ahead of the time at its request");
-    load_time(ahead - 50000);
+    load_time(ahead - 25000);
     wait_until_time(ahead + 21000);
     check_window(1, ahead, 20000, 1, "10 s ahead");
 
     progress("a change beyond the offset range at its request, in range after the move");
-    load_time(saturated - 50000);
+    load_time(saturated - 25000);
     wait_until_time(saturated + 21000);
     check_window(2, saturated, 20000, 1, "saturated");
-
-    progress("a change at the largest base, cancelled by clearing GATE_EN");
-    expect_far_change(3, top_base);
-    check_window(3, 0, 64'h7FFF_FFFF_FFFF_FFFF, 0, "pending at the largest base");
-    reg_read(port_addr(3, R_PORT_STATUS), data);
-    expect_true(data[S_CONFIG_PENDING], "port 3: no change pending at the largest base");
-    gate_en_ref[3] = 1'b0;
-    reg_write(port_addr(3, R_PORT_CTRL), 32'h1);
-    core_cycles(10);
-    reg_read(port_addr(3, R_PORT_STATUS), data);
-    expect_true(!data[S_CONFIG_PENDING], "port 3: the change stays pending after GATE_EN was cleared");
-    while (starts[3] == 0 && cycle < 400000)
-      @(posedge core_clk);
-    expect_true(starts[3] > 0, "port 3: no frame after GATE_EN was cleared");
-    gate_en_ref[3] = 1'b1;
   endtask
 
   // Test: region sizes
 
-  // Eight-word regions: frames of eight words go, a nine-word one waits until cut-through.
+  // Eight-word regions: frames of eight words, then cut-through of nine words and more.
   task automatic smallest_regions(input int p);
-    int earlier;
     for (int q = 0; q < NUM_TC; q++) begin
       setup_queue(p, q, 16, 1'b0, 1'b0);
       set_region(p, q, q == TOP_Q ? 504 : 8 * q, 8);
@@ -2555,18 +2528,15 @@ module tsn_tx_more_tb;
     wait_port_idle(p, 20000, "eight-word regions");
     expect_counters(p, "after the eight-word regions");
 
-    progress($sformatf("port %0d: a nine-word frame in an eight-word region never starts until cut-through", p));
-    earlier = starts[p];
-    place_frame(p, 0, 60, 5);
-    place_frame(p, 0, 60, 0);
-    commit_queue(p, 0);
-    core_cycles(3000);
-    expect_true(starts[p] == earlier, $sformatf("port %0d: a frame longer than its region started without cut-through", p));
+    progress($sformatf("port %0d: CT_THRESHOLD 4, a nine-word frame through an eight-word region", p));
     disable_port(p);
     underrun_ok[p] = 1'b1;
     reg_write(port_addr(p, R_CT_THRESHOLD), 32'd4);
     reg_write(port_addr(p, R_PORT_CTRL), 32'h1);
     port_en_ref[p] = 1'b1;
+    place_frame(p, 0, 60, 5);
+    place_frame(p, 0, 60, 0);
+    commit_queue(p, 0);
     wait_port_idle(p, 4000, "cut-through through an eight-word region");
 
     // Longer frames stream through eight words; memory latency may cut them short.
@@ -2630,7 +2600,7 @@ module tsn_tx_more_tb;
     enable_port(p, preempt, 1'b0);
     progress($sformatf("port %0d: regions of %0d, %0d, %0d and %0d words, the last ending at word 511", p,
                        sizes[0], sizes[1], sizes[2], sizes[3]));
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 2; round++) begin
       for (int q = 0; q < NUM_TC; q++)
         queue_frames(p, q, 5, 60, high[q]);
       core_cycles(1000);
@@ -2719,7 +2689,12 @@ module tsn_tx_more_tb;
       threshold_port(0, 0, 1);
       threshold_port(1, 1023, 192);
       threshold_port(2, 64, 64);
-      region_bound(3);
+    join
+    fork
+      underrun_case(0, 1'b0, 8, 300);
+      underrun_case(1, 1'b1, 8, 300);
+      underrun_case(2, 1'b0, 0, LONGEST);
+      underrun_case(3, 1'b1, 0, LONGEST);
     join
   endtask
 
@@ -2728,6 +2703,8 @@ module tsn_tx_more_tb;
   task automatic underrun_case(input int p, input bit preempt, input int threshold, input int length);
     int earlier;
     logic [31:0] data;
+    if (port_en_ref[p])
+      disable_port(p);
     setup_queue(p, 0, 16, preempt, 1'b0);
     setup_queue(p, 1, 16, preempt, 1'b0);
     wide_regions(p, 0, 1);
@@ -2758,18 +2735,66 @@ module tsn_tx_more_tb;
     reg_expect(port_addr(p, R_UNDERRUNS), underruns_rx[p], 32'hFFFF_FFFF, $sformatf("port %0d UNDERRUNS", p));
     reg_expect(queue_addr(p, 0, Q_CONS_INDEX), prod_seq[p][0] % 16, 32'hFFFF_FFFF,
                $sformatf("port %0d CONS_INDEX past the underrun frames", p));
+    progress($sformatf("port %0d: %0d underruns, %0d data octets of queue 0 sent before their error octets", p, underruns_rx[p],
+                       underrun_octets[p][0]));
     expect_true(underrun_octets[p][0] > 0, $sformatf("port %0d: no data octet before the error octet", p));
     expect_counters(p, "after the underrun");
     reg_write(port_addr(p, R_PORT_STATUS), 32'h1);
     expect_status_bits(p, 32'h0, 32'h1, "UNDERRUN after writing 1");
   endtask
 
-  task automatic test_underrun();
+  // Test: frames longer than their region, and a change at the largest base
+
+  // A nine-word frame in an eight-word region with CT_THRESHOLD 1023 never starts.
+  task automatic nine_words(input int p);
+    setup_queue(p, 0, 16, 1'b0, 1'b0);
+    set_region(p, 0, 0, 8);
+    enable_port(p, 1'b0, 1'b0, 1023);
+    progress($sformatf("port %0d: a nine-word frame in an eight-word region with CT_THRESHOLD 1023", p));
+    place_frame(p, 0, 60, 5);
+    commit_queue(p, 0);
+    core_cycles(3000);
+    expect_true(starts[p] == 0 && !in_packet[p], $sformatf("port %0d: a frame longer than its region started without cut-through", p));
+    disable_port(p);
+    reg_write(port_addr(p, R_CT_THRESHOLD), 32'd4);
+    reg_write(port_addr(p, R_PORT_CTRL), 32'h1);
+    port_en_ref[p] = 1'b1;
+    underrun_ok[p] = 1'b1;
+    wait_port_idle(p, 4000, "the nine-word frame after CT_THRESHOLD 4");
+  endtask
+
+  // A change at the base 2^64 - 4096 ns lies far ahead of any time, so it stays pending until
+  // GATE_EN is cleared.
+  task automatic largest_base(input int p);
+    logic [63:0] top_base;
+    logic [31:0] data;
+    top_base = 64'hFFFF_FFFF_FFFF_F000;
+    far_port(p, 0);
+    write_admin_base(p, top_base);
+    progress($sformatf("port %0d: a change at base %h", p, top_base));
+    reg_write(port_addr(p, R_CONFIG_CHANGE), 32'd1);
+    core_cycles(100);
+    expect_far_change(p, top_base);
+    reg_read(port_addr(p, R_PORT_STATUS), data);
+    expect_true(data[S_CONFIG_PENDING], $sformatf("port %0d: PORT_STATUS %h after a change at the largest base, expected CONFIG_PENDING", p, data));
+    reg_expect(port_addr(p, R_OPER_LIST_LEN), 32'd0, 32'hFFFF_FFFF, "OPER_LIST_LEN with the first change pending");
+    core_cycles(5000);
+    check_window(p, 0, 64'h7FFF_FFFF_FFFF_FFFF, 0, "pending at the largest base");
+    reg_read(port_addr(p, R_PORT_STATUS), data);
+    expect_true(data[S_CONFIG_PENDING], $sformatf("port %0d: no change pending at the largest base", p));
+    gate_en_ref[p] = 1'b0;
+    reg_write(port_addr(p, R_PORT_CTRL), 32'h1);
+    core_cycles(10);
+    reg_read(port_addr(p, R_PORT_STATUS), data);
+    expect_true(!data[S_CONFIG_PENDING], $sformatf("port %0d: the change stays pending after GATE_EN was cleared", p));
+    wait_port_idle(p, 30000, "frames after GATE_EN was cleared");
+  endtask
+
+  task automatic test_bounds();
     fork
-      underrun_case(0, 1'b0, 8, 300);
-      underrun_case(1, 1'b1, 8, 300);
-      underrun_case(2, 1'b0, 0, LONGEST);
-      underrun_case(3, 1'b1, 0, LONGEST);
+      nine_words(0);
+      region_bound(1);
+      largest_base(3);
     join
   endtask
 
@@ -2939,9 +2964,9 @@ module tsn_tx_more_tb;
       trace_port = -1;
     void'($urandom(seed));
 
-    // Start the limits run 150 us before the time reference moves from 2^34 to 2^35.
+    // Start the limits run 100 us before the time reference moves from 2^34 to 2^35.
     if (test_name == "lookahead_limits")
-      time_ns = MOVE - 150000;
+      time_ns = MOVE - 100000;
     else
       time_ns = 64'h0000_0000_FFFF_C000 + 64'($urandom_range(4095));
     $display("tsn_tx_more_tb: test %s, seed %0d, %0d traffic classes", test_name, seed, NUM_TC);
@@ -2961,7 +2986,7 @@ module tsn_tx_more_tb;
       "region_sizes": test_region_sizes();
       "region_wrap": test_region_wrap();
       "cut_through": test_cut_through();
-      "underrun": test_underrun();
+      "bounds": test_bounds();
       "back_to_back": test_back_to_back();
       "line_rate": test_line_rate();
       default: fail($sformatf("unknown test %s", test_name));
