@@ -1933,6 +1933,16 @@ module tsn_tx_more_tb;
       expect_counters(p, "after the traffic");
     end
 
+    progress("a counter read in the first reg_clk cycle after a register-port reset");
+    #(1.7);
+    reg_rst_n = 1'b0;
+    #(80.0);
+    reg_rst_n = 1'b1;
+    cfg_now = 1'b1;
+    cfg_access(1'b0, queue_addr(3, 2, Q_OCTETS_TX), 32'd0, data, err, done);
+    expect_true(done && !err && data == 32'(octets_ref(3, 2)),
+                $sformatf("OCTETS_TX right after a register-port reset gave %0d (cfg_err %0d), expected %0d", data, err, octets_ref(3, 2)));
+
     progress("core reset in mid-traffic, counter read held through it");
     for (int p = 0; p < PORTS; p++)
       for (int q = 0; q < NUM_TC; q++)
@@ -2087,12 +2097,22 @@ module tsn_tx_more_tb;
     for (int i = 0; i < 50 && data[S_DRAINING]; i++)
       reg_read(port_addr(0, R_PORT_STATUS), data);
     expect_true(!data[S_DRAINING], "DRAINING stays 1 after the last frame");
+    expect_counters(0, "after the port drained");
     reg_write(queue_addr(0, 0, Q_RING_SIZE), 32'd12);
     reg_write(queue_addr(0, 0, Q_RING_BASE_LO), 32'h0012_3458);
     reg_write(queue_addr(0, 0, Q_RING_BASE_HI), 32'h0000_00A5);
     reg_expect(queue_addr(0, 0, Q_RING_SIZE), 32'd12, 32'hFFFF_FFFF, "RING_SIZE written after the drain");
     reg_expect(queue_addr(0, 0, Q_RING_BASE_LO), 32'h0012_3458, 32'hFFFF_FFFF, "RING_BASE_LO written after the drain");
     reg_expect(queue_addr(0, 0, Q_RING_BASE_HI), 32'h0000_00A5, 32'hFFFF_FFFF, "RING_BASE_HI written after the drain");
+
+    // The counters go on from their values before the port was disabled.
+    progress("port 0: enabled again, frames add to the counters");
+    setup_queue(0, 1, 8, 1'b0, 1'b0);
+    reg_write(port_addr(0, R_PORT_CTRL), 32'h1);
+    port_en_ref[0] = 1'b1;
+    queue_frames(0, 1, 3, 60, 200);
+    wait_port_idle(0, 4000, "frames after the port was enabled again");
+    expect_counters(0, "after the port was enabled again");
   endtask
 
   // Gate lists for the lookahead
