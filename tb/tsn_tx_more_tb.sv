@@ -1738,22 +1738,6 @@ module tsn_tx_more_tb;
     list_count[p] = k + 1;
   endtask
 
-  // Compare OPER_GATE_STATES with the reference when the gates do not change during the read.
-  task automatic check_oper_gates(input int p, input string when);
-    logic [31:0] data;
-    logic [7:0] gates_early;
-    logic [7:0] gates_late;
-    logic [7:0] mask;
-    bit hold;
-    gate_at(p, now_ns() - 8 * LAG_CYCLES, gates_early, hold);
-    reg_read(port_addr(p, R_OPER_GATE_STATES), data);
-    gate_at(p, now_ns(), gates_late, hold);
-    mask = 8'((1 << NUM_TC) - 1);
-    if (gates_early == gates_late)
-      expect_true((data[7:0] & mask) == (gates_late & mask),
-                  $sformatf("port %0d: OPER_GATE_STATES %h, the list gives %h (%s)", p, data[7:0], gates_late, when));
-  endtask
-
   // Run control
 
   task automatic finish_run();
@@ -2722,7 +2706,6 @@ module tsn_tx_more_tb;
 
   task automatic underrun_case(input int p, input bit preempt, input int threshold, input int length);
     int earlier;
-    logic [31:0] data;
     if (port_en_ref[p])
       disable_port(p);
     setup_queue(p, 0, 16, preempt, 1'b0);
