@@ -750,9 +750,12 @@ A frame of length L at address A occupies ((A mod 8) + L + 7) / 8 aligned
 words, which the block reads as aligned beats. Frames of one queue follow each
 other through its region, which wraps from its last word to its first. A frame
 may start once it is wholly buffered, or once CT_THRESHOLD of its words and at
-least its first word are. A frame longer than its region can start only by
-cut-through, so CT_THRESHOLD must be smaller than the region, or such a frame
-never starts.
+least its first word are. A frame longer than its region can't be wholly
+buffered. It starts by cut-through at CT_THRESHOLD words, and at the latest
+once more than S - B of its words are buffered, where S is the region's size
+in words and B is the burst room, S / 2 rounded down for a region under 24
+words and 12 words otherwise. Such a frame underruns unless its later words
+arrive in time.
 
 Frames on GMII
 ==============

@@ -91,11 +91,11 @@ module gate_engine
   localparam logic [OFFSET_W-1:0] OFFSET_MAX = {1'b0, {(OFFSET_W - 1){1'b1}}};
   localparam logic [OFFSET_W-1:0] OFFSET_MIN = {1'b1, {(OFFSET_W - 1){1'b0}}};
 
-  // place a 64-bit time, given by its distance above the reference in steps and its low bits, in the offset range
-  function automatic logic [OFFSET_W-1:0] offset_of(input logic [REF_W-1:0] lead, input logic [LOW_W-1:0] low);
-    if ((lead[REF_W-1:1] == '0) | (lead[REF_W-1:1] == '1)) begin
+  // place a 64-bit time, given by its signed distance above the reference in steps and its low bits, in the offset range
+  function automatic logic [OFFSET_W-1:0] offset_of(input logic [REF_W:0] lead, input logic [LOW_W-1:0] low);
+    if ((lead[REF_W:1] == '0) | (lead[REF_W:1] == '1)) begin
       return {lead[1:0], low};
-    end else if (lead[REF_W-1]) begin
+    end else if (lead[REF_W]) begin
       return OFFSET_MIN;
     end else begin
       return OFFSET_MAX;
@@ -122,7 +122,7 @@ module gate_engine
 
   // time reference
   logic [REF_W-1:0]       ref_high;
-  logic [REF_W-1:0]       change_lead;
+  logic [REF_W:0]         change_lead;
   logic                   ref_apart;
   logic                   ref_move;
   logic                   ref_jump;
@@ -338,7 +338,8 @@ module gate_engine
     else $error("%m time offset differs from the time less the reference");
 
   // derive the change offset from the 64-bit change time in every cycle
-  assign change_lead = change_time[63:LOW_W] - ref_high;
+  // The distance keeps its borrow, so that a change time far above the reference saturates high.
+  assign change_lead = {1'b0, change_time[63:LOW_W]} - {1'b0, ref_high};
   assign change_offset = offset_of(change_lead, change_time[LOW_W-1:0]);
 
   assign extend_offset = {change_offset[OFFSET_W-1], change_offset} - (OFFSET_W + 1)'(oper_cycle_ext);
@@ -777,7 +778,7 @@ module gate_engine
   end
 
   // take the located entry's start as an offset, from the 64-bit start less the reference
-  assign current_start_next = (state == S_LOCATE_REM) ? offset_of(alu_sum[63:LOW_W], alu_sum[LOW_W-1:0]) : event_time;
+  assign current_start_next = (state == S_LOCATE_REM) ? offset_of(alu_sum[64:LOW_W], alu_sum[LOW_W-1:0]) : event_time;
 
   always_ff @(posedge current_remaining_clk or negedge rst_n) begin
     if (!rst_n) begin
