@@ -620,13 +620,13 @@ Queue registers
    * - 0x0A
      - EXP_REGION
      - RW
-     - base 64 x q, size 64
+     - base (512 / NUM_TC) x q, size 512 / NUM_TC
      - [8:0] base word, [25:16] size in words (8 to 512), in the express
        buffer
    * - 0x0B
      - PRE_REGION
      - RW
-     - base 64 x q, size 64
+     - base (512 / NUM_TC) x q, size 512 / NUM_TC
      - Same fields, in the preemptable buffer
    * - 0x0C
      - FRAMES_TX
