@@ -295,6 +295,63 @@ latency of up to 192 - 36 = 156 cycles.
 The read latency that the design tolerates is thus 138 cycles. The testbench
 runs at 16 to 128 cycles.
 
+Region state
+^^^^^^^^^^^^
+
+A queue's region is described by three word counts, each modulo 2,048, and
+one buffer address. ``frame_fetch`` counts the words reserved for bursts, the
+words written and the words freed, and holds the head pointer, which is the
+address of the first word not yet freed. The words of completed frames are
+counted once, in ``mac_merge``, which also needs them to find how much of its
+own frame is written, and ``frame_fetch`` reads that count. Every other figure
+of a region follows from these.
+
+.. list-table:: Figures derived from the region state
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Figure
+     - Derived as
+   * - Words in use
+     - reserved - freed
+   * - Free words
+     - region size - (reserved - freed)
+   * - Address of the next reservation
+     - head pointer + (reserved - freed), wrapped into the region
+   * - Words written from the head frame on
+     - written - completed
+   * - Words of a completed frame still to free
+     - completed - freed
+
+The head pointer moves by exactly the words that the freed count adds, so the
+head pointer plus the words in use is the address at which the next burst's
+first word goes. The issue engine takes the words in use and the head pointer
+of its queue in the same cycle and forms the address in the next, with one
+adder and one comparator for all queues. A release between those cycles moves
+the head pointer and the freed count together and leaves the address as it
+was.
+
+The completed count takes a frame's words at the end of the cycle in which
+``frame_done`` is asserted. The fetch frees the rest of the frame one cycle
+later, from the completed count less the freed count. The data ready of that
+queue is held low from ``frame_done`` until the release, and no discard of the
+queue is pending then, so no decision of the fetch reads the count while it
+moves.
+
+When the MAC merge frees a word, it passes the address of the word after it,
+wrapped into the region, and ``frame_fetch`` loads that into the queue's head
+pointer. The frame being sent starts at the head pointer, and no other release
+reaches its queue until the frame has completed, so the two addresses are the
+same. A burst's words wrap at the region that its own buffer's registers give,
+EXP_REGION for the express buffer and PRE_REGION for the preemptable one,
+because a queue's PREEMPTABLE bit can't change while a burst of it is in
+flight.
+
+The region state takes 42 flops a queue (9 for the head pointer and 11 for
+each count) where it took 62, with the reservation address and the completed
+count that ``frame_fetch`` held. The fetch's behaviour at the block's pins is
+unchanged cycle for cycle.
+
 SRAM read timing
 ----------------
 
