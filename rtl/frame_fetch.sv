@@ -18,6 +18,7 @@ module frame_fetch
   // frame completion
   input  logic                          frame_done,
   input  logic [QW-1:0]                 frame_done_q,
+  input  logic [NUM_TC-1:0][10:0]       done_total,
 
   // head descriptor
   input  logic [NUM_TC-1:0]             head_valid,
@@ -55,6 +56,7 @@ module frame_fetch
   // buffer release
   input  logic                          mm_free,
   input  logic [QW-1:0]                 mm_free_q,
+  input  logic [8:0]                    mm_free_ptr,
   input  logic [NUM_TC-1:0]             mm_discard,
 
   // frame buffers
@@ -93,10 +95,8 @@ module frame_fetch
   logic [NUM_TC-1:0]             frame_valid;
   logic [NUM_TC-1:0][WORD_W-1:0] frame_addr;
   logic [NUM_TC-1:0][9:0]        frame_left;
-  logic [NUM_TC-1:0][8:0]        alloc_ptr;
   logic [NUM_TC-1:0][10:0]       reserve_total;
   logic [NUM_TC-1:0][10:0]       free_total;
-  logic [NUM_TC-1:0][10:0]       done_total;
   logic [NUM_TC-1:0]             done_block;
 
   // descriptor intake
@@ -110,8 +110,10 @@ module frame_fetch
   logic                          issue_buffer;
   logic [4:0]                    issue_words;
   logic [3:0]                    issue_len;
+  logic [10:0]                   issue_used;
+  logic [8:0]                    issue_head;
   logic [10:0]                   issue_free;
-  logic [8:0]                    issue_alloc_next;
+  logic [8:0]                    issue_alloc;
   logic [3:0]                    issue_wait;
   logic                          issue_request;
   logic                          issue_grant;
@@ -121,7 +123,6 @@ module frame_fetch
   logic [QW-1:0]                 retry_queue;
   logic [WORD_W-1:0]             sel_addr;
   logic [9:0]                    sel_left;
-  logic [8:0]                    sel_alloc;
   logic [9:0]                    sel_size;
   logic [8:0]                    sel_base;
   logic [10:0]                   sel_reserve;
@@ -131,8 +132,8 @@ module frame_fetch
   logic [4:0]                    burst_limit;
   logic [4:0]                    left_limit;
   logic [9:0]                    alloc_sum;
+  logic [9:0]                    alloc_wrap;
   logic [9:0]                    alloc_limit;
-  logic [8:0]                    alloc_wrap;
   logic [WORD_W-1:0]             next_addr;
   logic [TRACK_W-1:0]            track_entry;
 
@@ -167,21 +168,15 @@ module frame_fetch
   logic [1:0][8:0]               sram_addr;
 
   // frame completion pipeline
-  logic [9:0]                    done_words;
   logic                          done1_valid;
   logic [QW-1:0]                 done1_queue;
-  logic [9:0]                    done1_words;
   logic                          done2_valid;
   logic [QW-1:0]                 done2_queue;
   logic [9:0]                    done2_words;
-  logic [10:0]                   done_next;
   logic                          done3_valid;
   logic [QW-1:0]                 done3_queue;
 
   // word release
-  logic [9:0]                    pop_inc;
-  logic [9:0]                    pop_limit;
-  logic [8:0]                    pop_ptr;
   logic [10:0]                   pop_total;
   logic                          discard_valid;
   logic [QW-1:0]                 discard_queue;
@@ -249,7 +244,6 @@ module frame_fetch
   // select the state of the queue in the engine
   assign sel_addr = frame_addr[issue_queue];
   assign sel_left = frame_left[issue_queue];
-  assign sel_alloc = alloc_ptr[issue_queue];
   assign sel_size = region_size[issue_queue];
   assign sel_base = region_base[issue_queue];
   assign sel_reserve = reserve_total[issue_queue];
@@ -269,12 +263,14 @@ module frame_fetch
   assign region_limit = (sel_size < 10'(2 * RD_MAX_BURST)) ? {1'b0, sel_size[4:1]} : 5'(RD_MAX_BURST);
   assign burst_limit = (page_limit < region_limit) ? page_limit : region_limit;
 
-  // wrap the reservation pointer at the region end
-  assign alloc_sum = {1'b0, sel_alloc} + 10'(issue_words);
+  // Place the burst after the words in use. Releases move the head pointer and the freed count
+  // together, so the sum holds from the cycle in which both are taken.
+  assign issue_free = {1'b0, sel_size} - issue_used;
+  assign alloc_sum = {1'b0, issue_head} + issue_used[9:0];
   assign alloc_limit = {1'b0, sel_base} + sel_size;
-  assign alloc_wrap = 9'(alloc_sum - sel_size);
+  assign alloc_wrap = alloc_sum - sel_size;
   assign next_addr = sel_addr + WORD_W'(issue_words);
-  assign track_entry = {issue_queue, sel_alloc, issue_len};
+  assign track_entry = {issue_queue, issue_alloc, issue_len};
 
   // Reserve region words burst by burst rather than for the whole frame, so that the first words
   // of a frame can arrive while the frame ahead of it still holds most of the region.
@@ -285,8 +281,9 @@ module frame_fetch
       issue_buffer <= 1'b0;
       issue_words <= '0;
       issue_len <= '0;
-      issue_free <= '0;
-      issue_alloc_next <= '0;
+      issue_used <= '0;
+      issue_head <= '0;
+      issue_alloc <= '0;
       issue_wait <= '0;
       issue_request <= 1'b0;
       retry_pending <= 1'b0;
@@ -310,11 +307,12 @@ module frame_fetch
         end
         ISSUE_CALC: begin
           issue_words <= (burst_limit < left_limit) ? burst_limit : left_limit;
-          issue_free <= {1'b0, sel_size} - (sel_reserve - free_total[issue_queue]);
+          issue_used <= sel_reserve - free_total[issue_queue];
+          issue_head <= head_ptr[issue_queue];
           issue_state <= ISSUE_CHECK;
         end
         ISSUE_CHECK: begin
-          issue_alloc_next <= (alloc_sum >= alloc_limit) ? alloc_wrap : alloc_sum[8:0];
+          issue_alloc <= (alloc_sum >= alloc_limit) ? alloc_wrap[8:0] : alloc_sum[8:0];
           issue_wait <= '0;
           issue_len <= 4'(issue_words - 5'd1);
           if (issue_free >= 11'(issue_words) && !track_full[issue_buffer]) begin
@@ -409,10 +407,6 @@ module frame_fetch
     assign write_addr_inc[b] = {1'b0, write_addr[b]} + 10'd1;
     assign load_queue[b] = track_head[b][TRACK_W-1 -: QW];
 
-    // Take the region straight from the port registers, which can't change while a burst is written
-    assign write_base[b] = region_base[write_queue[b]];
-    assign write_limit[b] = {1'b0, write_base[b]} + region_size[write_queue[b]];
-
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         write_valid[b] <= 1'b0;
@@ -445,6 +439,13 @@ module frame_fetch
 
   end
 
+  // Wrap each buffer's writes at its own region registers. Neither they nor PREEMPTABLE can change
+  // while a burst is in flight.
+  assign write_base[0] = exp_base[write_queue[0]];
+  assign write_limit[0] = {1'b0, write_base[0]} + exp_size[write_queue[0]];
+  assign write_base[1] = pre_base[write_queue[1]];
+  assign write_limit[1] = {1'b0, write_base[1]} + pre_size[write_queue[1]];
+
   // drive the frame buffers
   assign fbe_en = sram_en[0];
   assign fbe_we = sram_we[0];
@@ -461,19 +462,16 @@ module frame_fetch
       frame_valid <= '0;
       frame_addr <= '0;
       frame_left <= '0;
-      alloc_ptr <= '0;
       reserve_total <= '0;
     end else begin
       for (int q = 0; q < NUM_TC; q++) begin
         if (flush) begin
           frame_valid[q] <= 1'b0;
-          alloc_ptr[q] <= region_base[q];
           reserve_total[q] <= '0;
         end else if (issue_grant && issue_queue == QW'(q)) begin
           frame_valid[q] <= sel_left != 10'(issue_words);
           frame_addr[q] <= next_addr;
           frame_left[q] <= sel_left - 10'(issue_words);
-          alloc_ptr[q] <= issue_alloc_next;
           reserve_total[q] <= sel_reserve + 11'(issue_words);
         end else if (ff_desc_valid && ff_desc_q == QW'(q)) begin
           frame_valid[q] <= desc_words != '0;
@@ -499,15 +497,12 @@ module frame_fetch
     end
   end
 
-  // size the completed head frame
-  assign done_words = 10'(({1'b0, head_len[frame_done_q]} + {10'd0, head_offset[frame_done_q]} + 13'd7) >> 3);
-
-  // count the completed frame and release what the MAC merge left of it
+  // Release what the MAC merge left of a completed frame. Its words are in the completed count
+  // by now.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done1_valid <= 1'b0;
       done1_queue <= '0;
-      done1_words <= '0;
       done2_valid <= 1'b0;
       done2_queue <= '0;
       done2_words <= '0;
@@ -517,26 +512,9 @@ module frame_fetch
     end else begin
       done1_valid <= frame_done;
       done1_queue <= frame_done_q;
-      done1_words <= done_words;
       done2_valid <= done1_valid;
       done2_queue <= done1_queue;
-      done2_words <= 10'(done_next - free_total[done1_queue]);
-    end
-  end
-
-  assign done_next = done_total[done1_queue] + 11'(done1_words);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      done_total <= '0;
-    end else begin
-      for (int q = 0; q < NUM_TC; q++) begin
-        if (flush) begin
-          done_total[q] <= '0;
-        end else if (done1_valid && done1_queue == QW'(q)) begin
-          done_total[q] <= done_next;
-        end
-      end
+      done2_words <= 10'(done_total[done1_queue] - free_total[done1_queue]);
     end
   end
 
@@ -582,9 +560,6 @@ module frame_fetch
   assign release_total = free_total[release_queue] + 11'(release_words);
 
   // step past a word that the MAC merge has used up
-  assign pop_inc = {1'b0, head_ptr[mm_free_q]} + 10'd1;
-  assign pop_limit = {1'b0, region_base[mm_free_q]} + region_size[mm_free_q];
-  assign pop_ptr = (pop_inc == pop_limit) ? region_base[mm_free_q] : pop_inc[8:0];
   assign pop_total = free_total[mm_free_q] + 11'd1;
 
   // Check that a queue never releases by both paths at once
@@ -592,7 +567,8 @@ module frame_fetch
     else $error("two releases for one queue");
 
   // Free region words and advance the head pointer over them. Words leave in order, so the
-  // head pointer is the first word of the head frame until that frame starts.
+  // head pointer is the first word of the head frame until that frame starts, and the MAC merge's
+  // next word address once it has.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       free_total <= '0;
@@ -607,7 +583,7 @@ module frame_fetch
           head_ptr[q] <= release_ptr;
         end else if (mm_free && mm_free_q == QW'(q)) begin
           free_total[q] <= pop_total;
-          head_ptr[q] <= pop_ptr;
+          head_ptr[q] <= mm_free_ptr;
         end
       end
     end

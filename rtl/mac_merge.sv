@@ -30,7 +30,9 @@ module mac_merge
   // buffer release
   output logic                    mm_free,
   output logic [QW-1:0]           mm_free_q,
+  output logic [8:0]              mm_free_ptr,
   output logic [NUM_TC-1:0]       mm_discard,
+  output logic [NUM_TC-1:0][10:0] done_total,
   // selection status
   output logic                    mac_free,
   output logic                    preempt_permit,
@@ -146,6 +148,7 @@ module mac_merge
   logic                 word_here;
   logic [63:0]          buffer_word;
   logic [8:0]           read_addr_q;
+  logic                 free_short;
 
   // per-queue consumption
   logic [NUM_TC-1:0][10:0] read_base;
@@ -546,11 +549,17 @@ module mac_merge
     if (!rst_n) begin
       mm_free <= 1'b0;
       mm_free_q <= '0;
+      free_short <= 1'b0;
     end else begin
       mm_free <= pop;
       mm_free_q <= active_queue;
+      free_short <= byte_index != 3'd7;
     end
   end
+
+  // Point the fetch's head pointer past the released word. A frame's last word leaves before its
+  // byte 7 without moving the data address.
+  assign mm_free_ptr = free_short ? data_addr_next : data_addr;
 
   // Scan discarded frames for their last word
   always_ff @(posedge clk or negedge rst_n) begin
@@ -632,6 +641,9 @@ module mac_merge
 
   // Let the fetch release the words of discarded frames as they arrive
   assign mm_discard = discard_pending;
+
+  // Share the completed words with the fetch
+  assign done_total = read_base;
 
   // Status
   assign mac_busy = (phase != PH_IDLE) | pre_pending | cmd_start | cmd_resume;

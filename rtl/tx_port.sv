@@ -147,6 +147,8 @@ module tx_port
   logic [8:0]                         mm_p_addr;
   logic                               mm_free;
   logic [QW-1:0]                      mm_free_q;
+  logic [8:0]                         mm_free_ptr;
+  logic [NUM_TC-1:0][10:0]            done_total;
   logic [NUM_TC-1:0]                  mm_discard;
 
   // transmit decision
@@ -468,6 +470,7 @@ module tx_port
     .ct_threshold(ct_threshold),
     .frame_done(frame_done),
     .frame_done_q(frame_done_q),
+    .done_total(done_total),
     .head_valid(head_valid),
     .head_len(head_len),
     .head_offset(head_offset),
@@ -495,6 +498,7 @@ module tx_port
     .mm_p_addr(mm_p_addr),
     .mm_free(mm_free),
     .mm_free_q(mm_free_q),
+    .mm_free_ptr(mm_free_ptr),
     .mm_discard(mm_discard),
     .fbe_en(fbe_en),
     .fbe_we(fbe_we),
@@ -601,7 +605,9 @@ module tx_port
     .fb_p_rdata(fbp_rdata),
     .mm_free(mm_free),
     .mm_free_q(mm_free_q),
+    .mm_free_ptr(mm_free_ptr),
     .mm_discard(mm_discard),
+    .done_total(done_total),
     .mac_free(mac_free),
     .preempt_permit(preempt_permit),
     .pre_pending(pre_pending),
