@@ -172,7 +172,6 @@ module frame_fetch
   logic [QW-1:0]                 done1_queue;
   logic                          done2_valid;
   logic [QW-1:0]                 done2_queue;
-  logic [9:0]                    done2_words;
   logic                          done3_valid;
   logic [QW-1:0]                 done3_queue;
 
@@ -188,6 +187,7 @@ module frame_fetch
   logic                          discard_apply;
   logic                          release_valid;
   logic [QW-1:0]                 release_queue;
+  logic [10:0]                   release_rest;
   logic [9:0]                    release_words;
   logic [9:0]                    release_sum;
   logic [9:0]                    release_limit;
@@ -497,15 +497,13 @@ module frame_fetch
     end
   end
 
-  // Release what the MAC merge left of a completed frame. Its words are in the completed count
-  // by now.
+  // follow a completion to its release
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done1_valid <= 1'b0;
       done1_queue <= '0;
       done2_valid <= 1'b0;
       done2_queue <= '0;
-      done2_words <= '0;
     end else if (flush) begin
       done1_valid <= 1'b0;
       done2_valid <= 1'b0;
@@ -514,7 +512,6 @@ module frame_fetch
       done1_queue <= frame_done_q;
       done2_valid <= done1_valid;
       done2_queue <= done1_queue;
-      done2_words <= 10'(done_total[done1_queue] - free_total[done1_queue]);
     end
   end
 
@@ -553,7 +550,10 @@ module frame_fetch
   // select the release of a completed or discarded frame
   assign release_valid = done2_valid | discard_apply;
   assign release_queue = done2_valid ? done2_queue : discard_ready_queue;
-  assign release_words = done2_valid ? done2_words : discard_words;
+  // Free what the MAC merge left of a completed frame. Both counts of its queue hold from the
+  // cycle after frame_done until this release.
+  assign release_rest = done_total[release_queue] - free_total[release_queue];
+  assign release_words = done2_valid ? release_rest[9:0] : discard_words;
   assign release_sum = {1'b0, head_ptr[release_queue]} + release_words;
   assign release_limit = {1'b0, region_base[release_queue]} + region_size[release_queue];
   assign release_ptr = (release_sum >= release_limit) ? 9'(release_sum - region_size[release_queue]) : release_sum[8:0];
