@@ -332,11 +332,11 @@ the head pointer and the freed count together and leaves the address as it
 was.
 
 The completed count takes a frame's words at the end of the cycle in which
-``frame_done`` is asserted. The fetch frees the rest of the frame one cycle
-later, from the completed count less the freed count. The data ready of that
-queue is held low from ``frame_done`` until the release, and no discard of the
-queue is pending then, so no decision of the fetch reads the count while it
-moves.
+``frame_done`` is asserted. Two cycles later the fetch frees the rest of the
+frame, the completed count less the freed count, both of which hold from the
+cycle after ``frame_done`` until then. The data ready of that queue is held low
+from ``frame_done`` until the release, and no discard of the queue is pending
+then, so no decision of the fetch reads the counts while they move.
 
 When the MAC merge frees a word, it passes the address of the word after it,
 wrapped into the region, and ``frame_fetch`` loads that into the queue's head
