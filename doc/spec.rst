@@ -1270,6 +1270,13 @@ detection keep their widths. The budget is not met by about 85,000 um2 a
 slice. The top's own logic comes to about 97,000 um2 of starting cells with
 its spares (83,500 um2 before them), inside its 0.100 mm2.
 
+The region state described under Frame buffers takes 90 flops off the slice
+after the area cut. On the scan netlist, counted as in the slice's register
+breakdown, ``frame_fetch`` with its staging goes from 120,400 to 110,000 um2,
+``mac_merge`` from 38,800 to 38,200 um2 and the slice's starting cells from
+586,400 to 576,000 um2 before spares. The table above keeps the figures of the
+area cut.
+
 With four slices of about 0.60 mm2, the top's 0.10 mm2 and 2.14 mm2 of
 macros, the block starts at about 66% in the 5,280 x 1,320 um outline,
 against the specified 62%. The outline is kept, and the miss is listed with
