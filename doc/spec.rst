@@ -298,7 +298,7 @@ runs at 16 to 128 cycles.
 Region state
 ^^^^^^^^^^^^
 
-A queue's region is described by three word counts, each modulo 2,048, and
+A queue's region is described by four word counts, each modulo 2,048, and
 one buffer address. ``frame_fetch`` counts the words reserved for bursts, the
 words written and the words freed, and holds the head pointer, which is the
 address of the first word not yet freed. The words of completed frames are
@@ -326,10 +326,15 @@ of a region follows from these.
 The head pointer moves by exactly the words that the freed count adds, so the
 head pointer plus the words in use is the address at which the next burst's
 first word goes. The issue engine takes the words in use and the head pointer
-of its queue in the same cycle and forms the address in the next, with one
-adder and one comparator for all queues. A release between those cycles moves
-the head pointer and the freed count together and leaves the address as it
-was.
+of its queue in the same cycle and forms the address in the next, on one path
+for all queues: the sum of the head pointer and the words in use, its compare
+with the region's end and the subtraction of the region's size. A release
+between those cycles moves the head pointer and the freed count together and
+leaves the address as it was. The reserved count takes a burst's words at the
+end of its grant cycle, and the engine scans and calculates again before it
+samples any queue, so two bursts never get one address. A release moves the
+head pointer on its own path, the sum of the head pointer and the words freed,
+wrapped at the region's end.
 
 The completed count takes a frame's words at the end of the cycle in which
 ``frame_done`` is asserted. Two cycles later the fetch frees the rest of the
@@ -346,6 +351,19 @@ same. A burst's words wrap at the region that its own buffer's registers give,
 EXP_REGION for the express buffer and PRE_REGION for the preemptable one,
 because a queue's PREEMPTABLE bit can't change while a burst of it is in
 flight.
+
+The words of a frame that underran are freed as they arrive. While the MAC
+merge has a discard pending for a queue, each pass of the fetch's scan over
+that queue frees the frame's words written so far, up to the frame's end, so
+a frame longer than its region can't hold its queue.
+
+While the port is disabled and the MAC merge is idle, the flush holds every
+count of both units at 0 and each head pointer at the base of the region that
+the queue's PREEMPTABLE bit selects. The two units' counts therefore agree
+whenever the port is enabled, and the first burst after PORT_EN rises goes to
+the first word of the region as the registers give it then. Core reset clears
+the counts and head pointers, and the flush, which follows at once because
+PORT_EN resets to 0, loads the bases.
 
 The region state takes 42 flops a queue (9 for the head pointer and 11 for
 each count) where it took 62, with the reservation address and the completed
