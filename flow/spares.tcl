@@ -183,14 +183,56 @@ proc box_clear {x y} {
   return 1
 }
 
+# Tell whether a point lies over a macro, its halo or a region
+proc point_blocked {x y} {
+  global obstacles
+  foreach obstacle $obstacles {
+    lassign $obstacle ox1 oy1 ox2 oy2
+    if {$x > $ox1 && $x < $ox2 && $y > $oy1 && $y < $oy2} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Take the centre of every flop
+# Global placement can leave a flop over a macro, where it can't stay. Such a flop is taken at
+# the nearest free point, where legalization will put it, and planned from there.
 set flops {}
+set moved 0
+set free_step [expr {round($spare_box / 5 * $units)}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $flop_names} {
     set box [$inst getBBox]
-    lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[point_blocked $x $y]} {
+      set found ""
+      for {set ring 1} {$found eq "" && $ring < 200} {incr ring} {
+        set best Inf
+        for {set i -$ring} {$i <= $ring} {incr i} {
+          foreach {dx dy} [list $i -$ring $i $ring -$ring $i $ring $i] {
+            set px [expr {$x + $dx * $free_step}]
+            set py [expr {$y + $dy * $free_step}]
+            set distance [expr {hypot($dx, $dy)}]
+            if {$distance < $best && $px > $x_low && $px < $x_high && $py > $y_low && $py < $y_high \
+              && ![point_blocked $px $py]} {
+              set found [list $px $py]
+              set best $distance
+            }
+          }
+        }
+      }
+      if {$found eq ""} {
+        error [format "no free point near the flop at %.1f %.1f um" [expr {$x / $units}] [expr {$y / $units}]]
+      }
+      lassign $found x y
+      incr moved
+    }
+    lappend flops [list $x $y]
   }
 }
+puts "Took $moved flops that lie over a macro or region at the nearest free point"
 if {![llength $flops]} {
   error "no flop is placed"
 }
