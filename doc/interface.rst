@@ -639,6 +639,15 @@ Queue registers
      - 0
      - Frame data octets sent, wraps
 
+FRAMES_TX and OCTETS_TX are updated once per frame or fragment, a few cycles
+after its last data octet. A read that you request after a frame's FCS, or a
+fragment's mCRC, has left the port includes all of that frame or fragment. A
+read during a frame or fragment may leave out its data octets sent so far, and
+the frame is counted in FRAMES_TX with its last fragment. An underrun frame
+adds the data octets that it sent to OCTETS_TX and is not counted in
+FRAMES_TX. A read of either register takes at least 3 core_clk cycles longer
+than a read of another register.
+
 The region resets are FB_DEPTH / NUM_TC words per queue, 128 at four classes.
 A region must lie inside its 512-word buffer, and regions of one buffer must
 not overlap. The block does not check either.
@@ -701,6 +710,10 @@ The condition is taken in the cycle in which the slice decodes the write.
 PROD_INDEX, QUEUE_EN, CBS_EN, the CBS registers, GATE_EN, PORT_EN (to 0) and
 CONFIG_CHANGE may be written at any time. A window access waits, without
 ``cfg_ack``, while LIST_COPY = 1 and is carried out once the copy has ended.
+
+A read of FRAMES_TX or OCTETS_TX that meets an update of the same queue's
+counters returns the counts after the update. The order of a counter update
+and a read is thus fixed by the end of the frame or fragment at the port.
 
 Starting a port
 ===============

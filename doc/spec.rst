@@ -138,7 +138,7 @@ Each slice holds five single-port SRAMs of the kit's ``RM_IHPSG13_1P`` family.
      - RM_IHPSG13_1P_256x64_c2_bm_bist
      - 784.48 x 118.78
      - 93,181
-     - Descriptor cache, 256 / NUM_TC descriptors per queue
+     - Descriptor cache, 32 descriptors per queue, and the queue counters
    * - ``u_fb_e``
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - 784.48 x 191.34
@@ -166,13 +166,88 @@ the same list again. Window accesses wait until the copy ends.
 Descriptor cache
 ----------------
 
-The cache holds a ring of 32 descriptors per queue at eight classes. Read data
-is written into it from the slice's read data register, in the cycle in which
-each beat arrives. Descriptor writes take priority over the reads by the frame
-fetch and the head frame's length lookup, and the write address of a burst is
-loaded from its tracking entry before its first beat can arrive, so no
-descriptor beat ever waits and the cache needs no staging FIFO. An assertion
-fails on a descriptor beat that finds no write address.
+The cache holds a ring of 32 descriptors per queue, in words 32 x q to
+32 x q + 31 for queue q. Read data is written into it from the slice's read
+data register, in the cycle in which each beat arrives. Descriptor writes take
+priority over the reads by the frame fetch and the head frame's length lookup,
+and the write address of a burst is loaded from its tracking entry before its
+first beat can arrive, so no descriptor beat ever waits and the cache needs no
+staging FIFO. An assertion fails on a descriptor beat that finds no write
+address. The prefetcher reserves at most 32 descriptors of a queue ahead of
+CONS_INDEX. That is 20 frame times of 84 cycles for 64-byte frames, and more
+than the descriptors that the read latency of 138 cycles needs, since one
+12-beat burst brings 12 descriptors.
+
+Queue counters
+^^^^^^^^^^^^^^
+
+The cache also holds FRAMES_TX and OCTETS_TX. Queue q has word 128 + q, with
+FRAMES_TX in bits [63:32] and OCTETS_TX in bits [31:0]. Words 132 to 255 are
+not used. The layout needs NUM_TC of 4 or less, and an elaboration check in
+``desc_prefetch`` fails otherwise. In flops the eight counters took 256 scan
+flops and 8 clock gates a slice. In the cache they need a written flag per
+word, a run counter, an update register and the cache's port, about 50 flops.
+
+``port_csr`` counts the data octets of a run in an 11-bit run counter. A run is
+the data octets of one queue in consecutive cycles, which is one frame or one
+fragment, because an FCS or mCRC, the IPG and the next preamble separate any
+two runs by at least 24 cycles. The run also notes whether it ended with the
+last octet of a frame. In the first cycle without a data octet of its queue,
+the ended run moves into the update register, if that is empty. The update
+reads the queue's word, adds the run two cycles later to the word in the
+wrapper's read data register, 1 or 0 to bits [63:32] and the octets to bits
+[31:0], and writes the sum back. The SRAM is not cleared by reset, so until
+the word's written flag is set by its first update, the update adds to 0 and
+a register read returns 0.
+
+The counters use only cycles in which no descriptor access takes the port, so
+the descriptor traffic and everything at the block's pins keep their timing.
+Each word is read into the wrapper's register in exactly one cycle, two cycles
+after its read, and a later read overwrites it no earlier than a cycle after
+that.
+
+.. list-table:: Order at the cache port
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Rank
+     - Access
+     - Rule
+   * - 1
+     - Descriptor write
+     - Never waits
+   * - 2
+     - Frame fetch read
+     - Waits for a descriptor write
+   * - 3
+     - Head or next read
+     - Waits for the above
+   * - 4
+     - Counter update
+     - Reads, then writes two cycles later. If a higher rank takes the cycle
+       of the write, the update starts again with a new read.
+   * - 5
+     - Register read of FRAMES_TX or OCTETS_TX
+     - Waits while the update register is full
+
+An ended run waits in the run counter while the update register is full. The
+update has at least the 24 cycles between two runs and the length of the next
+run before a third run starts, and within that time the port is free for it,
+since at most 24 descriptor beats are in flight and the next burst returns no
+earlier than the read latency + 6 cycles after its grant. An assertion in
+``port_csr`` fails on a data octet of another queue, or on a second frame end,
+while the run counter holds an ended run.
+
+A register read of either counter is held like a window access. The slice
+reads the word when the update register is empty and the port is free, and
+answers with the selected half three cycles later, masked by the written
+flag. Because the read waits for a full update register, it returns every run
+that ended before the slice decoded it, and no run that was still being sent.
+A core_clk reset clears the written flags, the run counter and the update
+register, so an update that the reset cuts is dropped and both counters of
+every queue read 0 afterwards, whether or not its write reached the SRAM. A
+flush of the prefetcher when the port is disabled leaves the counter words and
+their flags alone.
 
 Frame buffers
 -------------
@@ -905,7 +980,9 @@ Port registers
 --------------
 
 ``port_csr`` holds every read-write field of the port and queue registers, the
-sticky status bits and the counters, each once. The other units take their
+sticky status bits and the port counters, each once. The queue counters
+FRAMES_TX and OCTETS_TX are kept in the descriptor cache (see Queue counters),
+and ``port_csr`` updates and reads them there. The other units take their
 settings from its outputs and keep no copy. A value that a unit keeps for its
 own work is read from that unit and not held again in ``port_csr``.
 
@@ -983,7 +1060,8 @@ the logic column is 1.2 to 1.8 mm long. That does not fit the 2.8 ns that the
 slice keeps after its pins, less the SRAM's early clock.
 
 From the entry register to its ``csr_ack`` the slice uses only the entry
-registers, also while a window access waits for a list copy. It therefore
+registers, also while a window access waits for a list copy or a queue counter
+read waits for the descriptor cache. It therefore
 needs the fields only in the cycle of ``csr_req``, and it tolerates fields
 that change before its ``csr_ack``. It must not get a new ``csr_req`` before
 that ``csr_ack``, because the new request would load the entry register of the
