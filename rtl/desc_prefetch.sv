@@ -46,12 +46,21 @@ module desc_prefetch
   output logic                          desc_we,
   output logic [7:0]                    desc_addr,
   output logic [63:0]                   desc_wdata,
-  input  logic [51:0]                   desc_rdata
+  input  logic [51:0]                   desc_rdata,
+
+  // queue counter words
+  input  logic                          count_req,
+  input  logic                          count_we,
+  input  logic [QW-1:0]                 count_queue,
+  input  logic [63:0]                   count_wdata,
+  output logic                          count_free
 );
 
   // Cache slots follow a sequence count per queue rather than the ring index, because a ring
   // whose size is no multiple of the slot count would otherwise reuse a slot still in use.
-  localparam int SLOT_W = $clog2(DESC_DEPTH) - QW;
+  // Words 128 and up hold the queue counters.
+  localparam int SLOT_W = 5;
+  localparam logic [7:0] COUNT_WORD = 8'd128;
   localparam int SLOTS = 1 << SLOT_W;
   localparam int COUNT_W = SLOT_W + 1;
   localparam int TRACK_W = QW + SLOT_W + 4;
@@ -429,19 +438,28 @@ module desc_prefetch
   assign ff_read = ff_pending & ~write_now & ~flush;
   assign load_read = load_pending & ~load_issued & ~done_at[load_queue] & ~write_now & ~ff_pending & ~flush;
 
-  assign desc_en = write_now | ff_read | load_read;
-  assign desc_we = write_now;
-  assign desc_wdata = beat_data;
+  // Give the queue counters the cycles that no descriptor access takes
+  assign count_free = ~write_now & ~ff_read & ~load_read;
+
+  assign desc_en = write_now | ff_read | load_read | (count_req & count_free);
+  assign desc_we = write_now | (count_req & count_free & count_we);
+  assign desc_wdata = write_now ? beat_data : count_wdata;
 
   always_comb begin
     if (write_now) begin
-      desc_addr = {write_queue, write_slot};
-    end else if (ff_pending) begin
-      desc_addr = {ff_queue, ff_slot};
+      desc_addr = 8'({write_queue, write_slot});
+    end else if (ff_read) begin
+      desc_addr = 8'({ff_queue, ff_slot});
+    end else if (load_read) begin
+      desc_addr = 8'({load_queue, load_slot});
     end else begin
-      desc_addr = {load_queue, load_slot};
+      desc_addr = COUNT_WORD | 8'(count_queue);
     end
   end
+
+  // Check that the descriptors and the counter words fit the cache
+  assert property (@(posedge clk) NUM_TC * (SLOTS + 1) <= DESC_DEPTH && NUM_TC * SLOTS <= int'(COUNT_WORD))
+    else $error("%m descriptor cache too small for the classes");
 
   // follow reads to the data
   always_ff @(posedge clk or negedge rst_n) begin

@@ -42,7 +42,6 @@ module mac_merge
   output logic                    frame_done,
   output logic [QW-1:0]           frame_done_q,
   output logic                    ev_frame,
-  output logic [QW-1:0]           ev_frame_q,
   output logic                    ev_octet,
   output logic [QW-1:0]           ev_octet_q,
   output logic                    ev_fragment,
@@ -625,7 +624,6 @@ module mac_merge
   end
 
   // The context queue holds still from a data octet to its event, so it names the queue
-  assign ev_frame_q = active_queue;
   assign ev_octet_q = active_queue;
   assign tx_queue = active_queue;
   assign tx_active = gmii_tx_en;

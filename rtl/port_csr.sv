@@ -76,12 +76,19 @@ module port_csr
 
   // events
   input  logic                        ev_frame,
-  input  logic [QW-1:0]               ev_frame_q,
   input  logic                        ev_octet,
   input  logic [QW-1:0]               ev_octet_q,
   input  logic                        ev_fragment,
   input  logic                        ev_hold,
-  input  logic                        ev_underrun
+  input  logic                        ev_underrun,
+
+  // queue counters in the descriptor cache
+  output logic                        count_req,
+  output logic                        count_we,
+  output logic [QW-1:0]               count_queue,
+  output logic [63:0]                 count_wdata,
+  input  logic                        count_free,
+  input  logic [63:0]                 count_rdata
 );
 
 
@@ -95,7 +102,6 @@ module port_csr
 
   // registered events and status
   logic                           frame_seen;
-  logic [QW-1:0]                  frame_queue;
   logic                           octet_seen;
   logic [QW-1:0]                  octet_queue;
   logic                           fragment_seen;
@@ -147,10 +153,36 @@ module port_csr
 
   // queue registers
   logic [NUM_TC-1:0][2:0]         queue_ctrl;
-  logic [NUM_TC-1:0][31:0]        frames_tx;
-  logic [NUM_TC-1:0][31:0]        octets_tx;
-  logic [31:0]                    frames_next;
-  logic [31:0]                    octets_next;
+
+  // queue counters
+  typedef enum logic [1:0] {
+    CACHE_IDLE,
+    CACHE_READ,
+    CACHE_WAIT,
+    CACHE_DATA
+  } cache_state_t;
+
+  cache_state_t                   cache_state;
+  logic                           cache_update;
+  logic                           count_read;
+  logic                           count_wait;
+  logic [NUM_TC-1:0]              written;
+  logic                           run_valid;
+  logic                           run_closed;
+  logic [QW-1:0]                  run_queue;
+  logic [10:0]                    run_octets;
+  logic                           run_frame;
+  logic                           run_same;
+  logic                           run_ended;
+  logic                           run_move;
+  logic                           update_valid;
+  logic [QW-1:0]                  update_queue;
+  logic [10:0]                    update_octets;
+  logic                           update_frame;
+  logic [63:0]                    count_base;
+  logic [31:0]                    count_half;
+  logic                           update_done;
+  logic                           read_done;
 
   // one source of the read-back
   function automatic logic [31:0] select(input logic hit, input logic [31:0] value);
@@ -195,7 +227,6 @@ module port_csr
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_seen <= 1'b0;
-      frame_queue <= '0;
       octet_seen <= 1'b0;
       octet_queue <= '0;
       fragment_seen <= 1'b0;
@@ -206,7 +237,6 @@ module port_csr
       busy_seen <= 1'b0;
     end else begin
       frame_seen <= ev_frame;
-      frame_queue <= ev_frame_q;
       octet_seen <= ev_octet;
       octet_queue <= ev_octet_q;
       fragment_seen <= ev_fragment;
@@ -232,6 +262,7 @@ module port_csr
   assign access = req_q && !window_hit;
   assign write = access && we_q && decoded && !refused;
   assign port_write = write && !queue_hit;
+  assign count_read = access && !we_q && queue_hit && (queue_reg == Q_FRAMES_TX || queue_reg == Q_OCTETS_TX);
 
   // gather the status word
   always_comb begin
@@ -297,8 +328,6 @@ module port_csr
       read_data |= select(queue_pick && (queue_reg == Q_CREDIT), credit[q]);
       read_data |= select(queue_pick && (queue_reg == Q_EXP_REGION), {6'd0, exp_size[q], 7'd0, exp_base[q]});
       read_data |= select(queue_pick && (queue_reg == Q_PRE_REGION), {6'd0, pre_size[q], 7'd0, pre_base[q]});
-      read_data |= select(queue_pick && (queue_reg == Q_FRAMES_TX), frames_tx[q]);
-      read_data |= select(queue_pick && (queue_reg == Q_OCTETS_TX), octets_tx[q]);
     end
     read_data |= select(addr_q == R_PORT_CTRL, {29'd0, port_ctrl});
     read_data |= select(addr_q == R_PORT_STATUS, status_word);
@@ -361,10 +390,12 @@ module port_csr
   // Answer
 
   // Window accesses go to the gate engine and are answered when it
-  // acknowledges, which it delays while the list copy runs.
+  // acknowledges, which it delays while the list copy runs. Queue counter
+  // reads are answered from the descriptor cache.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_wait <= 1'b0;
+      count_wait <= 1'b0;
       gl_req <= 1'b0;
       csr_ack <= 1'b0;
       csr_rdata <= '0;
@@ -375,10 +406,18 @@ module port_csr
       if (req_q && window_hit) begin
         window_wait <= 1'b1;
       end
-      if (access) begin
+      if (count_read) begin
+        count_wait <= 1'b1;
+      end else if (access) begin
         csr_ack <= 1'b1;
         csr_rdata <= (we_q || !decoded) ? 32'd0 : read_data;
         csr_err <= !decoded || refused;
+      end
+      if (read_done) begin
+        count_wait <= 1'b0;
+        csr_ack <= 1'b1;
+        csr_rdata <= count_half;
+        csr_err <= 1'b0;
       end
       if (window_wait && gl_ack) begin
         window_wait <= 1'b0;
@@ -390,7 +429,7 @@ module port_csr
   end
 
   // Check that no request arrives while one is open, because the entry register holds its fields
-  assert property (@(posedge clk) disable iff (!rst_n) csr_req |-> !req_q && !window_wait)
+  assert property (@(posedge clk) disable iff (!rst_n) csr_req |-> !req_q && !window_wait && !count_wait)
     else $error("%m request while an access is open");
 
   // the entry register holds the fields until the answer
@@ -568,10 +607,118 @@ module port_csr
 
   // Queue counters
 
-  // At most one frame and one octet complete per cycle, so each counter bank
-  // shares one incrementer.
-  assign frames_next = frames_tx[frame_queue] + 1'b1;
-  assign octets_next = octets_tx[octet_queue] + 1'b1;
+  // Count the data octets of a run, one queue's octets in consecutive cycles, which is a
+  // frame or a fragment. A run that ends while the update register is full is closed and
+  // waits, taking further octets of its own queue.
+  assign run_same = octet_seen && (octet_queue == run_queue);
+  assign run_ended = run_valid && (run_closed || !run_same);
+  assign run_move = run_ended && !update_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_valid <= 1'b0;
+      run_closed <= 1'b0;
+      run_queue <= '0;
+      run_octets <= '0;
+      run_frame <= 1'b0;
+    end else begin
+      if (octet_seen && (!run_valid || run_move)) begin
+        run_valid <= 1'b1;
+        run_closed <= 1'b0;
+        run_queue <= octet_queue;
+        run_octets <= 11'd1;
+        run_frame <= frame_seen;
+      end else if (run_move) begin
+        run_valid <= 1'b0;
+        run_closed <= 1'b0;
+      end else begin
+        if (run_ended) begin
+          run_closed <= 1'b1;
+        end
+        if (run_same) begin
+          run_octets <= run_octets + 1'b1;
+          run_frame <= run_frame || frame_seen;
+        end
+      end
+    end
+  end
+
+  // Check that a waiting run is not overrun by another queue or a second frame end
+  assert property (@(posedge clk) disable iff (!rst_n) run_valid && !run_move && octet_seen |-> run_same && !(run_frame && frame_seen))
+    else $error("%m queue counter update too slow, a run was lost");
+
+  // hand the ended run to the update
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_valid <= 1'b0;
+      update_queue <= '0;
+      update_octets <= '0;
+      update_frame <= 1'b0;
+    end else begin
+      if (run_move) begin
+        update_valid <= 1'b1;
+        update_queue <= run_queue;
+        update_octets <= run_octets;
+        update_frame <= run_frame;
+      end else if (update_done) begin
+        update_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Share the cache port. The update reads the word and writes the sum two cycles later,
+  // when the word is in the read register, and reads again if the port is taken then.
+  // A register read waits for the update and for a closed run, so it returns every run
+  // that ended before it.
+  assign update_done = (cache_state == CACHE_DATA) && cache_update && count_free;
+  assign read_done = (cache_state == CACHE_DATA) && !cache_update;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cache_state <= CACHE_IDLE;
+      cache_update <= 1'b0;
+      written <= '0;
+    end else begin
+      case (cache_state)
+        CACHE_IDLE: begin
+          if (update_valid) begin
+            cache_state <= CACHE_READ;
+            cache_update <= 1'b1;
+          end else if (count_wait && !run_ended) begin
+            cache_state <= CACHE_READ;
+            cache_update <= 1'b0;
+          end
+        end
+        CACHE_READ: begin
+          if (count_free) begin
+            cache_state <= CACHE_WAIT;
+          end
+        end
+        CACHE_WAIT: begin
+          cache_state <= CACHE_DATA;
+        end
+        default: begin
+          if (cache_update && !count_free) begin
+            cache_state <= CACHE_READ;
+          end else begin
+            cache_state <= CACHE_IDLE;
+          end
+          if (update_done) begin
+            written[update_queue] <= 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign count_req = (cache_state == CACHE_READ) || ((cache_state == CACHE_DATA) && cache_update);
+  assign count_we = (cache_state == CACHE_DATA);
+  assign count_queue = cache_update ? update_queue : queue_index;
+
+  // Add the run to the word, or to 0 before the first update, since reset leaves the SRAM as it was
+  assign count_base = written[count_queue] ? count_rdata : 64'd0;
+  assign count_wdata = {count_base[63:32] + 32'(update_frame), count_base[31:0] + 32'(update_octets)};
+  assign count_half = addr_q[0] ? count_base[31:0] : count_base[63:32];
 
   // Queue registers
 
@@ -586,8 +733,6 @@ module port_csr
     logic        low_clk;
     logic        exp_clk;
     logic        pre_clk;
-    logic        frames_clk;
-    logic        octets_clk;
     logic [28:0] ring_low;
     logic [7:0]  ring_high;
     logic [15:0] size;
@@ -598,8 +743,6 @@ module port_csr
     logic [31:0] low_limit;
     logic [18:0] exp_region;
     logic [18:0] pre_region;
-    logic [31:0] frames;
-    logic [31:0] octets;
 
     assign selected = write && queue_hit && (queue_index == QW'(q));
 
@@ -744,37 +887,6 @@ module port_csr
       end
     end
 
-    // count frames and octets
-    clock_gate u_frames_gate (
-      .clk(clk),
-      .enable(reset_open || (frame_seen && frame_queue == QW'(q))),
-      .scan_en(scan_en),
-      .gated_clk(frames_clk)
-    );
-
-    always_ff @(posedge frames_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        frames <= '0;
-      end else begin
-        frames <= frames_next;
-      end
-    end
-
-    clock_gate u_octets_gate (
-      .clk(clk),
-      .enable(reset_open || (octet_seen && octet_queue == QW'(q))),
-      .scan_en(scan_en),
-      .gated_clk(octets_clk)
-    );
-
-    always_ff @(posedge octets_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        octets <= '0;
-      end else begin
-        octets <= octets_next;
-      end
-    end
-
     // drive the settings
     assign ring_base[q] = {ring_high, ring_low, 3'd0};
     assign ring_size[q] = size;
@@ -790,8 +902,6 @@ module port_csr
     assign exp_size[q] = exp_region[18:9];
     assign pre_base[q] = pre_region[8:0];
     assign pre_size[q] = pre_region[18:9];
-    assign frames_tx[q] = frames;
-    assign octets_tx[q] = octets;
 
   end
 

@@ -170,7 +170,6 @@ module tx_port
   logic                               mac_busy;
   logic                               pre_active;
   logic                               ev_frame;
-  logic [QW-1:0]                      ev_frame_q;
   logic                               ev_octet;
   logic [QW-1:0]                      ev_octet_q;
   logic                               ev_fragment;
@@ -193,6 +192,11 @@ module tx_port
   logic [7:0]                         desc_addr;
   logic [63:0]                        desc_wdata;
   logic [63:0]                        desc_rdata;
+  logic                               count_req;
+  logic                               count_we;
+  logic [QW-1:0]                      count_queue;
+  logic [63:0]                        count_wdata;
+  logic                               count_free;
   logic                               fbe_en;
   logic                               fbe_we;
   logic [8:0]                         fbe_addr;
@@ -286,12 +290,17 @@ module tx_port
     .credit(credit),
     .cons_index(cons_index),
     .ev_frame(ev_frame),
-    .ev_frame_q(ev_frame_q),
     .ev_octet(ev_octet),
     .ev_octet_q(ev_octet_q),
     .ev_fragment(ev_fragment),
     .ev_hold(ev_hold),
-    .ev_underrun(ev_underrun)
+    .ev_underrun(ev_underrun),
+    .count_req(count_req),
+    .count_we(count_we),
+    .count_queue(count_queue),
+    .count_wdata(count_wdata),
+    .count_free(count_free),
+    .count_rdata(desc_rdata)
   );
 
   // Gate control
@@ -437,11 +446,14 @@ module tx_port
     .desc_we(desc_we),
     .desc_addr(desc_addr),
     .desc_wdata(desc_wdata),
-    .desc_rdata(desc_rdata[51:0])
+    .desc_rdata(desc_rdata[51:0]),
+    .count_req(count_req),
+    .count_we(count_we),
+    .count_queue(count_queue),
+    .count_wdata(count_wdata),
+    .count_free(count_free)
   );
 
-  // Descriptor bits [63:52] are reserved, so the upper read bits of the
-  // cache go unused.
   sram_256x64 u_desc (
     .clk(core_clk),
     .rst_n(rst_n),
@@ -611,7 +623,6 @@ module tx_port
     .frame_done(frame_done),
     .frame_done_q(frame_done_q),
     .ev_frame(ev_frame),
-    .ev_frame_q(ev_frame_q),
     .ev_octet(ev_octet),
     .ev_octet_q(ev_octet_q),
     .ev_fragment(ev_fragment),
