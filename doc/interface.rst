@@ -645,8 +645,9 @@ fragment's mCRC, has left the port includes all of that frame or fragment. A
 read during a frame or fragment may leave out its data octets sent so far, and
 the frame is counted in FRAMES_TX with its last fragment. An underrun frame
 adds the data octets that it sent to OCTETS_TX and is not counted in
-FRAMES_TX. A read of either register takes at least 3 core_clk cycles longer
-than a read of another register.
+FRAMES_TX. A read of FRAMES_TX, OCTETS_TX, RING_BASE_LO or RING_BASE_HI takes
+at least 4 core_clk cycles longer than a read of another register, and a
+write of RING_BASE_LO or RING_BASE_HI at least 2 cycles longer.
 
 The region resets are FB_DEPTH / NUM_TC words per queue, 128 at four classes.
 A region must lie inside its 512-word buffer, and regions of one buffer must

@@ -138,7 +138,8 @@ Each slice holds five single-port SRAMs of the kit's ``RM_IHPSG13_1P`` family.
      - RM_IHPSG13_1P_256x64_c2_bm_bist
      - 784.48 x 118.78
      - 93,181
-     - Descriptor cache, 32 descriptors per queue, and the queue counters
+     - Descriptor cache, 32 descriptors per queue, the queue counters and the
+       ring bases
    * - ``u_fb_e``
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - 784.48 x 191.34
@@ -178,15 +179,32 @@ CONS_INDEX. That is 20 frame times of 84 cycles for 64-byte frames, and more
 than the descriptors that the read latency of 138 cycles needs, since one
 12-beat burst brings 12 descriptors.
 
-Queue counters
-^^^^^^^^^^^^^^
+Queue counters and ring bases
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The cache also holds FRAMES_TX and OCTETS_TX. Queue q has word 128 + q, with
-FRAMES_TX in bits [63:32] and OCTETS_TX in bits [31:0]. Words 132 to 255 are
-not used. The layout needs NUM_TC of 4 or less, and an elaboration check in
-``desc_prefetch`` fails otherwise. In flops the eight counters took 256 scan
-flops and 8 clock gates a slice. In the cache they need a written flag per
-word, a run counter, an update register and the cache's port, about 50 flops.
+The cache also holds FRAMES_TX, OCTETS_TX and the ring base of every queue.
+Words 132 + NUM_TC to 255 are not used. The layout needs NUM_TC of 4 or less,
+and an assertion in ``desc_prefetch`` fails otherwise.
+
+.. list-table:: Register words of the descriptor cache
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Word
+     - Bits
+     - Written by
+   * - 128 + q
+     - [63:32] FRAMES_TX, [31:0] OCTETS_TX
+     - The counter update
+   * - 132 + q
+     - [36:29] RING_BASE_HI[7:0], [28:0] RING_BASE_LO[31:3], 0 above
+     - A register write of either half, through the write mask
+
+In flops these took 404 scan flops and 12 clock gates a slice. In the cache
+they need 12 written flags, a run counter, an update register and the sharing
+of the cache's port, about 50 flops. The SRAM is not cleared by reset, so each
+counter word and each ring base half has a written flag. Until its flag is set,
+a register read returns 0, the update adds to 0 and the prefetcher takes 0.
 
 ``port_csr`` counts the data octets of a run in an 11-bit run counter. A run is
 the data octets of one queue in consecutive cycles, which is one frame or one
@@ -196,15 +214,21 @@ last octet of a frame. In the first cycle without a data octet of its queue,
 the ended run moves into the update register, if that is empty. The update
 reads the queue's word, adds the run two cycles later to the word in the
 wrapper's read data register, 1 or 0 to bits [63:32] and the octets to bits
-[31:0], and writes the sum back. The SRAM is not cleared by reset, so until
-the word's written flag is set by its first update, the update adds to 0 and
-a register read returns 0.
+[31:0], and writes the sum back.
 
-The counters use only cycles in which no descriptor access takes the port, so
-the descriptor traffic and everything at the block's pins keep their timing.
+The prefetcher reads the ring base word of its queue for every burst. After
+the scan has chosen the queue, the read waits for the descriptor accesses,
+and the burst calculation takes the word from the wrapper's read data register
+two cycles after the read. A descriptor burst is therefore requested at least
+two cycles later than with the ring base in flops, and later still while
+descriptor beats hold the port. This delay is small against the read latency
+and does not change the frame data reads.
+
 Each word is read into the wrapper's register in exactly one cycle, two cycles
 after its read, and a later read overwrites it no earlier than a cycle after
-that.
+that. The counters and the register side use only cycles in which no
+descriptor access takes the port, so the frame fetch and the head loads keep
+their timing.
 
 .. list-table:: Order at the cache port
    :header-rows: 1
@@ -223,12 +247,16 @@ that.
      - Head or next read
      - Waits for the above
    * - 4
+     - Ring base read for a burst
+     - Waits for the above
+   * - 5
      - Counter update
      - Reads, then writes two cycles later. If a higher rank takes the cycle
        of the write, the update starts again with a new read.
-   * - 5
-     - Register read of FRAMES_TX or OCTETS_TX
-     - Waits while the update register is full
+   * - 6
+     - Register read of FRAMES_TX, OCTETS_TX, RING_BASE_LO or RING_BASE_HI,
+       or register write of RING_BASE_LO or RING_BASE_HI
+     - Waits while the update register is full or an ended run waits
 
 An ended run waits in the run counter while the update register is full. The
 update has at least the 24 cycles between two runs and the length of the next
@@ -238,16 +266,21 @@ earlier than the read latency + 6 cycles after its grant. An assertion in
 ``port_csr`` fails on a data octet of another queue, or on a second frame end,
 while the run counter holds an ended run.
 
-A register read of either counter is held like a window access. The slice
-reads the word when the update register is empty and the port is free, and
-answers with the selected half three cycles later, masked by the written
-flag. Because the read waits for a full update register, it returns every run
-that ended before the slice decoded it, and no run that was still being sent.
+A register access to one of these words is held like a window access. The
+slice reads the word when the update register is empty, no ended run waits
+and the port is free, and answers with the selected field three cycles later,
+masked by its written flag. A ring base write is written in the first free
+cycle and answered in the next. Because a read waits for the update, it
+returns every run that ended before the slice decoded it. A ring base write is
+refused while PORT_EN or DRAINING is 1, and the prefetcher reads ring bases
+only while the port is enabled, so the two never meet on a word, and a
+prefetch after the port is enabled reads the value of the last write.
+
 A core_clk reset clears the written flags, the run counter and the update
-register, so an update that the reset cuts is dropped and both counters of
-every queue read 0 afterwards, whether or not its write reached the SRAM. A
-flush of the prefetcher when the port is disabled leaves the counter words and
-their flags alone.
+register. An update or a ring base write that the reset cuts is dropped, and
+the word reads 0 afterwards, whether or not its write reached the SRAM. A
+flush of the prefetcher when the port is disabled leaves the words and their
+flags alone.
 
 Frame buffers
 -------------
@@ -389,7 +422,8 @@ inputs lose the same 0.5 ns and keep 7.26 ns after uncertainty, which their
 short logic easily meets.
 
 The unused BIST inputs are tied inactive and A_DLY is tied high. Write masks are
-all ones, since no unit writes part of a word.
+all ones, except for a ring base write into the descriptor cache, which writes
+one half of its word.
 
 Clocks, resets and modes
 ========================
@@ -981,8 +1015,9 @@ Port registers
 
 ``port_csr`` holds every read-write field of the port and queue registers, the
 sticky status bits and the port counters, each once. The queue counters
-FRAMES_TX and OCTETS_TX are kept in the descriptor cache (see Queue counters),
-and ``port_csr`` updates and reads them there. The other units take their
+FRAMES_TX and OCTETS_TX and the ring bases RING_BASE_LO and RING_BASE_HI are
+kept in the descriptor cache (see Queue counters and ring bases), and
+``port_csr`` writes and reads them there. The other units take their
 settings from its outputs and keep no copy. A value that a unit keeps for its
 own work is read from that unit and not held again in ``port_csr``.
 
@@ -1060,8 +1095,8 @@ the logic column is 1.2 to 1.8 mm long. That does not fit the 2.8 ns that the
 slice keeps after its pins, less the SRAM's early clock.
 
 From the entry register to its ``csr_ack`` the slice uses only the entry
-registers, also while a window access waits for a list copy or a queue counter
-read waits for the descriptor cache. It therefore
+registers, also while a window access waits for a list copy or an access to a
+register word of the descriptor cache waits for its port. It therefore
 needs the fields only in the cycle of ``csr_req``, and it tolerates fields
 that change before its ``csr_ack``. It must not get a new ``csr_req`` before
 that ``csr_ack``, because the new request would load the entry register of the
