@@ -10,7 +10,7 @@ module desc_prefetch
   input  logic                          port_en,
   input  logic                          flush,
   input  logic [NUM_TC-1:0]             queue_en,
-  input  logic [NUM_TC-1:0][ADDR_W-1:0] ring_base,
+  input  logic [NUM_TC-1:0][1:0]       ring_written,
   input  logic [NUM_TC-1:0][15:0]       ring_size,
   input  logic [NUM_TC-1:0][15:0]       prod_index,
   output logic [NUM_TC-1:0][15:0]       cons_index,
@@ -48,27 +48,33 @@ module desc_prefetch
   output logic [63:0]                   desc_wdata,
   input  logic [51:0]                   desc_rdata,
 
-  // queue counter words
+  // queue counter and ring base words
   input  logic                          count_req,
   input  logic                          count_we,
+  input  logic                          count_ring,
   input  logic [QW-1:0]                 count_queue,
   input  logic [63:0]                   count_wdata,
-  output logic                          count_free
+  input  logic [63:0]                   count_mask,
+  output logic                          count_free,
+  output logic [63:0]                   desc_mask
 );
 
   // Cache slots follow a sequence count per queue rather than the ring index, because a ring
   // whose size is no multiple of the slot count would otherwise reuse a slot still in use.
-  // Words 128 and up hold the queue counters.
+  // Words 128 and up hold the queue counters, and the ring bases follow them.
   localparam int SLOT_W = 5;
   localparam logic [7:0] COUNT_WORD = 8'd128;
+  localparam logic [7:0] RING_WORD = COUNT_WORD + 8'(NUM_TC);
   localparam int SLOTS = 1 << SLOT_W;
   localparam int COUNT_W = SLOT_W + 1;
   localparam int TRACK_W = QW + SLOT_W + 4;
   localparam int TRACK_DEPTH = 2;
   localparam int TRACK_CW = $clog2(TRACK_DEPTH + 1);
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     FETCH_SCAN,
+    FETCH_BASE,
+    FETCH_WAIT,
     FETCH_CALC,
     FETCH_SIZE,
     FETCH_REQUEST
@@ -121,6 +127,8 @@ module desc_prefetch
   logic [15:0]                    cons_next;
   logic                           cons_wrap;
   logic                           calc_clk;
+  logic                           ring_read;
+  logic [1:0]                     base_written;
 
   // write side
   logic                           track_empty;
@@ -181,7 +189,20 @@ module desc_prefetch
   assign fetch_sum = {1'b0, cons_index[fetch_queue]} + 17'(reserved);
   assign sel_fetch = (fetch_sum >= {1'b0, sel_size}) ? 16'(fetch_sum - {1'b0, sel_size}) : fetch_sum[15:0];
   assign sel_prod = prod_index[fetch_queue];
-  assign sel_base = ring_base[fetch_queue];
+  // Take the ring base from the cache word read for this burst, 0 for a half never written.
+  // The flags of the queue are registered while the read is under way, to keep their
+  // selection off the address adder.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base_written <= '0;
+    end else begin
+      base_written <= ring_written[fetch_queue];
+    end
+  end
+
+  assign sel_base = {base_written[1] ? desc_rdata[36:29] : 8'd0,
+                     base_written[0] ? desc_rdata[28:0] : 29'd0,
+                     3'd0};
   assign to_end = sel_size - fetch_point;
   assign ahead = {1'b0, sel_prod} - {1'b0, fetch_point};
   assign room = COUNT_W'(SLOTS) - reserved;
@@ -228,10 +249,18 @@ module desc_prefetch
       case (fetch_state)
         FETCH_SCAN: begin
           if (port_en && fetch_wanted && !track_full) begin
-            fetch_state <= FETCH_CALC;
+            fetch_state <= FETCH_BASE;
           end else begin
             fetch_queue <= fetch_queue + 1'b1;
           end
+        end
+        FETCH_BASE: begin
+          if (ring_read) begin
+            fetch_state <= FETCH_WAIT;
+          end
+        end
+        FETCH_WAIT: begin
+          fetch_state <= FETCH_CALC;
         end
         FETCH_CALC: begin
           fetch_state <= FETCH_SIZE;
@@ -438,12 +467,15 @@ module desc_prefetch
   assign ff_read = ff_pending & ~write_now & ~flush;
   assign load_read = load_pending & ~load_issued & ~done_at[load_queue] & ~write_now & ~ff_pending & ~flush;
 
-  // Give the queue counters the cycles that no descriptor access takes
-  assign count_free = ~write_now & ~ff_read & ~load_read;
+  // Read the ring base after the descriptor accesses, and give the port registers the
+  // cycles that are left
+  assign ring_read = (fetch_state == FETCH_BASE) & ~write_now & ~ff_read & ~load_read & ~flush;
+  assign count_free = ~write_now & ~ff_read & ~load_read & ~ring_read;
 
-  assign desc_en = write_now | ff_read | load_read | (count_req & count_free);
+  assign desc_en = write_now | ff_read | load_read | ring_read | (count_req & count_free);
   assign desc_we = write_now | (count_req & count_free & count_we);
   assign desc_wdata = write_now ? beat_data : count_wdata;
+  assign desc_mask = write_now ? '1 : count_mask;
 
   always_comb begin
     if (write_now) begin
@@ -452,13 +484,17 @@ module desc_prefetch
       desc_addr = 8'({ff_queue, ff_slot});
     end else if (load_read) begin
       desc_addr = 8'({load_queue, load_slot});
+    end else if (ring_read) begin
+      desc_addr = RING_WORD + 8'(fetch_queue);
+    end else if (count_ring) begin
+      desc_addr = RING_WORD + 8'(count_queue);
     end else begin
-      desc_addr = COUNT_WORD | 8'(count_queue);
+      desc_addr = COUNT_WORD + 8'(count_queue);
     end
   end
 
   // Check that the descriptors and the counter words fit the cache
-  assert property (@(posedge clk) NUM_TC * (SLOTS + 1) <= DESC_DEPTH && NUM_TC * SLOTS <= int'(COUNT_WORD))
+  assert property (@(posedge clk) NUM_TC * (SLOTS + 2) <= DESC_DEPTH && NUM_TC * SLOTS <= int'(COUNT_WORD))
     else $error("%m descriptor cache too small for the classes");
 
   // follow reads to the data

@@ -36,7 +36,7 @@ module port_csr
   output logic [NUM_TC-1:0][16:0]     idle_slope,
   output logic [NUM_TC-1:0][31:0]     hi_credit,
   output logic [NUM_TC-1:0][31:0]     lo_credit,
-  output logic [NUM_TC-1:0][39:0]     ring_base,
+  output logic [NUM_TC-1:0][1:0]      ring_written,
   output logic [NUM_TC-1:0][15:0]     ring_size,
   output logic [NUM_TC-1:0][15:0]     prod_index,
   output logic [NUM_TC-1:0][8:0]      exp_base,
@@ -82,11 +82,13 @@ module port_csr
   input  logic                        ev_hold,
   input  logic                        ev_underrun,
 
-  // queue counters in the descriptor cache
+  // queue counters and ring bases in the descriptor cache
   output logic                        count_req,
   output logic                        count_we,
+  output logic                        count_ring,
   output logic [QW-1:0]               count_queue,
   output logic [63:0]                 count_wdata,
+  output logic [63:0]                 count_mask,
   input  logic                        count_free,
   input  logic [63:0]                 count_rdata
 );
@@ -165,8 +167,14 @@ module port_csr
   cache_state_t                   cache_state;
   logic                           cache_update;
   logic                           count_read;
+  logic                           ring_access;
+  logic                           cache_access;
   logic                           count_wait;
   logic [NUM_TC-1:0]              written;
+  logic [NUM_TC-1:0]              ring_low_written;
+  logic [NUM_TC-1:0]              ring_high_written;
+  logic                           ring_high_pick;
+  logic                           field_written;
   logic                           run_valid;
   logic                           run_closed;
   logic [QW-1:0]                  run_queue;
@@ -183,6 +191,8 @@ module port_csr
   logic [31:0]                    count_half;
   logic                           update_done;
   logic                           read_done;
+  logic                           write_done;
+  logic                           cache_write;
 
   // one source of the read-back
   function automatic logic [31:0] select(input logic hit, input logic [31:0] value);
@@ -263,6 +273,8 @@ module port_csr
   assign write = access && we_q && decoded && !refused;
   assign port_write = write && !queue_hit;
   assign count_read = access && !we_q && queue_hit && (queue_reg == Q_FRAMES_TX || queue_reg == Q_OCTETS_TX);
+  assign ring_access = access && queue_hit && (queue_reg == Q_RING_BASE_LO || queue_reg == Q_RING_BASE_HI) && !refused;
+  assign cache_access = count_read || ring_access;
 
   // gather the status word
   always_comb begin
@@ -316,8 +328,6 @@ module port_csr
     read_data = '0;
     for (int q = 0; q < NUM_TC; q++) begin
       queue_pick = queue_hit && (queue_index == QW'(q));
-      read_data |= select(queue_pick && (queue_reg == Q_RING_BASE_LO), ring_base[q][31:0]);
-      read_data |= select(queue_pick && (queue_reg == Q_RING_BASE_HI), {24'd0, ring_base[q][39:32]});
       read_data |= select(queue_pick && (queue_reg == Q_RING_SIZE), {16'd0, ring_size[q]});
       read_data |= select(queue_pick && (queue_reg == Q_PROD_INDEX), {16'd0, prod_index[q]});
       read_data |= select(queue_pick && (queue_reg == Q_CONS_INDEX), {16'd0, cons_index[q]});
@@ -406,17 +416,17 @@ module port_csr
       if (req_q && window_hit) begin
         window_wait <= 1'b1;
       end
-      if (count_read) begin
+      if (cache_access) begin
         count_wait <= 1'b1;
       end else if (access) begin
         csr_ack <= 1'b1;
         csr_rdata <= (we_q || !decoded) ? 32'd0 : read_data;
         csr_err <= !decoded || refused;
       end
-      if (read_done) begin
+      if (read_done || write_done) begin
         count_wait <= 1'b0;
         csr_ack <= 1'b1;
-        csr_rdata <= count_half;
+        csr_rdata <= we_q ? 32'd0 : count_half;
         csr_err <= 1'b0;
       end
       if (window_wait && gl_ack) begin
@@ -669,15 +679,19 @@ module port_csr
   // Share the cache port. The update reads the word and writes the sum two cycles later,
   // when the word is in the read register, and reads again if the port is taken then.
   // A register read waits for the update and for a closed run, so it returns every run
-  // that ended before it.
+  // that ended before it. A ring base write goes straight to its write.
+  assign cache_write = (cache_state == CACHE_DATA) && (cache_update || we_q);
   assign update_done = (cache_state == CACHE_DATA) && cache_update && count_free;
-  assign read_done = (cache_state == CACHE_DATA) && !cache_update;
+  assign write_done = (cache_state == CACHE_DATA) && !cache_update && we_q && count_free;
+  assign read_done = (cache_state == CACHE_DATA) && !cache_update && !we_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cache_state <= CACHE_IDLE;
       cache_update <= 1'b0;
       written <= '0;
+      ring_low_written <= '0;
+      ring_high_written <= '0;
     end else begin
       case (cache_state)
         CACHE_IDLE: begin
@@ -685,7 +699,7 @@ module port_csr
             cache_state <= CACHE_READ;
             cache_update <= 1'b1;
           end else if (count_wait && !run_ended) begin
-            cache_state <= CACHE_READ;
+            cache_state <= we_q ? CACHE_DATA : CACHE_READ;
             cache_update <= 1'b0;
           end
         end
@@ -700,32 +714,66 @@ module port_csr
         default: begin
           if (cache_update && !count_free) begin
             cache_state <= CACHE_READ;
-          end else begin
+          end else if (!cache_write || count_free) begin
             cache_state <= CACHE_IDLE;
           end
           if (update_done) begin
             written[update_queue] <= 1'b1;
+          end
+          if (write_done && !ring_high_pick) begin
+            ring_low_written[queue_index] <= 1'b1;
+          end
+          if (write_done && ring_high_pick) begin
+            ring_high_written[queue_index] <= 1'b1;
           end
         end
       endcase
     end
   end
 
-  assign count_req = (cache_state == CACHE_READ) || ((cache_state == CACHE_DATA) && cache_update);
+  assign count_req = (cache_state == CACHE_READ) || cache_write;
   assign count_we = (cache_state == CACHE_DATA);
+  assign count_ring = !cache_update && (queue_reg == Q_RING_BASE_LO || queue_reg == Q_RING_BASE_HI);
   assign count_queue = cache_update ? update_queue : queue_index;
+  assign ring_high_pick = (queue_reg == Q_RING_BASE_HI);
 
   // Add the run to the word, or to 0 before the first update, since reset leaves the SRAM as it was
-  assign count_base = written[count_queue] ? count_rdata : 64'd0;
-  assign count_wdata = {count_base[63:32] + 32'(update_frame), count_base[31:0] + 32'(update_octets)};
-  assign count_half = addr_q[0] ? count_base[31:0] : count_base[63:32];
+  assign count_base = written[update_queue] ? count_rdata : 64'd0;
+
+  // Write a ring base half through the write mask, which keeps the other half
+  always_comb begin
+    count_mask = '1;
+    count_wdata = {count_base[63:32] + 32'(update_frame), count_base[31:0] + 32'(update_octets)};
+    if (!cache_update) begin
+      count_mask = ring_high_pick ? {27'd0, 8'hFF, 29'd0} : {35'd0, {29{1'b1}}};
+      count_wdata = {27'd0, wdata_q[7:0], wdata_q[31:3]};
+    end
+  end
+
+  // Read a counter or a ring base half, 0 until written
+  always_comb begin
+    case (queue_reg)
+      Q_RING_BASE_LO: field_written = ring_low_written[queue_index];
+      Q_RING_BASE_HI: field_written = ring_high_written[queue_index];
+      default: field_written = written[queue_index];
+    endcase
+    case (queue_reg)
+      Q_RING_BASE_LO: count_half = {count_rdata[28:0], 3'd0};
+      Q_RING_BASE_HI: count_half = {24'd0, count_rdata[36:29]};
+      Q_FRAMES_TX: count_half = count_rdata[63:32];
+      default: count_half = count_rdata[31:0];
+    endcase
+    if (!field_written) begin
+      count_half = '0;
+    end
+  end
+
 
   // Queue registers
 
   for (genvar q = 0; q < NUM_TC; q++) begin : g_queue
 
     logic        selected;
-    logic        ring_low_clk;
     logic        size_clk;
     logic        prod_clk;
     logic        slope_clk;
@@ -733,8 +781,6 @@ module port_csr
     logic        low_clk;
     logic        exp_clk;
     logic        pre_clk;
-    logic [28:0] ring_low;
-    logic [7:0]  ring_high;
     logic [15:0] size;
     logic [15:0] prod;
     logic [2:0]  ctrl;
@@ -746,34 +792,14 @@ module port_csr
 
     assign selected = write && queue_hit && (queue_index == QW'(q));
 
-    // load the narrow settings
+    // load the queue control
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        ring_high <= '0;
         ctrl <= '0;
       end else begin
-        if (selected && queue_reg == Q_RING_BASE_HI) begin
-          ring_high <= wdata_q[7:0];
-        end
         if (selected && queue_reg == Q_QUEUE_CTRL) begin
           ctrl <= wdata_q[2:0];
         end
-      end
-    end
-
-    // load the ring base
-    clock_gate u_ring_low_gate (
-      .clk(clk),
-      .enable(reset_open || (selected && queue_reg == Q_RING_BASE_LO)),
-      .scan_en(scan_en),
-      .gated_clk(ring_low_clk)
-    );
-
-    always_ff @(posedge ring_low_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        ring_low <= '0;
-      end else begin
-        ring_low <= wdata_q[31:3];
       end
     end
 
@@ -888,7 +914,6 @@ module port_csr
     end
 
     // drive the settings
-    assign ring_base[q] = {ring_high, ring_low, 3'd0};
     assign ring_size[q] = size;
     assign prod_index[q] = prod;
     assign queue_ctrl[q] = ctrl;
@@ -902,6 +927,7 @@ module port_csr
     assign exp_size[q] = exp_region[18:9];
     assign pre_base[q] = pre_region[8:0];
     assign pre_size[q] = pre_region[18:9];
+    assign ring_written[q] = {ring_high_written[q], ring_low_written[q]};
 
   end
 

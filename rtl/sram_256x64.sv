@@ -7,6 +7,7 @@ module sram_256x64 (
   input  logic        we,
   input  logic [7:0]  addr,
   input  logic [63:0] wdata,
+  input  logic [63:0] mask,
   output logic [63:0] rdata
 );
 
@@ -23,7 +24,7 @@ module sram_256x64 (
     .A_DIN(wdata),
     .A_DLY(1'b1),
     .A_DOUT(dout),
-    .A_BM({64{1'b1}}),
+    .A_BM(mask),
     .A_BIST_CLK(1'b0),
     .A_BIST_EN(1'b0),
     .A_BIST_MEN(1'b0),

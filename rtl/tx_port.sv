@@ -69,7 +69,7 @@ module tx_port
   logic [NUM_TC-1:0][16:0]            idle_slope;
   logic [NUM_TC-1:0][31:0]            hi_credit;
   logic [NUM_TC-1:0][31:0]            lo_credit;
-  logic [NUM_TC-1:0][ADDR_W-1:0]      ring_base;
+  logic [NUM_TC-1:0][1:0]            ring_written;
   logic [NUM_TC-1:0][15:0]            ring_size;
   logic [NUM_TC-1:0][15:0]            prod_index;
   logic [NUM_TC-1:0][8:0]             exp_base;
@@ -194,6 +194,9 @@ module tx_port
   logic [63:0]                        desc_rdata;
   logic                               count_req;
   logic                               count_we;
+  logic                               count_ring;
+  logic [63:0]                        count_mask;
+  logic [63:0]                        desc_mask;
   logic [QW-1:0]                      count_queue;
   logic [63:0]                        count_wdata;
   logic                               count_free;
@@ -258,7 +261,7 @@ module tx_port
     .idle_slope(idle_slope),
     .hi_credit(hi_credit),
     .lo_credit(lo_credit),
-    .ring_base(ring_base),
+    .ring_written(ring_written),
     .ring_size(ring_size),
     .prod_index(prod_index),
     .exp_base(exp_base),
@@ -297,8 +300,10 @@ module tx_port
     .ev_underrun(ev_underrun),
     .count_req(count_req),
     .count_we(count_we),
+    .count_ring(count_ring),
     .count_queue(count_queue),
     .count_wdata(count_wdata),
+    .count_mask(count_mask),
     .count_free(count_free),
     .count_rdata(desc_rdata)
   );
@@ -420,7 +425,7 @@ module tx_port
     .port_en(port_en),
     .flush(flush),
     .queue_en(queue_en),
-    .ring_base(ring_base),
+    .ring_written(ring_written),
     .ring_size(ring_size),
     .prod_index(prod_index),
     .cons_index(cons_index),
@@ -449,9 +454,12 @@ module tx_port
     .desc_rdata(desc_rdata[51:0]),
     .count_req(count_req),
     .count_we(count_we),
+    .count_ring(count_ring),
     .count_queue(count_queue),
     .count_wdata(count_wdata),
-    .count_free(count_free)
+    .count_mask(count_mask),
+    .count_free(count_free),
+    .desc_mask(desc_mask)
   );
 
   sram_256x64 u_desc (
@@ -462,6 +470,7 @@ module tx_port
     .we(desc_we),
     .addr(desc_addr),
     .wdata(desc_wdata),
+    .mask(desc_mask),
     .rdata(desc_rdata)
   );
 
