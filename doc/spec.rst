@@ -202,7 +202,7 @@ and an assertion in ``desc_prefetch`` fails otherwise.
 
 In flops these took 404 scan flops and 12 clock gates a slice. In the cache
 they need 12 written flags, a run counter, an update register and the sharing
-of the cache's port, about 50 flops. The SRAM is not cleared by reset, so each
+of the cache's port, about 60 flops. The SRAM is not cleared by reset, so each
 counter word and each ring base half has a written flag. Until its flag is set,
 a register read returns 0, the update adds to 0 and the prefetcher takes 0.
 
