@@ -175,9 +175,9 @@ and the write address of a burst is loaded from its tracking entry before its
 first beat can arrive, so no descriptor beat ever waits and the cache needs no
 staging FIFO. An assertion fails on a descriptor beat that finds no write
 address. The prefetcher reserves at most 32 descriptors of a queue ahead of
-CONS_INDEX. That is 20 frame times of 84 cycles for 64-byte frames, and more
-than the descriptors that the read latency of 138 cycles needs, since one
-12-beat burst brings 12 descriptors.
+CONS_INDEX. That covers 32 frame times of 84 cycles for 64-byte frames, far
+more than a read latency of 138 cycles needs, since one 12-beat burst brings
+12 descriptors.
 
 Queue counters and ring bases
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
