@@ -183,7 +183,7 @@ Queue counters and ring bases
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The cache also holds FRAMES_TX, OCTETS_TX and the ring base of every queue.
-Words 132 + NUM_TC to 255 are not used. The layout needs NUM_TC of 4 or less,
+Words 128 + 2 x NUM_TC to 255 are not used. The layout needs NUM_TC of 4 or less,
 and an assertion in ``desc_prefetch`` fails otherwise.
 
 .. list-table:: Register words of the descriptor cache
@@ -196,7 +196,7 @@ and an assertion in ``desc_prefetch`` fails otherwise.
    * - 128 + q
      - [63:32] FRAMES_TX, [31:0] OCTETS_TX
      - The counter update
-   * - 132 + q
+   * - 128 + NUM_TC + q
      - [36:29] RING_BASE_HI[7:0], [28:0] RING_BASE_LO[31:3], 0 above
      - A register write of either half, through the write mask
 
