@@ -197,7 +197,7 @@ and an assertion in ``desc_prefetch`` fails otherwise.
      - [63:32] FRAMES_TX, [31:0] OCTETS_TX
      - The counter update
    * - 128 + NUM_TC + q
-     - [36:29] RING_BASE_HI[7:0], [28:0] RING_BASE_LO[31:3], 0 above
+     - [36:29] RING_BASE_HI[7:0], [28:0] RING_BASE_LO[31:3], the rest unused
      - A register write of either half, through the write mask
 
 In flops these took 404 scan flops and 12 clock gates a slice. In the cache
