@@ -1665,6 +1665,12 @@ Sign-off checks the testbench on RTL and netlists, with coverage and mutants.
 A short four-state simulation shows that no control output is unknown after
 reset, and a scan shift simulation runs through every chain.
 
+The unit bench ``cache_words_tb`` drives ``port_csr`` and the descriptor cache
+wrapper, with descriptor traffic in bursts of up to 24 cycles that take the
+port first. It checks the counter and ring base words against a reference,
+a read that meets a waiting run and a waiting update, and a reset in the middle
+of updates. It is not one of the sign-off benches.
+
 Mutations without an effect at the pins
 ---------------------------------------
 
