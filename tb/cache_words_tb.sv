@@ -172,6 +172,7 @@ module cache_words_tb;
   longint unsigned octets_ref [NUM_TC];
   logic [31:0]     ring_low_ref [NUM_TC];
   logic [31:0]     ring_high_ref [NUM_TC];
+  logic [1:0]      ring_written_ref [NUM_TC];
 
   task automatic clear_reference();
     for (int q = 0; q < NUM_TC; q++) begin
@@ -179,6 +180,7 @@ module cache_words_tb;
       octets_ref[q] = 0;
       ring_low_ref[q] = 0;
       ring_high_ref[q] = 0;
+      ring_written_ref[q] = 2'b00;
     end
   endtask
 
@@ -229,6 +231,7 @@ module cache_words_tb;
     check(data, ring_low_ref[q], $sformatf("RING_BASE_LO of queue %0d", q));
     access(1'b0, queue_address(q, Q_RING_BASE_HI), 0, data, err);
     check(data, ring_high_ref[q], $sformatf("RING_BASE_HI of queue %0d", q));
+    check(32'(ring_written[q]), 32'(ring_written_ref[q]), $sformatf("written flags of the ring base of queue %0d", q));
   endtask
 
   task automatic check_all();
@@ -260,9 +263,11 @@ module cache_words_tb;
     if ($urandom_range(1)) begin
       access(1'b1, queue_address(q, Q_RING_BASE_LO), value, data, err);
       ring_low_ref[q] = {value[31:3], 3'd0};
+      ring_written_ref[q][0] = 1'b1;
     end else begin
       access(1'b1, queue_address(q, Q_RING_BASE_HI), value, data, err);
       ring_high_ref[q] = {24'd0, value[7:0]};
+      ring_written_ref[q][1] = 1'b1;
     end
     check({31'd0, err}, 0, "error of a ring base write");
   endtask
