@@ -69,7 +69,7 @@ module tx_port
   logic [NUM_TC-1:0][16:0]            idle_slope;
   logic [NUM_TC-1:0][31:0]            hi_credit;
   logic [NUM_TC-1:0][31:0]            lo_credit;
-  logic [NUM_TC-1:0][ADDR_W-1:0]      ring_base;
+  logic [NUM_TC-1:0][1:0]            ring_written;
   logic [NUM_TC-1:0][15:0]            ring_size;
   logic [NUM_TC-1:0][15:0]            prod_index;
   logic [NUM_TC-1:0][8:0]             exp_base;
@@ -172,7 +172,6 @@ module tx_port
   logic                               mac_busy;
   logic                               pre_active;
   logic                               ev_frame;
-  logic [QW-1:0]                      ev_frame_q;
   logic                               ev_octet;
   logic [QW-1:0]                      ev_octet_q;
   logic                               ev_fragment;
@@ -195,6 +194,14 @@ module tx_port
   logic [7:0]                         desc_addr;
   logic [63:0]                        desc_wdata;
   logic [63:0]                        desc_rdata;
+  logic                               count_req;
+  logic                               count_we;
+  logic                               count_ring;
+  logic [63:0]                        count_mask;
+  logic [63:0]                        desc_mask;
+  logic [QW-1:0]                      count_queue;
+  logic [63:0]                        count_wdata;
+  logic                               count_free;
   logic                               fbe_en;
   logic                               fbe_we;
   logic [8:0]                         fbe_addr;
@@ -256,7 +263,7 @@ module tx_port
     .idle_slope(idle_slope),
     .hi_credit(hi_credit),
     .lo_credit(lo_credit),
-    .ring_base(ring_base),
+    .ring_written(ring_written),
     .ring_size(ring_size),
     .prod_index(prod_index),
     .exp_base(exp_base),
@@ -288,12 +295,19 @@ module tx_port
     .credit(credit),
     .cons_index(cons_index),
     .ev_frame(ev_frame),
-    .ev_frame_q(ev_frame_q),
     .ev_octet(ev_octet),
     .ev_octet_q(ev_octet_q),
     .ev_fragment(ev_fragment),
     .ev_hold(ev_hold),
-    .ev_underrun(ev_underrun)
+    .ev_underrun(ev_underrun),
+    .count_req(count_req),
+    .count_we(count_we),
+    .count_ring(count_ring),
+    .count_queue(count_queue),
+    .count_wdata(count_wdata),
+    .count_mask(count_mask),
+    .count_free(count_free),
+    .count_rdata(desc_rdata)
   );
 
   // Gate control
@@ -413,7 +427,7 @@ module tx_port
     .port_en(port_en),
     .flush(flush),
     .queue_en(queue_en),
-    .ring_base(ring_base),
+    .ring_written(ring_written),
     .ring_size(ring_size),
     .prod_index(prod_index),
     .cons_index(cons_index),
@@ -439,11 +453,17 @@ module tx_port
     .desc_we(desc_we),
     .desc_addr(desc_addr),
     .desc_wdata(desc_wdata),
-    .desc_rdata(desc_rdata[51:0])
+    .desc_rdata(desc_rdata[51:0]),
+    .count_req(count_req),
+    .count_we(count_we),
+    .count_ring(count_ring),
+    .count_queue(count_queue),
+    .count_wdata(count_wdata),
+    .count_mask(count_mask),
+    .count_free(count_free),
+    .desc_mask(desc_mask)
   );
 
-  // Descriptor bits [63:52] are reserved, so the upper read bits of the
-  // cache go unused.
   sram_256x64 u_desc (
     .clk(core_clk),
     .rst_n(rst_n),
@@ -452,6 +472,7 @@ module tx_port
     .we(desc_we),
     .addr(desc_addr),
     .wdata(desc_wdata),
+    .mask(desc_mask),
     .rdata(desc_rdata)
   );
 
@@ -617,7 +638,6 @@ module tx_port
     .frame_done(frame_done),
     .frame_done_q(frame_done_q),
     .ev_frame(ev_frame),
-    .ev_frame_q(ev_frame_q),
     .ev_octet(ev_octet),
     .ev_octet_q(ev_octet_q),
     .ev_fragment(ev_fragment),
