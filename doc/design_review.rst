@@ -9,7 +9,11 @@ show. A second review of the revised plan found four more, DR-11 to DR-14. A
 third review, of the area budget for the 7 mm2 outline, found eight, DR-15 to
 DR-22. The area cut that followed was reviewed again from the requirements and
 the changed specification alone, with concrete cases at the limits, and that
-review found DR-23 to DR-34. The plan was changed as the table says, and the
+review found DR-23 to DR-34. The second area release's changes (Walker
+datapath, Region state and Queue counters in the specification) were each
+reviewed from the requirements and the changed sections alone, which found
+DR-35 to DR-52, and the second testbench found DR-53 and DR-54 in the design
+as it stood. The plan was changed as the table says, and the
 specification and the interface specification describe the design as
 changed. The staging figures of DR-3 and DR-14 were superseded by DR-16.
 
@@ -331,3 +335,58 @@ corner or threatens a target, and minor for a wrong figure.
      - Both saturation limits are stated, and nothing reads the change offset
        before the computation has written CHANGE_TIME.
      - list_swap, a first change after reset with the time near 1.7e18 ns
+   * - DR-35
+     - The interface still said that a walker steps at most once every 6 cycles after the datapath was cut to five stages, so a checker built from it would model close times a cycle late.
+     - Minor
+     - The interface gives 5 cycles.
+     - lookahead_short, lookahead_change
+   * - DR-36
+     - Stage c's depth was given as the compare and select alone, but it now starts with the walker select by its id ahead of the 37-bit sum.
+     - Minor
+     - The stage's path is stated in full.
+     - Synthesis and sign-off timing of the slice
+   * - DR-37
+     - The stage table named no register ahead of the list SRAM. Read literally, the capture register would hold the next step's entry when stage c uses it.
+     - Minor
+     - The address register and the cycle of each load are named.
+     - lookahead_short (four walkers and the tracker with different patterns)
+   * - DR-38
+     - Only a move of the reference was named as a change of a walker's registers during its step, but a walker restarted alone, the swap and GATE_EN also restart walkers. A step left in flight would give a close time too late.
+     - Moderate
+     - Every restart, of one walker or of all, drops every step in the datapath and issues none in its cycle, which the RTL does and the text now says.
+     - lookahead_change, lookahead_step
+   * - DR-39
+     - The flop counts of the walker datapath held only at four classes, and the tracker was counted as a walker.
+     - Minor
+     - The class count of each figure is given.
+     - None needed
+   * - DR-40
+     - The flush was not said to bring the fetch's counts and the MAC merge's completed count back into line. A port disabled with frames buffered could, after re-enabling, see 1,948 words written and start a frame with stale data.
+     - Serious
+     - Both units hold their counts at 0 on the same flush, which lasts while the port is disabled and idle, and the text says so.
+     - queue_regs (counters over a disable), the port disable case of the second testbench
+   * - DR-41
+     - No rule loaded the head pointer from the region base, so a burst after a region change, or queue 3's first burst after reset, could land in another queue's region.
+     - Serious
+     - The flush loads each head pointer with the base of the region that PREEMPTABLE selects, and follows every core reset.
+     - region_wrap, region_sizes and the region change case of the second testbench
+   * - DR-42
+     - One adder and one comparator cannot form the wrapped reservation address, and the release's move of the head pointer had no path.
+     - Minor
+     - The address path and the release path are both stated.
+     - region_wrap
+   * - DR-43
+     - The reset column of EXP_REGION and PRE_REGION gave 64 words a queue, the note below it 128 at four classes.
+     - Minor
+     - The column gives 512 / NUM_TC words at base (512 / NUM_TC) x q.
+     - queue_regs (reset values)
+   * - DR-44
+     - The region state spoke of three counts where four are kept, and did not say who frees the words of a frame that underran. A 1,514-octet frame in a 128-word region could otherwise hang its queue.
+     - Moderate
+     - The MAC merge's pending discard makes each scan of the queue free the frame's written words up to its end.
+     - cut_through, region_sizes and the long underrun case of the second testbench
+   * - DR-45
+     - When the reserved count advances was not stated, so two bursts of one queue could in principle get one address.
+     - Minor
+     - The reserved count takes a burst's words at the end of its grant, before the engine samples a queue again.
+     - back_to_back, region_wrap
