@@ -534,6 +534,7 @@ module tsn_tx_more_tb;
   int frame_words [PORTS][NUM_TC];
   int threshold_words [PORTS];
   longint threshold_cycle [PORTS][NUM_TC];
+  bit stall_at_threshold [PORTS];
 
   function automatic void clear_bursts();
     for (int id = 0; id < IDS; id++) begin
@@ -670,8 +671,11 @@ module tsn_tx_more_tb;
           frame_words[p][q] = 0;
         end
         frame_words[p][q]++;
-        if (frame_words[p][q] == threshold_words[p])
+        if (frame_words[p][q] == threshold_words[p]) begin
           threshold_cycle[p][q] = cycle;
+          if (stall_at_threshold[p])
+            hold_express[p] = 1'b1;
+        end
         if ((tag >> 16) & 1)
           delivered[p][q][(tag & 16'hFFFF) % SLOTS] = cycle;
       end
@@ -2671,21 +2675,25 @@ module tsn_tx_more_tb;
     expect_counters(p, "after the threshold frames");
   endtask
 
-  // A frame longer than its region starts only once CT_THRESHOLD is below the region size.
+  // A frame longer than its region with CT_THRESHOLD 1023 starts once more than 128 - 12 words are buffered.
   task automatic region_bound(input int p);
     setup_queue(p, 0, 16, 1'b0, 1'b0);
     enable_port(p, 1'b0, 1'b0, 1023);
+    underrun_ok[p] = 1'b1;
     progress($sformatf("port %0d: a longest frame in a 128-word region with CT_THRESHOLD 1023", p));
     place_frame(p, 0, LONGEST);
     commit_queue(p, 0);
-    core_cycles(5000);
-    expect_true(starts[p] == 0 && !in_packet[p], $sformatf("port %0d: a frame longer than its region started with CT_THRESHOLD 1023", p));
+    latest_start(p, 128 - 12, "a longest frame in a 128-word region");
     disable_port(p);
     reg_write(port_addr(p, R_CT_THRESHOLD), 32'd100);
     reg_write(port_addr(p, R_PORT_CTRL), 32'h1);
     port_en_ref[p] = 1'b1;
+    place_frame(p, 0, LONGEST);
+    commit_queue(p, 0);
     wait_port_idle(p, 8000, "a frame longer than its region after CT_THRESHOLD 100");
-    expect_counters(p, "after the frame longer than its region");
+    core_cycles(100);
+    reg_expect(port_addr(p, R_UNDERRUNS), underruns_rx[p], 32'hFFFF_FFFF, $sformatf("port %0d UNDERRUNS", p));
+    expect_counters(p, "after the frames longer than their region");
   endtask
 
   task automatic test_cut_through();
@@ -2748,22 +2756,54 @@ module tsn_tx_more_tb;
 
   // Test: frames longer than their region, and a change at the largest base
 
-  // A nine-word frame in an eight-word region with CT_THRESHOLD 1023 never starts.
+  // Hold the read data of a frame longer than its region once room words have arrived. The frame
+  // must wait there, since CT_THRESHOLD is above the region, and start once more words arrive.
+  task automatic latest_start(input int p, input int room, input string what);
+    longint limit;
+    threshold_words[p] = room;
+    stall_at_threshold[p] = 1'b1;
+    limit = cycle + 8000;
+    while (!hold_express[p] && cycle < limit)
+      @(posedge core_clk);
+    expect_true(hold_express[p], $sformatf("port %0d: word %0d of %s never arrived", p, room, what));
+    core_cycles(400);
+    expect_true(starts[p] == 0 && !in_packet[p],
+                $sformatf("port %0d: %s started with only %0d words buffered", p, what, room));
+    progress($sformatf("port %0d: %s waits with %0d words buffered", p, what, room));
+    stall_at_threshold[p] = 1'b0;
+    hold_express[p] = 1'b0;
+    limit = cycle + 2000;
+    while (starts[p] == 0 && !in_packet[p] && cycle < limit)
+      @(posedge core_clk);
+    expect_true(starts[p] > 0 || in_packet[p],
+                $sformatf("port %0d: %s did not start once more than %0d words were buffered", p, what, room));
+    if (starts[p] > 0 || in_packet[p])
+      expect_true(packet_start[p] > threshold_cycle[p][0] + 400,
+                  $sformatf("port %0d: %s started before its word %0d arrived", p, what, room + 1));
+    wait_port_idle(p, 8000, what);
+    progress($sformatf("port %0d: %s sent, %0d underruns so far", p, what, underruns_rx[p]));
+  endtask
+
+  // A nine-word frame in an eight-word region with CT_THRESHOLD 1023 starts after four words.
   task automatic nine_words(input int p);
     setup_queue(p, 0, 16, 1'b0, 1'b0);
     set_region(p, 0, 0, 8);
     enable_port(p, 1'b0, 1'b0, 1023);
+    underrun_ok[p] = 1'b1;
     progress($sformatf("port %0d: a nine-word frame in an eight-word region with CT_THRESHOLD 1023", p));
     place_frame(p, 0, 60, 5);
     commit_queue(p, 0);
-    core_cycles(3000);
-    expect_true(starts[p] == 0 && !in_packet[p], $sformatf("port %0d: a frame longer than its region started without cut-through", p));
+    latest_start(p, 8 - 4, "a nine-word frame in an eight-word region");
     disable_port(p);
     reg_write(port_addr(p, R_CT_THRESHOLD), 32'd4);
     reg_write(port_addr(p, R_PORT_CTRL), 32'h1);
     port_en_ref[p] = 1'b1;
-    underrun_ok[p] = 1'b1;
+    place_frame(p, 0, 60, 5);
+    commit_queue(p, 0);
     wait_port_idle(p, 4000, "the nine-word frame after CT_THRESHOLD 4");
+    core_cycles(100);
+    reg_expect(port_addr(p, R_UNDERRUNS), underruns_rx[p], 32'hFFFF_FFFF, $sformatf("port %0d UNDERRUNS", p));
+    expect_counters(p, "after the nine-word frames");
   endtask
 
   // A change at the base 2^64 - 4096 ns lies far ahead of any time, so it stays pending until
@@ -2944,6 +2984,7 @@ module tsn_tx_more_tb;
       hold_desc[p] = 1'b0;
       first_express[p] = 1'b0;
       threshold_words[p] = 0;
+      stall_at_threshold[p] = 1'b0;
       data_next[p] = port_base(p) + 64'h1_0000_0000 + 64'h1000 * longint'($urandom_range(15));
       octets_total[p] = 0;
       for (int q = 0; q < NUM_TC; q++) begin
