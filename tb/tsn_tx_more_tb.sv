@@ -2833,10 +2833,167 @@ module tsn_tx_more_tb;
     wait_port_idle(p, 30000, "frames after GATE_EN was cleared");
   endtask
 
+  // Test: walker step rate and a walker a window behind
+
+  function automatic longint guard_ns(input int length);
+    return 8 * (8 + length + 4 + 4);
+  endfunction
+
+  // Fill a span with 128 ns entries and one of 128 to 255 ns at its end, q open throughout (none for -1). Every other queue r opens
+  // alone in one entry of each r + 2, never in the first or last two entries of the span, so
+  // that its walker steps through many short windows that no frame fits.
+  function automatic void add_pattern_span(input int p, input int q, input longint span);
+    longint left;
+    longint interval;
+    logic [7:0] gates;
+    int first;
+    first = build_len[p];
+    left = span;
+    while (left > 0) begin
+      interval = left >= 2 * 128 ? 128 : left;
+      gates = 8'h00;
+      for (int r = 0; r < NUM_TC; r++)
+        if (r != q && build_len[p] - first >= 2 && left - interval >= 256 && (build_len[p] + r) % (r + 2) == 0)
+          gates[r] = 1'b1;
+      if (q >= 0)
+        gates[q] = 1'b1;
+      add_entry(p, interval, gates);
+      left -= interval;
+    end
+  endfunction
+
+  // Every queue has an admit window that its frame fits by 96 ns and a hold window 8 ns too short,
+  // each in 128 ns entries while the other queues open and close in their own patterns.
+  task automatic walker_rate(input int p);
+    int lengths [NUM_TC];
+    longint opens [NUM_TC];
+    longint cycle_time;
+    longint change;
+    longint offset;
+    int cycles;
+    int found;
+    cycles = 3;
+    for (int q = 0; q < NUM_TC; q++) begin
+      lengths[q] = 100 + 60 * q;
+      setup_queue(p, q, 16, 1'b0, 1'b0);
+    end
+    admin_states_ref[p] = 8'h00;
+    reg_write(port_addr(p, R_ADMIN_GATE_STATES), 32'h0);
+    enable_port(p, 1'b0, 1'b1);
+
+    // Build one window pair per queue.
+    build_len[p] = 0;
+    offset = 0;
+    for (int q = 0; q < NUM_TC; q++) begin
+      opens[q] = offset;
+      add_pattern_span(p, q, guard_ns(lengths[q]) + 96);
+      add_pattern_span(p, -1, 640);
+      add_pattern_span(p, q, guard_ns(lengths[q]) - 8);
+      add_pattern_span(p, -1, 640);
+      offset += 2 * guard_ns(lengths[q]) + 88 + 1280;
+    end
+    cycle_time = offset;
+    expect_true(cycle_time >= 128 * build_len[p],
+                $sformatf("port %0d: bench list of %0d entries in %0d ns is below the 128 ns average", p, build_len[p], cycle_time));
+    progress($sformatf("port %0d: four queues with their own windows, %0d entries of 128 to 255 ns in a %0d ns cycle",
+                       p, build_len[p], cycle_time));
+    for (int q = 0; q < NUM_TC; q++) begin
+      for (int f = 0; f <= cycles; f++)
+        place_frame(p, q, lengths[q]);
+      commit_queue(p, q);
+    end
+    write_admin(p, build_len[p], now_ns() + 20000, cycle_time, 0);
+    config_change(p, change);
+    wait_until_time(change + cycles * cycle_time + 1000);
+    for (int k = 0; k < cycles; k++)
+      for (int q = 0; q < NUM_TC; q++) begin
+        check_window(p, change + k * cycle_time + opens[q], guard_ns(lengths[q]) + 96, 1,
+                     $sformatf("queue %0d admit", q));
+        check_window(p, change + k * cycle_time + opens[q] + guard_ns(lengths[q]) + 96 + 640, guard_ns(lengths[q]) - 8, 0,
+                     $sformatf("queue %0d hold", q));
+      end
+    found = 0;
+    for (int i = 0; i < starts[p] && i < MAX_STARTS; i++)
+      if (start_times[p][i] < change + cycles * cycle_time)
+        found++;
+    expect_true(found == NUM_TC * cycles, $sformatf("port %0d: %0d frames in %0d cycles, expected %0d", p, found,
+                                                     cycles, NUM_TC * cycles));
+
+    // Open every gate for the frames left, then disable the port.
+    gate_en_ref[p] = 1'b0;
+    reg_write(port_addr(p, R_PORT_CTRL), 32'h1);
+    wait_port_idle(p, 8000, "the frames left after the walker windows");
+    expect_counters(p, "after the walker windows");
+    disable_port(p);
+  endtask
+
+  // Runs of 64 entries of 8 ns, the top queue opening in every other one while a 1,000-octet frame
+  // waits, so that the tracker and the walker fall behind. Each run is followed by 5 us closed and a
+  // window that admits exactly two frames, or exactly one.
+  task automatic walker_behind(input int p);
+    localparam int LENGTH = 1000;
+    longint period;
+    longint two;
+    longint one;
+    longint run;
+    longint second_half;
+    longint cycle_time;
+    longint change;
+    int cycles;
+    cycles = 2;
+    period = 8 * (8 + LENGTH + 4 + IPG_CYCLES);
+    two = period + guard_ns(LENGTH) + 160;
+    one = period + guard_ns(LENGTH) - 64;
+    run = 64 * 8;
+    second_half = run + 5000 + two + 3000;
+    cycle_time = second_half + run + 5000 + one + 3000;
+    list_count[p] = 0;
+    set_region(p, 0, 0, 240);
+    set_region(p, 1, 240, 8);
+    set_region(p, 2, 248, 8);
+    set_region(p, TOP_Q, 256, 256);
+    admin_states_ref[p] = 8'h00;
+    reg_write(port_addr(p, R_ADMIN_GATE_STATES), 32'h0);
+    enable_port(p, 1'b0, 1'b1);
+    build_len[p] = 0;
+    for (int half = 0; half < 2; half++) begin
+      for (int i = 0; i < 64; i++)
+        add_entry(p, 8, (i % 2) ? (8'($urandom()) | (8'h1 << TOP_Q)) : closed_gates(TOP_Q));
+      add_entry(p, 5000, closed_gates(TOP_Q));
+      add_entry(p, half == 0 ? two : one, 8'h1 << TOP_Q);
+      add_entry(p, 3000, closed_gates(TOP_Q));
+    end
+    progress($sformatf("port %0d: runs of 8 ns entries while a %0d-octet frame waits, windows for two and one frames", p, LENGTH));
+    stop_feed[p] = 1'b0;
+    fork
+      feed_queue(p, TOP_Q, 3, LENGTH, LENGTH, 200);
+    join_none
+    write_admin(p, build_len[p], now_ns() + 20000, cycle_time, 0);
+    config_change(p, change);
+    wait_until_time(change + cycles * cycle_time + 1000);
+    for (int k = 0; k < cycles; k++) begin
+      check_window(p, change + k * cycle_time, run + 5000, 0, "8 ns run");
+      check_window(p, change + k * cycle_time + run + 5000, two, 2, "two-frame");
+      check_window(p, change + k * cycle_time + second_half, run + 5000, 0, "second 8 ns run");
+      check_window(p, change + k * cycle_time + second_half + run + 5000, one, 1, "one-frame");
+    end
+    stop_feed[p] = 1'b1;
+    gate_en_ref[p] = 1'b0;
+    reg_write(port_addr(p, R_PORT_CTRL), 32'h1);
+    wait_port_idle(p, 20000, "the frames left after the 8 ns runs");
+    expect_counters(p, "after the 8 ns runs");
+  endtask
+
+  task automatic walker_port(input int p);
+    walker_rate(p);
+    walker_behind(p);
+  endtask
+
   task automatic test_bounds();
     fork
       nine_words(0);
       region_bound(1);
+      walker_port(2);
       largest_base(3);
     join
   endtask
