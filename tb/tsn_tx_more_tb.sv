@@ -2708,6 +2708,46 @@ module tsn_tx_more_tb;
       underrun_case(2, 1'b0, 0, LONGEST);
       underrun_case(3, 1'b1, 0, LONGEST);
     join
+    fork
+      long_underrun(0, 3);
+      long_underrun(1, 5);
+      long_underrun(2, 7);
+      long_underrun(3, 1);
+    join
+  endtask
+
+  // A 1,514-octet frame at a byte offset in a 128-word region underruns; the frames behind it on
+  // the same queue must follow intact once memory is fast again.
+  task automatic long_underrun(input int p, input int offset);
+    int earlier;
+    disable_port(p);
+    set_region(p, 0, 0, 128);
+    reg_write(port_addr(p, R_CT_THRESHOLD), 32'd64);
+    reg_write(port_addr(p, R_PORT_CTRL), {30'd0, preempt_ref[p], 1'b1});
+    port_en_ref[p] = 1'b1;
+    progress($sformatf("port %0d: a 1514-octet frame at offset %0d in a 128-word region, CT_THRESHOLD 64, memory slower than the line",
+                       p, offset));
+    underrun_ok[p] = 1'b1;
+    slow_gap[p] = 24;
+    earlier = underruns_rx[p];
+    place_frame(p, 0, 1514, offset);
+    place_frame(p, 0, 300);
+    place_frame(p, 0, 1514, 7 - offset);
+    place_frame(p, 0, 200);
+    commit_queue(p, 0);
+    while (underruns_rx[p] == earlier && cycle < 400000)
+      @(posedge core_clk);
+    expect_true(underruns_rx[p] == earlier + 1, $sformatf("port %0d: %0d underruns of the long frame, expected 1", p,
+                                                          underruns_rx[p] - earlier));
+    slow_gap[p] = 0;
+    underrun_ok[p] = 1'b0;
+    wait_port_idle(p, 20000, "the frames behind the long underrun frame");
+    core_cycles(100);
+    reg_expect(port_addr(p, R_UNDERRUNS), underruns_rx[p], 32'hFFFF_FFFF, $sformatf("port %0d UNDERRUNS", p));
+    reg_expect(queue_addr(p, 0, Q_CONS_INDEX), prod_seq[p][0] % 16, 32'hFFFF_FFFF,
+               $sformatf("port %0d CONS_INDEX past the long underrun frame", p));
+    expect_counters(p, "after the long underrun frame");
+    progress($sformatf("port %0d: three frames behind the underrun frame sent intact", p));
   endtask
 
   // Test: underrun
