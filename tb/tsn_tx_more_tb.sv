@@ -1947,6 +1947,24 @@ module tsn_tx_more_tb;
     wait_all_idle(40000, "traffic after the core reset");
     for (int p = 0; p < PORTS; p++)
       expect_counters(p, "after the traffic that followed the core reset");
+
+    // Send the first frames after a core reset on queue 3, in its reset region.
+    progress("core reset, then the first frames on queue 3, express on port 0 and preemptable on port 1");
+    core_reset_with_read(0, 3);
+    for (int p = 0; p < 2; p++) begin
+      setup_queue(p, TOP_Q, 16, p == 1, 1'b0);
+      enable_port(p, p == 1, 1'b0);
+      place_frame(p, TOP_Q, 1000, 3);
+      place_frame(p, TOP_Q, 60, 6);
+      commit_queue(p, TOP_Q);
+    end
+    wait_port_idle(0, 8000, "the first frames after a core reset");
+    wait_port_idle(1, 8000, "the first frames after a core reset");
+    for (int p = 0; p < 2; p++) begin
+      expect_true(starts[p] == 2 && start_queue[p][0] == TOP_Q, $sformatf("port %0d: %0d frames after the core reset", p, starts[p]));
+      expect_counters(p, "after the first frames on queue 3");
+    end
+    progress($sformatf("ports 0 and 1: first frames after the core reset sent on queue 3, %0d and %0d of them", starts[0], starts[1]));
     progress("a 32-bit counter wrap is out of reach: the counters are read-only with no preset");
   endtask
 
@@ -3083,12 +3101,68 @@ module tsn_tx_more_tb;
     expect_counters(p, "after the appended frames");
   endtask
 
+  // Clear PORT_EN while a frame is sent, frames are buffered and beats are in flight. While the
+  // port is disabled, move every region and flip queue 0 between express and preemptable.
+  task automatic disable_in_flight(input int p);
+    logic [31:0] data;
+    longint limit;
+    int left;
+    int bases [NUM_TC];
+    string kind;
+    bases = '{384, 0, 128, 256};
+    for (int q = 0; q < NUM_TC; q++)
+      queue_frames(p, q, 4, 200, 900);
+    limit = cycle + 20000;
+    while (!(in_packet[p] && inflight_beats[4 * p + KIND_EXP] + inflight_beats[4 * p + KIND_PRE] > 0) && cycle < limit)
+      @(posedge core_clk);
+    expect_true(cycle < limit, $sformatf("port %0d: no frame in progress with beats in flight", p));
+    reg_write(port_addr(p, R_PORT_CTRL), {29'd0, gate_en_ref[p], preempt_ref[p], 1'b0});
+    port_en_ref[p] = 1'b0;
+    no_start_after[p] = cycle + 8;
+    data = 32'h1000;
+    for (int i = 0; i < 400 && data[S_DRAINING]; i++)
+      reg_read(port_addr(p, R_PORT_STATUS), data);
+    expect_true(!data[S_DRAINING], $sformatf("port %0d: DRAINING stays 1 after PORT_EN was cleared", p));
+    left = 0;
+    for (int q = 0; q < NUM_TC; q++)
+      left += pending_frames(p, q);
+    progress($sformatf("port %0d: disabled with beats in flight, %0d frames left in the rings", p, left));
+    expect_true(left > 0, $sformatf("port %0d: every frame was sent before the port was disabled", p));
+    expect_counters(p, "after the port was disabled");
+
+    // Move the regions and flip queue 0.
+    for (int q = 0; q < NUM_TC; q++) begin
+      reg_write(queue_addr(p, q, Q_EXP_REGION), {6'd0, 10'd128, 7'd0, 9'(bases[q])});
+      reg_write(queue_addr(p, q, Q_PRE_REGION), {6'd0, 10'd128, 7'd0, 9'(bases[(q + 1) % NUM_TC])});
+    end
+    preemptable_ref[p][0] = !preemptable_ref[p][0];
+    reg_write(queue_addr(p, 0, Q_QUEUE_CTRL), {29'd0, 1'b0, preemptable_ref[p][0], 1'b1});
+    no_start_after[p] = 64'h7FFF_FFFF_FFFF_FFFF;
+    reg_write(port_addr(p, R_PORT_CTRL), {29'd0, gate_en_ref[p], preempt_ref[p], 1'b1});
+    port_en_ref[p] = 1'b1;
+    kind = preemptable_ref[p][0] ? "preemptable" : "express";
+    progress($sformatf("port %0d: enabled again with moved regions, queue 0 %s", p, kind));
+    for (int q = 0; q < NUM_TC; q++)
+      queue_frames(p, q, 3, 60, 900);
+    wait_port_idle(p, 40000, "frames after the port was enabled again");
+    expect_counters(p, "after the port was enabled again");
+    for (int q = 0; q < NUM_TC; q++)
+      reg_expect(queue_addr(p, q, Q_CONS_INDEX), prod_seq[p][q] % 16, 32'hFFFF_FFFF,
+                 $sformatf("port %0d queue %0d CONS_INDEX after the disable", p, q));
+  endtask
+
   task automatic test_back_to_back();
     fork
       back_to_back_port(0, 1'b0);
       back_to_back_port(1, 1'b1);
       back_to_back_port(2, 1'b0);
       back_to_back_port(3, 1'b1);
+    join
+    fork
+      disable_in_flight(0);
+      disable_in_flight(1);
+      disable_in_flight(2);
+      disable_in_flight(3);
     join
   endtask
 
