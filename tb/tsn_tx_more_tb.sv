@@ -525,6 +525,8 @@ module tsn_tx_more_tb;
   longint last_beat_cycle;
   int beat_run;
   int longest_beat_run [IDS];
+  int chained_bursts [IDS];
+  bit burst_ended;
   int most_inflight [IDS];
   bit hold_express [PORTS];
   bit hold_desc [PORTS];
@@ -685,6 +687,8 @@ module tsn_tx_more_tb;
     beat_count++;
     if (last_beat_id >= 0 && last_beat_id != id && beat_index[last_beat_id] != 0)
       interleave_count++;
+    if (id == last_beat_id && cycle == last_beat_cycle + 1 && beat_index[id] == 0 && burst_ended)
+      chained_bursts[id]++;
     if (id == last_beat_id && cycle == last_beat_cycle + 1)
       beat_run++;
     else
@@ -695,6 +699,7 @@ module tsn_tx_more_tb;
     last_beat_id = id;
     beat_index[id]++;
     inflight_beats[id]--;
+    burst_ended = (beat_index[id] == burst_beats[id][slot]);
     if (beat_index[id] == burst_beats[id][slot]) begin
       beat_index[id] = 0;
       burst_head[id] = (burst_head[id] + 1) % BURST_SLOTS;
@@ -3201,6 +3206,26 @@ module tsn_tx_more_tb;
       expect_true(starts[p] == 4 * 40, $sformatf("port %0d: %0d of 160 frames", p, starts[p]));
       expect_counters(p, "after the line-rate run");
     end
+
+    // Frames of 13 to 24 words take two bursts each; one queue a port, bursts returned whole.
+    progress("one queue a port, frames of two bursts each, bursts of one ID returned back to back at 16-cycle latency");
+    latency_min = 16;
+    latency_max = 16;
+    interleave = 1'b0;
+    for (int id = 0; id < IDS; id++)
+      chained_bursts[id] = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int f = 0; f < 12; f++)
+        place_frame(p, p, random_length(100, 185));
+      commit_queue(p, p);
+    end
+    wait_all_idle(20000, "frames of two bursts");
+    for (int p = 0; p < PORTS; p++) begin
+      progress($sformatf("port %0d: %0d express bursts began in the cycle after the burst before them", p,
+                         chained_bursts[4 * p + KIND_EXP]));
+      expect_true(chained_bursts[4 * p + KIND_EXP] > 0, $sformatf("port %0d: no two bursts returned back to back", p));
+      expect_counters(p, "after the frames of two bursts");
+    end
   endtask
 
   // Main sequence
@@ -3263,8 +3288,11 @@ module tsn_tx_more_tb;
         frame_words[p][q] = 0;
       end
     end
-    for (int id = 0; id < IDS; id++)
+    for (int id = 0; id < IDS; id++) begin
       most_inflight[id] = 0;
+      chained_bursts[id] = 0;
+    end
+    burst_ended = 1'b0;
     beat_count = 0;
     interleave_count = 0;
     since_core_reset = 0;
