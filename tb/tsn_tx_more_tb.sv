@@ -2944,7 +2944,7 @@ module tsn_tx_more_tb;
     reg_write(port_addr(p, R_ADMIN_GATE_STATES), 32'h0);
     enable_port(p, 1'b0, 1'b1);
 
-    // Build one window pair per queue.
+    // build one window pair per queue
     build_len[p] = 0;
     offset = 0;
     for (int q = 0; q < NUM_TC; q++) begin
@@ -3135,7 +3135,7 @@ module tsn_tx_more_tb;
     expect_true(left > 0, $sformatf("port %0d: every frame was sent before the port was disabled", p));
     expect_counters(p, "after the port was disabled");
 
-    // Move the regions and flip queue 0.
+    // move the regions and flip queue 0
     for (int q = 0; q < NUM_TC; q++) begin
       reg_write(queue_addr(p, q, Q_EXP_REGION), {6'd0, 10'd128, 7'd0, 9'(bases[q])});
       reg_write(queue_addr(p, q, Q_PRE_REGION), {6'd0, 10'd128, 7'd0, 9'(bases[(q + 1) % NUM_TC])});
