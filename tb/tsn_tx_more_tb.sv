@@ -525,6 +525,8 @@ module tsn_tx_more_tb;
   longint last_beat_cycle;
   int beat_run;
   int longest_beat_run [IDS];
+  int chained_bursts [IDS];
+  bit burst_ended;
   int most_inflight [IDS];
   bit hold_express [PORTS];
   bit hold_desc [PORTS];
@@ -534,6 +536,7 @@ module tsn_tx_more_tb;
   int frame_words [PORTS][NUM_TC];
   int threshold_words [PORTS];
   longint threshold_cycle [PORTS][NUM_TC];
+  bit stall_at_threshold [PORTS];
 
   function automatic void clear_bursts();
     for (int id = 0; id < IDS; id++) begin
@@ -670,8 +673,11 @@ module tsn_tx_more_tb;
           frame_words[p][q] = 0;
         end
         frame_words[p][q]++;
-        if (frame_words[p][q] == threshold_words[p])
+        if (frame_words[p][q] == threshold_words[p]) begin
           threshold_cycle[p][q] = cycle;
+          if (stall_at_threshold[p])
+            hold_express[p] = 1'b1;
+        end
         if ((tag >> 16) & 1)
           delivered[p][q][(tag & 16'hFFFF) % SLOTS] = cycle;
       end
@@ -681,6 +687,8 @@ module tsn_tx_more_tb;
     beat_count++;
     if (last_beat_id >= 0 && last_beat_id != id && beat_index[last_beat_id] != 0)
       interleave_count++;
+    if (id == last_beat_id && cycle == last_beat_cycle + 1 && beat_index[id] == 0 && burst_ended)
+      chained_bursts[id]++;
     if (id == last_beat_id && cycle == last_beat_cycle + 1)
       beat_run++;
     else
@@ -691,6 +699,7 @@ module tsn_tx_more_tb;
     last_beat_id = id;
     beat_index[id]++;
     inflight_beats[id]--;
+    burst_ended = (beat_index[id] == burst_beats[id][slot]);
     if (beat_index[id] == burst_beats[id][slot]) begin
       beat_index[id] = 0;
       burst_head[id] = (burst_head[id] + 1) % BURST_SLOTS;
@@ -1943,6 +1952,24 @@ module tsn_tx_more_tb;
     wait_all_idle(40000, "traffic after the core reset");
     for (int p = 0; p < PORTS; p++)
       expect_counters(p, "after the traffic that followed the core reset");
+
+    // Send the first frames after a core reset on queue 3, in its reset region.
+    progress("core reset, then the first frames on queue 3, express on port 0 and preemptable on port 1");
+    core_reset_with_read(0, 3);
+    for (int p = 0; p < 2; p++) begin
+      setup_queue(p, TOP_Q, 16, p == 1, 1'b0);
+      enable_port(p, p == 1, 1'b0);
+      place_frame(p, TOP_Q, 1000, 3);
+      place_frame(p, TOP_Q, 60, 6);
+      commit_queue(p, TOP_Q);
+    end
+    wait_port_idle(0, 8000, "the first frames after a core reset");
+    wait_port_idle(1, 8000, "the first frames after a core reset");
+    for (int p = 0; p < 2; p++) begin
+      expect_true(starts[p] == 2 && start_queue[p][0] == TOP_Q, $sformatf("port %0d: %0d frames after the core reset", p, starts[p]));
+      expect_counters(p, "after the first frames on queue 3");
+    end
+    progress($sformatf("ports 0 and 1: first frames after the core reset sent on queue 3, %0d and %0d of them", starts[0], starts[1]));
     progress("a 32-bit counter wrap is out of reach: the counters are read-only with no preset");
   endtask
 
@@ -2671,21 +2698,25 @@ module tsn_tx_more_tb;
     expect_counters(p, "after the threshold frames");
   endtask
 
-  // A frame longer than its region starts only once CT_THRESHOLD is below the region size.
+  // A frame longer than its region with CT_THRESHOLD 1023 starts once more than 128 - 12 words are buffered.
   task automatic region_bound(input int p);
     setup_queue(p, 0, 16, 1'b0, 1'b0);
     enable_port(p, 1'b0, 1'b0, 1023);
+    underrun_ok[p] = 1'b1;
     progress($sformatf("port %0d: a longest frame in a 128-word region with CT_THRESHOLD 1023", p));
     place_frame(p, 0, LONGEST);
     commit_queue(p, 0);
-    core_cycles(5000);
-    expect_true(starts[p] == 0 && !in_packet[p], $sformatf("port %0d: a frame longer than its region started with CT_THRESHOLD 1023", p));
+    latest_start(p, 128 - 12, "a longest frame in a 128-word region");
     disable_port(p);
     reg_write(port_addr(p, R_CT_THRESHOLD), 32'd100);
     reg_write(port_addr(p, R_PORT_CTRL), 32'h1);
     port_en_ref[p] = 1'b1;
+    place_frame(p, 0, LONGEST);
+    commit_queue(p, 0);
     wait_port_idle(p, 8000, "a frame longer than its region after CT_THRESHOLD 100");
-    expect_counters(p, "after the frame longer than its region");
+    core_cycles(100);
+    reg_expect(port_addr(p, R_UNDERRUNS), underruns_rx[p], 32'hFFFF_FFFF, $sformatf("port %0d UNDERRUNS", p));
+    expect_counters(p, "after the frames longer than their region");
   endtask
 
   task automatic test_cut_through();
@@ -2700,6 +2731,46 @@ module tsn_tx_more_tb;
       underrun_case(2, 1'b0, 0, LONGEST);
       underrun_case(3, 1'b1, 0, LONGEST);
     join
+    fork
+      long_underrun(0, 3);
+      long_underrun(1, 5);
+      long_underrun(2, 7);
+      long_underrun(3, 1);
+    join
+  endtask
+
+  // A 1,514-octet frame at a byte offset in a 128-word region underruns; the frames behind it on
+  // the same queue must follow intact once memory is fast again.
+  task automatic long_underrun(input int p, input int offset);
+    int earlier;
+    disable_port(p);
+    set_region(p, 0, 0, 128);
+    reg_write(port_addr(p, R_CT_THRESHOLD), 32'd64);
+    reg_write(port_addr(p, R_PORT_CTRL), {30'd0, preempt_ref[p], 1'b1});
+    port_en_ref[p] = 1'b1;
+    progress($sformatf("port %0d: a 1514-octet frame at offset %0d in a 128-word region, CT_THRESHOLD 64, memory slower than the line",
+                       p, offset));
+    underrun_ok[p] = 1'b1;
+    slow_gap[p] = 24;
+    earlier = underruns_rx[p];
+    place_frame(p, 0, 1514, offset);
+    place_frame(p, 0, 300);
+    place_frame(p, 0, 1514, 7 - offset);
+    place_frame(p, 0, 200);
+    commit_queue(p, 0);
+    while (underruns_rx[p] == earlier && cycle < 400000)
+      @(posedge core_clk);
+    expect_true(underruns_rx[p] == earlier + 1, $sformatf("port %0d: %0d underruns of the long frame, expected 1", p,
+                                                          underruns_rx[p] - earlier));
+    slow_gap[p] = 0;
+    underrun_ok[p] = 1'b0;
+    wait_port_idle(p, 20000, "the frames behind the long underrun frame");
+    core_cycles(100);
+    reg_expect(port_addr(p, R_UNDERRUNS), underruns_rx[p], 32'hFFFF_FFFF, $sformatf("port %0d UNDERRUNS", p));
+    reg_expect(queue_addr(p, 0, Q_CONS_INDEX), prod_seq[p][0] % 16, 32'hFFFF_FFFF,
+               $sformatf("port %0d CONS_INDEX past the long underrun frame", p));
+    expect_counters(p, "after the long underrun frame");
+    progress($sformatf("port %0d: three frames behind the underrun frame sent intact", p));
   endtask
 
   // Test: underrun
@@ -2748,22 +2819,54 @@ module tsn_tx_more_tb;
 
   // Test: frames longer than their region, and a change at the largest base
 
-  // A nine-word frame in an eight-word region with CT_THRESHOLD 1023 never starts.
+  // Hold the read data of a frame longer than its region once room words have arrived. The frame
+  // must wait there, since CT_THRESHOLD is above the region, and start once more words arrive.
+  task automatic latest_start(input int p, input int room, input string what);
+    longint limit;
+    threshold_words[p] = room;
+    stall_at_threshold[p] = 1'b1;
+    limit = cycle + 8000;
+    while (!hold_express[p] && cycle < limit)
+      @(posedge core_clk);
+    expect_true(hold_express[p], $sformatf("port %0d: word %0d of %s never arrived", p, room, what));
+    core_cycles(400);
+    expect_true(starts[p] == 0 && !in_packet[p],
+                $sformatf("port %0d: %s started with only %0d words buffered", p, what, room));
+    progress($sformatf("port %0d: %s waits with %0d words buffered", p, what, room));
+    stall_at_threshold[p] = 1'b0;
+    hold_express[p] = 1'b0;
+    limit = cycle + 2000;
+    while (starts[p] == 0 && !in_packet[p] && cycle < limit)
+      @(posedge core_clk);
+    expect_true(starts[p] > 0 || in_packet[p],
+                $sformatf("port %0d: %s did not start once more than %0d words were buffered", p, what, room));
+    if (starts[p] > 0 || in_packet[p])
+      expect_true(packet_start[p] > threshold_cycle[p][0] + 400,
+                  $sformatf("port %0d: %s started before its word %0d arrived", p, what, room + 1));
+    wait_port_idle(p, 8000, what);
+    progress($sformatf("port %0d: %s sent, %0d underruns so far", p, what, underruns_rx[p]));
+  endtask
+
+  // A nine-word frame in an eight-word region with CT_THRESHOLD 1023 starts after four words.
   task automatic nine_words(input int p);
     setup_queue(p, 0, 16, 1'b0, 1'b0);
     set_region(p, 0, 0, 8);
     enable_port(p, 1'b0, 1'b0, 1023);
+    underrun_ok[p] = 1'b1;
     progress($sformatf("port %0d: a nine-word frame in an eight-word region with CT_THRESHOLD 1023", p));
     place_frame(p, 0, 60, 5);
     commit_queue(p, 0);
-    core_cycles(3000);
-    expect_true(starts[p] == 0 && !in_packet[p], $sformatf("port %0d: a frame longer than its region started without cut-through", p));
+    latest_start(p, 8 - 4, "a nine-word frame in an eight-word region");
     disable_port(p);
     reg_write(port_addr(p, R_CT_THRESHOLD), 32'd4);
     reg_write(port_addr(p, R_PORT_CTRL), 32'h1);
     port_en_ref[p] = 1'b1;
-    underrun_ok[p] = 1'b1;
+    place_frame(p, 0, 60, 5);
+    commit_queue(p, 0);
     wait_port_idle(p, 4000, "the nine-word frame after CT_THRESHOLD 4");
+    core_cycles(100);
+    reg_expect(port_addr(p, R_UNDERRUNS), underruns_rx[p], 32'hFFFF_FFFF, $sformatf("port %0d UNDERRUNS", p));
+    expect_counters(p, "after the nine-word frames");
   endtask
 
   // A change at the base 2^64 - 4096 ns lies far ahead of any time, so it stays pending until
@@ -2793,10 +2896,167 @@ module tsn_tx_more_tb;
     wait_port_idle(p, 30000, "frames after GATE_EN was cleared");
   endtask
 
+  // Test: walker step rate and a walker a window behind
+
+  function automatic longint guard_ns(input int length);
+    return 8 * (8 + length + 4 + 4);
+  endfunction
+
+  // Fill a span with 128 ns entries and one of 128 to 255 ns at its end, q open throughout (none for -1). Every other queue r opens
+  // alone in one entry of each r + 2, never in the first or last two entries of the span, so
+  // that its walker steps through many short windows that no frame fits.
+  function automatic void add_pattern_span(input int p, input int q, input longint span);
+    longint left;
+    longint interval;
+    logic [7:0] gates;
+    int first;
+    first = build_len[p];
+    left = span;
+    while (left > 0) begin
+      interval = left >= 2 * 128 ? 128 : left;
+      gates = 8'h00;
+      for (int r = 0; r < NUM_TC; r++)
+        if (r != q && build_len[p] - first >= 2 && left - interval >= 256 && (build_len[p] + r) % (r + 2) == 0)
+          gates[r] = 1'b1;
+      if (q >= 0)
+        gates[q] = 1'b1;
+      add_entry(p, interval, gates);
+      left -= interval;
+    end
+  endfunction
+
+  // Every queue has an admit window that its frame fits by 96 ns and a hold window 8 ns too short,
+  // each in 128 ns entries while the other queues open and close in their own patterns.
+  task automatic walker_rate(input int p);
+    int lengths [NUM_TC];
+    longint opens [NUM_TC];
+    longint cycle_time;
+    longint change;
+    longint offset;
+    int cycles;
+    int found;
+    cycles = 3;
+    for (int q = 0; q < NUM_TC; q++) begin
+      lengths[q] = 100 + 60 * q;
+      setup_queue(p, q, 16, 1'b0, 1'b0);
+    end
+    admin_states_ref[p] = 8'h00;
+    reg_write(port_addr(p, R_ADMIN_GATE_STATES), 32'h0);
+    enable_port(p, 1'b0, 1'b1);
+
+    // build one window pair per queue
+    build_len[p] = 0;
+    offset = 0;
+    for (int q = 0; q < NUM_TC; q++) begin
+      opens[q] = offset;
+      add_pattern_span(p, q, guard_ns(lengths[q]) + 96);
+      add_pattern_span(p, -1, 640);
+      add_pattern_span(p, q, guard_ns(lengths[q]) - 8);
+      add_pattern_span(p, -1, 640);
+      offset += 2 * guard_ns(lengths[q]) + 88 + 1280;
+    end
+    cycle_time = offset;
+    expect_true(cycle_time >= 128 * build_len[p],
+                $sformatf("port %0d: bench list of %0d entries in %0d ns is below the 128 ns average", p, build_len[p], cycle_time));
+    progress($sformatf("port %0d: four queues with their own windows, %0d entries of 128 to 255 ns in a %0d ns cycle",
+                       p, build_len[p], cycle_time));
+    for (int q = 0; q < NUM_TC; q++) begin
+      for (int f = 0; f <= cycles; f++)
+        place_frame(p, q, lengths[q]);
+      commit_queue(p, q);
+    end
+    write_admin(p, build_len[p], now_ns() + 20000, cycle_time, 0);
+    config_change(p, change);
+    wait_until_time(change + cycles * cycle_time + 1000);
+    for (int k = 0; k < cycles; k++)
+      for (int q = 0; q < NUM_TC; q++) begin
+        check_window(p, change + k * cycle_time + opens[q], guard_ns(lengths[q]) + 96, 1,
+                     $sformatf("queue %0d admit", q));
+        check_window(p, change + k * cycle_time + opens[q] + guard_ns(lengths[q]) + 96 + 640, guard_ns(lengths[q]) - 8, 0,
+                     $sformatf("queue %0d hold", q));
+      end
+    found = 0;
+    for (int i = 0; i < starts[p] && i < MAX_STARTS; i++)
+      if (start_times[p][i] < change + cycles * cycle_time)
+        found++;
+    expect_true(found == NUM_TC * cycles, $sformatf("port %0d: %0d frames in %0d cycles, expected %0d", p, found,
+                                                     cycles, NUM_TC * cycles));
+
+    // Open every gate for the frames left, then disable the port.
+    gate_en_ref[p] = 1'b0;
+    reg_write(port_addr(p, R_PORT_CTRL), 32'h1);
+    wait_port_idle(p, 8000, "the frames left after the walker windows");
+    expect_counters(p, "after the walker windows");
+    disable_port(p);
+  endtask
+
+  // Runs of 64 entries of 8 ns, the top queue opening in every other one while a 1,000-octet frame
+  // waits, so that the tracker and the walker fall behind. Each run is followed by 5 us closed and a
+  // window that admits exactly two frames, or exactly one.
+  task automatic walker_behind(input int p);
+    localparam int LENGTH = 1000;
+    longint period;
+    longint two;
+    longint one;
+    longint run;
+    longint second_half;
+    longint cycle_time;
+    longint change;
+    int cycles;
+    cycles = 2;
+    period = 8 * (8 + LENGTH + 4 + IPG_CYCLES);
+    two = period + guard_ns(LENGTH) + 160;
+    one = period + guard_ns(LENGTH) - 64;
+    run = 64 * 8;
+    second_half = run + 5000 + two + 3000;
+    cycle_time = second_half + run + 5000 + one + 3000;
+    list_count[p] = 0;
+    set_region(p, 0, 0, 240);
+    set_region(p, 1, 240, 8);
+    set_region(p, 2, 248, 8);
+    set_region(p, TOP_Q, 256, 256);
+    admin_states_ref[p] = 8'h00;
+    reg_write(port_addr(p, R_ADMIN_GATE_STATES), 32'h0);
+    enable_port(p, 1'b0, 1'b1);
+    build_len[p] = 0;
+    for (int half = 0; half < 2; half++) begin
+      for (int i = 0; i < 64; i++)
+        add_entry(p, 8, (i % 2) ? (8'($urandom()) | (8'h1 << TOP_Q)) : closed_gates(TOP_Q));
+      add_entry(p, 5000, closed_gates(TOP_Q));
+      add_entry(p, half == 0 ? two : one, 8'h1 << TOP_Q);
+      add_entry(p, 3000, closed_gates(TOP_Q));
+    end
+    progress($sformatf("port %0d: runs of 8 ns entries while a %0d-octet frame waits, windows for two and one frames", p, LENGTH));
+    stop_feed[p] = 1'b0;
+    fork
+      feed_queue(p, TOP_Q, 3, LENGTH, LENGTH, 200);
+    join_none
+    write_admin(p, build_len[p], now_ns() + 20000, cycle_time, 0);
+    config_change(p, change);
+    wait_until_time(change + cycles * cycle_time + 1000);
+    for (int k = 0; k < cycles; k++) begin
+      check_window(p, change + k * cycle_time, run + 5000, 0, "8 ns run");
+      check_window(p, change + k * cycle_time + run + 5000, two, 2, "two-frame");
+      check_window(p, change + k * cycle_time + second_half, run + 5000, 0, "second 8 ns run");
+      check_window(p, change + k * cycle_time + second_half + run + 5000, one, 1, "one-frame");
+    end
+    stop_feed[p] = 1'b1;
+    gate_en_ref[p] = 1'b0;
+    reg_write(port_addr(p, R_PORT_CTRL), 32'h1);
+    wait_port_idle(p, 20000, "the frames left after the 8 ns runs");
+    expect_counters(p, "after the 8 ns runs");
+  endtask
+
+  task automatic walker_port(input int p);
+    walker_rate(p);
+    walker_behind(p);
+  endtask
+
   task automatic test_bounds();
     fork
       nine_words(0);
       region_bound(1);
+      walker_port(2);
       largest_base(3);
     join
   endtask
@@ -2846,12 +3106,68 @@ module tsn_tx_more_tb;
     expect_counters(p, "after the appended frames");
   endtask
 
+  // Clear PORT_EN while a frame is sent, frames are buffered and beats are in flight. While the
+  // port is disabled, move every region and flip queue 0 between express and preemptable.
+  task automatic disable_in_flight(input int p);
+    logic [31:0] data;
+    longint limit;
+    int left;
+    int bases [NUM_TC];
+    string kind;
+    bases = '{384, 0, 128, 256};
+    for (int q = 0; q < NUM_TC; q++)
+      queue_frames(p, q, 4, 200, 900);
+    limit = cycle + 20000;
+    while (!(in_packet[p] && inflight_beats[4 * p + KIND_EXP] + inflight_beats[4 * p + KIND_PRE] > 0) && cycle < limit)
+      @(posedge core_clk);
+    expect_true(cycle < limit, $sformatf("port %0d: no frame in progress with beats in flight", p));
+    reg_write(port_addr(p, R_PORT_CTRL), {29'd0, gate_en_ref[p], preempt_ref[p], 1'b0});
+    port_en_ref[p] = 1'b0;
+    no_start_after[p] = cycle + 8;
+    data = 32'h1000;
+    for (int i = 0; i < 400 && data[S_DRAINING]; i++)
+      reg_read(port_addr(p, R_PORT_STATUS), data);
+    expect_true(!data[S_DRAINING], $sformatf("port %0d: DRAINING stays 1 after PORT_EN was cleared", p));
+    left = 0;
+    for (int q = 0; q < NUM_TC; q++)
+      left += pending_frames(p, q);
+    progress($sformatf("port %0d: disabled with beats in flight, %0d frames left in the rings", p, left));
+    expect_true(left > 0, $sformatf("port %0d: every frame was sent before the port was disabled", p));
+    expect_counters(p, "after the port was disabled");
+
+    // move the regions and flip queue 0
+    for (int q = 0; q < NUM_TC; q++) begin
+      reg_write(queue_addr(p, q, Q_EXP_REGION), {6'd0, 10'd128, 7'd0, 9'(bases[q])});
+      reg_write(queue_addr(p, q, Q_PRE_REGION), {6'd0, 10'd128, 7'd0, 9'(bases[(q + 1) % NUM_TC])});
+    end
+    preemptable_ref[p][0] = !preemptable_ref[p][0];
+    reg_write(queue_addr(p, 0, Q_QUEUE_CTRL), {29'd0, 1'b0, preemptable_ref[p][0], 1'b1});
+    no_start_after[p] = 64'h7FFF_FFFF_FFFF_FFFF;
+    reg_write(port_addr(p, R_PORT_CTRL), {29'd0, gate_en_ref[p], preempt_ref[p], 1'b1});
+    port_en_ref[p] = 1'b1;
+    kind = preemptable_ref[p][0] ? "preemptable" : "express";
+    progress($sformatf("port %0d: enabled again with moved regions, queue 0 %s", p, kind));
+    for (int q = 0; q < NUM_TC; q++)
+      queue_frames(p, q, 3, 60, 900);
+    wait_port_idle(p, 40000, "frames after the port was enabled again");
+    expect_counters(p, "after the port was enabled again");
+    for (int q = 0; q < NUM_TC; q++)
+      reg_expect(queue_addr(p, q, Q_CONS_INDEX), prod_seq[p][q] % 16, 32'hFFFF_FFFF,
+                 $sformatf("port %0d queue %0d CONS_INDEX after the disable", p, q));
+  endtask
+
   task automatic test_back_to_back();
     fork
       back_to_back_port(0, 1'b0);
       back_to_back_port(1, 1'b1);
       back_to_back_port(2, 1'b0);
       back_to_back_port(3, 1'b1);
+    join
+    fork
+      disable_in_flight(0);
+      disable_in_flight(1);
+      disable_in_flight(2);
+      disable_in_flight(3);
     join
   endtask
 
@@ -2889,6 +3205,26 @@ module tsn_tx_more_tb;
       progress($sformatf("port %0d: %0d frames, %0.2f cycles a frame from the 17th on, %0d intervals not 84", p, starts[p], interval, bad));
       expect_true(starts[p] == 4 * 40, $sformatf("port %0d: %0d of 160 frames", p, starts[p]));
       expect_counters(p, "after the line-rate run");
+    end
+
+    // Frames of 13 to 24 words take two bursts each; one queue a port, bursts returned whole.
+    progress("one queue a port, frames of two bursts each, bursts of one ID returned back to back at 16-cycle latency");
+    latency_min = 16;
+    latency_max = 16;
+    interleave = 1'b0;
+    for (int id = 0; id < IDS; id++)
+      chained_bursts[id] = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int f = 0; f < 12; f++)
+        place_frame(p, p, random_length(100, 185));
+      commit_queue(p, p);
+    end
+    wait_all_idle(20000, "frames of two bursts");
+    for (int p = 0; p < PORTS; p++) begin
+      progress($sformatf("port %0d: %0d express bursts began in the cycle after the burst before them", p,
+                         chained_bursts[4 * p + KIND_EXP]));
+      expect_true(chained_bursts[4 * p + KIND_EXP] > 0, $sformatf("port %0d: no two bursts returned back to back", p));
+      expect_counters(p, "after the frames of two bursts");
     end
   endtask
 
@@ -2944,6 +3280,7 @@ module tsn_tx_more_tb;
       hold_desc[p] = 1'b0;
       first_express[p] = 1'b0;
       threshold_words[p] = 0;
+      stall_at_threshold[p] = 1'b0;
       data_next[p] = port_base(p) + 64'h1_0000_0000 + 64'h1000 * longint'($urandom_range(15));
       octets_total[p] = 0;
       for (int q = 0; q < NUM_TC; q++) begin
@@ -2951,8 +3288,11 @@ module tsn_tx_more_tb;
         frame_words[p][q] = 0;
       end
     end
-    for (int id = 0; id < IDS; id++)
+    for (int id = 0; id < IDS; id++) begin
       most_inflight[id] = 0;
+      chained_bursts[id] = 0;
+    end
+    burst_ended = 1'b0;
     beat_count = 0;
     interleave_count = 0;
     since_core_reset = 0;
