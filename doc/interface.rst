@@ -632,12 +632,12 @@ Queue registers
      - FRAMES_TX
      - RO
      - 0
-     - Frames completed with their FCS, wraps
+     - Frames completed with their FCS, wraps at 2^32
    * - 0x0D
      - OCTETS_TX
      - RO
      - 0
-     - Frame data octets sent, wraps
+     - Frame data octets sent, wraps at 2^32 without a carry into FRAMES_TX
 
 FRAMES_TX and OCTETS_TX are updated once per frame or fragment, a few cycles
 after its last data octet. A read that you request after a frame's FCS, or a
@@ -1252,8 +1252,13 @@ Concurrent requests
        advance, never a mix.
    * - A W1C write in the same cycle as a new sticky event
      - The event wins and the bit stays set.
-   * - A counter read while it increments
+   * - A read of FRAGMENTS_TX, HOLDS or UNDERRUNS while it increments
      - The read returns the value before that cycle's increment.
+   * - A read of FRAMES_TX or OCTETS_TX while a frame or fragment of the
+       queue ends
+     - The read returns the counts after the update of every frame or
+       fragment that ended before the slice decoded the read. One that ends
+       while the read waits may be included or not.
    * - PORT_EN cleared during a frame
      - The frame, and any preempted remainder, finish. Then the flush
        follows as described under Port disable and flush.

@@ -38,14 +38,15 @@ placed four times as ``u_port0`` to ``u_port3``. ``tsn_tx`` is the top and holds
 the logic that the ports share.
 
 The number of traffic classes per port is the package constant
-``tsn_pkg::NUM_TC``. It is planned at 8 and may be set from 4 to 8 after the
-first synthesis, to bring the total nearest 104,000 placed cells. Four classes
-take about a third off the cell count and leave the line rate unchanged, and
-this release is built with four. Every
-``tx_port`` instance is built without a parameter override, so one hardened
+``tsn_pkg::NUM_TC``. It was planned at 8, and this release is built with 4,
+which takes about a third off the cell count and leaves the line rate
+unchanged. NUM_TC must be 4 or less, because the queue counters and ring bases
+are kept in descriptor cache words 128 and up, above the 32 descriptors of
+each queue (see Queue counters and ring bases). An assertion in
+``desc_prefetch`` fails for a larger value. Every ``tx_port`` instance is built without a parameter override, so one hardened
 slice serves all four places.
 
-.. list-table:: Units and their planned size at eight classes
+.. list-table:: Units and their size as planned at eight classes, before NUM_TC was limited to 4
    :header-rows: 1
    :widths: 10 22 52 12
 
@@ -175,9 +176,9 @@ and the write address of a burst is loaded from its tracking entry before its
 first beat can arrive, so no descriptor beat ever waits and the cache needs no
 staging FIFO. An assertion fails on a descriptor beat that finds no write
 address. The prefetcher reserves at most 32 descriptors of a queue ahead of
-CONS_INDEX. That covers 32 frame times of 84 cycles for 64-byte frames, far
-more than a read latency of 138 cycles needs, since one 12-beat burst brings
-12 descriptors.
+CONS_INDEX. For 64-byte frames that covers 32 frame times of 84 cycles, or
+2,688 cycles, which is about 19 read latencies of 138 cycles, while one
+12-beat burst brings 12 descriptors.
 
 Queue counters and ring bases
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -208,21 +209,25 @@ a register read returns 0, the update adds to 0 and the prefetcher takes 0.
 
 ``port_csr`` counts the data octets of a run in an 11-bit run counter. A run is
 the data octets of one queue in consecutive cycles, which is one frame or one
-fragment, because an FCS or mCRC, the IPG and the next preamble separate any
-two runs by at least 24 cycles. The run also notes whether it ended with the
+fragment, because an FCS, mCRC or error octet, the IPG and the next preamble
+separate any two runs. The run also notes whether it ended with the
 last octet of a frame. In the first cycle without a data octet of its queue,
 the ended run moves into the update register, if that is empty. The update
 reads the queue's word, adds the run two cycles later to the word in the
 wrapper's read data register, 1 or 0 to bits [63:32] and the octets to bits
-[31:0], and writes the sum back.
+[31:0], and writes the sum back. Each 32-bit half wraps on its own, so a wrap
+of OCTETS_TX does not carry into FRAMES_TX.
 
 The prefetcher reads the ring base word of its queue for every burst. After
 the scan has chosen the queue, the read waits for the descriptor accesses,
 and the burst calculation takes the word from the wrapper's read data register
 two cycles after the read. A descriptor burst is therefore requested at least
 two cycles later than with the ring base in flops, and later still while
-descriptor beats hold the port. This delay is small against the read latency
-and does not change the frame data reads.
+descriptor beats hold the port. The prefetcher also requests no burst while
+the update register is full or an ended run waits in the run counter, so a
+burst can be delayed by one update wait after the end of a frame or fragment.
+These delays are small against the read latency. They change the order of
+requests at the AXI port but not the frame data reads.
 
 Each word is read into the wrapper's register in exactly one cycle, two cycles
 after its read, and a later read overwrites it no earlier than a cycle after
@@ -239,7 +244,8 @@ their timing.
      - Rule
    * - 1
      - Descriptor write
-     - Never waits
+     - Never waits. No burst is granted while the update register is full or
+       an ended run waits.
    * - 2
      - Frame fetch read
      - Waits for a descriptor write
@@ -258,20 +264,36 @@ their timing.
        or register write of RING_BASE_LO or RING_BASE_HI
      - Waits while the update register is full or an ended run waits
 
-An ended run waits in the run counter while the update register is full. The
-update has at least the 24 cycles between two runs and the length of the next
-run before a third run starts, and within that time the port is free for it,
-since at most 24 descriptor beats are in flight and the next burst returns no
-earlier than the read latency + 6 cycles after its grant. An assertion in
-``port_csr`` fails on a data octet of another queue, or on a second frame end,
-while the run counter holds an ended run.
+An ended run waits in the run counter while the update register is full, and
+the update must finish before a third run starts. Runs can follow closely.
+After the last data octet of an underrun frame in cycle c come the error
+octet, 12 cycles of IPG and 8 of preamble and SFD, so the next data octet can
+be sent in cycle c + 22, after 21 cycles without data, and a run can be a
+single octet long. Take a run that ends in cycle c. It moves into the update
+register in cycle c + 1, the next run can end in cycle c + 22 and the run
+after that can start in cycle c + 44. The update reads from cycle c + 3 on and
+must write by cycle c + 43, which gives it 41 cycles.
+
+The update's wait is bounded because no descriptor burst is granted while the
+update register is full or an ended run waits. Only the bursts granted before
+then write into the cache, at most 24 beats in two tracked bursts. The update
+therefore waits for at most 24 descriptor writes, plus the reads that rank
+above it, plus 3 cycles for its own read and write. This fits the 41 cycles
+when the frame fetch, head, next and ring base reads, and the restarts of the
+update whose write cycle they take, need no more than 14 cycles. With no burst
+granted the prefetcher makes at most one ring base read, and the frame fetch
+reads one descriptor for each frame whose fetch it starts.
+
+An assertion in ``port_csr`` fails on a data octet of another queue, or on a
+second frame end, while the run counter holds an ended run.
 
 A register access to one of these words is held like a window access. The
 slice reads the word when the update register is empty, no ended run waits
 and the port is free, and answers with the selected field three cycles later,
 masked by its written flag. A ring base write is written in the first free
-cycle and answered in the next. Because a read waits for the update, it
-returns every run that ended before the slice decoded it. A ring base write is
+cycle and answered in the next. A read also waits while an ended run waits in
+the run counter. Because it waits for both, it returns every run that ended
+before the slice decoded it, and may include runs that end while it waits. A ring base write is
 refused while PORT_EN or DRAINING is 1, and the prefetcher reads ring bases
 only while the port is enabled, so the two never meet on a word, and a
 prefetch after the port is enabled reads the value of the last write.
