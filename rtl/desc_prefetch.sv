@@ -56,6 +56,7 @@ module desc_prefetch
   input  logic [63:0]                   count_wdata,
   input  logic [63:0]                   count_mask,
   output logic                          count_free,
+  input  logic                          count_busy,
   output logic [63:0]                   desc_mask
 );
 
@@ -217,7 +218,7 @@ module desc_prefetch
   assign queue_limit = (avail_limit < room_limit) ? avail_limit : room_limit;
 
   assign track_full = track_count == TRACK_CW'(TRACK_DEPTH);
-  assign desc_rd_req = request & ~flush;
+  assign desc_rd_req = request & ~flush & ~count_busy;
   assign burst_size = (address_limit < queue_limit) ? address_limit : queue_limit;
   assign desc_rd_len = burst_len;
   assign desc_rd_addr = burst_addr;

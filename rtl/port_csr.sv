@@ -90,7 +90,8 @@ module port_csr
   output logic [63:0]                 count_wdata,
   output logic [63:0]                 count_mask,
   input  logic                        count_free,
-  input  logic [63:0]                 count_rdata
+  input  logic [63:0]                 count_rdata,
+  output logic                        count_busy
 );
 
 
@@ -656,6 +657,10 @@ module port_csr
   // Check that a waiting run is not overrun by another queue or a second frame end
   assert property (@(posedge clk) disable iff (!rst_n) run_valid && !run_move && octet_seen |-> run_same && !(run_frame && frame_seen))
     else $error("%m queue counter update too slow, a run was lost");
+
+  // Hold back descriptor bursts while a run waits for the update, so that the update waits
+  // for no more than the beats already in flight
+  assign count_busy = update_valid || run_closed;
 
   // hand the ended run to the update
   always_ff @(posedge clk or negedge rst_n) begin

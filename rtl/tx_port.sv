@@ -202,6 +202,7 @@ module tx_port
   logic [QW-1:0]                      count_queue;
   logic [63:0]                        count_wdata;
   logic                               count_free;
+  logic                               count_busy;
   logic                               fbe_en;
   logic                               fbe_we;
   logic [8:0]                         fbe_addr;
@@ -307,7 +308,8 @@ module tx_port
     .count_wdata(count_wdata),
     .count_mask(count_mask),
     .count_free(count_free),
-    .count_rdata(desc_rdata)
+    .count_rdata(desc_rdata),
+    .count_busy(count_busy)
   );
 
   // Gate control
@@ -461,6 +463,7 @@ module tx_port
     .count_wdata(count_wdata),
     .count_mask(count_mask),
     .count_free(count_free),
+    .count_busy(count_busy),
     .desc_mask(desc_mask)
   );
 
