@@ -177,6 +177,20 @@ reset-x-check:
 	set -o pipefail; $(call simulate_kit,$(RESET_X_FOLDER)/rtl.f,reset_x_tb,1) 2>&1 | tee $(RESET_X_FOLDER)/rtl.txt
 	grep -q '^RESET X CHECK PASS' $(RESET_X_FOLDER)/rtl.txt
 
+# Unit bench of the queue counter and ring base words in the descriptor cache
+CACHE_WORDS_FOLDER ?= $(BUILD)/cache_words
+CACHE_WORDS_FILES := rtl/tsn_pkg.sv rtl/clock_gate.sv rtl/sram_256x64.sv rtl/port_csr.sv \
+  $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  tb/clock_gate_cell.sv tb/cache_words_tb.sv
+
+.PHONY: cache-words-bench
+cache-words-bench:
+	mkdir -p $(CACHE_WORDS_FOLDER)
+	printf '%s\n' $(CACHE_WORDS_FILES) > $(CACHE_WORDS_FOLDER)/bench.f
+	set -o pipefail; $(call simulate_kit,$(CACHE_WORDS_FOLDER)/bench.f,cache_words_tb,1) 2>&1 | tee $(CACHE_WORDS_FOLDER)/bench.txt
+	test "$$(tail -n 1 $(CACHE_WORDS_FOLDER)/bench.txt)" = "BENCH PASS"
+
 # The same check on the netlists, by default the routed ones
 RESET_X_NETLISTS = $(NETLIST_tsn_tx)
 

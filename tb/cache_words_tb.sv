@@ -122,7 +122,8 @@ module cache_words_tb;
     .count_wdata(count_wdata),
     .count_mask(count_mask),
     .count_free(count_free),
-    .count_rdata(cache_rdata)
+    .count_rdata(cache_rdata),
+    .count_busy()
   );
 
   // Stand in for the descriptor traffic, which takes the port first
