@@ -43,10 +43,11 @@ which takes about a third off the cell count and leaves the line rate
 unchanged. NUM_TC must be 4 or less, because the queue counters and ring bases
 are kept in descriptor cache words 128 and up, above the 32 descriptors of
 each queue (see Queue counters and ring bases). An assertion in
-``desc_prefetch`` fails for a larger value. Every ``tx_port`` instance is built without a parameter override, so one hardened
-slice serves all four places.
+``desc_prefetch`` fails for a larger value. Every ``tx_port`` instance is
+built without a parameter override, so one hardened slice serves all four
+places.
 
-.. list-table:: Units and their size as planned at eight classes, before NUM_TC was limited to 4
+.. list-table:: Units and their size as planned at eight classes
    :header-rows: 1
    :widths: 10 22 52 12
 
@@ -108,8 +109,10 @@ slice serves all four places.
      - Synchronizers, clock gates, long-wire buffers
      - 1,500
 
-A slice is planned at 24,000 placed cells and the top at 8,000, which gives
-104,000 in all. SRAMs, clock gates, synchronizers and reset synchronizers sit
+The table gives the sizes of the plan at eight classes. The release is built
+with four, the most that the layout of the descriptor cache allows. A slice is
+planned at 24,000 placed cells and the top at 8,000, which gives 104,000 in
+all. SRAMs, clock gates, synchronizers and reset synchronizers sit
 behind the wrappers ``sram_256x48``, ``sram_256x64``, ``sram_512x64``,
 ``clock_gate``, ``sync_2ff`` and ``reset_sync``.
 
@@ -293,10 +296,11 @@ and the port is free, and answers with the selected field three cycles later,
 masked by its written flag. A ring base write is written in the first free
 cycle and answered in the next. A read also waits while an ended run waits in
 the run counter. Because it waits for both, it returns every run that ended
-before the slice decoded it, and may include runs that end while it waits. A ring base write is
-refused while PORT_EN or DRAINING is 1, and the prefetcher reads ring bases
-only while the port is enabled, so the two never meet on a word, and a
-prefetch after the port is enabled reads the value of the last write.
+before the slice decoded it, and may include runs that end while it waits. A
+ring base write is refused while PORT_EN or DRAINING is 1, and the prefetcher
+reads ring bases only while the port is enabled, so the two never meet on a
+word, and a prefetch after the port is enabled reads the value of the last
+write.
 
 A core_clk reset clears the written flags, the run counter and the update
 register. An update or a ring base write that the reset cuts is dropped, and
