@@ -1896,7 +1896,10 @@ The unit bench ``cache_words_tb`` drives ``port_csr`` and the descriptor cache
 wrapper, with descriptor traffic in bursts of up to 24 cycles that take the
 port first. It checks the counter and ring base words against a reference,
 a read that meets a waiting run and a waiting update, and a reset in the middle
-of updates. It is not one of the sign-off benches.
+of updates. In one part the bench grants 12-beat bursts as soon as in-flight
+room frees, except while ``port_csr`` holds them back, and sends runs of 1 to
+3 octets 22 cycles apart on three queues. It is not one of the sign-off
+benches, and ``make cache-words-bench`` runs it.
 
 Mutations without an effect at the pins
 ---------------------------------------

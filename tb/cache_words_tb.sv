@@ -41,6 +41,7 @@ module cache_words_tb;
   logic                     count_free;
   logic [63:0]              cache_rdata;
   logic [NUM_TC-1:0][1:0]   ring_written;
+  logic                     count_busy;
   logic                     busy = 1'b0;
   logic                     busy_we = 1'b0;
   logic [6:0]               busy_addr = '0;
@@ -123,7 +124,7 @@ module cache_words_tb;
     .count_mask(count_mask),
     .count_free(count_free),
     .count_rdata(cache_rdata),
-    .count_busy()
+    .count_busy(count_busy)
   );
 
   // Stand in for the descriptor traffic, which takes the port first
@@ -153,8 +154,38 @@ module cache_words_tb;
   int busy_pct = 40;
   bit busy_held = 1'b0;
 
+  // Grant descriptor bursts of 12 beats as soon as in-flight room frees, at most 24 beats in
+  // flight, but none while the counter update holds them back. A few single cycles stand in
+  // for the reads that rank above the update.
+  bit      burst_mode = 1'b0;
+  int      burst_latency = 10;
+  int      inflight = 0;
+  longint  beat_due [$];
+  longint  last_due = 0;
+  bit      beat_now;
+
   always @(posedge clk) begin
-    if (busy_left > 0) begin
+    beat_now = 1'b0;
+    if (burst_mode) begin
+      if (beat_due.size() != 0 && beat_due[0] <= longint'(cycle)) begin
+        void'(beat_due.pop_front());
+        inflight--;
+        beat_now = 1'b1;
+      end
+      if (!count_busy && inflight <= 12) begin
+        for (int i = 0; i < 12; i++) begin
+          last_due = (last_due > longint'(cycle + burst_latency) ? last_due : longint'(cycle + burst_latency)) + 1;
+          beat_due.push_back(last_due);
+        end
+        inflight += 12;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (burst_mode) begin
+      busy <= beat_now || ($urandom_range(99) < 8);
+    end else if (busy_left > 0) begin
       busy_left <= busy_left - 1;
       idle_left <= 8;
     end else if (idle_left > 0) begin
@@ -162,7 +193,8 @@ module cache_words_tb;
     end else if ($urandom_range(99) < busy_pct) begin
       busy_left <= $urandom_range(1, 24);
     end
-    busy <= busy_held || (busy_left > 0) || ((idle_left == 0) && ($urandom_range(99) < busy_pct / 4));
+    if (!burst_mode)
+      busy <= busy_held || (busy_left > 0) || ((idle_left == 0) && ($urandom_range(99) < busy_pct / 4));
     busy_we <= 1'($urandom_range(1));
     busy_addr <= 7'($urandom);
     busy_data <= {$urandom, $urandom};
@@ -344,6 +376,18 @@ module cache_words_tb;
       join
       check_queue(1);
     end
+
+    $display("cache words: one-octet runs 22 cycles apart under back-to-back descriptor bursts");
+    busy_pct = 0;
+    repeat (30) @(negedge clk);
+    burst_mode = 1'b1;
+    for (int r = 0; r < 200; r++) begin
+      send_run(r % (NUM_TC - 1), $urandom_range(1, 3), $urandom_range(1));
+      repeat (20) @(negedge clk);
+    end
+    burst_mode = 1'b0;
+    repeat (60) @(negedge clk);
+    check_all();
 
     $display("cache words: reset in the middle of updates");
     busy_pct = 40;
