@@ -336,57 +336,152 @@ corner or threatens a target, and minor for a wrong figure.
        before the computation has written CHANGE_TIME.
      - list_swap, a first change after reset with the time near 1.7e18 ns
    * - DR-35
-     - The interface still said that a walker steps at most once every 6 cycles after the datapath was cut to five stages, so a checker built from it would model close times a cycle late.
+     - The interface still said that a walker steps at most once every 6 cycles
+       after the datapath was cut to five stages, so a checker built from it
+       would model close times a cycle late.
      - Minor
      - The interface gives 5 cycles.
      - lookahead_short, lookahead_change
    * - DR-36
-     - Stage c's depth was given as the compare and select alone, but it now starts with the walker select by its id ahead of the 37-bit sum.
+     - Stage c's depth was given as the compare and select alone, but it now
+       starts with the walker select by its id ahead of the 37-bit sum.
      - Minor
      - The stage's path is stated in full.
      - Synthesis and sign-off timing of the slice
    * - DR-37
-     - The stage table named no register ahead of the list SRAM. Read literally, the capture register would hold the next step's entry when stage c uses it.
+     - The stage table named no register ahead of the list SRAM. Read
+       literally, the capture register would hold the next step's entry when
+       stage c uses it.
      - Minor
      - The address register and the cycle of each load are named.
      - lookahead_short (four walkers and the tracker with different patterns)
    * - DR-38
-     - Only a move of the reference was named as a change of a walker's registers during its step, but a walker restarted alone, the swap and GATE_EN also restart walkers. A step left in flight would give a close time too late.
+     - Only a move of the reference was named as a change of a walker's
+       registers during its step, but a walker restarted alone, the swap and
+       GATE_EN also restart walkers. A step left in flight would give a close
+       time too late.
      - Moderate
-     - Every restart, of one walker or of all, drops every step in the datapath and issues none in its cycle, which the RTL does and the text now says.
+     - Every restart, of one walker or of all, drops every step in the datapath
+       and issues none in its cycle, which the RTL does and the text now says.
      - lookahead_change, lookahead_step
    * - DR-39
-     - The flop counts of the walker datapath held only at four classes, and the tracker was counted as a walker.
+     - The flop counts of the walker datapath held only at four classes, and
+       the tracker was counted as a walker.
      - Minor
      - The class count of each figure is given.
      - None needed
    * - DR-40
-     - The flush was not said to bring the fetch's counts and the MAC merge's completed count back into line. A port disabled with frames buffered could, after re-enabling, see 1,948 words written and start a frame with stale data.
+     - The flush was not said to bring the fetch's counts and the MAC merge's
+       completed count back into line. A port disabled with frames buffered
+       could, after re-enabling, see 1,948 words written and start a frame with
+       stale data.
      - Serious
-     - Both units hold their counts at 0 on the same flush, which lasts while the port is disabled and idle, and the text says so.
-     - queue_regs (counters over a disable), the port disable case of the second testbench
+     - Both units hold their counts at 0 on the same flush, which lasts while
+       the port is disabled and idle, and the text says so.
+     - queue_regs (counters over a disable), the port disable case of the
+       second testbench
    * - DR-41
-     - No rule loaded the head pointer from the region base, so a burst after a region change, or queue 3's first burst after reset, could land in another queue's region.
+     - No rule loaded the head pointer from the region base, so a burst after a
+       region change, or queue 3's first burst after reset, could land in
+       another queue's region.
      - Serious
-     - The flush loads each head pointer with the base of the region that PREEMPTABLE selects, and follows every core reset.
-     - region_wrap, region_sizes and the region change case of the second testbench
+     - The flush loads each head pointer with the base of the region that
+       PREEMPTABLE selects, and follows every core reset.
+     - region_wrap, region_sizes and the region change case of the second
+       testbench
    * - DR-42
-     - One adder and one comparator cannot form the wrapped reservation address, and the release's move of the head pointer had no path.
+     - One adder and one comparator cannot form the wrapped reservation
+       address, and the release's move of the head pointer had no path.
      - Minor
      - The address path and the release path are both stated.
      - region_wrap
    * - DR-43
-     - The reset column of EXP_REGION and PRE_REGION gave 64 words a queue, the note below it 128 at four classes.
+     - The reset column of EXP_REGION and PRE_REGION gave 64 words a queue, the
+       note below it 128 at four classes.
      - Minor
      - The column gives 512 / NUM_TC words at base (512 / NUM_TC) x q.
      - queue_regs (reset values)
    * - DR-44
-     - The region state spoke of three counts where four are kept, and did not say who frees the words of a frame that underran. A 1,514-octet frame in a 128-word region could otherwise hang its queue.
+     - The region state spoke of three counts where four are kept, and did not
+       say who frees the words of a frame that underran. A 1,514-octet frame in
+       a 128-word region could otherwise hang its queue.
      - Moderate
-     - The MAC merge's pending discard makes each scan of the queue free the frame's written words up to its end.
-     - cut_through, region_sizes and the long underrun case of the second testbench
+     - The MAC merge's pending discard makes each scan of the queue free the
+       frame's written words up to its end.
+     - cut_through, region_sizes and the long underrun case of the second
+       testbench
    * - DR-45
-     - When the reserved count advances was not stated, so two bursts of one queue could in principle get one address.
+     - When the reserved count advances was not stated, so two bursts of one
+       queue could in principle get one address.
      - Minor
-     - The reserved count takes a burst's words at the end of its grant, before the engine samples a queue again.
+     - The reserved count takes a burst's words at the end of its grant, before
+       the engine samples a queue again.
      - back_to_back, region_wrap
+   * - DR-46
+     - Bursts are granted as soon as in-flight room frees, so descriptor writes
+       could hold the cache port for over 60 cycles (read latency 4, PROD_INDEX
+       raised by 32 twice). Three underrun runs on other queues then found the
+       counter update register full, and a run's octets were lost.
+     - Serious
+     - No descriptor burst is requested while the update register is full or an
+       ended run waits, which bounds the update's wait to 24 descriptor writes,
+       the higher-ranked reads and 3 cycles.
+     - cache-words-bench (closely spaced runs under back-to-back bursts),
+       counters
+   * - DR-47
+     - The update budget assumed 24 cycles between runs, but after an underrun
+       the next data octet comes 22 cycles after the last, and a run can be 1
+       octet long.
+     - Moderate
+     - The budget is derived again from 21 + 1 cycles.
+     - cut_through (back-to-back underruns), cache-words-bench
+   * - DR-48
+     - The counter and ring base words of the cache need NUM_TC of 4 or less,
+       while Levels and units still allowed 4 to 8, and the words would overlap
+       queue 4's descriptors at five classes.
+     - Moderate
+     - Levels and units states the limit and its reason, and an assertion fails
+       above it.
+     - None needed at four classes
+   * - DR-49
+     - The interface gave two outcomes for a FRAMES_TX or OCTETS_TX read that
+       meets an update.
+     - Moderate
+     - The concurrent requests table keeps the old row for FRAGMENTS_TX, HOLDS
+       and UNDERRUNS and gives the queue counters a row of their own.
+     - counters
+   * - DR-50
+     - The span of 32 cached descriptors was given as 20 frame times, where it
+       is 32 (2,688 cycles, about 19 read latencies).
+     - Minor
+     - Corrected.
+     - None needed
+   * - DR-51
+     - A register read waited only for a full update register, not for a run
+       still waiting to enter it, and could leave out a run that had ended
+       before the read.
+     - Minor
+     - The read also waits for a waiting run, which the RTL already did, and
+       the text says a read may include runs that end while it waits.
+     - cache-words-bench
+   * - DR-52
+     - The text did not say that each 32-bit half of a counter word wraps on
+       its own.
+     - Minor
+     - Stated; the sum is two 32-bit adds.
+     - cache-words-bench
+   * - DR-53
+     - A change at ADMIN_BASE 0xFFFF_FFFF_FFFF_F000 took effect at once,
+       because the change time's distance from the time reference wrapped in 30
+       bits and read as just below it.
+     - Serious
+     - The distance keeps its borrow, so the change offset saturates high and
+       the change stays pending.
+     - bounds
+   * - DR-54
+     - The interface said that a frame longer than its region never starts at a
+       CT_THRESHOLD of the region's size or more, but the fetch starts it once
+       the region is as full as its bursts can make it.
+     - Minor
+     - The interface gives the start rule that the fetch follows.
+     - bounds
