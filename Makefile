@@ -262,7 +262,7 @@ $(BUILD)/proofs/summary.txt: $(PROOF_INPUTS) design.json $(wildcard rtl/*.sv)
 # own checks run beside them; the hand-off views follow, so that their manifests name the runs.
 # Every step runs, and the target fails at the end if any failed.
 SIGNOFF_LOGS = $(BUILD)/signoff_logs
-OWN_CHECKS = check flat-timing reset-x-check reset-x-check-netlist \
+OWN_CHECKS = check flat-timing reset-x-check reset-x-check-netlist cache-words-bench \
   $(foreach level,$(LEVELS),scan-flush-$(level) clock-report-$(level) equivalence-$(level)) \
   equivalence-tx_port_b flat-timing-b scan-flush-tx_port_b scan-flush-tsn_tx_b reset-x-check-b reset-x-check-netlist-b \
   mutant-proofs mutant-proofs-b

@@ -45,6 +45,9 @@ step docs make -s docs
 # reference model tests
 step model_tests python3 -m pytest -q tests
 
+# unit bench of the descriptor cache's register words
+step cache_words_bench make -s cache-words-bench
+
 # function checks at both levels, side by side
 function_level() {
   signoff_step "${ci_logs}/function_$1.log" "signoff/$1.toml" \
