@@ -110,14 +110,44 @@ places.
      - 1,500
 
 The table gives the sizes of the plan at eight classes. The release is built
-with four, the most that the layout of the descriptor cache allows. A slice is
-planned at 24,000 placed cells and the top at 8,000, which gives 104,000 in
-all. SRAMs, clock gates, synchronizers and reset synchronizers sit
-behind the wrappers ``sram_256x48``, ``sram_256x64``, ``sram_512x64``,
-``clock_gate``, ``sync_2ff`` and ``reset_sync``.
+with four, the most that the layout of the descriptor cache allows. SRAMs,
+clock gates, synchronizers and reset synchronizers sit behind the wrappers
+``sram_256x48``, ``sram_256x64``, ``sram_512x64``, ``clock_gate``,
+``sync_2ff`` and ``reset_sync``.
 
-The cell area is estimated at 1.9 mm2 for the 104,000 cells, an average of
-18.3 um2 per placed cell. The area figures below use that average.
+The plan estimated 24,000 placed cells a slice and 8,000 at the top, 104,000
+in all, at an average of 18.3 um2 a cell. The full function at four classes
+needs about 40,000 placed cells a slice and 8,700 at the top, about 168,000
+in all (run record *Starting utilization attempts*).
+
+.. list-table:: Placed cells at four classes
+   :header-rows: 1
+
+   * - Cells
+     - Slice
+     - Top
+   * - Scan flops, clock gates, logic and ties of the scan netlist
+     - 27,830
+     - 4,152
+   * - Spare clusters
+     - 1,071
+     - 294
+   * - Added by the flow (repair, clock tree, hold and port buffers), less the gates that repair removes
+     - 10,854
+     - 4,187
+   * - Placed cells after routing, without fill
+     - 39,755
+     - 8,633
+
+Three things set the count above the estimate. The register map and the
+per-queue state hold about 5,000 flops a slice, each a 63.5 um2 scan flop,
+so the flops alone take 58% of the slice's starting area. The wide datapaths
+(64-bit time, 36-bit offsets, 32-bit counters and credits) map onto the
+kit's small two-input and AOI cells, which averages about 9 um2 a logic cell.
+The flow then adds about 10,900 cells a slice, most of them buffers of 4 to
+8 um2 for repair and the clock tree. A cell of the slice therefore averages
+16 um2, close to the estimate, but the function needs about 645,000 um2 of
+routed cells a slice against 440,000.
 
 Memories
 ========
@@ -1429,8 +1459,8 @@ default while the netlist filled the specified slice to 85% (run record *The
 specified outline with the present netlist*), and can still be built for
 comparison.
 
-With the cut netlist the starting utilization comes out above these
-figures: 75.1% in the slice against its 70%, and 66.4% flat against the
+With the netlist of release 1.1 the starting utilization comes out above
+these figures: 71.7% in the slice against its 70%, and 63.4% flat against the
 block's 62%. The floorplan check compares each with its figure within one
 point and reports the difference (run record *Closing the specified
 outline*).
@@ -1439,125 +1469,118 @@ Area budget
 -----------
 
 The budget below shares each slice's 0.520 mm2 of starting cells among its
-units, with 10,000 um2 kept in hand. Each unit's figure is its synthesized area with the hierarchy kept,
-plus 14.5 um2 for each flop, which the scan swap turns from
-``sg13g2_dfrbpq_1`` (49.0 um2) into ``sg13g2_sdfrbpq_1`` (63.5 um2). Spare
-clusters and tie cells come on top. The first column is the RTL of the first
-freeze, the last the RTL of the area cut, both at four traffic classes.
+units, with 10,000 um2 kept in hand. Each unit's figure is the area of the
+scan netlist that placement starts from, its flops as ``sg13g2_sdfrbpq_1``
+(63.5 um2) and the logic of their input cones, a gate shared by several
+cones split among them (``scripts/register_groups.py``). Spare clusters come
+from the placed slice. Release 1.0 is the RTL of the first area cut, release
+1.1 that of the three changes described under Walker datapath, Region state
+and Queue counters and ring bases, both at four traffic classes.
 
 .. list-table:: Starting cells of a slice by unit
    :header-rows: 1
-   :widths: 34 11 13 13 11 13
+   :widths: 34 13 11 13 11 13
 
    * - Unit
-     - Flops, first freeze
-     - um2, first freeze
      - Budget, um2
-     - Flops, area cut
-     - um2, area cut
+     - Flops, release 1.0
+     - um2, release 1.0
+     - Flops, release 1.1
+     - um2, release 1.1
    * - ``gate_engine``, ``gate_walkers``, ``gate_divider``
-     - 2,305
-     - 218,600
      - 135,000
      - 1,672
-     - 189,200
+     - 182,300
+     - 1,395
+     - 162,900
    * - Write staging FIFOs and burst tracking
-     - 1,755
-     - 128,300
      - 55,000
-     - 622
-     - 45,700
+     - 594
+     - 39,200
+     - 594
+     - 39,100
    * - ``port_csr``
-     - 1,371
-     - 115,100
      - 95,000
      - 1,435
-     - 118,300
+     - 119,600
+     - 1,076
+     - 91,200
    * - ``frame_fetch`` without staging
-     - 628
-     - 85,400
      - 58,000
      - 593
-     - 83,900
-   * - ``desc_prefetch`` without staging
-     - 486
-     - 54,700
+     - 81,100
+     - 502
+     - 70,600
+   * - ``desc_prefetch``
      - 42,000
-     - 437
-     - 48,700
+     - 465
+     - 50,400
+     - 447
+     - 47,000
    * - ``mac_merge``
-     - 460
-     - 52,600
      - 45,000
      - 300
-     - 39,500
+     - 38,900
+     - 301
+     - 38,400
    * - ``cbs_shaper`` and ``tx_select``
-     - 148
-     - 38,300
      - 32,000
      - 148
-     - 33,100
+     - 33,700
+     - 148
+     - 34,200
    * - ``rd_port``
-     - 138
-     - 12,300
      - 12,000
      - 135
-     - 12,000
+     - 11,700
+     - 135
+     - 11,800
    * - SRAM wrappers (read capture)
-     - 281
-     - 19,000
      - 19,000
      - 281
-     - 19,000
-   * - ``tx_port`` own logic and reset synchronizer
-     - 66
-     - 6,300
+     - 18,100
+     - 293
+     - 18,800
+   * - ``tx_port`` own logic, reset synchronizer and the cache's data path
      - 6,000
      - 66
-     - 6,000
-   * - Spare clusters and ties, about 2.2%
-     - 
-     - 25,000
+     - 11,500
+     - 66
+     - 16,000
+   * - Spare clusters
      - 11,000
      - 
+     - 18,800
      - 
+     - 16,800
    * - Total
-     - 7,638
-     - 755,600
      - 510,000
      - 5,689
-     - 595,300 and spares
+     - 605,300
+     - 4,957
+     - 546,900
 
-The cut saves 1,949 flops and about 135,000 um2 a slice, 18% of its starting
-cells. It comes from write staging sized to the in-flight limit (Frame
-buffers), 36-bit time offsets (Time offsets), octets sent from the frame
-buffer's read capture register (MAC merge) and registers held once (Port
-registers). Most of what remains is state that the register map or the
-function fixes: ``port_csr`` holds the register map's 1,300 flops and the holding
-registers of the 64-bit reads, and the
-credits, the per-queue ring state and the gate engine's 64-bit time and step
-detection keep their widths. The budget is not met by about 85,000 um2 a
-slice. The top's own logic comes to about 97,000 um2 of starting cells with
-its spares (83,500 um2 before them), inside its 0.100 mm2.
+Release 1.1 saves 732 flops and 58,400 um2 a slice, 9.6% of its starting
+cells. The walker datapath is one stage shorter and reads each walker's own
+registers, and several registers of the gate engine serve twice. Each frame
+buffer region is held as three counts and a head pointer, with the completed
+count kept once. The queue counters and the ring bases live in free words of
+the descriptor cache, which the port's own logic updates and reads (the
+slice's own row grows by that data path). The run record *Starting
+utilization attempts* gives each step and its layout.
 
-A second cut of the gate engine, its five-stage walker datapath and the
-registers that serve twice (see Walker datapath), takes the three gate units
-of the slice's scan netlist from 1,672 flops and 182,300 um2 of starting cells
-to 1,395 flops and 163,900 um2, by the register group breakdown of
-``scripts/register_groups.py``.
+The budget is still not met, by about 37,000 um2 a slice. The gate engine
+holds the most above its budget, because the guard band and the 9-cycle
+gate-open latency need each queue's two next close times and the walker
+state behind them, and the 64-bit time, its step detection and the
+operational settings that the registers read back keep their widths. The
+port registers now fit their budget. The top's own logic comes to 93,400
+um2 of starting cells with its spares, inside its 0.100 mm2.
 
-The region state described under Frame buffers takes 90 flops off the slice
-after the area cut. On the scan netlist, counted as in the slice's register
-breakdown, ``frame_fetch`` with its staging goes from 120,400 to 110,000 um2,
-``mac_merge`` from 38,800 to 38,200 um2 and the slice's starting cells from
-586,400 to 576,000 um2 before spares. The table above keeps the figures of the
-area cut.
-
-With four slices of about 0.60 mm2, the top's 0.10 mm2 and 2.14 mm2 of
-macros, the block starts at about 66% in the 5,280 x 1,320 um outline,
-against the specified 62%. The outline is kept, and the miss is listed with
-its figure. The figures that each layout gives, starting, placed and routed,
-are in the run records named in the README.
+With four slices of 546,900 um2, the top's 93,400 um2 and 2.14 mm2 of
+macros, the block starts at 63.4% in the 5,280 x 1,320 um outline, against
+the specified 62%, and a slice at 71.7% by its own figure. The outline is
+kept, and the miss is listed with its figure.
 
 The flow's own cells come on top and count only toward the routed density.
 The routed slice of commit b17da9c added 14.7% to its starting cells
