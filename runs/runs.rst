@@ -241,3 +241,73 @@ tree in place.
      - 0
      - 699,330 (unchanged)
      - ``stepping_b.rst``
+   * - area attempt 1, five-stage walker datapath (48c0143)
+     - tx_port
+     - detailed route, stopped on setup
+     - -0.40
+     - -2.44
+     - +0.04
+     - 2,500 tracks on 2,075 edges, none short of tracks
+     - 0
+     - 685,205
+     - ``utilization_attempts.rst``
+   * - area attempt 2, region state held once (f47ec3b)
+     - tx_port
+     - detailed route
+     - +0.31
+     - 0.000
+     - +0.04
+     - 332 tracks on 300 edges, none short of tracks
+     - 0
+     - 683,621
+     - ``utilization_attempts.rst``
+   * - area attempt 2, region state held once (f47ec3b)
+     - tsn_tx
+     - detailed route
+     - +1.23
+     - 0.000
+     - +0.11
+     - 654 tracks on 470 edges, none short of tracks
+     - 0
+     - 124,892 (top cells only)
+     - ``utilization_attempts.rst``
+   * - area attempt 3, counters and ring bases in the cache (0edff6b)
+     - tx_port
+     - detailed route
+     - +0.30
+     - 0.000
+     - +0.02
+     - 248 tracks on 237 edges, none short of tracks
+     - 0
+     - 639,525
+     - ``utilization_attempts.rst``
+   * - area attempt 3, counters and ring bases in the cache (0edff6b)
+     - tsn_tx
+     - detailed route
+     - +1.49
+     - 0.000
+     - +0.11
+     - 625 tracks on 513 edges, none short of tracks
+     - 0
+     - 130,671 (top cells only)
+     - ``utilization_attempts.rst``
+   * - release 1.1 RTL freeze, burst hold during counter updates (306c9a4)
+     - tx_port
+     - detailed route
+     - +0.35
+     - 0.000
+     - +0.03
+     - 114 tracks on 112 edges, none short of tracks
+     - 0
+     - 644,767
+     - ``utilization_attempts.rst``
+   * - release 1.1 RTL freeze, burst hold during counter updates (306c9a4)
+     - tsn_tx
+     - detailed route
+     - +0.51
+     - 0.000
+     - +0.07
+     - 687 tracks on 542 edges, none short of tracks
+     - 0
+     - 127,353 (top cells only)
+     - ``utilization_attempts.rst``

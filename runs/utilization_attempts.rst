@@ -350,3 +350,10 @@ read back, and per-queue lookahead state that the guard band and the 9-cycle
 gate-open latency need (two close times for each queue, so that a window
 that reopens is known when it opens). The frame fetch with its staging keeps
 the 4-word FIFOs that the in-flight limit needs (section Staging depth).
+
+The RTL freeze of release 1.1, commit 306c9a4, is attempt 3 with the hold of
+descriptor bursts during a counter update (design review DR-46). Its flow at
+six threads gave the same starting utilization, 71.7% in the slice and 63.4%
+flat, with the slice routed at +0.35 ns setup and +0.03 ns hold, the top at
++0.51 ns and +0.07 ns, and no router violations at either level. Placed, a
+slice holds 39,755 cells and the top 8,633, 167,653 in all.
