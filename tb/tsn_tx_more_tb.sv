@@ -2124,6 +2124,54 @@ module tsn_tx_more_tb;
     queue_frames(0, 1, 3, 60, 200);
     wait_port_idle(0, 4000, "frames after the port was enabled again");
     expect_counters(0, "after the port was enabled again");
+
+    ring_base_high_after_reset(2);
+  endtask
+
+  // A ring base half not written since the core reset reads and acts as 0, although the
+  // descriptor cache that holds the base keeps its contents through the reset.
+  task automatic ring_base_high_after_reset(input int p);
+    longint base;
+    progress($sformatf("port %0d: RING_BASE_HI written before a core reset, rings below 4 GB after it", p));
+    wait_all_idle(20000, "traffic before the core reset");
+    reg_write(port_addr(p, R_PORT_CTRL), 32'h0);
+    port_en_ref[p] = 1'b0;
+    for (int q = 0; q < 2; q++) begin
+      reg_write(queue_addr(p, q, Q_RING_BASE_LO), 32'h0000_0400 << q);
+      reg_write(queue_addr(p, q, Q_RING_BASE_HI), 32'h0000_005A + q);
+    end
+
+    // reset the core alone
+    #(3.1);
+    core_rst_n = 1'b0;
+    #(128.0);
+    core_rst_n = 1'b1;
+    clear_bench_state();
+    core_cycles(8);
+
+    // set up queues 0 and 1 with RING_BASE_LO only
+    for (int q = 0; q < 2; q++) begin
+      base = 64'h4000_0000 + (longint'(p) << 24) + longint'(q) * 64'h10_0000 + 64'h8 * longint'($urandom_range(64));
+      ring_base_ref[p][q] = base;
+      ring_size_ref[p][q] = 8;
+      queue_en_ref[p][q] = 1'b1;
+      for (int i = 0; i < 8; i++) begin
+        memory.words[(base >>> 3) + i] = 64'd0;
+        memory.tags[(base >>> 3) + i] = make_tag(TAG_DESC, p, q, 1'b0, 0);
+      end
+      reg_write(queue_addr(p, q, Q_RING_BASE_LO), base[31:0]);
+      reg_write(queue_addr(p, q, Q_RING_SIZE), 8);
+      reg_write(queue_addr(p, q, Q_QUEUE_CTRL), 32'h1);
+      reg_expect(queue_addr(p, q, Q_RING_BASE_HI), 32'h0, 32'hFFFF_FFFF,
+                 $sformatf("port %0d queue %0d RING_BASE_HI after a core reset", p, q));
+    end
+
+    // send from both rings
+    enable_port(p, 1'b0, 1'b0);
+    for (int q = 0; q < 2; q++)
+      queue_frames(p, q, 4, 60, 300);
+    wait_port_idle(p, 8000, "frames from rings below 4 GB after a core reset");
+    expect_counters(p, "after the rings below 4 GB");
   endtask
 
   // Gate lists for the lookahead
