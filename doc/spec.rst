@@ -1967,3 +1967,7 @@ the reasons given.
   time, so it saturates only in the cycle in which a further time step is
   detected, and the restart that this step starts writes the start again
   before any walker walks from it.
+* The slice's descriptor prefetcher loading ``ff_queue`` during a flush as
+  well (slice draw 31, proved on ``desc_prefetch``). The flush clears
+  ``ff_pending``, and the queue is read only with a returned descriptor, so the
+  proof compares ``ff_desc_q`` only while ``ff_desc_valid`` is 1.
