@@ -1929,15 +1929,15 @@ Mutations without an effect at the pins
 
 A few single-bit changes to the RTL alter internal state but no output in any
 cycle, so no run of the testbench can catch them. Each is listed here with the
-reason. Sign-off replaces such a mutant when its own proof shows that the
-change reaches no output, but that proof runs on the whole top under a fixed
-time limit and left all five of the top's survivors undecided. The project's
-mutation proofs (``make mutant-proofs``, cases in ``proofs/cases.txt``) prove
-two of them at the unit that they change, from a reset and with every input of
-that unit free, and show with each unit a change that matters (a mutant that
-the testbench catches, or for ``frame_fetch`` a read of the queue input
-without a valid descriptor) failing the same proof. The other three rest on
-the reasons given.
+reason and the number that the top's draw gives it. Sign-off replaces such a
+mutant when its own proof shows that the change reaches no output, but that
+proof runs on the whole top under a fixed time limit and did not decide these.
+The project's mutation proofs (``make mutant-proofs``, cases in
+``proofs/cases.txt``) prove one of them at the units that it touches, from a
+reset and with every input of the unit free, and show with each unit a change
+that matters (a mutant that the testbench catches, or for ``frame_fetch`` a
+read of the queue input without a valid descriptor) failing the same proof.
+The others rest on the reasons given.
 
 * The read data capture of a frame buffer enabled in every cycle instead of
   after each read (draw 17, not proved). The macro output changes only on a
@@ -1950,20 +1950,17 @@ the reasons given.
   After a reset a slice starts nothing by itself and its GMII outputs idle at
   0 as in reset, and every register access and read reaches it through the
   top, which has left reset by then.
-* A queue walker's ``second_forever`` flag cleared at a cycle start that does
-  not complete a wrap (draw 29, proved on ``gate_walkers``). That step is
-  taken only while the walker is not parked, and the flag is only ever 1
-  while the walker is parked.
-* The descriptor prefetcher's ``ff_queue`` register without a reset (draw 31,
+* The descriptor prefetcher's ``ff_queue`` register without a reset (draw 32,
   proved in two parts). It is loaded in the cycle in which ``ff_pending`` is
   set, and read only while ``ff_pending`` is 1 or with a returned descriptor.
   The proof shows that ``desc_prefetch`` changes no output, ``ff_desc_q``
   compared only while ``ff_desc_valid`` is 1, and that ``frame_fetch``, the
   only reader of ``ff_desc_q`` in ``tx_port``, gives the same outputs whatever
   ``ff_desc_q`` holds while ``ff_desc_valid`` is 0.
-* The top bit of the saturated value inverted where a restart converts the
-  current entry's start into an offset (draw 32, not proved: the proof of
-  ``gate_engine`` had no answer). The start lies less than 2^33 ns before the
-  time, so it saturates only in the cycle in which a further time step is
-  detected, and the restart that this step starts writes the start again
-  before any walker walks from it.
+
+One survivor does change the outputs, but only in an order that the AXI rules
+leave free (draw 107). It alters the slice's record of the kind that it
+granted last, so that the slice offers its descriptor, express and
+preemptable requests in another order. The AXI rules fix only that the slices
+are served round-robin and that each ID keeps its own order and in-flight
+limit, and both still hold.
