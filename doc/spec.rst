@@ -1933,7 +1933,7 @@ reason and the number that the top's draw gives it. Sign-off replaces such a
 mutant when its own proof shows that the change reaches no output, but that
 proof runs on the whole top under a fixed time limit and did not decide these.
 The project's mutation proofs (``make mutant-proofs``, cases in
-``proofs/cases.txt``) prove two of them at the units that it touches, from a
+``proofs/cases.txt``) prove two of them at the units that each touches, from a
 reset and with every input of the unit free, and show with each unit a change
 that matters (a mutant that the testbench catches, or for ``frame_fetch`` a
 read of the queue input without a valid descriptor) failing the same proof.
