@@ -218,7 +218,7 @@ response channels. It issues requests by these rules.
 * ``axi_arvalid`` stays high with all address fields unchanged until
   ``axi_arready`` is sampled high. The slices are served round-robin, one
   request per cycle at most. The order in which a slice offers the requests
-  of its three kinds is not specified, and every kind is served in time.
+  of its three kinds is not specified, and no kind is held back for good.
 * At most 24 beats are in flight for each ID, so at most 72 for a slice and 288
   for the block. They belong to at most three bursts of each ID. The block
   waits for as long as ``axi_arready`` is low.
