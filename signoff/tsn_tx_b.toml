@@ -90,6 +90,17 @@ defines = ["STEPPING_B"]
 plusargs = ["+test=long_time +seed=12"]
 timescale = "1ns/1ps"
 
+# counters, ring registers, lookahead, frame buffer regions and line rate, on stepping B's sources
+[[extra_bench]]
+top = "tsn_tx_more_tb"
+files = ["build/stepb/src/tb/tsn_tx_more_tb.sv"]
+defines = ["STEPPING_B"]
+plusargs = ["+test=counters +seed=21", "+test=queue_regs +seed=22", "+test=lookahead_short +seed=23",
+            "+test=lookahead_change +seed=24", "+test=lookahead_step +seed=25", "+test=lookahead_limits +seed=26",
+            "+test=region_sizes +seed=27", "+test=region_wrap +seed=28", "+test=cut_through +seed=29",
+            "+test=bounds +seed=30", "+test=back_to_back +seed=31", "+test=line_rate +seed=32"]
+timescale = "1ns/1ps"
+
 # crossings
 [[crossing]]
 scheme = "reset"
