@@ -1933,7 +1933,7 @@ reason and the number that the top's draw gives it. Sign-off replaces such a
 mutant when its own proof shows that the change reaches no output, but that
 proof runs on the whole top under a fixed time limit and did not decide these.
 The project's mutation proofs (``make mutant-proofs``, cases in
-``proofs/cases.txt``) prove two of them at the units that each touches, from a
+``proofs/cases.txt``) prove three of them at the units that each touches, from a
 reset and with every input of the unit free, and show with each unit a change
 that matters (a mutant that the testbench catches, or for ``frame_fetch`` a
 read of the queue input without a valid descriptor) failing the same proof.
@@ -1957,6 +1957,10 @@ The others rest on the reasons given.
   compared only while ``ff_desc_valid`` is 1, and that ``frame_fetch``, the
   only reader of ``ff_desc_q`` in ``tx_port``, gives the same outputs whatever
   ``ff_desc_q`` holds while ``ff_desc_valid`` is 0.
+* A queue walker's ``second_forever`` flag cleared at a cycle start that does
+  not complete a wrap (draw 29 of stepping B's top, proved on
+  ``gate_walkers``, case ``b29``). That step is taken only while the walker
+  is not parked, and the flag is only ever 1 while the walker is parked.
 * The slice's descriptor prefetcher loading ``ff_queue`` during a flush as
   well (slice draw 31, proved on ``desc_prefetch``). The flush clears
   ``ff_pending``, and the queue is read only with a returned descriptor, so the

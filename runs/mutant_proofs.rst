@@ -102,3 +102,51 @@ What was not proved
 With 29 and 31 proved, 25 of the other 28 mutants of the draw are caught
 (89.3%), and three survivors remain, each with its reason in the
 specification.
+
+The draw of release 1.1
+-----------------------
+
+The RTL changes of release 1.1 moved the draw. ``signoff run --only
+mutants`` on commit 306c9a4 (the RTL freeze, with the second testbench as an
+extra bench of the top) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All (bar 26 of 30)
+     - Control (bar 14 of 20)
+     - Survivors
+   * - ``tx_port``
+     - 26 caught (3 by a hang), 2 proved
+     - 19 caught, 1 proved
+     - 4, 6, 29, 31; control 108
+   * - ``tsn_tx``
+     - 26 caught, 3 set aside
+     - 18 caught, 1 set aside
+     - 6, 17, 18, 32; control 99, 107
+   * - ``tsn_tx_b`` (without the second testbench)
+     - 26 caught, 2 set aside
+     - 18 caught, 1 set aside
+     - 6, 17, 18, 29; control 99, 107
+
+Both tops now pass the bar, 86.7% by the locked testbench alone, which is
+what a release counts, so the pending rows of the tops' mutants are gone.
+Each survivor is answered as follows.
+
+* Slice 6 (a ring base half taken as written since reset): caught by a new
+  check of the run ``queue_regs`` of the second testbench, which sets a ring
+  up after a core reset without writing RING_BASE_HI. It fails on the mutant
+  (92 errors, the first a descriptor read at 0x5A_4200_01B0) and passes on the
+  RTL.
+* Slice 31 and top 32 (``ff_queue`` loaded during a flush, or never reset):
+  proved without an effect, cases ``slice31``, ``top32`` and ``use32``, with
+  the controls ``control26`` and ``control_use31`` failing.
+* Top 17 and 18: the reasons of release 1.0 hold for the same mutants
+  (specification, section Verification).
+* Top 107 (the order in which a slice offers its three kinds of request): it
+  changes the outputs only in an order that the interface leaves free, which
+  the interface now says.
+* Stepping B's top 29 (``second_forever`` cleared at a cycle start): the same
+  mutant as release 1.0's survivor 29, proved again by case ``b29`` (7 s),
+  beside ``control30``. Stepping A's draw sets aside its own number 29.
