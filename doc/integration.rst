@@ -452,19 +452,13 @@ Open items
 These items were open when this document was written. ``signoff/pending``
 holds each miss with its figure, and the README gives the sign-off state.
 
-* The mutants of the top's draw stand at 25 of 30 caught against 85%. The
-  five left change no output of the block in any cycle (specification,
-  section Verification, Mutations without an effect at the pins). The
-  sign-off's proof leaves them undecided at the top's size, so the item is
-  listed as a fault of the command; the project's mutation proofs prove two
-  of them equivalent, which gives 25 of 28 (run record *Proofs of the top's
-  mutation survivors*).
-* The starting utilization is 66.8% flat against the specified 62%, and 75.6%
-  in the slice against its 70%. The outline is kept.
-* The block has 174,099 placed cells after routing, against the planned
-  104,000 (README, Targets and results). Its outline is the specified one.
+* The starting utilization is 63.4% flat against the specified 62%, and
+  71.7% in the slice against its 70%, after three design changes of release
+  1.1 (run record *Starting utilization attempts*). The outline is kept.
+* The block has 167,653 placed cells after routing, which is what the full
+  function needs at four classes (specification, Levels and units), against
+  the requirements' estimate of about 104,000.
 * The whole sign-off runs of both steppings from one clean checkout are
   recorded in the run record of the release. Stepping B's front-end XOR
   against stepping A is empty at both levels (run record *Front-end XOR of the
   steppings*).
-* The constraints need the sign-off's helper, as the section Views explains.
