@@ -1961,6 +1961,26 @@ The others rest on the reasons given.
   well (slice draw 31, proved on ``desc_prefetch``). The flush clears
   ``ff_pending``, and the queue is read only with a returned descriptor, so the
   proof compares ``ff_desc_q`` only while ``ff_desc_valid`` is 1.
+* The upper two bits of a gate walker's close offset (``close_top_q``, queue 3)
+  without a reset (slice draw 4, not proved). The register keeps its value
+  through a core reset until the walkers' next initialization writes the whole
+  offset. Nothing reads it before that. After the reset ``GATE_EN`` is 0, so
+  every queue counts as open for ever and the guard band ignores its close
+  time. Once ``GATE_EN`` is set, either no list runs and no change is pending,
+  and then a queue's open-for-ever flag equals its gate state, or a change is
+  pending and the restart flag keeps every queue ineligible until the
+  initialization has written the close offsets of all queues. The unit
+  proof differs only because the reset can be asserted again, and the proof
+  has no single output that marks the cycles in which the close offset is
+  read, so this one rests on the reason given.
+* The release strobe of the MAC merge transmitter (``mm_free``) without a
+  reset (slice draw 29, not proved). It loads the pop of a word at every clock
+  edge, and the pop is 0 while the reset is asserted, so the two copies differ
+  only from the assertion of the reset to the first clock edge in it. Its only
+  reader, the frame fetch, is held in the same reset, and a core reset lasts
+  at least 16 cycles. The proof compares ``mm_free`` in reset too, because a
+  qualifier must be an output of the unit and the reset is an input, so it
+  can't decide this change.
 
 One survivor does change the outputs, but only in an order that the AXI rules
 leave free (draw 107). It alters the slice's record of the kind that it
