@@ -2553,6 +2553,31 @@ module tsn_tx_more_tb;
     expect_true({high, low} == expected, $sformatf("port %0d: CHANGE_TIME %h, expected %h", p, {high, low}, expected));
   endtask
 
+  // A 40 us cycle whose closed entry starts 5 us before the move of the time reference, and
+  // whose open entry follows it 30 us later.
+  task automatic move_port(input int p);
+    longint change;
+    gated_port(p, TOP_Q, 1'b0);
+    build_len[p] = 0;
+    add_entry(p, 30000, 8'h00);
+    add_entry(p, 10000, 8'h1 << TOP_Q);
+    write_admin(p, 2, MOVE - 5000 - 3 * 40000, 40000, 0);
+    config_change(p, change);
+    expect_true(change <= MOVE - 5000, $sformatf("port %0d: the list starts at %0d ns, after its entry across the move", p, change));
+  endtask
+
+  // Step the time while the entry that began before the move is still current. The
+  // restart must place that entry below the new reference, so the open entry still follows.
+  task automatic step_after_move(input int p);
+    wait_until_time(MOVE + 15000);
+    step_time(2000);
+    place_frame(p, TOP_Q, 200);
+    place_frame(p, TOP_Q, 200);
+    commit_queue(p, TOP_Q);
+    wait_until_time(MOVE + 37000);
+    check_window(p, MOVE + 25000, 10000, 2, "step after the reference move");
+  endtask
+
   task automatic test_lookahead_limits();
     longint change [PORTS];
     longint near_change;
@@ -2562,7 +2587,9 @@ module tsn_tx_more_tb;
     ahead = now_ns() + 64'd10_000_000_000;
     saturated = 3 * SPAN + 64'd5_000_000_000;
 
-    progress("cycle time 2^32 - 1 ns on every port; a window across the move of the time reference");
+    progress("port 3: a 40 us cycle with an entry across the move of the time reference");
+    move_port(3);
+    progress("cycle time 2^32 - 1 ns on ports 0 to 2; a window across the move of the time reference");
     far_port(0, near_change - MAX_CYCLE);
     far_port(1, ahead);
     far_port(2, saturated);
@@ -2572,6 +2599,7 @@ module tsn_tx_more_tb;
     expect_true(change[0] == near_change, "port 0: the change is not one cycle after the base");
     wait_until_time(near_change + 21000);
     check_window(0, near_change, 20000, 1, "across the reference move");
+    step_after_move(3);
 
     progress("one cycle time on, after a step");
     load_time(near_change + 2 * MAX_CYCLE - 25000);
