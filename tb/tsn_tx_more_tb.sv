@@ -3249,6 +3249,80 @@ module tsn_tx_more_tb;
 
   // Test: line rate of 64-byte frames
 
+  // Send short frames from the top queue alone, so that no lower queue fills a late start.
+  task automatic top_queue_alone();
+    int first [PORTS];
+    int bad;
+    longint gap;
+    progress("top queue alone on each port, 30 frames of 60 data octets");
+    for (int p = 0; p < PORTS; p++) begin
+      first[p] = starts[p];
+      for (int f = 0; f < 30; f++)
+        place_frame(p, TOP_Q, 60, 5 + $urandom_range(2));
+      commit_queue(p, TOP_Q);
+    end
+    wait_all_idle(20000, "top queue alone");
+    for (int p = 0; p < PORTS; p++) begin
+      bad = 0;
+      for (int i = first[p] + 9; i < starts[p]; i++) begin
+        gap = start_cycles[p][i] - start_cycles[p][i - 1];
+        if (gap != 84) begin
+          if (bad < 4)
+            fail($sformatf("port %0d: top queue frames %0d and %0d started %0d cycles apart, expected 84",
+                           p, i - 1 - first[p], i - first[p], gap));
+          bad++;
+        end
+      end
+      progress($sformatf("port %0d: %0d top queue frames, %0d intervals not 84", p, starts[p] - first[p], bad));
+      expect_true(starts[p] - first[p] == 30, $sformatf("port %0d: %0d of 30 top queue frames", p, starts[p] - first[p]));
+    end
+  endtask
+
+  // Hold two bursts of the top queue's descriptors while six of its frames are buffered and sent,
+  // and release them at a swept delay after the first one ends, so that their writes to the
+  // descriptor cache meet a later frame end. The six frames must follow each other at line rate.
+  task automatic lookup_contention(input int p);
+    int first;
+    int seq;
+    int bad;
+    int delay;
+    longint gap;
+    longint limit;
+    bad = 0;
+    for (int round = 0; round < 12; round++) begin
+      delay = 5 * (4 * round + p);
+      first = starts[p];
+      seq = prod_seq[p][TOP_Q];
+      for (int f = 0; f < 6; f++)
+        place_frame(p, TOP_Q, 60, 5);
+      commit_queue(p, TOP_Q);
+      limit = cycle + 2000;
+      while (delivered[p][TOP_Q][(seq + 5) % SLOTS] < 0 && cycle < limit)
+        @(posedge core_clk);
+      hold_desc[p] = 1'b1;
+      for (int f = 0; f < 24; f++)
+        place_frame(p, TOP_Q, 60, 5);
+      commit_queue(p, TOP_Q);
+      while (!in_packet[p])
+        @(posedge core_clk);
+      while (in_packet[p])
+        @(posedge core_clk);
+      core_cycles(delay);
+      hold_desc[p] = 1'b0;
+      wait_port_idle(p, 6000, "descriptors released after a frame end");
+      for (int i = first + 1; i < first + 6; i++) begin
+        gap = start_cycles[p][i] - start_cycles[p][i - 1];
+        if (gap != 84) begin
+          if (bad < 4)
+            fail($sformatf("port %0d: descriptors released %0d cycles after a frame end, buffered frames %0d and %0d started %0d cycles apart, expected 84",
+                           p, delay, i - 1 - first, i - first, gap));
+          bad++;
+        end
+      end
+    end
+    progress($sformatf("port %0d: 12 rounds of six buffered top queue frames with descriptor writes at frame ends, %0d intervals not 84", p, bad));
+  endtask
+
   task automatic test_line_rate();
     int bad;
     longint gap;
@@ -3302,6 +3376,16 @@ module tsn_tx_more_tb;
       expect_true(chained_bursts[4 * p + KIND_EXP] > 0, $sformatf("port %0d: no two bursts returned back to back", p));
       expect_counters(p, "after the frames of two bursts");
     end
+
+    top_queue_alone();
+    fork
+      lookup_contention(0);
+      lookup_contention(1);
+      lookup_contention(2);
+      lookup_contention(3);
+    join
+    for (int p = 0; p < PORTS; p++)
+      expect_counters(p, "after the top queue runs");
   endtask
 
   // Main sequence
