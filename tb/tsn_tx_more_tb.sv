@@ -3323,6 +3323,25 @@ module tsn_tx_more_tb;
     progress($sformatf("port %0d: 12 rounds of six buffered top queue frames with descriptor writes at frame ends, %0d intervals not 84", p, bad));
   endtask
 
+  // Send short streams on all four queues of every port at 128 cycles of read latency, so that
+  // data requests wait for their grant for many lengths while the streams of other queues end.
+  // Every frame must go out, whichever queue's last request was granted just before its withdrawal.
+  task automatic short_streams();
+    latency_min = 128;
+    latency_max = 128;
+    interleave = 1'b1;
+    for (int round = 0; round < 6; round++) begin
+      for (int p = 0; p < PORTS; p++)
+        for (int q = 0; q < NUM_TC; q++) begin
+          for (int f = 0; f < 10; f++)
+            place_frame(p, q, 60, 5 + $urandom_range(2));
+          commit_queue(p, q);
+        end
+      wait_all_idle(12000, $sformatf("short streams, round %0d", round));
+    end
+    progress("six rounds of ten frames on every queue at 128 cycles of read latency");
+  endtask
+
   task automatic test_line_rate();
     int bad;
     longint gap;
@@ -3384,8 +3403,9 @@ module tsn_tx_more_tb;
       lookup_contention(2);
       lookup_contention(3);
     join
+    short_streams();
     for (int p = 0; p < PORTS; p++)
-      expect_counters(p, "after the top queue runs");
+      expect_counters(p, "after the top queue runs and the short streams");
   endtask
 
   // Main sequence
