@@ -2553,6 +2553,31 @@ module tsn_tx_more_tb;
     expect_true({high, low} == expected, $sformatf("port %0d: CHANGE_TIME %h, expected %h", p, {high, low}, expected));
   endtask
 
+  // A 40 us cycle whose closed entry starts 5 us before the move of the time reference, and
+  // whose open entry follows it 30 us later.
+  task automatic move_port(input int p);
+    longint change;
+    gated_port(p, TOP_Q, 1'b0);
+    build_len[p] = 0;
+    add_entry(p, 30000, 8'h00);
+    add_entry(p, 10000, 8'h1 << TOP_Q);
+    write_admin(p, 2, MOVE - 5000 - 3 * 40000, 40000, 0);
+    config_change(p, change);
+    expect_true(change <= MOVE - 5000, $sformatf("port %0d: the list starts at %0d ns, after its entry across the move", p, change));
+  endtask
+
+  // Step the time while the entry that began before the move is still current. The
+  // restart must place that entry below the new reference, so the open entry still follows.
+  task automatic step_after_move(input int p);
+    wait_until_time(MOVE + 15000);
+    step_time(2000);
+    place_frame(p, TOP_Q, 200);
+    place_frame(p, TOP_Q, 200);
+    commit_queue(p, TOP_Q);
+    wait_until_time(MOVE + 37000);
+    check_window(p, MOVE + 25000, 10000, 2, "step after the reference move");
+  endtask
+
   task automatic test_lookahead_limits();
     longint change [PORTS];
     longint near_change;
@@ -2562,7 +2587,9 @@ module tsn_tx_more_tb;
     ahead = now_ns() + 64'd10_000_000_000;
     saturated = 3 * SPAN + 64'd5_000_000_000;
 
-    progress("cycle time 2^32 - 1 ns on every port; a window across the move of the time reference");
+    progress("port 3: a 40 us cycle with an entry across the move of the time reference");
+    move_port(3);
+    progress("cycle time 2^32 - 1 ns on ports 0 to 2; a window across the move of the time reference");
     far_port(0, near_change - MAX_CYCLE);
     far_port(1, ahead);
     far_port(2, saturated);
@@ -2572,6 +2599,7 @@ module tsn_tx_more_tb;
     expect_true(change[0] == near_change, "port 0: the change is not one cycle after the base");
     wait_until_time(near_change + 21000);
     check_window(0, near_change, 20000, 1, "across the reference move");
+    step_after_move(3);
 
     progress("one cycle time on, after a step");
     load_time(near_change + 2 * MAX_CYCLE - 25000);
@@ -3221,6 +3249,99 @@ module tsn_tx_more_tb;
 
   // Test: line rate of 64-byte frames
 
+  // Send short frames from the top queue alone, so that no lower queue fills a late start.
+  task automatic top_queue_alone();
+    int first [PORTS];
+    int bad;
+    longint gap;
+    progress("top queue alone on each port, 30 frames of 60 data octets");
+    for (int p = 0; p < PORTS; p++) begin
+      first[p] = starts[p];
+      for (int f = 0; f < 30; f++)
+        place_frame(p, TOP_Q, 60, 5 + $urandom_range(2));
+      commit_queue(p, TOP_Q);
+    end
+    wait_all_idle(20000, "top queue alone");
+    for (int p = 0; p < PORTS; p++) begin
+      bad = 0;
+      for (int i = first[p] + 9; i < starts[p]; i++) begin
+        gap = start_cycles[p][i] - start_cycles[p][i - 1];
+        if (gap != 84) begin
+          if (bad < 4)
+            fail($sformatf("port %0d: top queue frames %0d and %0d started %0d cycles apart, expected 84",
+                           p, i - 1 - first[p], i - first[p], gap));
+          bad++;
+        end
+      end
+      progress($sformatf("port %0d: %0d top queue frames, %0d intervals not 84", p, starts[p] - first[p], bad));
+      expect_true(starts[p] - first[p] == 30, $sformatf("port %0d: %0d of 30 top queue frames", p, starts[p] - first[p]));
+    end
+  endtask
+
+  // Hold two bursts of the top queue's descriptors while six of its frames are buffered and sent,
+  // and release them at a swept delay after the first one ends, so that their writes to the
+  // descriptor cache meet a later frame end. The six frames must follow each other at line rate.
+  task automatic lookup_contention(input int p);
+    int first;
+    int seq;
+    int bad;
+    int delay;
+    longint gap;
+    longint limit;
+    bad = 0;
+    for (int round = 0; round < 12; round++) begin
+      delay = 5 * (4 * round + p);
+      first = starts[p];
+      seq = prod_seq[p][TOP_Q];
+      for (int f = 0; f < 6; f++)
+        place_frame(p, TOP_Q, 60, 5);
+      commit_queue(p, TOP_Q);
+      limit = cycle + 2000;
+      while (delivered[p][TOP_Q][(seq + 5) % SLOTS] < 0 && cycle < limit)
+        @(posedge core_clk);
+      hold_desc[p] = 1'b1;
+      for (int f = 0; f < 24; f++)
+        place_frame(p, TOP_Q, 60, 5);
+      commit_queue(p, TOP_Q);
+      while (!in_packet[p])
+        @(posedge core_clk);
+      while (in_packet[p])
+        @(posedge core_clk);
+      core_cycles(delay);
+      hold_desc[p] = 1'b0;
+      wait_port_idle(p, 6000, "descriptors released after a frame end");
+      for (int i = first + 1; i < first + 6; i++) begin
+        gap = start_cycles[p][i] - start_cycles[p][i - 1];
+        if (gap != 84) begin
+          if (bad < 4)
+            fail($sformatf("port %0d: descriptors released %0d cycles after a frame end, buffered frames %0d and %0d started %0d cycles apart, expected 84",
+                           p, delay, i - 1 - first, i - first, gap));
+          bad++;
+        end
+      end
+    end
+    progress($sformatf("port %0d: 12 rounds of six buffered top queue frames with descriptor writes at frame ends, %0d intervals not 84", p, bad));
+  endtask
+
+  // Send short streams on all four queues of every port at 128 cycles of read latency, so that
+  // data requests wait for their grant for many lengths while the streams of other queues end.
+  // Every frame must go out, whichever queue's last request was granted just before its withdrawal.
+  task automatic short_streams();
+    latency_min = 128;
+    latency_max = 128;
+    interleave = 1'b1;
+    for (int round = 0; round < 6; round++) begin
+      for (int p = 0; p < PORTS; p++)
+        for (int q = 0; q < NUM_TC; q++) begin
+          for (int f = 0; f < 10; f++)
+            place_frame(p, q, 60, 5 + $urandom_range(2));
+          commit_queue(p, q);
+        end
+      wait_all_idle(12000, $sformatf("short streams, round %0d", round));
+    end
+    progress("six rounds of ten frames on every queue at 128 cycles of read latency");
+  endtask
+
   task automatic test_line_rate();
     int bad;
     longint gap;
@@ -3274,6 +3395,17 @@ module tsn_tx_more_tb;
       expect_true(chained_bursts[4 * p + KIND_EXP] > 0, $sformatf("port %0d: no two bursts returned back to back", p));
       expect_counters(p, "after the frames of two bursts");
     end
+
+    top_queue_alone();
+    fork
+      lookup_contention(0);
+      lookup_contention(1);
+      lookup_contention(2);
+      lookup_contention(3);
+    join
+    short_streams();
+    for (int p = 0; p < PORTS; p++)
+      expect_counters(p, "after the top queue runs and the short streams");
   endtask
 
   // Main sequence
