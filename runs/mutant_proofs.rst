@@ -150,3 +150,27 @@ Each survivor is answered as follows.
 * Stepping B's top 29 (``second_forever`` cleared at a cycle start): the same
   mutant as release 1.0's survivor 29, proved again by case ``b29`` (7 s),
   beside ``control30``. Stepping A's draw sets aside its own number 29.
+* Slice 108 (``promote[3]`` stuck at 0): caught by a new phase of the run
+  ``line_rate``, in which six buffered frames of queue 3 must start 84 cycles
+  apart while two held descriptor bursts return at swept delays. On the
+  mutant they start 88 to 104 cycles apart on all four ports.
+* Top 6 (the retry flag set in the scan state): caught by a new phase of
+  ``line_rate`` with ten-frame streams on every queue at 128 cycles of read
+  latency, on the mutant "port 3: 10 frames still not sent after 12000
+  cycles". This catches it at the sign-off seed only, not at seeds 2 and 5,
+  so it is a weak test; a deterministic one would stall the address channel
+  once a descriptor request holds a credit, which was not tried.
+* Top 99 (the current start's upper offset bits taken in the wrong cycle):
+  caught by a new check of ``lookahead_limits``, a time step after the time
+  reference moves, on the mutant "0 frames started ..., expected 2".
+* Slice 4 and 29 (``close_top_q`` and ``mm_free`` without a reset): the
+  specification gives the reason that nothing reads them before they are
+  written again. Neither was proved: the proof script qualifies an output
+  only by another output of the unit, and these rest on the reset input and
+  on when the close offset is read.
+
+Each new check was seen failing on its mutant, applied by hand to a copy of
+the RTL, and passing on the RTL; all twelve runs of the second testbench pass
+on stepping A (19.0 s) and on stepping B's sources (26.9 s, on a loaded
+machine). The draws above were not run again with these checks; the whole
+sign-off run of the release gives the counts that stand.
