@@ -1,8 +1,8 @@
 name,figure,value
 tsn_tx,bench_cycles_per_frame,84
 tsn_tx,bench_gate_open_latency_cycles,7
-tsn_tx,cell_area_um2,125900
-tsn_tx,core_area_um2,6.9655e+06
+tsn_tx,cell_area_um2,127353
+tsn_tx,core_area_um2,6.96548e+06
 tsn_tx,die_area_um2,6.9696e+06
 tsn_tx,excepted_endpoints,848
 tsn_tx,exceptions,10
@@ -16,15 +16,15 @@ tsn_tx,timed_endpoints,6227
 tsn_tx,wire_length_um,1.65596e+06
 tsn_tx_b,bench_cycles_per_frame,84
 tsn_tx_b,bench_gate_open_latency_cycles,7
-tsn_tx_b,cell_area_um2,125900
-tsn_tx_b,core_area_um2,6.9655e+06
+tsn_tx_b,cell_area_um2,127353
+tsn_tx_b,core_area_um2,6.96548e+06
 tsn_tx_b,die_area_um2,6.9696e+06
 tsn_tx_b,excepted_endpoints,848
 tsn_tx_b,exceptions,10
 tsn_tx_b,hold_slack_ns,0.073739
 tsn_tx_b,max_delays_ns,8
 tsn_tx_b,period_ns,8
-tsn_tx_b,power_mw,102.77
+tsn_tx_b,power_mw,8.3427
 tsn_tx_b,setup_slack_ns,0.5636
 tsn_tx_b,synth_cells,3381
 tsn_tx_b,timed_endpoints,6227
@@ -46,16 +46,16 @@ tx_port,timed_endpoints,29229
 tx_port,wire_length_um,2.94516e+06
 tx_port_b,bench_cycles_per_frame,84
 tx_port_b,bench_gate_open_latency_cycles,7
-tx_port_b,cell_area_um2,699330
-tx_port_b,core_area_um2,1.5065e+06
+tx_port_b,cell_area_um2,644767
+tx_port_b,core_area_um2,1.50647e+06
 tx_port_b,die_area_um2,1.5093e+06
-tx_port_b,excepted_endpoints,9612
+tx_port_b,excepted_endpoints,8174
 tx_port_b,exceptions,6
-tx_port_b,hold_slack_ns,0.013389
+tx_port_b,hold_slack_ns,0.023161
 tx_port_b,max_delays_ns,8
 tx_port_b,period_ns,8
-tx_port_b,power_mw,23.579
-tx_port_b,setup_slack_ns,0.39956
-tx_port_b,synth_cells,29539
-tx_port_b,timed_endpoints,33495
-tx_port_b,wire_length_um,3.0696e+06
+tx_port_b,power_mw,20.0189
+tx_port_b,setup_slack_ns,0.444348
+tx_port_b,synth_cells,27753
+tx_port_b,timed_endpoints,29231
+tx_port_b,wire_length_um,2.95181e+06
