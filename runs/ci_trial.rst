@@ -95,3 +95,25 @@ open under their ``tool:`` row:
    === xor_front: passed in 175 s
    === mutant_proofs_b: passed in 41 s
    18 passed, 0 failed
+
+CI trial of commit 91ae389, release 1.1's sources
+=================================================
+
+``.ci/run`` ran on a clean checkout of commit 91ae389 with HOME unset and
+``SIGNOFF_CORES=3``, from 09:23 to 11:12 UTC, on a machine that also ran the
+release's ``make signoff``. All 19 steps passed:
+
+.. code-block:: text
+
+   docs 3 s, model_tests 3 s, cache_words_bench 0 s, function_tx_port 1859 s,
+   function_tsn_tx 2971 s, mutant_proofs 601 s, flow 169 s,
+   equivalence_tx_port 4 s, equivalence_tsn_tx 1 s, early_tx_port 24 s,
+   early_tsn_tx 6 s, floorplan 11 s, stepb_tests 3 s, stepb_bench 12 s,
+   stepb 34 s, equivalence_tx_port_b 4 s, frozen_tx_port_b 53 s,
+   xor_front 184 s, mutant_proofs_b 598 s
+   19 passed, 0 failed
+
+The top's function step, whose mutants now run both testbenches, took most
+of the time (4,829 s for its mutants on the loaded machine). Commit eca284a
+after it adds only the renewed sign-off figures of ``runs/signoff.csv``,
+which CI does not read, and later commits change documents and records.
