@@ -24,7 +24,7 @@ tsn_tx_b,exceptions,10
 tsn_tx_b,hold_slack_ns,0.073739
 tsn_tx_b,max_delays_ns,8
 tsn_tx_b,period_ns,8
-tsn_tx_b,power_mw,8.3427
+tsn_tx_b,power_mw,88.4182
 tsn_tx_b,setup_slack_ns,0.5636
 tsn_tx_b,synth_cells,3381
 tsn_tx_b,timed_endpoints,6227
