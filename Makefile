@@ -363,7 +363,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(HANDOFF)/tsn_tx/tsn_tx_$(corner).sp
 $(foreach level,$(LEVELS),$(foreach name,func shift,$(eval $(HANDOFF)/$(level)/$(name).sdc: constraints/$(level)/$(name).sdc)))
 
 # Write the port file with each clock's reference pin, by corner, from the routed level
-# The flow's port file finds that pin with the sign-off's helper, which an integrator does not have.
+# The flow's port file finds that pin with the sign-off's constraint script, which an integrator does not have.
 HANDOFF_BUILD_tx_port = $(patsubst %/,%,$(dir $(HANDOFF_SLICE)))
 HANDOFF_BUILD_tsn_tx = $(BUILD)
 $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(HANDOFF)/work/reference_$(level)_$(corner).txt: \

@@ -1,8 +1,8 @@
-Hand-off constraints without the sign-off helper
-================================================
+Hand-off constraints without the sign-off's script
+=================================================
 
 The flow's port constraints take the clock arrival that the port budgets
-count from out of the sign-off's helper, which finds the register clock pin
+count from out of the sign-off's constraint script, which finds the register clock pin
 nearest the mean arrival of the routed tree. A chip integrator has no such
 file, so the hand-off copy of ``ports.sdc`` could not be read outside this
 machine's setup.

@@ -32,7 +32,7 @@ def main():
                 pins.setdefault(words[1], {})[words[0]] = words[2]
     print(f"read reference pins of {sorted(pins)}")
 
-    # Replace the helper and its calls
+    # Replace the sourced script and its calls
     lines = open(args.ports).read().split("\n")
     out = []
     helpers = 0
@@ -60,7 +60,7 @@ def main():
             continue
         out.append(line)
     if helpers != 1 or calls != len(pins):
-        sys.exit(f"{args.ports}: expected one helper line and {len(pins)} arrival lines, found {helpers} and {calls}")
+        sys.exit(f"{args.ports}: expected one source line and {len(pins)} arrival lines, found {helpers} and {calls}")
     with open(args.out, "w") as file:
         file.write("\n".join(out))
     print(f"wrote {args.out}")

@@ -16,7 +16,7 @@ foreach name {func.sdc shift.sdc ports.sdc} {
     }
   }
   if {[string first sdc.tcl $text] >= 0 || [string first at_mean_arrival $text] >= 0} {
-    error "$level/$name still names the sign-off's helper"
+    error "$level/$name still names the sign-off's constraint script"
   }
 }
 puts "$level: the hand-off constraints read no file outside their folder"
