@@ -1,5 +1,5 @@
 Hand-off constraints without the sign-off's script
-=================================================
+==================================================
 
 The flow's port constraints take the clock arrival that the port budgets
 count from out of the sign-off's constraint script, which finds the register clock pin
