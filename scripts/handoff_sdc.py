@@ -35,11 +35,11 @@ def main():
     # Replace the sourced script and its calls
     lines = open(args.ports).read().split("\n")
     out = []
-    helpers = 0
+    sources = 0
     calls = 0
     for line in lines:
         if HELPER.match(line):
-            helpers += 1
+            sources += 1
             out.append("# Corner of the session")
             out.append("# Each budget counts from the register clock pin that lies nearest the mean arrival of the")
             out.append("# routed clock tree at the session's corner. Set timing_corner to fast or typ before reading")
@@ -59,8 +59,8 @@ def main():
             calls += 1
             continue
         out.append(line)
-    if helpers != 1 or calls != len(pins):
-        sys.exit(f"{args.ports}: expected one source line and {len(pins)} arrival lines, found {helpers} and {calls}")
+    if sources != 1 or calls != len(pins):
+        sys.exit(f"{args.ports}: expected one source line and {len(pins)} arrival lines, found {sources} and {calls}")
     with open(args.out, "w") as file:
         file.write("\n".join(out))
     print(f"wrote {args.out}")
