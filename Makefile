@@ -260,8 +260,10 @@ $(BUILD)/proofs/summary.txt: $(PROOF_INPUTS) design.json $(wildcard rtl/*.sv)
 # Sign-off of both steppings from a clean build, then the project's own checks
 # The two steppings' runs of a level go side by side, slices before tops, while the project's
 # own checks run beside them; the hand-off views follow, so that their manifests name the runs.
-# Every step runs, and the target fails at the end if any failed.
+# Every step runs, and the target fails at the end if any failed. SIGNOFF_FLAGS goes to each
+# sign-off run: with --release, one clean build is judged against the release bars.
 SIGNOFF_LOGS = $(BUILD)/signoff_logs
+SIGNOFF_FLAGS ?=
 OWN_CHECKS = check flat-timing reset-x-check reset-x-check-netlist cache-words-bench \
   $(foreach level,$(LEVELS),scan-flush-$(level) clock-report-$(level) equivalence-$(level)) \
   equivalence-tx_port_b flat-timing-b scan-flush-tx_port_b scan-flush-tsn_tx_b reset-x-check-b reset-x-check-netlist-b \
@@ -278,8 +280,8 @@ signoff:
 	    echo "=== $$target"; $(MAKE) $$target || { failed=1; echo "=== $$target FAILED"; }; \
 	  done; exit $$failed ) > $(SIGNOFF_LOGS)/own_checks.log 2>&1 & own=$$!; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(THREADS) > $(SIGNOFF_LOGS)/$$level.log 2>&1 & first=$$!; \
-	  signoff run signoff/$${level}_b.toml -j $(THREADS) > $(SIGNOFF_LOGS)/$${level}_b.log 2>&1 & second=$$!; \
+	  signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$$level.log 2>&1 & first=$$!; \
+	  signoff run signoff/$${level}_b.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$${level}_b.log 2>&1 & second=$$!; \
 	  wait $$first || status=1; \
 	  wait $$second || status=1; \
 	  tail -n 1 $(SIGNOFF_LOGS)/$$level.log $(SIGNOFF_LOGS)/$${level}_b.log; \
