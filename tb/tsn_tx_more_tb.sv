@@ -518,6 +518,8 @@ module tsn_tx_more_tb;
   logic [3:0] ar_held_id;
   logic [7:0] ar_held_len;
   int ar_count;
+  int data_requests [PORTS];
+  int channel_owner;
   int trace_port;
   int beat_count;
   int interleave_count;
@@ -567,6 +569,8 @@ module tsn_tx_more_tb;
     beats = int'(axi_arlen) + 1;
     address = longint'(axi_araddr);
     ar_count++;
+    if (kind != KIND_DESC)
+      data_requests[slice]++;
     if (trace_port == slice)
       $display("TRACE %0d request id %h address %h beats %0d", cycle, id, address, beats);
 
@@ -3342,8 +3346,73 @@ module tsn_tx_more_tb;
     progress("six rounds of ten frames on every queue at 128 cycles of read latency");
   endtask
 
+  // Hold the beats of a frame's first two bursts so that its last burst waits for room in flight
+  // and is withdrawn and issued again, then release them at a swept delay, so that its grant falls
+  // in each cycle of its wait. A frame queued on another queue of the buffer after that grant must
+  // still be requested, although the first queue has no frame left to be tried again.
+  task automatic withdrawn_request(input int p);
+    int first;
+    int waiting;
+    int other;
+    bit missed;
+    longint limit;
+    missed = 1'b0;
+    for (int delay = 20; delay < 48 && !missed; delay++) begin
+      waiting = delay % NUM_TC;
+      other = (waiting + 2) % NUM_TC;
+
+      // Take the read address channel alone, so that no other port's request moves this one's
+      while (channel_owner >= 0)
+        @(posedge core_clk);
+      channel_owner = p;
+
+      // queue 25 words on a fresh 4 KB page, fetched as bursts of 12, 12 and 1
+      data_next[p] = (data_next[p] + 64'hFFF) & ~64'hFFF;
+      place_frame(p, waiting, 200, 0);
+      first = data_requests[p];
+      hold_express[p] = 1'b1;
+      commit_queue(p, waiting);
+      limit = cycle + 400;
+      while (data_requests[p] < first + 2 && cycle < limit)
+        @(posedge core_clk);
+      expect_true(data_requests[p] == first + 2, $sformatf("port %0d: queue %0d requested %0d bursts of three while beats were held",
+                                                           p, waiting, data_requests[p] - first));
+
+      // release the beats and wait for the last burst
+      core_cycles(delay);
+      first_express[p] = 1'b1;
+      hold_express[p] = 1'b0;
+      limit = cycle + 400;
+      while (data_requests[p] < first + 3 && cycle < limit)
+        @(posedge core_clk);
+      expect_true(data_requests[p] == first + 3, $sformatf("port %0d: queue %0d's last burst was not requested within 400 cycles of the release",
+                                                           p, waiting));
+
+      // The descriptor read and the data request take about 60 cycles at 16 cycles of latency
+      place_frame(p, other, 60, 0);
+      commit_queue(p, other);
+      limit = cycle + 300;
+      while (data_requests[p] < first + 4 && cycle < limit)
+        @(posedge core_clk);
+      missed = data_requests[p] != first + 4;
+      expect_true(!missed,
+                  $sformatf("port %0d: queue %0d's frame not requested within 300 cycles, after queue %0d's last burst was released %0d cycles after the second",
+                            p, other, waiting, delay));
+      first_express[p] = 1'b0;
+      channel_owner = -1;
+      wait_port_idle(p, 1000, $sformatf("a frame behind a withdrawn request, delay %0d", delay));
+    end
+
+    // A miss ends the sweep, because the port's later frames then wait behind it
+    if (missed)
+      progress($sformatf("port %0d: sweep of released last bursts stopped at the first frame not requested", p));
+    else
+      progress($sformatf("port %0d: last bursts released 20 to 47 cycles after the burst before, every later frame of another queue requested", p));
+  endtask
+
   task automatic test_line_rate();
     int bad;
+    int ready_pct;
     longint gap;
     real interval;
     latency_min = 128;
@@ -3404,8 +3473,22 @@ module tsn_tx_more_tb;
       lookup_contention(3);
     join
     short_streams();
+
+    // Keep arready high and the latency fixed, so that each delay gives one wait at the grant
+    progress("a withdrawn last burst on every port, granted in each cycle of its wait");
+    latency_min = 16;
+    latency_max = 16;
+    ready_pct = ar_ready_pct;
+    ar_ready_pct = 100;
+    fork
+      withdrawn_request(0);
+      withdrawn_request(1);
+      withdrawn_request(2);
+      withdrawn_request(3);
+    join
+    ar_ready_pct = ready_pct;
     for (int p = 0; p < PORTS; p++)
-      expect_counters(p, "after the top queue runs and the short streams");
+      expect_counters(p, "after the top queue runs, the short streams and the withdrawn requests");
   endtask
 
   // Main sequence
@@ -3452,6 +3535,7 @@ module tsn_tx_more_tb;
     r_gap_pct = 0;
     interleave = 1'b1;
     ar_count = 0;
+    channel_owner = -1;
     exact_releases = 0;
     last_core_edge = 0.0;
     longest_burst = 0;
@@ -3459,6 +3543,7 @@ module tsn_tx_more_tb;
       hold_express[p] = 1'b0;
       hold_desc[p] = 1'b0;
       first_express[p] = 1'b0;
+      data_requests[p] = 0;
       threshold_words[p] = 0;
       stall_at_threshold[p] = 1'b0;
       data_next[p] = port_base(p) + 64'h1_0000_0000 + 64'h1000 * longint'($urandom_range(15));
