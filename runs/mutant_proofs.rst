@@ -154,12 +154,41 @@ Each survivor is answered as follows.
   ``line_rate``, in which six buffered frames of queue 3 must start 84 cycles
   apart while two held descriptor bursts return at swept delays. On the
   mutant they start 88 to 104 cycles apart on all four ports.
-* Top 6 (the retry flag set in the scan state): caught by a new phase of
-  ``line_rate`` with ten-frame streams on every queue at 128 cycles of read
-  latency, on the mutant "port 3: 10 frames still not sent after 12000
-  cycles". This catches it at the sign-off seed only, not at seeds 2 and 5,
-  so it is a weak test; a deterministic one would stall the address channel
-  once a descriptor request holds a credit, which was not tried.
+* Top 6 (the retry flag set in the scan state): caught by the last phase of
+  ``line_rate`` at every seed tried. On each port in turn, with arready held high
+  and the read latency fixed at 16 cycles, a 25-word express frame is fetched
+  as bursts of 12, 12 and 1 words. The beats of the first two are held, so
+  that the last burst finds no room in flight and is withdrawn and issued
+  again, and they are released 20 to 47 cycles after the second request. Its
+  grant thus falls in each cycle of its wait: a probe of the RTL's wait
+  count in a scratch copy of the testbench (not kept) gave waits 0 to 15 at
+  delays 21 to 36 on every port, the same at seeds 1, 5, 32 and 77. A frame is then queued on
+  another express queue, and its data must be requested within 300 cycles.
+  The mutant lets a grant in the wait's fifteenth cycle pass over the other
+  queues until the first one has a new frame, which it never gets here. The
+  earlier phase with ten-frame streams catches the mutant only at some
+  seeds (at 77, 2, 3 and 4, not at 32 or 5).
+
+  The second testbench was compiled against the mutated top of the release's
+  sign-off run, as that run compiles it, and run as it runs
+  (``+signoff_mutant=6``, 35 s of CPU time). At seeds 32, 5 and 77 the new
+  phase fails at the same delay, in runs of 7.7, 4.8 and 5.6 s (at 77 after
+  the streams' own miss), and so it does at seeds 2, 3 and 4. At seed 32:
+
+  .. code-block:: text
+
+     ERROR 705676 ns: port 3: queue 1's frame not requested within 300 cycles, after queue 3's last burst was released 35 cycles after the second
+     ERROR 713684 ns: port 3: 1 frames still not sent after 1000 cycles (a frame behind a withdrawn request, delay 35)
+     BENCH FAIL (2 errors)
+
+  With no mutant selected (``+signoff_mutant=150``) the twelve runs of that
+  build pass, ``line_rate`` in 6.3 s with "port 3: last bursts released 20
+  to 47 cycles after the burst before, every later frame of another queue
+  requested". The phase adds 140 us of simulated time to ``line_rate`` (634
+  to 774 us). On the RTL all twelve runs pass in 18.0 s together, and on
+  stepping B's patched sources with ``STEPPING_B`` defined in 16.8 s. The
+  testbench without this phase took 19.4 s in the same sitting, so the
+  machine's load hides the difference.
 * Top 99 (the current start's upper offset bits taken in the wrong cycle):
   caught by a new check of ``lookahead_limits``, a time step after the time
   reference moves, on the mutant "0 frames started ..., expected 2".
