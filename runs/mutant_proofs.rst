@@ -155,19 +155,19 @@ Each survivor is answered as follows.
   apart while two held descriptor bursts return at swept delays. On the
   mutant they start 88 to 104 cycles apart on all four ports.
 * Top 6 (the retry flag set in the scan state): caught by the last phase of
-  ``line_rate`` at every seed tried. On each port in turn, with arready held high
-  and the read latency fixed at 16 cycles, a 25-word express frame is fetched
-  as bursts of 12, 12 and 1 words. The beats of the first two are held, so
-  that the last burst finds no room in flight and is withdrawn and issued
-  again, and they are released 20 to 47 cycles after the second request. Its
-  grant thus falls in each cycle of its wait: a probe of the RTL's wait
-  count in a scratch copy of the testbench (not kept) gave waits 0 to 15 at
-  delays 21 to 36 on every port, the same at seeds 1, 5, 32 and 77. A frame is then queued on
-  another express queue, and its data must be requested within 300 cycles.
-  The mutant lets a grant in the wait's fifteenth cycle pass over the other
-  queues until the first one has a new frame, which it never gets here. The
-  earlier phase with ten-frame streams catches the mutant only at some
-  seeds (at 77, 2, 3 and 4, not at 32 or 5).
+  ``line_rate`` at every seed tried. On each port in turn, with arready held
+  high and the read latency fixed at 16 cycles, a 25-word express frame is
+  fetched as bursts of 12, 12 and 1 words. The beats of the first two are
+  held, so that the last burst finds no room in flight and is withdrawn and
+  issued again, and they are released 20 to 47 cycles after the second
+  request. Its grant thus falls in each cycle of its wait: a probe of the
+  RTL's wait count in a scratch copy of the testbench (not kept) gave waits 0
+  to 15 at delays 21 to 36 on every port, the same at seeds 1, 5, 32 and 77. A
+  frame is then queued on another express queue, and its data must be
+  requested within 300 cycles. The mutant lets a grant in the wait's fifteenth
+  cycle pass over the other queues until the first one has a new frame, which
+  it never gets here. The earlier phase with ten-frame streams catches the
+  mutant only at some seeds (at 77, 2, 3 and 4, not at 32 or 5).
 
   The second testbench was compiled against the mutated top of the release's
   sign-off run, as that run compiles it, and run as it runs
