@@ -3253,11 +3253,27 @@ module tsn_tx_more_tb;
 
   // Test: line rate of 64-byte frames
 
+  // Count the starts of port p from index first to last - 1 that do not follow the start before
+  // them by 84 cycles, adding to missed. The first four misses of a check are printed, with the
+  // start indices taken from origin and named after label.
+  function automatic int spacing_misses(input int p, input int first, input int last, input int origin,
+                                        input string label, input int missed);
+    longint gap;
+    for (int i = first; i < last; i++) begin
+      gap = start_cycles[p][i] - start_cycles[p][i - 1];
+      if (gap != 84) begin
+        if (missed < 4)
+          fail($sformatf("port %0d: %s %0d and %0d started %0d cycles apart, expected 84", p, label, i - 1 - origin, i - origin, gap));
+        missed++;
+      end
+    end
+    return missed;
+  endfunction
+
   // Send short frames from the top queue alone, so that no lower queue fills a late start.
   task automatic top_queue_alone();
     int first [PORTS];
     int bad;
-    longint gap;
     progress("top queue alone on each port, 30 frames of 60 data octets");
     for (int p = 0; p < PORTS; p++) begin
       first[p] = starts[p];
@@ -3267,16 +3283,7 @@ module tsn_tx_more_tb;
     end
     wait_all_idle(20000, "top queue alone");
     for (int p = 0; p < PORTS; p++) begin
-      bad = 0;
-      for (int i = first[p] + 9; i < starts[p]; i++) begin
-        gap = start_cycles[p][i] - start_cycles[p][i - 1];
-        if (gap != 84) begin
-          if (bad < 4)
-            fail($sformatf("port %0d: top queue frames %0d and %0d started %0d cycles apart, expected 84",
-                           p, i - 1 - first[p], i - first[p], gap));
-          bad++;
-        end
-      end
+      bad = spacing_misses(p, first[p] + 9, starts[p], first[p], "top queue frames", 0);
       progress($sformatf("port %0d: %0d top queue frames, %0d intervals not 84", p, starts[p] - first[p], bad));
       expect_true(starts[p] - first[p] == 30, $sformatf("port %0d: %0d of 30 top queue frames", p, starts[p] - first[p]));
     end
@@ -3290,7 +3297,6 @@ module tsn_tx_more_tb;
     int seq;
     int bad;
     int delay;
-    longint gap;
     longint limit;
     bad = 0;
     for (int round = 0; round < 12; round++) begin
@@ -3314,15 +3320,8 @@ module tsn_tx_more_tb;
       core_cycles(delay);
       hold_desc[p] = 1'b0;
       wait_port_idle(p, 6000, "descriptors released after a frame end");
-      for (int i = first + 1; i < first + 6; i++) begin
-        gap = start_cycles[p][i] - start_cycles[p][i - 1];
-        if (gap != 84) begin
-          if (bad < 4)
-            fail($sformatf("port %0d: descriptors released %0d cycles after a frame end, buffered frames %0d and %0d started %0d cycles apart, expected 84",
-                           p, delay, i - 1 - first, i - first, gap));
-          bad++;
-        end
-      end
+      bad = spacing_misses(p, first + 1, first + 6, first,
+                           $sformatf("descriptors released %0d cycles after a frame end, buffered frames", delay), bad);
     end
     progress($sformatf("port %0d: 12 rounds of six buffered top queue frames with descriptor writes at frame ends, %0d intervals not 84", p, bad));
   endtask
@@ -3413,7 +3412,6 @@ module tsn_tx_more_tb;
   task automatic test_line_rate();
     int bad;
     int ready_pct;
-    longint gap;
     real interval;
     latency_min = 128;
     latency_max = 128;
@@ -3430,15 +3428,7 @@ module tsn_tx_more_tb;
       enable_port(p, 1'b0, 1'b0, 16);
     wait_all_idle(40000, "line rate");
     for (int p = 0; p < PORTS; p++) begin
-      bad = 0;
-      for (int i = 17; i < starts[p] - 8; i++) begin
-        gap = start_cycles[p][i] - start_cycles[p][i - 1];
-        if (gap != 84) begin
-          if (bad < 4)
-            fail($sformatf("port %0d: frames %0d and %0d started %0d cycles apart, expected 84", p, i - 1, i, gap));
-          bad++;
-        end
-      end
+      bad = spacing_misses(p, 17, starts[p] - 8, 0, "frames", 0);
       interval = mean_interval(p, 16);
       progress($sformatf("port %0d: %0d frames, %0.2f cycles a frame from the 17th on, %0d intervals not 84", p, starts[p], interval, bad));
       expect_true(starts[p] == 4 * 40, $sformatf("port %0d: %0d of 160 frames", p, starts[p]));
