@@ -63,16 +63,24 @@ def miter(ports, clock, when):
     """The miter module: both designs on registered copies of free inputs, and one trigger.
 
     when maps a port to a one-bit port that qualifies it. An output so named is compared only
-    while the gold design's qualifier is 1. An input so named is the same in both designs only
-    while its qualifier, an input, is 1, and else free in each."""
+    while its qualifier is 1: the gold design's output, or the registered input that both designs
+    see in that cycle. An input so named is the same in both designs only while its qualifier, an
+    input, is 1, and else free in each."""
     inputs = [(width, name) for direction, width, name in ports if direction == 'input' and name != clock]
     outputs = [(width, name) for direction, width, name in ports if direction == 'output']
     in_index = {name: index for index, (width, name) in enumerate(inputs)}
     out_index = {name: index for index, (width, name) in enumerate(outputs)}
+    widths = {name: width for direction, width, name in ports}
     for name, qualifier in when.items():
-        group = in_index if name in in_index else out_index if name in out_index else None
-        if group is None or qualifier not in group:
-            raise SystemExit(f'{name}@{qualifier}: both must be ports of the unit, of one direction')
+        if name in in_index:
+            allowed = qualifier in in_index
+        else:
+            allowed = name in out_index and (qualifier in in_index or qualifier in out_index)
+        if not allowed:
+            raise SystemExit(f'{name}@{qualifier}: an output takes an input or an output as its qualifier, '
+                             'an input only an input')
+        if widths[qualifier] != 1:
+            raise SystemExit(f'{name}@{qualifier}: the qualifier must be one bit wide')
     # the free inputs: one for each input, and one more for the gate design's qualified inputs
     free = [(width, f'in_{index}') for index, (width, name) in enumerate(inputs)]
     free += [(width, f'other_{index}') for index, (width, name) in enumerate(inputs) if name in when]
@@ -96,8 +104,10 @@ def miter(ports, clock, when):
     terms = []
     for index, (width, name) in enumerate(outputs):
         term = f'(gold_{index} != gate_{index})'
-        if name in when:
+        if name in when and when[name] in out_index:
             term = f'(gold_{out_index[when[name]]} & {term})'
+        elif name in when:
+            term = f'(in_{in_index[when[name]]} & {term})'
         terms.append(term)
     lines.append('  assign trigger = ' + ' | '.join(terms) + ';')
     lines.append('endmodule')
