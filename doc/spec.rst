@@ -1933,11 +1933,11 @@ reason and the number that the top's draw gives it. Sign-off replaces such a
 mutant when its own proof shows that the change reaches no output, but that
 proof runs on the whole top under a fixed time limit and did not decide these.
 The project's mutation proofs (``make mutant-proofs``, cases in
-``proofs/cases.txt``) prove three of them at the units that each touches, from a
+``proofs/cases.txt``) prove four of them at the units that each touches, from a
 reset and with every input of the unit free, and show with each unit a change
-that matters (a mutant that the testbench catches, or for ``frame_fetch`` a
-read of the queue input without a valid descriptor) failing the same proof.
-The others rest on the reasons given.
+that matters (a mutant that the testbench catches, or an own change at the
+limit that the proof relies on) failing the same proof. The others rest on the
+reasons given.
 
 * The read data capture of a frame buffer enabled in every cycle instead of
   after each read (draw 17, not proved). The macro output changes only on a
@@ -1965,26 +1965,13 @@ The others rest on the reasons given.
   well (slice draw 31, proved on ``desc_prefetch``). The flush clears
   ``ff_pending``, and the queue is read only with a returned descriptor, so the
   proof compares ``ff_desc_q`` only while ``ff_desc_valid`` is 1.
-* The upper two bits of a gate walker's close offset (``close_top_q``, queue 3)
-  without a reset (slice draw 4, not proved). The register keeps its value
-  through a core reset until the walkers' next initialization writes the whole
-  offset. Nothing reads it before that. After the reset ``GATE_EN`` is 0, so
-  every queue counts as open for ever and the guard band ignores its close
-  time. Once ``GATE_EN`` is set, either no list runs and no change is pending,
-  and then a queue's open-for-ever flag equals its gate state, or a change is
-  pending and the restart flag keeps every queue ineligible until the
-  initialization has written the close offsets of all queues. The unit
-  proof differs only because the reset can be asserted again, and the proof
-  has no single output that marks the cycles in which the close offset is
-  read, so this one rests on the reason given.
 * The release strobe of the MAC merge transmitter (``mm_free``) without a
-  reset (slice draw 29, not proved). It loads the pop of a word at every clock
-  edge, and the pop is 0 while the reset is asserted, so the two copies differ
-  only from the assertion of the reset to the first clock edge in it. Its only
-  reader, the frame fetch, is held in the same reset, and a core reset lasts
-  at least 16 cycles. The proof compares ``mm_free`` in reset too, because a
-  qualifier must be an output of the unit and the reset is an input, so it
-  can't decide this change.
+  reset (slice draw 29, proved on ``mac_merge``, case ``slice29``). It loads
+  the pop of a word at every clock edge, and the pop is 0 while the reset is
+  asserted, so the two copies differ only from the assertion of the reset to
+  the first clock edge in it. Its only reader, the frame fetch, is held in the
+  same reset. The proof therefore compares ``mm_free`` only in cycles in which
+  the unit's reset input is deasserted, and every other output in every cycle.
 
 One survivor does change the outputs, but only in an order that the AXI rules
 leave free (draw 107). It alters the slice's record of the kind that it
@@ -1992,3 +1979,17 @@ granted last, so that the slice offers its descriptor, express and
 preemptable requests in another order. The AXI rules fix only that the slices
 are served round-robin and that each ID keeps its own order and in-flight
 limit, and both still hold.
+
+Slice draw 4, the upper two bits of a gate walker's close offset
+(``close_top_q``, queue 3) without a reset, does change the pins, so only a
+test can answer it. The register keeps its value through a core reset until
+the walkers' next initialization writes the whole offset. While GATE_EN is 1
+and no list runs, a queue's open-for-ever flag equals its gate state, but the
+transmit decision registers the flag and not the gate state. In the first
+cycle in which a write of ADMIN_GATE_STATES shows a queue open, the registered
+flag is still 0, and the guard band's check against the close offset decides.
+The reset sets that offset to 0, the time R, which has passed unless the time
+lies below R. If the reset followed a disable while a change was pending
+between R + 2^34 and R + 2^35, the changed copy keeps the top bits 01 with its
+low bits reset, the time R + 2^34. That lies ahead, so the frame fits and
+its first octet leaves one cycle earlier than in the RTL.
