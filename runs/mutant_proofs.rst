@@ -193,13 +193,160 @@ Each survivor is answered as follows.
   caught by a new check of ``lookahead_limits``, a time step after the time
   reference moves, on the mutant "0 frames started ..., expected 2".
 * Slice 4 and 29 (``close_top_q`` and ``mm_free`` without a reset): the
-  specification gives the reason that nothing reads them before they are
-  written again. Neither was proved: the proof script qualifies an output
-  only by another output of the unit, and these rest on the reset input and
-  on when the close offset is read.
+  specification gave the reason that nothing reads them before they are
+  written again. 29 is now proved, and 4 was found to change the transmit
+  decision (below).
 
 Each new check was seen failing on its mutant, applied by hand to a copy of
 the RTL, and passing on the RTL; all twelve runs of the second testbench pass
 on stepping A (19.0 s) and on stepping B's sources (26.9 s, on a loaded
 machine). The draws above were not run again with these checks; the whole
 sign-off run of the release gives the counts that stand.
+
+Slice survivors 4 and 29
+------------------------
+
+A case may now also compare an output only while a one-bit input of the unit
+is 1, as the registered input that both designs see in that cycle. The
+script refuses a qualifier wider than one bit and an input qualified by an
+output.
+
+Survivor 29, ``mm_free`` without a reset, is proved on ``mac_merge`` (case
+``slice29``) with ``mm_free`` compared only while ``rst_n`` is 1, since its
+only reader, the frame fetch, is held in the same reset. Every other output
+is compared in every cycle. Two controls fail the same proof. ``control102``
+is the slice draw's caught mutant 102 (``mm_e_rd`` dropped from the read
+pipeline). ``control_reset29`` is an own change in which ``mm_free`` loads 1
+at every clock edge in reset, so it is still 1 in the first cycle after, and
+shows that the qualifier does not hide that cycle. Without the qualifier, in
+a scratch copy of the cases, the patch of ``slice29`` differs in cycle 9.
+
+``make mutant-proofs`` and ``make mutant-proofs-b``, each with every case:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Unit
+     - Expected
+     - Stepping A
+     - Stepping B
+   * - ``b29``
+     - ``gate_walkers``
+     - equivalent
+     - EQUIVALENT, 7 s
+     - EQUIVALENT, 6 s
+   * - ``control30``
+     - ``gate_walkers``
+     - differs
+     - cycle 3, 1 s
+     - cycle 3, 1 s
+   * - ``top32``
+     - ``desc_prefetch``
+     - equivalent
+     - EQUIVALENT, 545 s
+     - EQUIVALENT, 553 s
+   * - ``control26``
+     - ``desc_prefetch``
+     - differs
+     - cycle 1, 1 s
+     - cycle 1, 1 s
+   * - ``use32``
+     - ``frame_fetch``
+     - equivalent
+     - EQUIVALENT, 1 s
+     - EQUIVALENT, 1 s
+   * - ``control_use31``
+     - ``frame_fetch``
+     - differs
+     - cycle 1, 1 s
+     - cycle 1, 1 s
+   * - ``slice31``
+     - ``desc_prefetch``
+     - equivalent
+     - EQUIVALENT, 1 s
+     - EQUIVALENT, 1 s
+   * - ``slice29``
+     - ``mac_merge``
+     - equivalent
+     - EQUIVALENT, 1 s
+     - EQUIVALENT, 0 s
+   * - ``control102``
+     - ``mac_merge``
+     - differs
+     - cycle 9, 11 s
+     - cycle 9, 13 s
+   * - ``control_reset29``
+     - ``mac_merge``
+     - differs
+     - cycle 0, 1 s
+     - cycle 0, 1 s
+
+Both summaries end in MUTANT PROOFS PASS, after 606 s and 616 s. Stepping B's
+patch changes ``mac_merge``, at a line that neither patch touches. ``top32``
+takes nine of the ten minutes.
+
+Survivor 4, ``close_top_q`` of queue 3 without a reset, is not equivalent.
+On ``gate_walkers`` alone it differs in cycle 1, in a reset cycle with the
+reference move input free. The specification's reason rests on GATE_EN, the
+restart flag and the open-for-ever flag, which the gate engine makes and the
+transmit decision reads, so the proof was run on the two together. The gate
+engine holds no memory macro, and ``tx_select`` is the only reader of the
+close offsets in ``tx_port``. A scratch unit joined ``gate_engine`` and
+``tx_select`` as ``tx_port`` does, with every other input free and no
+qualifier (not kept):
+
+.. code-block:: text
+
+   slice4: guard_path, expected equivalent: DIFFERS in cycle 7 of the clock after 76 s: FAIL
+
+Simulated, the counterexample runs as follows. The engine is disabled while
+a change is pending just past the next reference step, and the restart writes
+the close offsets with the top bits 01. A core reset clears them in the RTL
+only. GATE_EN is set with the gates of all queues closed, and then
+ADMIN_GATE_STATES opens them. In the first cycle in which the gate state
+shows the queues open, the registered open-for-ever flag is still 0, so the
+guard band's check against the close offset decides, and only the changed
+copy finds that queue 3's frame fits. Its eligibility is one cycle early, and
+``cmd_queue`` and ``cmd_pre`` differ.
+
+The same unit was then simulated with inputs as the slice drives them (not
+kept): the time 6 us below a reference step, a one-entry list with its base
+512 ns past the step, CONFIG_CHANGE, GATE_EN cleared 150 cycles later, a
+16-cycle core reset, ADMIN_GATE_STATES 0x07, GATE_EN set, a frame of 64
+octets on queue 3 with the MAC free, and then ADMIN_GATE_STATES 0x0F. The RTL
+gives the first ``cmd_start`` for queue 3 four cycles after the write and the
+changed copy three cycles after it.
+
+At the pins, a scratch copy of the second testbench (not kept) ran the same
+sequence on port 0 of the top, 100 us below the reference move from 2^34 to
+2^35, with a 200-octet frame on queue 3, once on the RTL and once with the
+patch on ``gate_walkers``. Counted from the cycle in which the write of
+ADMIN_GATE_STATES began:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - RTL
+     - Survivor 4
+   * - ``close_top_q`` of queue 3 after the reset
+     - 00
+     - 01
+   * - Gate state of queue 3 open
+     - 8 cycles
+     - 8 cycles
+   * - ``cmd_start``
+     - 11 cycles
+     - 10 cycles
+   * - First octet on ``gmii0_tx_en``
+     - 12 cycles
+     - 11 cycles
+
+Both runs end in BENCH PASS, so no check of the testbench sees the
+difference. The written reason missed the cycle in which the registered
+open-for-ever flag lags the gate state, and the specification now lists
+survivor 4 as a change at the pins. It needs a test that fixes the cycle of
+the first octet after such a write, after a reset that followed a disable
+with a change pending in the next reference step. None was written with this
+record, and survivor 4 stays open.
