@@ -1981,15 +1981,20 @@ are served round-robin and that each ID keeps its own order and in-flight
 limit, and both still hold.
 
 Slice draw 4, the upper two bits of a gate walker's close offset
-(``close_top_q``, queue 3) without a reset, does change the pins, so only a
-test can answer it. The register keeps its value through a core reset until
-the walkers' next initialization writes the whole offset. While GATE_EN is 1
-and no list runs, a queue's open-for-ever flag equals its gate state, but the
-transmit decision registers the flag and not the gate state. In the first
-cycle in which a write of ADMIN_GATE_STATES shows a queue open, the registered
-flag is still 0, and the guard band's check against the close offset decides.
-The reset sets that offset to 0, the time R, which has passed unless the time
-lies below R. If the reset followed a disable while a change was pending
-between R + 2^34 and R + 2^35, the changed copy keeps the top bits 01 with its
-low bits reset, the time R + 2^34. That lies ahead, so the frame fits and
-its first octet leaves one cycle earlier than in the RTL.
+(``close_top_q``, queue 3) without a reset, does change the pins, but only in
+a cycle that the interface leaves free. The register keeps its value through
+a core reset until the walkers' next initialization writes the whole offset.
+While GATE_EN is 1 and no list runs, a queue's open-for-ever flag equals its
+gate state, but the transmit decision registers the flag and not the gate
+state. In the first cycle in which a write of ADMIN_GATE_STATES shows a queue
+open, the registered flag is still 0, and the guard band's check against the
+close offset decides. The reset sets that offset to 0, the time R, which has
+passed unless the time lies below R. If the reset followed a disable while a
+change was pending between R + 2^34 and R + 2^35, the changed copy keeps the
+top bits 01 with its low bits reset, the time R + 2^34. That lies ahead, so
+the frame fits and its first octet leaves one cycle earlier than in the RTL.
+Both admit the frame, as an open-for-ever queue must be, and the interface
+fixes no cycle in which a written gate state reaches the transmitter
+(interface specification, section Protocol: the latency of an access is not
+fixed). A test that told the two apart would have to fix that cycle, so this
+survivor rests on the reason given.

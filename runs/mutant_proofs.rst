@@ -194,8 +194,9 @@ Each survivor is answered as follows.
   reference moves, on the mutant "0 frames started ..., expected 2".
 * Slice 4 and 29 (``close_top_q`` and ``mm_free`` without a reset): the
   specification gave the reason that nothing reads them before they are
-  written again. 29 is now proved, and 4 was found to change the transmit
-  decision (below).
+  written again. 29 is now proved, and 4 was found to move the first octet
+  after a register write by one cycle, which the interface leaves free
+  (below).
 
 Each new check was seen failing on its mutant, applied by hand to a copy of
 the RTL, and passing on the RTL; all twelve runs of the second testbench pass
@@ -346,7 +347,8 @@ ADMIN_GATE_STATES began:
 Both runs end in BENCH PASS, so no check of the testbench sees the
 difference. The written reason missed the cycle in which the registered
 open-for-ever flag lags the gate state, and the specification now lists
-survivor 4 as a change at the pins. It needs a test that fixes the cycle of
-the first octet after such a write, after a reset that followed a disable
-with a change pending in the next reference step. None was written with this
-record, and survivor 4 stays open.
+survivor 4 as a change at the pins. Both copies admit the frame, as a queue
+that is open for ever must be, and they differ only in the cycle of its
+first octet after a register write, which the interface does not fix. A
+test could tell them apart only by fixing that cycle, so none was written,
+and survivor 4 stays listed with that reason.
