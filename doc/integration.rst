@@ -458,7 +458,10 @@ holds each miss with its figure, and the README gives the sign-off state.
 * The block has 167,653 placed cells after routing, which is what the full
   function needs at four classes (specification, Levels and units), against
   the requirements' estimate of about 104,000.
-* The whole sign-off runs of both steppings from one clean checkout are
-  recorded in the run record of the release. Stepping B's front-end XOR
-  against stepping A is empty at both levels (run record *Front-end XOR of the
-  steppings*).
+* The GDS holds no metal fill, and the kit's density rules were not run on
+  the block. Fill its area with the chip's own fill and check density on the
+  chip.
+* The whole sign-off runs of both steppings from one clean checkout, with
+  the release bars, are recorded in the run record of the release. Stepping
+  B's front-end XOR against stepping A is empty at both levels (run record
+  *Front-end XOR of the steppings*).

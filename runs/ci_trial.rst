@@ -117,3 +117,37 @@ The top's function step, whose mutants now run both testbenches, took most
 of the time (4,829 s for its mutants on the loaded machine). Commit eca284a
 after it adds only the renewed sign-off figures of ``runs/signoff.csv``,
 which CI does not read, and later commits change documents and records.
+
+CI trial of commit 82c0240, after release 1.1
+==============================================
+
+``.ci/run`` ran on a clean checkout of commit 82c0240, which adds the second
+testbench's check of a withdrawn last burst to release 1.1, with HOME unset
+and the default of seven cores for each function step, from 14:47 to 15:50
+UTC. All 19 steps passed:
+
+.. code-block:: text
+
+   docs 2 s, model_tests 4 s, cache_words_bench 1 s, function_tx_port 897 s,
+   function_tsn_tx 1189 s, mutant_proofs 582 s, flow 157 s,
+   equivalence_tx_port 4 s, equivalence_tsn_tx 1 s, early_tx_port 20 s,
+   early_tsn_tx 6 s, floorplan 10 s, stepb_tests 3 s, stepb_bench 13 s,
+   stepb 37 s, equivalence_tx_port_b 4 s, frozen_tx_port_b 52 s,
+   xor_front 174 s, mutant_proofs_b 600 s
+   19 passed, 0 failed
+
+The top's mutants check, which counts both testbenches here, now catches
+survivor 6 of the release's draw:
+
+.. code-block:: text
+
+   all 90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 3 set aside)
+   control 95 % (at least 70), 19 of 20 caught (0 others proved equivalent, 1 set aside)
+   all: 86.7% by the design's own bench alone, which is what binds at a release
+   survivor 17 (all): rtl/sram_512x64.sv:38: u_port0.u_fb_e.read_q stuck at 1
+   survivor 18 (all): rtl/reset_sync.sv:13: u_port0.u_reset.meta is never reset
+   survivor 32 (all): rtl/desc_prefetch.sv:398: u_port2.u_desc_fetch.ff_queue is never reset
+
+Later commits add the proof of slice survivor 29 (three cases more in
+``make mutant-proofs``, which CI runs), the reason for slice survivor 4 and
+documents; no CI trial was run on them.
