@@ -202,7 +202,9 @@ Each new check was seen failing on its mutant, applied by hand to a copy of
 the RTL, and passing on the RTL; all twelve runs of the second testbench pass
 on stepping A (19.0 s) and on stepping B's sources (26.9 s, on a loaded
 machine). The draws above were not run again with these checks; the whole
-sign-off run of the release gives the counts that stand.
+sign-off run of the release gives the counts that stand. The CI trial of
+commit 82c0240 ran the top's draw again with both testbenches, and caught 27
+of 30, survivor 6 among them.
 
 Slice survivors 4 and 29
 ------------------------
