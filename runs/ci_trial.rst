@@ -148,6 +148,20 @@ survivor 6 of the release's draw:
    survivor 18 (all): rtl/reset_sync.sv:13: u_port0.u_reset.meta is never reset
    survivor 32 (all): rtl/desc_prefetch.sv:398: u_port2.u_desc_fetch.ff_queue is never reset
 
-Later commits add the proof of slice survivor 29 (three cases more in
+Commit 8a1c305 adds the proof of slice survivor 29 (three cases more in
 ``make mutant-proofs``, which CI runs), the reason for slice survivor 4 and
-documents; no CI trial was run on them.
+the release record. ``.ci/run`` ran on a clean checkout of it in the same way,
+from 16:19 to 17:20 UTC, and all 19 steps passed again, the top's mutants at
+27 of 30 and 19 of 20:
+
+.. code-block:: text
+
+   docs 1 s, model_tests 3 s, cache_words_bench 0 s, function_tx_port 827 s,
+   function_tsn_tx 1156 s, mutant_proofs 582 s, flow 144 s,
+   equivalence_tx_port 5 s, equivalence_tsn_tx 0 s, early_tx_port 21 s,
+   early_tsn_tx 5 s, floorplan 10 s, stepb_tests 2 s, stepb_bench 10 s,
+   stepb 26 s, equivalence_tx_port_b 3 s, frozen_tx_port_b 41 s,
+   xor_front 142 s, mutant_proofs_b 625 s
+   19 passed, 0 failed
+
+Later commits change documents only.
