@@ -3345,6 +3345,14 @@ module tsn_tx_more_tb;
     progress("six rounds of ten frames on every queue at 128 cycles of read latency");
   endtask
 
+  // Wait for a port's count of data requests, for at most the given cycles
+  task automatic wait_data_requests(input int p, input int count, input int cycles);
+    longint limit;
+    limit = cycle + cycles;
+    while (data_requests[p] < count && cycle < limit)
+      @(posedge core_clk);
+  endtask
+
   // Hold the beats of a frame's first two bursts so that its last burst waits for room in flight
   // and is withdrawn and issued again, then release them at a swept delay, so that its grant falls
   // in each cycle of its wait. A frame queued on another queue of the buffer after that grant must
@@ -3354,7 +3362,6 @@ module tsn_tx_more_tb;
     int waiting;
     int other;
     bit missed;
-    longint limit;
     missed = 1'b0;
     for (int delay = 20; delay < 48 && !missed; delay++) begin
       waiting = delay % NUM_TC;
@@ -3371,9 +3378,7 @@ module tsn_tx_more_tb;
       first = data_requests[p];
       hold_express[p] = 1'b1;
       commit_queue(p, waiting);
-      limit = cycle + 400;
-      while (data_requests[p] < first + 2 && cycle < limit)
-        @(posedge core_clk);
+      wait_data_requests(p, first + 2, 400);
       expect_true(data_requests[p] == first + 2, $sformatf("port %0d: queue %0d requested %0d bursts of three while beats were held",
                                                            p, waiting, data_requests[p] - first));
 
@@ -3381,18 +3386,14 @@ module tsn_tx_more_tb;
       core_cycles(delay);
       first_express[p] = 1'b1;
       hold_express[p] = 1'b0;
-      limit = cycle + 400;
-      while (data_requests[p] < first + 3 && cycle < limit)
-        @(posedge core_clk);
+      wait_data_requests(p, first + 3, 400);
       expect_true(data_requests[p] == first + 3, $sformatf("port %0d: queue %0d's last burst was not requested within 400 cycles of the release",
                                                            p, waiting));
 
       // The descriptor read and the data request take about 60 cycles at 16 cycles of latency
       place_frame(p, other, 60, 0);
       commit_queue(p, other);
-      limit = cycle + 300;
-      while (data_requests[p] < first + 4 && cycle < limit)
-        @(posedge core_clk);
+      wait_data_requests(p, first + 4, 300);
       missed = data_requests[p] != first + 4;
       expect_true(!missed,
                   $sformatf("port %0d: queue %0d's frame not requested within 300 cycles, after queue %0d's last burst was released %0d cycles after the second",
