@@ -164,4 +164,7 @@ from 16:19 to 17:20 UTC, and all 19 steps passed again, the top's mutants at
    xor_front 142 s, mutant_proofs_b 625 s
    19 passed, 0 failed
 
-Later commits change documents only.
+Commit 4caf2cc puts the withdrawn-request check's three waits for a data
+request into one task, with the same output on every run. ``.ci/run`` on a
+clean checkout of it, from 17:35 to 18:31 UTC, passed all 19 steps, with the
+top's mutants again at 27 of 30 and 19 of 20.
