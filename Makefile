@@ -267,7 +267,7 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS = check flat-timing reset-x-check reset-x-check-netlist cache-words-bench \
   $(foreach level,$(LEVELS),scan-flush-$(level) clock-report-$(level) equivalence-$(level)) \
   equivalence-tx_port_b flat-timing-b scan-flush-tx_port_b scan-flush-tsn_tx_b reset-x-check-b reset-x-check-netlist-b \
-  mutant-proofs mutant-proofs-b
+  mutant-proofs mutant-proofs-b xor-front
 
 .PHONY: signoff
 signoff:
@@ -433,21 +433,23 @@ $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/spare_map.txt):
 	mv $@.new $@
 
 # Front-end XOR of both steppings' GDS at every level
-# Until stepping B's slice is built, stepping A is compared with itself, which shows only that
-# the comparison runs.
+# Both steppings must be built already: a missing GDS fails the check rather than building a layout.
 XOR_THREADS ?= 3
 XOR_FOLDER = $(BUILD)/xor_front
-XOR_AGAINST = $(if $(wildcard $(HANDOFF_SLICE_B)/final.gds),B,A)
+XOR_LAYOUTS = $(BUILD)/tx_port/final.gds $(BUILD)/tsn_tx/final.gds $(HANDOFF_SLICE_B)/final.gds $(BUILD)/stepb/tsn_tx/final.gds
 
 xor-front:
+	for layout in $(XOR_LAYOUTS); do \
+	  [ -f $$layout ] || { echo "XOR FRONT FAIL: $$layout is not built"; exit 1; }; \
+	done
 	$(MAKE) STEPPING=A handoff-gds
-	$(if $(filter B,$(XOR_AGAINST)),$(MAKE) STEPPING=B handoff-gds,@echo "Stepping B's slice is not built: comparing stepping A with itself")
+	$(MAKE) STEPPING=B handoff-gds
 	mkdir -p $(XOR_FOLDER)
 	status=0; \
 	for level in $(LEVELS); do \
-	  echo "Front-end XOR of $$level, stepping A against stepping $(XOR_AGAINST)"; \
+	  echo "Front-end XOR of $$level, stepping A against stepping B"; \
 	  $(PYTHON) scripts/xor_front.py --threads $(XOR_THREADS) $(BUILD)/handoff/A/$$level/$$level.gds \
-	    $(BUILD)/handoff/$(XOR_AGAINST)/$$level/$$level.gds 2>&1 | tee $(XOR_FOLDER)/$$level.txt; \
+	    $(BUILD)/handoff/B/$$level/$$level.gds 2>&1 | tee $(XOR_FOLDER)/$$level.txt; \
 	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	done; \
 	exit $$status

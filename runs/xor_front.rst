@@ -14,28 +14,24 @@ These runs were made on commits 48b8a23 to 188e0a7, in which the script did
 not change, with stepping A built at four threads and the comparison run at
 three.
 
-Stepping A against itself
--------------------------
+A stepping that is not built
+----------------------------
 
-Before stepping B's slice was built, ``make xor-front`` compared stepping A
-with itself. That shows only that the comparison reads both levels and
-finds no difference where there is none. Five of the 51 pairs hold shapes in
-these layouts.
+``make xor-front`` compares only built layouts. It first looks for the GDS of
+both levels of both steppings and fails on the first that is missing, without
+building anything, and ``make signoff`` runs it among the project's own
+checks. On an empty build folder:
 
 .. code-block:: text
 
-   $ make BUILD=$BUILD THREADS=3 xor-front
-   Stepping B's slice is not built: comparing stepping A with itself
-   Front-end XOR of tsn_tx, stepping A against stepping A
-   layer                      gds  shapes ref  shapes new      xor
-   Activ.drawing            1/0       8062204     8062204        0
-   GatPoly.drawing          5/0       6353916     6353916        0
-   NWell.drawing           31/0       1288934     1288934        0
-   pSD.drawing             14/0       1730446     1730446        0
-   Cont.drawing             6/0      19282393    19282393        0
-   XOR FRONT PASS: no difference below Metal1
+   $ make BUILD=/tmp/emptyb xor-front
+   XOR FRONT FAIL: /tmp/emptyb/tx_port/final.gds is not built
+   make: *** [Makefile:442: xor-front] Error 1
 
-The slice passed in the same way, and the whole target took 3 minutes 31
+An earlier form of the target compared stepping A with itself when stepping
+B's slice was missing and passed. That run showed only that the comparison
+reads both levels and finds no difference where there is none (five of the
+51 pairs hold shapes, Activ to Cont, all with an XOR of 0), in 3 minutes 31
 seconds.
 
 A slice with one spare moved
@@ -78,10 +74,14 @@ The target exited with the failure of both levels.
      - Level
      - Differing layers
      - Exit
-   * - Stepping A with itself
+   * - Stepping A with itself (earlier form of the target)
      - tx_port, tsn_tx
      - none
      - 0
+   * - Stepping B not built
+     - tx_port
+     - none read
+     - make 2
    * - Slice with one spare moved
      - tx_port
      - 5, 40 shapes
