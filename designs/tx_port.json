@@ -58,7 +58,9 @@
       "+test=burst +seed=7",
       "+test=cbs +seed=8",
       "+test=reset +seed=9",
-      "+test=regs +seed=10"
+      "+test=regs +seed=10",
+      "+test=latency +seed=11",
+      "+test=tear +seed=13"
     ],
     "seconds": 10,
     "timescale": "1ns/1ps"
