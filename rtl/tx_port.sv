@@ -47,6 +47,7 @@ module tx_port
   logic                               rst_n;
   logic [TIME_W-1:0]                  time_q;
   logic                               flush;
+  logic                               port_en_seen;
 
   // port settings
   logic                               port_en;
@@ -229,8 +230,19 @@ module tx_port
     time_q <= time_ns;
   end
 
+  // Hold the flush through the first cycle of PORT_EN as well. One write can set PORT_EN and
+  // change PREEMPT_EN, and the head pointers must then take the bases of the regions that the new
+  // setting selects.
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_en_seen <= 1'b0;
+    end else begin
+      port_en_seen <= port_en;
+    end
+  end
+
   // clear fetch state while the port is off and the MAC is idle
-  assign flush = !port_en && !mac_busy;
+  assign flush = !(port_en && port_en_seen) && !mac_busy;
 
   // Scan chains are stitched in the layout flow.
   assign scan_out = 4'b0000;
