@@ -43,6 +43,8 @@ module frame_fetch
   output logic [ADDR_W-1:0]             pre_rd_addr,
   output logic [3:0]                    pre_rd_len,
   input  logic                          pre_rd_gnt,
+  input  logic [4:0]                    exp_rd_room,
+  input  logic [4:0]                    pre_rd_room,
   input  logic                          exp_beat_valid,
   input  logic                          pre_beat_valid,
   input  logic [63:0]                   beat_data,
@@ -109,6 +111,7 @@ module frame_fetch
   logic [QW-1:0]                 issue_queue;
   logic                          issue_buffer;
   logic [4:0]                    issue_words;
+  logic [4:0]                    burst_words;
   logic [3:0]                    issue_len;
   logic [10:0]                   issue_used;
   logic [8:0]                    issue_head;
@@ -131,6 +134,8 @@ module frame_fetch
   logic [4:0]                    region_limit;
   logic [4:0]                    burst_limit;
   logic [4:0]                    left_limit;
+  logic [4:0]                    room_limit;
+  logic [4:0]                    fetch_words;
   logic [9:0]                    alloc_sum;
   logic [9:0]                    alloc_wrap;
   logic [9:0]                    alloc_limit;
@@ -263,13 +268,20 @@ module frame_fetch
   assign region_limit = (sel_size < 10'(2 * RD_MAX_BURST)) ? {1'b0, sel_size[4:1]} : 5'(RD_MAX_BURST);
   assign burst_limit = (page_limit < region_limit) ? page_limit : region_limit;
 
+  // Size a burst to the room left in flight for its kind. Otherwise a full burst behind a burst
+  // split at a page end or a frame end waits for that burst to return, with fewer than 24 beats
+  // in flight. With no room at all the burst keeps its size, waits and may be withdrawn. The room
+  // can only grow until the grant, because no other client requests this kind.
+  assign room_limit = issue_buffer ? pre_rd_room : exp_rd_room;
+  assign fetch_words = (room_limit != '0 && room_limit < issue_words) ? room_limit : issue_words;
+
   // Place the burst after the words in use. Releases move the head pointer and the freed count
   // together, so the sum holds from the cycle in which both are taken.
   assign issue_free = {1'b0, sel_size} - issue_used;
   assign alloc_sum = {1'b0, issue_head} + issue_used[9:0];
   assign alloc_limit = {1'b0, sel_base} + sel_size;
   assign alloc_wrap = alloc_sum - sel_size;
-  assign next_addr = sel_addr + WORD_W'(issue_words);
+  assign next_addr = sel_addr + WORD_W'(burst_words);
   assign track_entry = {issue_queue, issue_alloc, issue_len};
 
   // Reserve region words burst by burst rather than for the whole frame, so that the first words
@@ -280,6 +292,7 @@ module frame_fetch
       issue_queue <= '0;
       issue_buffer <= 1'b0;
       issue_words <= '0;
+      burst_words <= '0;
       issue_len <= '0;
       issue_used <= '0;
       issue_head <= '0;
@@ -314,8 +327,9 @@ module frame_fetch
         ISSUE_CHECK: begin
           issue_alloc <= (alloc_sum >= alloc_limit) ? alloc_wrap[8:0] : alloc_sum[8:0];
           issue_wait <= '0;
-          issue_len <= 4'(issue_words - 5'd1);
-          if (issue_free >= 11'(issue_words) && !track_full[issue_buffer]) begin
+          burst_words <= fetch_words;
+          issue_len <= 4'(fetch_words - 5'd1);
+          if (issue_free >= 11'(fetch_words) && !track_full[issue_buffer]) begin
             issue_request <= 1'b1;
             issue_state <= ISSUE_REQUEST;
           end else begin
@@ -469,10 +483,10 @@ module frame_fetch
           frame_valid[q] <= 1'b0;
           reserve_total[q] <= '0;
         end else if (issue_grant && issue_queue == QW'(q)) begin
-          frame_valid[q] <= sel_left != 10'(issue_words);
+          frame_valid[q] <= sel_left != 10'(burst_words);
           frame_addr[q] <= next_addr;
-          frame_left[q] <= sel_left - 10'(issue_words);
-          reserve_total[q] <= sel_reserve + 11'(issue_words);
+          frame_left[q] <= sel_left - 10'(burst_words);
+          reserve_total[q] <= sel_reserve + 11'(burst_words);
         end else if (ff_desc_valid && ff_desc_q == QW'(q)) begin
           frame_valid[q] <= desc_words != '0;
           frame_addr[q] <= ff_desc_addr[ADDR_W-1:3];

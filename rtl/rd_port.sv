@@ -18,6 +18,8 @@ module rd_port
   input  logic [ADDR_W-1:0] pre_rd_addr,
   input  logic [3:0]        pre_rd_len,
   output logic              pre_rd_gnt,
+  output logic [4:0]        exp_rd_room,
+  output logic [4:0]        pre_rd_room,
 
   // slice request pins
   output logic              rd_req_valid,
@@ -85,6 +87,10 @@ module rd_port
       candidate[c] = request[c] & fits[c];
     end
   end
+
+  // report the room left for frame data
+  assign exp_rd_room = 5'(RD_MAX_INFLIGHT) - 5'(inflight[1]);
+  assign pre_rd_room = 5'(RD_MAX_INFLIGHT) - 5'(inflight[2]);
 
   // pick round-robin after the last grant
   always_comb begin

@@ -118,6 +118,8 @@ module tx_port
   logic [ADDR_W-1:0]                  pre_rd_addr;
   logic [3:0]                         pre_rd_len;
   logic                               pre_rd_gnt;
+  logic [4:0]                         exp_rd_room;
+  logic [4:0]                         pre_rd_room;
   logic                               desc_beat_valid;
   logic                               exp_beat_valid;
   logic                               pre_beat_valid;
@@ -412,6 +414,8 @@ module tx_port
     .pre_rd_addr(pre_rd_addr),
     .pre_rd_len(pre_rd_len),
     .pre_rd_gnt(pre_rd_gnt),
+    .exp_rd_room(exp_rd_room),
+    .pre_rd_room(pre_rd_room),
     .rd_req_valid(rd_req_valid),
     .rd_req_kind(rd_req_kind),
     .rd_req_addr(rd_req_addr),
@@ -525,6 +529,8 @@ module tx_port
     .pre_rd_addr(pre_rd_addr),
     .pre_rd_len(pre_rd_len),
     .pre_rd_gnt(pre_rd_gnt),
+    .exp_rd_room(exp_rd_room),
+    .pre_rd_room(pre_rd_room),
     .exp_beat_valid(exp_beat_valid),
     .pre_beat_valid(pre_beat_valid),
     .beat_data(beat_data),
