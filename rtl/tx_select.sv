@@ -50,9 +50,18 @@ module tx_select
   localparam int FRAME_OVERHEAD = 8 + 4;
   localparam int GUARD_OCTETS = FRAME_OVERHEAD + GUARD_PIPE;
 
+  // Cycles from a cut decision to the start decision after it: the last data octet, the mCRC and
+  // the IPG, less the cycle by which the MAC reports free early. The cut's check samples the time
+  // a cycle after eligibility does, so it looks one cycle less ahead.
+  localparam int CUT_CYCLES = 1 + 4 + IPG_CYCLES - 1;
+  localparam int CUT_OCTETS = GUARD_OCTETS + CUT_CYCLES - 1;
+
   logic [NUM_TC-1:0][15:0] open_need;
   logic [NUM_TC-1:0][64:0] open_margin;
+  logic [NUM_TC-1:0][15:0] cut_need;
+  logic [NUM_TC-1:0][64:0] cut_margin;
   logic [NUM_TC-1:0]       open_fits;
+  logic [NUM_TC-1:0]       cut_fits;
   logic [NUM_TC-1:0]       forever_q;
   logic [NUM_TC-1:0]       credit_ok;
   logic [NUM_TC-1:0]       transmitting;
@@ -65,6 +74,7 @@ module tx_select
 
   logic [NUM_TC-1:0]       ready;
   logic [NUM_TC-1:0]       express_ready;
+  logic [NUM_TC-1:0]       cut_ready;
   logic [NUM_TC-1:0]       start_mask;
   logic [QW-1:0]           pick;
   logic                    start_any;
@@ -105,17 +115,21 @@ module tx_select
     for (int q = 0; q < NUM_TC; q++) begin
       open_need[q] = {head_len[q] + 13'(GUARD_OCTETS), 3'b000};
       open_margin[q] = {1'b0, close_ns[q]} - {1'b0, time_q} - {49'd0, open_need[q]};
+      cut_need[q] = {head_len[q] + 13'(CUT_OCTETS), 3'b000};
+      cut_margin[q] = {1'b0, close_ns[q]} - {1'b0, time_q} - {49'd0, cut_need[q]};
     end
   end
 
-  // Register the open time check as one flop per queue
+  // Register the open time check as one flop per queue, and beside it the check for a start after a cut
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       open_fits <= '0;
+      cut_fits <= '0;
       forever_q <= '0;
     end else begin
       for (int q = 0; q < NUM_TC; q++) begin
         open_fits[q] <= ~open_margin[q][64];
+        cut_fits[q] <= ~cut_margin[q][64];
       end
       forever_q <= open_forever;
     end
@@ -170,8 +184,13 @@ module tx_select
   // Resume the remainder when no express frame is ready
   assign resume_next = issue_free & mac_free & ~start_any & pre_pending & ~hold_active;
 
+  // Cut for an express frame only if it can start once the mCRC and IPG have passed. Eligibility
+  // is a cycle old, so check the port, restart and queue enables of this cycle again.
+  assign cut_ready = express_ready & queue_en & (forever_q | cut_fits);
+
   // Preempt only while PREEMPT_EN is set, because a frame sent as preemptable outlives a clear of it
-  assign preempt_next = issue_free & preempt_en & preempt_permit & ((|express_ready) | hold_active);
+  assign preempt_next = issue_free & preempt_en & preempt_permit
+                      & ((port_en & ~restart & (|cut_ready)) | hold_active);
 
   // Decision register
   always_ff @(posedge clk or negedge rst_n) begin
