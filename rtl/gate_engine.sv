@@ -158,6 +158,7 @@ module gate_engine
   logic                   prev_valid;
   logic [63:0]            time_delta;
   logic                   delta_ok;
+  logic                   step_now;
   logic                   step_seen;
 
   // adders
@@ -277,6 +278,7 @@ module gate_engine
   assign time_delta = time_q - prev_time;
   assign delta_ok = ((time_delta[63:12] == '0) & (time_delta[11:0] <= STEP_HIGH))
                   | ((time_delta[63:12] == '1) & (time_delta[11:0] >= STEP_LOW));
+  assign step_now = prev_valid & (~delta_ok | time_fall);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -287,7 +289,7 @@ module gate_engine
     end else begin
       prev_time <= time_q;
       prev_valid <= 1'b1;
-      step_seen <= prev_valid & (~delta_ok | time_fall);
+      step_seen <= step_now;
       gate_en_q <= gate_en;
     end
   end
@@ -687,11 +689,13 @@ module gate_engine
   end
 
   // apply the next gate event once time reaches it
-  assign tracking = gate_en & ~step_seen & ~swap_fix
+  // The tracker takes no event from the cycle in which a stepped time arrives until the walkers restart, because
+  // the waiting event was found for the time before the step and the restart places the gates again.
+  assign tracking = gate_en & ~step_seen & ~event_stale & ~swap_fix
                   & ((state == S_RUN) | (state == S_LEAD) | (state == S_CHANGE_SUB) | (state == S_CHANGE_DIV)
                   | (state == S_CHANGE_GAP) | (state == S_CHANGE_ADD) | (state == S_CHANGE_LIMIT));
   assign walk_en = gate_en & ~step_seen & (state == S_RUN) & ~(config_pending & ~computed);
-  assign apply = event_valid & tracking & ($signed(time_offset) >= $signed(event_time));
+  assign apply = event_valid & tracking & ~step_now & ($signed(time_offset) >= $signed(event_time));
   assign swap = apply & (event_list != oper_list);
   assign gate_fall = apply ? gate_state & ~event_gates[NUM_TC-1:0] : '0;
 
