@@ -202,6 +202,7 @@ module gate_engine
   logic [7:0]             event_gates;
   logic                   event_hold;
   logic                   event_release;
+  logic                   event_effect;
   logic [7:0]             event_index;
   logic [31:0]            event_remaining;
   logic                   event_list;
@@ -646,6 +647,7 @@ module gate_engine
     end
   end
 
+  // start from the gates and hold in force, which a list without an entry of nonzero interval keeps
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_read <= 9'd0;
@@ -662,6 +664,7 @@ module gate_engine
         scan_read <= 9'd0;
         scan_entry <= 8'd0;
         scan_found <= 1'b0;
+        scan_gates <= gates_now;
         scan_hold <= mac_hold;
         scan_effect_seen <= 1'b0;
       end else begin
@@ -674,11 +677,11 @@ module gate_engine
             scan_found <= 1'b1;
           end
           if (scan_effect) begin
+            scan_gates <= oper_rdata[39:32];
             scan_hold <= scan_hold_next;
           end
           if (scan_effect | (scan_hit & ~scan_effect_seen)) begin
             scan_index <= scan_entry;
-            scan_gates <= oper_rdata[39:32];
           end
           if (scan_keep) begin
             scan_effect_seen <= 1'b1;
@@ -697,7 +700,7 @@ module gate_engine
   assign walk_en = gate_en & ~step_seen & (state == S_RUN) & ~(config_pending & ~computed);
   assign apply = event_valid & tracking & ~step_now & ($signed(time_offset) >= $signed(event_time));
   assign swap = apply & (event_list != oper_list);
-  assign gate_fall = apply ? gate_state & ~event_gates[NUM_TC-1:0] : '0;
+  assign gate_fall = apply & event_effect ? gate_state & ~event_gates[NUM_TC-1:0] : '0;
 
   always_comb begin
     hold_next = mac_hold;
@@ -720,7 +723,7 @@ module gate_engine
       gates_now <= scan_gates;
       mac_hold <= scan_hold;
     end else if (apply) begin
-      gates_now <= event_gates;
+      gates_now <= event_effect ? event_gates : gates_now;
       mac_hold <= hold_next;
     end else if (~running) begin
       gates_now <= admin_gate_states;
@@ -971,6 +974,7 @@ module gate_engine
     .event_gates(event_gates),
     .event_hold(event_hold),
     .event_release(event_release),
+    .event_effect(event_effect),
     .event_index(event_index),
     .event_remaining(event_remaining),
     .event_list(event_list),

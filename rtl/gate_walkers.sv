@@ -55,6 +55,7 @@ module gate_walkers
   output logic [7:0]               event_gates,
   output logic                     event_hold,
   output logic                     event_release,
+  output logic                     event_effect,
   output logic [7:0]               event_index,
   output logic [31:0]              event_remaining,
   output logic                     event_list,
@@ -187,6 +188,7 @@ module gate_walkers
   logic [LOW_W-1:0]      event_low_q;
   logic [1:0]            event_top_q;
   logic                  tracker_replay;
+  logic                  cycle_without_effect;
 
   // pick a walker: tracker first, then gate-fall shifts, then steps in turn
   always_comb begin
@@ -673,7 +675,23 @@ module gate_walkers
   // A tracker restarted at the applied entry walks it once more without an event, so the next one comes sooner.
   // A tracker held at the edge of the range hands over its entry when the start is in range, and reads it again
   // later without an event.
-  assign event_fill = tracker_step & w_effect & ~tracker_replay & ~ref_move & (w_start != OFFSET_MAX);
+  // A cycle whose entries all have interval 0 hands over its last entry as an event without effect. Without it a
+  // list of such entries would never be swapped in, and the current entry would stop following the time.
+  assign event_fill = tracker_step & (w_effect | (w_at_end & cycle_without_effect)) & ~tracker_replay & ~ref_move
+                    & (w_start != OFFSET_MAX);
+
+  // note whether the tracker's cycle has had an entry with an effect
+  // A restart at the change time begins a cycle. A restart at the applied entry finds either an entry with an
+  // effect or the end of its cycle there.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_without_effect <= 1'b0;
+    end else if (init & init_mask[NUM_TC]) begin
+      cycle_without_effect <= ~init_applied;
+    end else if (tracker_step & ~hold_step) begin
+      cycle_without_effect <= boundary | (cycle_without_effect & ~w_effect);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -705,14 +723,16 @@ module gate_walkers
       event_gates <= 8'd0;
       event_hold <= 1'b0;
       event_release <= 1'b0;
+      event_effect <= 1'b0;
       event_index <= 8'd0;
       event_remaining <= 32'd0;
       event_list <= 1'b0;
     end else begin
       event_low_q <= w_start[LOW_W-1:0];
       event_gates <= w_gates;
-      event_hold <= w_hold;
-      event_release <= w_release;
+      event_hold <= w_hold & w_effect;
+      event_release <= w_release & w_effect;
+      event_effect <= w_effect;
       event_index <= w_index;
       event_remaining <= w_remaining;
       event_list <= w_list;
