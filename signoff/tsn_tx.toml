@@ -88,6 +88,15 @@ plusargs = ["+test=counters +seed=21", "+test=queue_regs +seed=22", "+test=looka
             "+test=bounds +seed=30", "+test=back_to_back +seed=31", "+test=line_rate +seed=32"]
 timescale = "1ns/1ps"
 
+# port enable with a change of PREEMPT_EN, reads split at a 4 KB line under long latency, cuts for
+# express frames, forward time steps and lists of zero intervals
+[[extra_bench]]
+top = "tsn_tx_more_tb"
+files = ["tb/tsn_tx_more_tb.sv"]
+plusargs = ["+test=preempt_enable +seed=33", "+test=page_latency +seed=34", "+test=cut_window +seed=35",
+            "+test=step_forward +seed=36", "+test=zero_list +seed=37"]
+timescale = "1ns/1ps"
+
 # crossings
 [[crossing]]
 scheme = "reset"

@@ -170,11 +170,19 @@ module tsn_tx_more_tb;
     end
   end
 
+  // A test may move the next rising edge of reg_clk later by setting reg_rise_at.
+  realtime reg_rise_at;
+
   initial begin
     reg_clk = 1'b0;
+    reg_rise_at = 0.0;
     #(3.3);
     forever begin
       #(10.0);
+
+      // stretch the low phase to the edge asked for
+      if (!reg_clk && reg_rise_at > $realtime)
+        #(reg_rise_at - $realtime);
       reg_clk = ~reg_clk;
     end
   end
@@ -322,6 +330,7 @@ module tsn_tx_more_tb;
   int starts [PORTS];
   int fragments_rx [PORTS];
   int underruns_rx [PORTS];
+  int wrong_data [PORTS];
   bit underrun_ok [PORTS];
   bit stop_feed [PORTS];
   bit express_done [PORTS];
@@ -335,6 +344,14 @@ module tsn_tx_more_tb;
   bit run_track [PORTS];
   longint last_end_cycle [PORTS][NUM_TC];
   longint max_gap [PORTS][NUM_TC];
+
+  // cuts for express frames
+  bit cut_rule [PORTS];
+  bit cut_open [PORTS];
+  bit cut_race [PORTS];
+  int cuts_rx [PORTS];
+  int express_after_cut [PORTS];
+  int cuts_without_express [PORTS];
 
   // Gate reference
 
@@ -496,6 +513,9 @@ module tsn_tx_more_tb;
   longint burst_word [IDS][BURST_SLOTS];
   int burst_beats [IDS][BURST_SLOTS];
   longint burst_ready [IDS][BURST_SLOTS];
+  longint burst_accept [IDS][BURST_SLOTS];
+  int first_beat_min [IDS];
+  int first_beat_max [IDS];
   bit burst_error [IDS][BURST_SLOTS];
   int burst_head [IDS];
   int burst_count [IDS];
@@ -627,6 +647,7 @@ module tsn_tx_more_tb;
     burst_word[id][slot] = address >>> 3;
     burst_beats[id][slot] = beats;
     burst_ready[id][slot] = cycle + latency_min + $urandom_range(latency_max - latency_min);
+    burst_accept[id][slot] = cycle;
     burst_error[id][slot] = 1'b0;
     if (kind != KIND_DESC && error_inject[slice] > 0) begin
       burst_error[id][slot] = 1'b1;
@@ -667,6 +688,14 @@ module tsn_tx_more_tb;
     end
     slot = burst_head[id];
     word = burst_word[id][slot] + beat_index[id];
+
+    // record the first beat's latency
+    if (beat_index[id] == 0) begin
+      if (cycle - burst_accept[id][slot] < first_beat_min[id])
+        first_beat_min[id] = int'(cycle - burst_accept[id][slot]);
+      if (cycle - burst_accept[id][slot] > first_beat_max[id])
+        first_beat_max[id] = int'(cycle - burst_accept[id][slot]);
+    end
     if (memory.has_tag(word)) begin
       tag = memory.tag(word);
       if ((tag >> 28) == TAG_FRAME) begin
@@ -1010,6 +1039,7 @@ module tsn_tx_more_tb;
   int packet_len [PORTS];
   logic [7:0] packet_data [PORTS][MAX_PACKET];
   int packet_error_at [PORTS];
+  int unknown_at [PORTS];
   longint packet_start [PORTS];
   int idle_count [PORTS];
   longint octets_total [PORTS];
@@ -1045,7 +1075,8 @@ module tsn_tx_more_tb;
     b1 = packet_data[p][first + 1];
     q = int'(b1[5:2]);
     seq = int'({packet_data[p][first + 3], packet_data[p][first + 2]});
-    if (b0 != 8'h5A || int'(b1[7:6]) != p || q >= NUM_TC) begin
+    if (b0 !== 8'h5A || $isunknown(b1) || int'(b1[7:6]) != p || q >= NUM_TC) begin
+      wrong_data[p]++;
       fail($sformatf("port %0d: frame header %h %h names no frame of this port", p, b0, b1));
       return 1'b0;
     end
@@ -1071,6 +1102,7 @@ module tsn_tx_more_tb;
     for (int i = 0; i < count; i++) begin
       value = from_reassembly ? re_data[p][i] : packet_data[p][first + i];
       if (value !== memory.read_byte(address + i)) begin
+        wrong_data[p]++;
         fail($sformatf("port %0d queue %0d frame %0d: octet %0d is %h, expected %h", p, q, seq, i, value, memory.read_byte(address + i)));
         return 1'b0;
       end
@@ -1100,7 +1132,8 @@ module tsn_tx_more_tb;
       start_times[p][starts[p]] = time_hist[start % HISTORY];
     end
     starts[p]++;
-    if (start > no_start_after[p])
+    // An express frame owed to a cut decided before the clear may still start.
+    if (start > no_start_after[p] && !cut_open[p])
       fail($sformatf("port %0d: queue %0d started a frame after PORT_EN was cleared", p, q));
     if (run_track[p]) begin
       if (q == run_queue[p])
@@ -1252,6 +1285,9 @@ module tsn_tx_more_tb;
       expect_true(!(preempt_ref[p] && preemptable_ref[p][q]),
                   $sformatf("port %0d queue %0d is preemptable, its frame went with SMD-E", p, q));
       frame_started(p, q, packet_start[p]);
+      if (cut_open[p])
+        express_after_cut[p]++;
+      cut_open[p] = 1'b0;
       check_queue = q;
       check_remainder = 1'b0;
       if (tail != ~crc) begin
@@ -1308,6 +1344,8 @@ module tsn_tx_more_tb;
         re_crc[p] = crc;
         for (int i = 0; i < data_len; i++)
           re_data[p][i] = packet_data[p][header + i];
+        cuts_rx[p]++;
+        cut_open[p] = cut_rule[p];
       end else begin
         fail($sformatf("port %0d queue %0d frame %0d: first fragment ends with %h, neither FCS %h nor mCRC", p, q, seq, tail, fcs));
         re_active[p] = 1'b0;
@@ -1328,6 +1366,14 @@ module tsn_tx_more_tb;
       end
       q = re_queue[p];
       seq = re_seq[p];
+      // A clear of PORT_EN just after the cut's decision may leave it without an express frame.
+      if (cut_open[p]) begin
+        cuts_without_express[p]++;
+        if (!cut_race[p])
+          fail($sformatf("port %0d: the continuation of queue %0d frame %0d follows its mCRC with no express frame between",
+                         p, q, seq));
+      end
+      cut_open[p] = 1'b0;
       slot = seq % SLOTS;
       expect_true(frame_count == re_frame_count[p],
                   $sformatf("port %0d: SMD-C frame count %0d, the frame started with %0d", p, frame_count, re_frame_count[p]));
@@ -1357,6 +1403,8 @@ module tsn_tx_more_tb;
         expect_true(exp_len[p][q][slot] - re_sent[p] >= MIN_REST_OCTETS,
                     $sformatf("port %0d: preempted with %0d octets left", p, exp_len[p][q][slot] - re_sent[p]));
         re_fragment_count[p]++;
+        cuts_rx[p]++;
+        cut_open[p] = cut_rule[p];
       end else begin
         fail($sformatf("port %0d queue %0d frame %0d: continuation ends with %h, neither FCS %h nor mCRC", p, q, seq, tail, fcs));
         re_active[p] = 1'b0;
@@ -1391,6 +1439,7 @@ module tsn_tx_more_tb;
         expect_true(en === 1'b0, $sformatf("port %0d: tx_en is not 0 during core reset", p));
       in_packet[p] = 1'b0;
       re_active[p] = 1'b0;
+      cut_open[p] = 1'b0;
       last_frame_count[p] = -1;
       idle_count[p] = 100;
       return;
@@ -1408,13 +1457,17 @@ module tsn_tx_more_tb;
         packet_len[p] = 0;
         packet_start[p] = cycle;
         packet_error_at[p] = -1;
+        unknown_at[p] = -1;
         if (idle_count[p] < IPG_CYCLES)
           fail($sformatf("port %0d: IPG of %0d cycles", p, idle_count[p]));
         else if (ipg_exact[p] && idle_count[p] != IPG_CYCLES)
           fail($sformatf("port %0d: IPG of %0d cycles between buffered frames, expected %0d", p, idle_count[p], IPG_CYCLES));
       end
-      if ($isunknown(data))
-        fail($sformatf("port %0d: txd is unknown while tx_en is 1", p));
+      // Report the first unknown octet of a packet alone, so that one packet cannot fill the error list
+      if ($isunknown(data) && unknown_at[p] < 0) begin
+        unknown_at[p] = packet_len[p];
+        fail($sformatf("port %0d: txd is unknown while tx_en is 1, from octet %0d of the packet", p, packet_len[p]));
+      end
       if (packet_len[p] < MAX_PACKET) begin
         packet_data[p][packet_len[p]] = data;
         if (er && packet_error_at[p] < 0)
@@ -1464,12 +1517,19 @@ module tsn_tx_more_tb;
     starts[p] = 0;
     fragments_rx[p] = 0;
     underruns_rx[p] = 0;
+    wrong_data[p] = 0;
     underrun_ok[p] = 1'b0;
     prio_check[p] = 1'b0;
     ipg_exact[p] = 1'b0;
     strict_remainder[p] = 1'b0;
     remainder_late_octets[p] = 0;
     run_track[p] = 1'b0;
+    cut_rule[p] = 1'b0;
+    cut_open[p] = 1'b0;
+    cut_race[p] = 1'b0;
+    cuts_rx[p] = 0;
+    express_after_cut[p] = 0;
+    cuts_without_express[p] = 0;
     run_queue[p] = -1;
     run_length[p] = 0;
     no_start_after[p] = 64'h7FFF_FFFF_FFFF_FFFF;
@@ -3482,6 +3542,754 @@ module tsn_tx_more_tb;
       expect_counters(p, "after the top queue runs, the short streams and the withdrawn requests");
   endtask
 
+  // Test: PORT_EN and a change of PREEMPT_EN in one write
+
+  task automatic set_pre_region(input int p, input int q, input int base, input int size);
+    reg_write(queue_addr(p, q, Q_PRE_REGION), {6'd0, 10'(size), 7'd0, 9'(base)});
+  endtask
+
+  // Wait until the port has sent every queued frame, and check that no frame since the count
+  // earlier left with octets other than its own. Compare the counters only then, because the
+  // bench does not count a frame whose header names no frame.
+  task automatic expect_own_data(input int p, input int earlier, input int sent, input string what);
+    wait_port_idle(p, 20000, what);
+    progress($sformatf("port %0d: %0d frames of %s sent, %0d with octets that are not their own",
+                       p, sent, what, wrong_data[p] - earlier));
+    expect_true(wrong_data[p] == earlier, $sformatf("port %0d: %0d frames of %s left with octets that are not their own",
+                                                   p, wrong_data[p] - earlier, what));
+    if (wrong_data[p] == earlier)
+      expect_counters(p, $sformatf("after %s", what));
+  endtask
+
+  // Send frames on the chosen queues and check them.
+  task automatic own_data_round(input int p, input bit [NUM_TC - 1:0] queues, input int count, input int high,
+                                input string what);
+    int earlier;
+    int sent;
+    earlier = wrong_data[p];
+    sent = 0;
+    for (int q = 0; q < NUM_TC; q++)
+      if (queues[q]) begin
+        queue_frames(p, q, count, 60, high);
+        sent += count;
+      end
+    expect_own_data(p, earlier, sent, what);
+  endtask
+
+  // Every queue preemptable, each PRE_REGION moved, queue 2's to word 0 (120 words) below its
+  // EXP_REGION at word 256. The first frames after reset go on queue 2 alone, then on all four.
+  task automatic enable_from_reset(input int p);
+    int bases [NUM_TC];
+    int sizes [NUM_TC];
+    bases = '{248, 376, 0, 120};
+    sizes = '{128, 128, 120, 128};
+    for (int q = 0; q < NUM_TC; q++) begin
+      setup_queue(p, q, 16, 1'b1, 1'b0);
+      set_pre_region(p, q, bases[q], sizes[q]);
+    end
+    progress($sformatf("port %0d: four preemptable queues with moved PRE_REGIONs, one PORT_CTRL write of PORT_EN and PREEMPT_EN", p));
+    enable_port(p, 1'b1, 1'b0);
+    own_data_round(p, 4'b0100, 3, 300, "queue 2, the first after the core reset");
+    own_data_round(p, 4'b1111, 4, 600, "all four preemptable queues");
+  endtask
+
+  // Queues 0 and 2 preemptable, 1 and 3 express, every region moved, so that express frames cut
+  // preemptable ones.
+  task automatic enable_mixed(input int p);
+    int express_bases [NUM_TC];
+    int preemptable_bases [NUM_TC];
+    int earlier;
+    express_bases = '{384, 128, 256, 0};
+    preemptable_bases = '{0, 256, 128, 384};
+    for (int q = 0; q < NUM_TC; q++) begin
+      setup_queue(p, q, 16, q % 2 == 0, 1'b0);
+      reg_write(queue_addr(p, q, Q_EXP_REGION), {6'd0, 10'd128, 7'd0, 9'(express_bases[q])});
+      set_pre_region(p, q, preemptable_bases[q], 128);
+    end
+    progress($sformatf("port %0d: queues 0 and 2 preemptable, 1 and 3 express, one PORT_CTRL write of PORT_EN and PREEMPT_EN", p));
+    enable_port(p, 1'b1, 1'b0);
+
+    // Queue short express frames while long preemptable ones are sent
+    earlier = wrong_data[p];
+    for (int round = 0; round < 4; round++) begin
+      queue_frames(p, 0, 1, 400, 900);
+      queue_frames(p, 2, 1, 400, 900);
+      core_cycles(300 + $urandom_range(200));
+      queue_frames(p, 1, 1, 60, 200);
+      queue_frames(p, 3, 1, 60, 200);
+      core_cycles(1200);
+    end
+    expect_own_data(p, earlier, 16, "mixed express and preemptable traffic");
+    progress($sformatf("port %0d: %0d continuation fragments", p, fragments_rx[p]));
+    expect_true(fragments_rx[p] > 0, $sformatf("port %0d: no express frame cut a preemptable one", p));
+  endtask
+
+  // PREEMPT_EN set by a write of its own, then one write that sets PORT_EN and clears it, so that
+  // every preemptable queue becomes express as the port starts.
+  task automatic enable_express(input int p);
+    int bases [NUM_TC];
+    bases = '{384, 256, 128, 0};
+    for (int q = 0; q < NUM_TC; q++) begin
+      setup_queue(p, q, 16, 1'b1, 1'b0);
+      set_pre_region(p, q, bases[q], 128);
+    end
+    reg_write(port_addr(p, R_PORT_CTRL), 32'h2);
+    preempt_ref[p] = 1'b1;
+    core_cycles(20);
+    progress($sformatf("port %0d: PREEMPT_EN alone, then one PORT_CTRL write that sets PORT_EN and clears PREEMPT_EN", p));
+    enable_port(p, 1'b0, 1'b0);
+    own_data_round(p, 4'b1111, 4, 600, "all four queues, express by PREEMPT_EN 0");
+  endtask
+
+  // Express traffic, a disable, then one write that sets PORT_EN and PREEMPT_EN again.
+  task automatic enable_after_disable(input int p);
+    int bases [NUM_TC];
+    bases = '{384, 0, 128, 256};
+    for (int q = 0; q < NUM_TC; q++) begin
+      setup_queue(p, q, 16, 1'b1, 1'b0);
+      set_pre_region(p, q, bases[q], 128);
+    end
+    enable_port(p, 1'b0, 1'b0);
+    own_data_round(p, 4'b1111, 2, 300, "express traffic before a disable");
+    disable_port(p);
+    progress($sformatf("port %0d: disabled and drained, then one PORT_CTRL write of PORT_EN and PREEMPT_EN", p));
+    enable_port(p, 1'b1, 1'b0);
+    own_data_round(p, 4'b1111, 4, 600, "all four queues after the enable");
+  endtask
+
+  task automatic test_preempt_enable();
+    fork
+      enable_express(0);
+      enable_after_disable(1);
+      enable_from_reset(2);
+      enable_mixed(3);
+    join
+  endtask
+
+  // Test: long frames that start just before a 4 KB line
+
+  // Give every burst a fixed latency from its address handshake to its first beat at the pins.
+  // The responder drives a beat at the edge after its ready cycle, so the burst is made ready one
+  // cycle early.
+  task automatic set_read_latency(input int cycles);
+    latency_min = cycles - 1;
+    latency_max = cycles - 1;
+    for (int id = 0; id < IDS; id++) begin
+      first_beat_min[id] = 1 << 30;
+      first_beat_max[id] = 0;
+    end
+  endtask
+
+  // Place one frame with its first word the given words before a 4 KB line and send it alone.
+  task automatic page_frame(input int p, input int latency, input int words_before, input int offset, input int length,
+                            output bit underran);
+    longint line;
+    int earlier;
+    longint octets;
+    line = (data_next[p] + 64'h1FFF) & ~64'hFFF;
+    data_next[p] = line - 8 * words_before;
+    earlier = underruns_rx[p];
+    octets = underrun_octets[p][0];
+    place_frame(p, 0, length, offset);
+    commit_queue(p, 0);
+    wait_port_idle(p, 8000, $sformatf("a frame before a 4 KB line at %0d cycles of read latency", latency));
+    underran = underruns_rx[p] != earlier;
+    if (underran)
+      fail($sformatf("port %0d: a %0d-octet frame at %h, first word %0d words before a 4 KB line, underran after %0d data octets at %0d cycles of read latency",
+                     p, length, line - 8 * words_before + offset, words_before, underrun_octets[p][0] - octets, latency));
+  endtask
+
+  // One express queue, CT_THRESHOLD at reset, arready always 1 and no other traffic. At every
+  // latency six long frames start 1 to 4 words before a 4 KB line, and none may underrun up to
+  // 156 cycles.
+  task automatic test_page_latency();
+    int latencies [$];
+    int words_before [6];
+    int offsets [6];
+    int lengths [6];
+    int p;
+    int express_id;
+    int latency;
+    int failed;
+    bit underran;
+    words_before = '{1, 2, 3, 4, 1, 3};
+    offsets = '{0, 5, 2, 7, 4, 6};
+    lengths = '{1506, 1500, 1512, 1490, 1518, 1496};
+    if ($value$plusargs("read_latency=%d", latency))
+      latencies.push_back(latency);
+    else
+      latencies = '{106, 122, 126, 135, 148, 156};
+    p = 0;
+    express_id = 4 * p + KIND_EXP;
+    setup_queue(p, 0, 16, 1'b0, 1'b0);
+    reg_expect(port_addr(p, R_CT_THRESHOLD), 32'd8, 32'h3FF, "CT_THRESHOLD at reset");
+    reg_write(port_addr(p, R_PORT_CTRL), 32'h1);
+    port_en_ref[p] = 1'b1;
+    underrun_ok[p] = 1'b1;
+    ar_ready_pct = 100;
+    first_express[p] = 1'b1;
+    foreach (latencies[i]) begin
+      latency = latencies[i];
+      set_read_latency(latency);
+      progress($sformatf("port %0d: read latency %0d cycles, six frames of 1490 to 1518 octets starting 1 to 4 words before a 4 KB line",
+                         p, latency));
+      failed = 0;
+      for (int f = 0; f < 6; f++) begin
+        page_frame(p, latency, words_before[f], offsets[f], lengths[f], underran);
+        if (underran)
+          failed++;
+      end
+      progress($sformatf("port %0d: %0d of 6 frames underran, first beats %0d to %0d cycles after their address handshakes",
+                         p, failed, first_beat_min[express_id], first_beat_max[express_id]));
+      expect_true(first_beat_min[express_id] == latency,
+                  $sformatf("port %0d: the first beat of a burst came %0d cycles after its handshake, the latency set is %0d",
+                            p, first_beat_min[express_id], latency));
+      reg_expect(port_addr(p, R_UNDERRUNS), 32'd0, 32'hFFFF_FFFF,
+                 $sformatf("port %0d UNDERRUNS after %0d cycles of read latency", p, latency));
+    end
+    expect_status_bits(p, 32'h0, 32'h1, "UNDERRUN after the sweep");
+    expect_counters(p, "after the sweep");
+  endtask
+
+  // Read a register and give the cycles just before the request and just after the answer.
+  task automatic timed_read(input logic [13:0] address, output logic [31:0] data, output longint first, output longint last);
+    first = cycle;
+    reg_read(address, data);
+    last = cycle;
+  endtask
+
+  // Test: cuts for express frames
+
+  // Queue 0 preemptable with long frames and the top queue express with 60-octet frames, under a
+  // list of queue 0 alone for closed ns and then both for open ns. With wide set, every express
+  // window must see an express frame start.
+  task automatic cut_port(input int p, input longint closed, input longint open, input longint span, input bit wide);
+    longint change;
+    longint cycle_time;
+    longint window;
+    int found;
+    int windows;
+    int missed;
+    setup_queue(p, 0, 16, 1'b1, 1'b0);
+    setup_queue(p, TOP_Q, 16, 1'b0, 1'b0);
+    wide_regions(p, 0, TOP_Q);
+    admin_states_ref[p] = 8'h00;
+    reg_write(port_addr(p, R_ADMIN_GATE_STATES), 32'h0);
+    enable_port(p, 1'b1, 1'b1);
+    cut_rule[p] = 1'b1;
+    cycle_time = closed + open;
+    build_len[p] = 0;
+    add_entry(p, closed, 8'h01);
+    add_entry(p, open, 8'h01 | (8'h1 << TOP_Q));
+    progress($sformatf("port %0d: preemptable frames of 1200 to %0d octets, 60-octet express frames in windows of %0d ns every %0d ns",
+                       p, LONGEST, open, cycle_time));
+    write_admin(p, 2, now_ns() + 20000, cycle_time, 0);
+    config_change(p, change);
+    stop_feed[p] = 1'b0;
+    fork
+      feed_queue(p, 0, 2, 1200, LONGEST, 100);
+      feed_queue(p, TOP_Q, 1, 60, 60, 100);
+    join_none
+    wait_until_time(change + span);
+    stop_feed[p] = 1'b1;
+    wait_port_idle(p, 100000, "preemptable and express frames under express windows");
+    progress($sformatf("port %0d: %0d cuts, %0d of them followed by an express frame, %0d frames started", p, cuts_rx[p],
+                       express_after_cut[p], starts[p]));
+
+    // Count express starts in the windows of the feed, leaving out the first two cycles.
+    if (wide) begin
+      windows = 0;
+      missed = 0;
+      for (longint k = 2; change + (k + 1) * cycle_time <= change + span; k++) begin
+        window = change + k * cycle_time + closed;
+        found = 0;
+        for (int i = 0; i < starts[p] && i < MAX_STARTS; i++)
+          if (start_queue[p][i] == TOP_Q && start_times[p][i] >= window && start_times[p][i] < window + open)
+            found++;
+        windows++;
+        if (found == 0) begin
+          if (missed < 4)
+            fail($sformatf("port %0d: no express frame started in the %0d ns window at %0d ns", p, open, window));
+          missed++;
+        end
+      end
+      progress($sformatf("port %0d: %0d of %0d express windows without an express frame", p, missed, windows));
+    end
+    expect_counters(p, "after the express windows");
+    cut_rule[p] = 1'b0;
+  endtask
+
+  // A cut may go without its express frame only when PORT_EN falls in the cycles from the cut's
+  // decision to the express start's (interface specification, section Selection).
+  localparam int CUT_RACE_CYCLES = 16;
+
+  // outcomes of a clear
+  localparam int CLEAR_NO_CUT = 0;
+  localparam int CLEAR_CUT_ALONE = 1;
+  localparam int CLEAR_CUT_EXPRESS = 2;
+
+  function automatic string clear_outcome(input int outcome);
+    case (outcome)
+      CLEAR_NO_CUT: return "no cut";
+      CLEAR_CUT_ALONE: return "a cut without its express frame";
+      default: return "a cut and its express frame";
+    endcase
+  endfunction
+
+  // Clear PORT_EN while a preemptable frame runs and an express frame has just become ready,
+  // from first_delay to last_delay core cycles after the frame's first octet, one cycle later in
+  // each trial. A write issued on a free-running reg_clk would land in steps of whole reg_clk
+  // cycles, so the rising edge of reg_clk that issues it is moved to the same point of a core
+  // cycle every time. The queues are those that cut_port set up, with GATE_EN now 0.
+  task automatic cut_at_disable(input int p, input int first_delay, input int last_delay);
+    logic [31:0] data;
+    longint started;
+    realtime rise;
+    int requests;
+    int cuts;
+    int bare;
+    int followed;
+    int outcome;
+    int first_outcome;
+    int ack_cycles;
+    int first_ack_cycles;
+    int first_bare;
+    int last_bare;
+    int express_left;
+    disable_port(p);
+    enable_port(p, 1'b1, 1'b0);
+    cut_rule[p] = 1'b1;
+    cut_race[p] = 1'b1;
+    first_bare = -1;
+    last_bare = -1;
+    express_left = 0;
+    progress($sformatf("port %0d: PORT_EN cleared %0d to %0d cycles after a preemptable frame starts, an express frame ready",
+                       p, first_delay, last_delay));
+    for (int delay = first_delay; delay <= last_delay; delay++) begin
+      cuts = cuts_rx[p];
+      bare = cuts_without_express[p];
+      followed = express_after_cut[p];
+
+      // hold the express data until the preemptable frame has started
+      requests = data_requests[p];
+      hold_express[p] = 1'b1;
+      place_frame(p, TOP_Q, 60);
+      commit_queue(p, TOP_Q);
+      wait_data_requests(p, requests + 1, 2000);
+      place_frame(p, 0, 200);
+      commit_queue(p, 0);
+      while (!in_packet[p])
+        @(posedge core_clk);
+      started = packet_start[p];
+      hold_express[p] = 1'b0;
+
+      // Move the rising edge of reg_clk to 0.3 of a core cycle after the edge delay cycles from the
+      // start, clear of both core_clk edges. Ask 3.8 core cycles ahead, more than a reg_clk cycle,
+      // so that no unstretched rising edge comes between.
+      while (cycle < started + delay - 3)
+        @(negedge core_clk);
+      rise = last_core_edge + real'(started + delay - cycle + 1) * core_period + 0.3 * core_period;
+      reg_rise_at = rise;
+      @(posedge reg_clk);
+      expect_true($realtime > rise - 0.001 && $realtime < rise + 0.001,
+                  $sformatf("port %0d: reg_clk rose at %0.3f ns, %0.3f ns asked for", p, $realtime, rise));
+
+      // disable
+      reg_write(port_addr(p, R_PORT_CTRL), 32'h2);
+      ack_cycles = int'(cfg_last_cycles);
+      port_en_ref[p] = 1'b0;
+      no_start_after[p] = cycle + 8;
+      data = 32'h1000;
+      for (int i = 0; i < 100 && data[S_DRAINING]; i++)
+        reg_read(port_addr(p, R_PORT_STATUS), data);
+      expect_true(!data[S_DRAINING], $sformatf("port %0d: DRAINING stays 1 after PORT_EN was cleared", p));
+
+      // Check that the write crossed in as many cycles as the first.
+      if (delay == first_delay)
+        first_ack_cycles = ack_cycles;
+      expect_true(ack_cycles == first_ack_cycles,
+                  $sformatf("port %0d: PORT_CTRL write answered in %0d reg_clk cycles, %0d in the first trial", p, ack_cycles,
+                            first_ack_cycles));
+
+      // sort the trial
+      if (cuts_without_express[p] > bare)
+        outcome = CLEAR_CUT_ALONE;
+      else if (express_after_cut[p] > followed)
+        outcome = CLEAR_CUT_EXPRESS;
+      else
+        outcome = CLEAR_NO_CUT;
+      expect_true(outcome != CLEAR_NO_CUT || cuts_rx[p] == cuts,
+                  $sformatf("port %0d: a cut followed by neither its continuation nor an express frame", p));
+      if (delay == first_delay)
+        first_outcome = outcome;
+      if (outcome == CLEAR_CUT_ALONE) begin
+        if (first_bare < 0)
+          first_bare = delay;
+        last_bare = delay;
+      end
+      if (pending_frames(p, TOP_Q) > 0)
+        express_left++;
+      if (trace_port == p)
+        $display("TRACE %0d delay %0d: PORT_CTRL write answered in %0d reg_clk cycles, %s", started, delay, ack_cycles,
+                 clear_outcome(outcome));
+
+      // enable again and send what is left
+      reg_write(port_addr(p, R_PORT_CTRL), 32'h3);
+      port_en_ref[p] = 1'b1;
+      no_start_after[p] = 64'h7FFF_FFFF_FFFF_FFFF;
+      wait_port_idle(p, 8000, "the frames left after PORT_EN was cleared");
+    end
+    if (first_bare < 0)
+      progress($sformatf("port %0d: no cut without its express frame, %0d express frames sent only after the port was enabled again",
+                         p, express_left));
+    else
+      progress($sformatf("port %0d: a cut without its express frame at delays %0d to %0d, %0d express frames sent only after the port was enabled again",
+                         p, first_bare, last_bare, express_left));
+
+    // Check that the sweep spans the cut and the express start, and that the race is no wider.
+    expect_true(first_outcome == CLEAR_NO_CUT && outcome == CLEAR_CUT_EXPRESS,
+                $sformatf("port %0d: the sweep gave %s first and %s last, so it misses the cut or the express start", p,
+                          clear_outcome(first_outcome), clear_outcome(outcome)));
+    expect_true(first_bare < 0 || last_bare - first_bare < CUT_RACE_CYCLES,
+                $sformatf("port %0d: clears in %0d consecutive cycles left a cut without its express frame, more than the %0d from a cut's decision to the express start's",
+                          p, last_bare - first_bare + 1, CUT_RACE_CYCLES));
+    expect_counters(p, "after the disables");
+    cut_rule[p] = 1'b0;
+    cut_race[p] = 1'b0;
+  endtask
+
+  task automatic test_cut_window();
+    latency_min = 16;
+    latency_max = 16;
+    fork
+      cut_port(0, 200, 608, 40000, 1'b0);
+      cut_port(1, 1200, 708, 40000, 1'b0);
+      cut_port(2, random_length(200, 1200), random_length(608, 708), 40000, 1'b0);
+      cut_port(3, 1000, 3000, 60000, 1'b1);
+    join
+
+    // Sweep one port at a time, so that no other port's register accesses move the write.
+    cut_at_disable(0, 44, 83);
+    cut_at_disable(2, 44, 83);
+  endtask
+
+  // Test: forward time steps
+
+  // Four entries of 5 us: gates 0x1, 0x2 with hold, 0x4 with release, 0x8
+  localparam longint STEP_ENTRY = 5000;
+  localparam longint STEP_CYCLE = 4 * STEP_ENTRY;
+
+  // A read answered this soon after a step must still see the gates and hold from before it,
+  // because the restart's phase computation alone takes about 68 cycles. A read requested this
+  // late must see the entry found, since a four-entry list restarts in about 84 cycles.
+  localparam int RESTART_SOONEST = 48;
+  localparam int RESTART_LATEST = 200;
+
+  longint step_base;
+
+  function automatic logic [3:0] step_op(input int entry);
+    case (entry)
+      1: return OP_SET_HOLD;
+      2: return OP_SET_RELEASE;
+      default: return OP_SET_GATES;
+    endcase
+  endfunction
+
+  task automatic step_list(input int p);
+    build_len[p] = 0;
+    for (int i = 0; i < 4; i++) begin
+      set_admin_entry(p, i, STEP_ENTRY, 8'h1 << i, step_op(i));
+      build_len[p]++;
+    end
+  endtask
+
+  // Poll OPER_GATE_STATES and MAC_HOLD across one step from the given phase of the running list,
+  // until shortly before the entry found ends. Every read gives the values from before the step
+  // or those of the entry found, in that order.
+  task automatic step_case(input int p, input longint phase, input longint delta, input bit gates_only);
+    longint target;
+    longint step_at;
+    longint first;
+    longint last;
+    longint landing;
+    longint lead;
+    longint poll_cycles;
+    logic [31:0] data;
+    logic [31:0] holds_before;
+    logic [31:0] holds_after;
+    logic [7:0] gates_before;
+    logic [7:0] gates_found;
+    bit hold_before;
+    bit hold_found;
+    bit found_gates_seen;
+    bit found_hold_seen;
+    bit stepped;
+    string when;
+    int entry_before;
+    int entry_found;
+    int reads;
+
+    // expected values, with the hold of the restart rule
+    entry_before = int'(phase / STEP_ENTRY);
+    landing = (phase + delta) % STEP_CYCLE;
+    entry_found = int'(landing / STEP_ENTRY);
+    gates_before = 8'h1 << entry_before;
+    gates_found = 8'h1 << entry_found;
+    hold_before = (entry_before == 1);
+    hold_found = hold_before;
+    for (int i = 0; i <= entry_found; i++)
+      if (step_op(i) == OP_SET_HOLD)
+        hold_found = 1'b1;
+      else if (step_op(i) == OP_SET_RELEASE)
+        hold_found = 1'b0;
+
+    // Start polling up to 800 ns ahead of the phase, inside the same entry.
+    target = step_base + STEP_CYCLE * ((now_ns() + 1500 - step_base - phase + STEP_CYCLE - 1) / STEP_CYCLE) + phase;
+    lead = phase % STEP_ENTRY > 900 ? 800 : phase % STEP_ENTRY - 100;
+    poll_cycles = (STEP_ENTRY - landing % STEP_ENTRY) / 8 - 110;
+    wait_until_time(target - lead - 300);
+    reg_read(port_addr(p, R_HOLDS), holds_before);
+    progress($sformatf("port %0d: step of %0d ns at %0d ns into the cycle, from gates %h to %h, hold %0d to %0d",
+                       p, delta, phase, gates_before, gates_found, hold_before, hold_found));
+    wait_until_time(target - lead);
+    step_at = 64'h4000_0000_0000_0000;
+    stepped = 1'b0;
+    found_gates_seen = 1'b0;
+    found_hold_seen = 1'b0;
+    reads = 0;
+    fork
+      begin
+        wait_until_time(target);
+        step_time(delta);
+        step_at = last_step_cycle;
+        stepped = 1'b1;
+      end
+      while (!stepped || cycle < step_at + poll_cycles) begin
+        timed_read(port_addr(p, R_OPER_GATE_STATES), data, first, last);
+        reads++;
+        when = last < step_at ? "before the step" : $sformatf("%0d to %0d cycles after the step", first - step_at, last - step_at);
+        if (last <= step_at + RESTART_SOONEST)
+          expect_true(data[7:0] == gates_before,
+                      $sformatf("port %0d: OPER_GATE_STATES %h read %s, expected %h until the restart ends", p, data[7:0], when,
+                                gates_before));
+        else if (first >= step_at + RESTART_LATEST)
+          expect_true(data[7:0] == gates_found,
+                      $sformatf("port %0d: OPER_GATE_STATES %h read %s, expected %h of the entry found", p, data[7:0], when,
+                                gates_found));
+        else
+          expect_true(data[7:0] == gates_found || (data[7:0] == gates_before && !found_gates_seen),
+                      $sformatf("port %0d: OPER_GATE_STATES %h read %s, expected %h and then %h", p, data[7:0], when,
+                                gates_before, gates_found));
+        if (data[7:0] == gates_found && last > step_at)
+          found_gates_seen = 1'b1;
+        if (gates_only)
+          continue;
+        timed_read(port_addr(p, R_PORT_STATUS), data, first, last);
+        when = last < step_at ? "before the step" : $sformatf("%0d to %0d cycles after the step", first - step_at, last - step_at);
+        if (last <= step_at + RESTART_SOONEST)
+          expect_true(data[S_MAC_HOLD] == hold_before,
+                      $sformatf("port %0d: MAC_HOLD %0d read %s, expected %0d until the restart ends", p, data[S_MAC_HOLD], when,
+                                hold_before));
+        else if (first >= step_at + RESTART_LATEST)
+          expect_true(data[S_MAC_HOLD] == hold_found,
+                      $sformatf("port %0d: MAC_HOLD %0d read %s, expected %0d", p, data[S_MAC_HOLD], when, hold_found));
+        else
+          expect_true(data[S_MAC_HOLD] == hold_found || (data[S_MAC_HOLD] == hold_before && !found_hold_seen),
+                      $sformatf("port %0d: MAC_HOLD %0d read %s, expected %0d and then %0d", p, data[S_MAC_HOLD], when,
+                                hold_before, hold_found));
+        if (data[S_MAC_HOLD] == hold_found && last > step_at)
+          found_hold_seen = 1'b1;
+      end
+    join
+
+    // HOLDS counts only a hold that the entry found starts
+    reg_read(port_addr(p, R_HOLDS), holds_after);
+    expect_true(holds_after == holds_before + 32'(hold_found && !hold_before),
+                $sformatf("port %0d: HOLDS went from %0d to %0d across the step, expected %0d more", p, holds_before, holds_after,
+                          hold_found && !hold_before));
+    progress($sformatf("port %0d: %0d reads of OPER_GATE_STATES across the step", p, reads));
+  endtask
+
+  // A change is pending at the start of a cycle of the running list, and the time steps past it
+  // from the list's last entry. The change must stay pending with its time computed again.
+  task automatic step_past_change(input int p, input longint old_change);
+    longint change;
+    longint base;
+    longint after_step;
+    longint read_time;
+    longint low_choice;
+    longint high_choice;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] data;
+    set_admin_entry(p, 0, 10000, 8'h04);
+    set_admin_entry(p, 1, 10000, 8'h08);
+    set_admin_entry(p, 2, 10000, 8'h0C);
+    base = old_change + 20000 * ((now_ns() + 30000 - old_change) / 20000);
+    write_admin(p, 3, base, 30000, 0);
+    config_change(p, change);
+    progress($sformatf("port %0d: a change pending at %0d ns, then a step of 43554 ns from 3 us before it", p, change));
+    wait_until_time(change - 3000);
+    step_time(43554);
+    after_step = now_ns();
+    core_cycles(600);
+    read_time = now_ns();
+    reg_read(port_addr(p, R_PORT_STATUS), data);
+    expect_true(data[S_CONFIG_PENDING], $sformatf("port %0d: PORT_STATUS %h 600 cycles after a step past the change time, expected CONFIG_PENDING",
+                                                  p, data));
+    reg_read(port_addr(p, R_CHANGE_TIME_LO), low);
+    reg_read(port_addr(p, R_CHANGE_TIME_HI), high);
+    low_choice = first_change(base, 30000, after_step);
+    high_choice = first_change(base, 30000, read_time);
+    expect_true(longint'({high, low}) == low_choice || longint'({high, low}) == high_choice,
+                $sformatf("port %0d: CHANGE_TIME %0d after a step past the change time, expected %0d computed again",
+                          p, longint'({high, low}), low_choice));
+    reg_expect(port_addr(p, R_OPER_CYCLE_TIME), 32'd20000, 32'hFFFF_FFFF, "OPER_CYCLE_TIME with the change still pending");
+
+    // The change then takes effect at its new time
+    wait_until_time(high_choice + 2000);
+    reg_read(port_addr(p, R_PORT_STATUS), data);
+    expect_true(!data[S_CONFIG_PENDING], $sformatf("port %0d: PORT_STATUS %h 2 us after the change time computed again", p, data));
+    reg_expect(port_addr(p, R_OPER_LIST_LEN), 32'd3, 32'hFFFF_FFFF, "OPER_LIST_LEN after the change");
+    reg_expect(port_addr(p, R_OPER_CYCLE_TIME), 32'd30000, 32'hFFFF_FFFF, "OPER_CYCLE_TIME after the change");
+    reg_expect(port_addr(p, R_OPER_GATE_STATES), 32'h04, 32'hFF, "OPER_GATE_STATES in the first entry after the change");
+  endtask
+
+  task automatic old_list_port(input int p, output longint change);
+    gated_port(p, TOP_Q, 1'b0);
+    set_admin_entry(p, 0, 10000, 8'h01);
+    set_admin_entry(p, 1, 10000, 8'h02);
+    write_admin(p, 2, now_ns() - 1000000 + 2000 * longint'($urandom_range(5)), 20000, 0);
+    config_change(p, change);
+  endtask
+
+  task automatic test_step_forward();
+    longint change;
+    longint old_change;
+    logic [31:0] data;
+    fork
+      begin
+        gated_port(0, 0, 1'b1);
+        step_list(0);
+        write_admin(0, 4, now_ns() + 20000, STEP_CYCLE, 0);
+        config_change(0, change);
+      end
+      old_list_port(1, old_change);
+    join
+    step_base = change;
+
+    // A preemptable frame of queue 0 waits for entry 0 of the second cycle and is sent across the
+    // first step, which no hold may cut.
+    wait_until_time(change + STEP_ENTRY + 1000);
+    reg_expect(port_addr(0, R_OPER_GATE_STATES), 32'h02, 32'hFF, "OPER_GATE_STATES in entry 1");
+    expect_status_bits(0, 32'h1 << S_MAC_HOLD, 32'h1 << S_MAC_HOLD, "MAC_HOLD in entry 1");
+    place_frame(0, 0, 500);
+    commit_queue(0, 0);
+    wait_until_time(change + 3 * STEP_ENTRY + 1000);
+    reg_expect(port_addr(0, R_HOLDS), 32'd1, 32'hFFFF_FFFF, "HOLDS after the first cycle");
+    step_case(0, 1000, 899926, 1'b0);
+    wait_port_idle(0, 4000, "the frame sent across the step");
+    expect_true(cuts_rx[0] == 0, $sformatf("port 0: %0d cuts of a preemptable frame with no hold in force and no express frame",
+                                           cuts_rx[0]));
+    step_case(0, 10400, 12000, 1'b0);
+    step_case(0, 400, 12000, 1'b0);
+    step_case(0, 16000, 5000, 1'b1);
+    step_case(0, 1000, 5000, 1'b0);
+    step_past_change(1, old_change);
+    reg_read(port_addr(0, R_PORT_STATUS), data);
+    expect_true(!data[S_CFG_ERROR], $sformatf("port 0: PORT_STATUS %h, CFG_ERROR set", data));
+  endtask
+
+  // Test: lists whose intervals are all 0
+
+  // With GATE_EN 1 and no list operational, a list of zero intervals takes effect at its change
+  // time and the gates keep the administrative states; later writes and changes are accepted.
+  task automatic zero_list(input int p, input int length, input longint cycle_time);
+    logic [31:0] data;
+    logic [31:0] holds;
+    logic [7:0] states;
+    logic [7:0] later;
+    longint change;
+    longint first;
+    longint last;
+    bit copy_seen;
+    int reads;
+    states = 8'($urandom());
+    admin_states_ref[p] = states;
+    reg_write(port_addr(p, R_ADMIN_GATE_STATES), {24'd0, states});
+    if (gate_en_ref[p]) begin
+      progress($sformatf("port %0d: GATE_EN cleared and set again, which ends the operational list", p));
+      reg_write(port_addr(p, R_PORT_CTRL), 32'h3);
+      core_cycles(10);
+      reg_write(port_addr(p, R_PORT_CTRL), 32'h7);
+    end else begin
+      enable_port(p, 1'b1, 1'b1);
+    end
+    reg_expect(port_addr(p, R_OPER_GATE_STATES), {24'd0, states}, 32'hFF, "OPER_GATE_STATES before the change");
+    reg_read(port_addr(p, R_HOLDS), holds);
+    for (int i = 0; i < length; i++)
+      set_admin_entry(p, i, 0, 8'($urandom()), 4'($urandom_range(2)));
+    progress($sformatf("port %0d: list length %0d, every interval 0, cycle %0d ns, gates %h before the change", p, length,
+                       cycle_time, states));
+    write_admin(p, length, now_ns() + 3000, cycle_time, 0);
+    config_change(p, change);
+
+    // poll the status across the change time
+    copy_seen = 1'b0;
+    reads = 0;
+    while (now_ns() < change + 4000) begin
+      first = now_ns();
+      reg_read(port_addr(p, R_PORT_STATUS), data);
+      last = now_ns();
+      reads++;
+      if (last < change)
+        expect_true(data[S_CONFIG_PENDING], $sformatf("port %0d: PORT_STATUS %h before the change time", p, data));
+      if (first >= change + 1000)
+        expect_true(!data[S_CONFIG_PENDING],
+                    $sformatf("port %0d: PORT_STATUS %h %0d ns after the change time of a list of zero intervals, CONFIG_PENDING still set",
+                              p, data, first - change));
+      if (first >= change && !data[S_CONFIG_PENDING] && data[S_LIST_COPY])
+        copy_seen = 1'b1;
+    end
+    expect_true(copy_seen, $sformatf("port %0d: LIST_COPY never read 1 with the change done, in %0d reads", p, reads));
+    for (int i = 0; i < 50 && data[S_LIST_COPY]; i++)
+      reg_read(port_addr(p, R_PORT_STATUS), data);
+    expect_true(!data[S_LIST_COPY] && !data[S_CFG_ERROR] && !data[S_MAC_HOLD],
+                $sformatf("port %0d: PORT_STATUS %h after the list copy, expected LIST_COPY, CFG_ERROR and MAC_HOLD at 0", p, data));
+
+    // The OPER registers hold the list and the gates keep their states
+    reg_expect(port_addr(p, R_OPER_LIST_LEN), length, 32'hFFFF_FFFF, "OPER_LIST_LEN after a list of zero intervals");
+    reg_expect(port_addr(p, R_OPER_CYCLE_TIME), 32'(cycle_time), 32'hFFFF_FFFF, "OPER_CYCLE_TIME after a list of zero intervals");
+    reg_expect(port_addr(p, R_OPER_BASE_LO), adm_base[p][31:0], 32'hFFFF_FFFF, "OPER_BASE_LO after a list of zero intervals");
+    reg_expect(port_addr(p, R_OPER_BASE_HI), adm_base[p][63:32], 32'hFFFF_FFFF, "OPER_BASE_HI after a list of zero intervals");
+    reg_expect(port_addr(p, R_OPER_GATE_STATES), {24'd0, states}, 32'hFF, "OPER_GATE_STATES after a list of zero intervals");
+    reg_expect(port_addr(p, R_HOLDS), holds, 32'hFFFF_FFFF, "HOLDS after a list of zero intervals");
+
+    // Write the administrative registers again; the gates no longer follow ADMIN_GATE_STATES.
+    later = ~states;
+    admin_states_ref[p] = later;
+    reg_write(port_addr(p, R_ADMIN_GATE_STATES), {24'd0, later});
+    reg_expect(port_addr(p, R_ADMIN_GATE_STATES), {24'd0, later}, 32'hFF, "ADMIN_GATE_STATES written after the change");
+    core_cycles(10);
+    reg_expect(port_addr(p, R_OPER_GATE_STATES), {24'd0, states}, 32'hFF, "OPER_GATE_STATES after an ADMIN_GATE_STATES write");
+    set_admin_entry(p, 0, 2000, 8'h5A);
+    set_admin_entry(p, 1, 2000, 8'hA5);
+    write_admin(p, 2, now_ns() + 3000, 4000, 0);
+    config_change(p, change);
+    wait_until_time(change + 2400);
+    expect_status_bits(p, 32'h0, 32'h1 << S_CONFIG_PENDING, "after the change that follows a list of zero intervals");
+    reg_expect(port_addr(p, R_OPER_LIST_LEN), 32'd2, 32'hFFFF_FFFF, "OPER_LIST_LEN after the next change");
+    reg_expect(port_addr(p, R_OPER_GATE_STATES), 32'hA5, 32'hFF, "OPER_GATE_STATES in entry 1 of the next list");
+  endtask
+
+  task automatic test_zero_list();
+    zero_list(0, 1, 1000);
+    zero_list(1, 2, 2000);
+    zero_list(2, 3, 3000);
+    zero_list(3, 5, 4000);
+    zero_list(0, 4, 1000 + 8 * $urandom_range(375));
+  endtask
+
   // Main sequence
 
   initial begin
@@ -3547,6 +4355,8 @@ module tsn_tx_more_tb;
     for (int id = 0; id < IDS; id++) begin
       most_inflight[id] = 0;
       chained_bursts[id] = 0;
+      first_beat_min[id] = 1 << 30;
+      first_beat_max[id] = 0;
     end
     burst_ended = 1'b0;
     beat_count = 0;
@@ -3588,6 +4398,11 @@ module tsn_tx_more_tb;
       "bounds": test_bounds();
       "back_to_back": test_back_to_back();
       "line_rate": test_line_rate();
+      "preempt_enable": test_preempt_enable();
+      "page_latency": test_page_latency();
+      "cut_window": test_cut_window();
+      "step_forward": test_step_forward();
+      "zero_list": test_zero_list();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     core_cycles(50);
