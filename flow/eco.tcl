@@ -109,13 +109,41 @@ proc net_distance {net x y} {
   return $best
 }
 
+# Trace a net back through buffers and inverters to the signal that it copies
+proc signal_root {net} {
+  set parity 0
+  while {$net ne "NULL" && [set driver [driver_of $net]] ne ""} {
+    set inst [$driver getInst]
+    if {![is_buffer $inst] || [[$inst findITerm A] getNet] eq "NULL"} break
+    set parity [expr {$parity ^ [string match sg13g2_inv* [[$inst getMaster] getName]]}]
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list $net $parity]
+}
+
+# Relate two nets by their root: 0 the same signal, 1 its complement, -1 unrelated
+# Synthesis and repair may feed two loads of one signal from sibling buffers or inverters, so
+# neither net need lie in the other's tree.
+proc relation {first second} {
+  lassign [signal_root $first] first_root first_parity
+  lassign [signal_root $second] second_root second_parity
+  if {$first_root ne $second_root} {
+    return -1
+  }
+  return [expr {$first_parity ^ $second_parity}]
+}
+proc same_signal {first second} {
+  return [expr {[relation $first $second] == 0}]
+}
+
 # Choose the net of a signal's tree with the signal's true value nearest a point
 proc tap {net x y} {
   global inverted_signals
-  set wanted [dict exists $inverted_signals $net]
+  lassign [signal_root $net] root wanted
+  set wanted [expr {$wanted ^ [dict exists $inverted_signals $net]}]
   set best ""
   set best_distance Inf
-  foreach {candidate parity} [buffer_tree $net] {
+  foreach {candidate parity} [buffer_tree $root] {
     if {$parity != $wanted} continue
     set distance [net_distance $candidate $x $y]
     if {$distance < $best_distance} {
@@ -127,21 +155,6 @@ proc tap {net x y} {
     error "no net of [$net getName] carries its true value"
   }
   return $best
-}
-
-# Find the nets that two signals' trees share
-proc same_signal {first second} {
-  foreach {net parity} [buffer_tree $first] {
-    if {$net eq $second && !$parity} {
-      return 1
-    }
-  }
-  foreach {net parity} [buffer_tree $second] {
-    if {$net eq $first && !$parity} {
-      return 1
-    }
-  }
-  return 0
 }
 
 # Collect the spare clusters and their free cells
@@ -308,23 +321,68 @@ rewire [$preempt findITerm D] $preempt_next
 # Each sticky bit loads from (sticky & ~(write & wdata)) | event, and reads back through a
 # product with the register's read select. Bit 3 takes the write strobe and the read select
 # that bits 0 to 2 share.
+# Synthesis may build that next state from the same RTL in either of two forms, so both are
+# accepted. The first gives the write strobe, the second its complement:
+#   a21o (A1, A2 = sticky and keep, B1 = event), keep = nand2 (strobe, wdata)
+#   nand2b (A_N = event, B = o21ai (A1, A2 = ~wdata and strobe_n, B1 = sticky))
+proc gate_of {net} {
+  if {$net eq "NULL" || [set driver [driver_of $net]] eq ""} {
+    return ""
+  }
+  return [$driver getInst]
+}
+proc cell_of {inst} {
+  return [expr {$inst eq "" ? "no cell" : [[$inst getMaster] getName]}]
+}
+proc form_error {bit detail} {
+  error "sticky bit $bit has neither known next-state form: $detail"
+}
 set strobes {}
+set forms {}
 set selects {}
 set partners {}
 foreach bit {0 1 2} {
   set flop [register u_csr.sticky\[$bit\]]
   set state [[$flop findITerm Q] getNet]
-  set next_gate [[driver_of [[$flop findITerm D] getNet]] getInst]
-  if {[[$next_gate getMaster] getName] ni {sg13g2_a21o_1 sg13g2_a21o_2}} {
-    error "sticky bit $bit loads through [[$next_gate getMaster] getName], not an a21o"
-  }
-  set keep_gate [[driver_of [[$next_gate findITerm A2] getNet]] getInst]
   set data [register_q u_csr.wdata_q\[$bit\]]
-  set strobe {}
-  dict for {pin net} [input_nets $keep_gate] {
-    if {![same_signal $net $data]} {
-      lappend strobe $net
+  set next_gate [gate_of [[$flop findITerm D] getNet]]
+  set strobe ""
+  switch -regexp -- [cell_of $next_gate] {
+    {^sg13g2_a21o_\d$} {
+      set keep ""
+      foreach {pin other} {A1 A2 A2 A1} {
+        if {[same_signal [[$next_gate findITerm $pin] getNet] $state]} {
+          set keep [gate_of [[$next_gate findITerm $other] getNet]]
+        }
+      }
+      if {![regexp {^sg13g2_nand2_\d$} [cell_of $keep]]} {
+        form_error $bit "a21o without sticky and a nand2 in its product ([cell_of $keep])"
+      }
+      foreach {pin other} {A B B A} {
+        if {[same_signal [[$keep findITerm $pin] getNet] $data]} {
+          set strobe [[$keep findITerm $other] getNet]
+        }
+      }
+      lappend forms a21o
     }
+    {^sg13g2_nand2b_\d$} {
+      set hold [gate_of [[$next_gate findITerm B] getNet]]
+      if {![regexp {^sg13g2_o21ai_\d$} [cell_of $hold]] || ![same_signal [[$hold findITerm B1] getNet] $state]} {
+        form_error $bit "nand2b without an o21ai of sticky on B ([cell_of $hold])"
+      }
+      foreach {pin other} {A1 A2 A2 A1} {
+        if {[relation [[$hold findITerm $pin] getNet] $data] == 1} {
+          set strobe [[$hold findITerm $other] getNet]
+        }
+      }
+      lappend forms nand2b
+    }
+    default {
+      form_error $bit "it loads through [cell_of $next_gate]"
+    }
+  }
+  if {$strobe eq ""} {
+    form_error $bit "no input of [lindex $forms end] form pairs with wdata_q\[$bit\]"
   }
   lappend strobes $strobe
 
@@ -348,14 +406,22 @@ foreach bit {0 1 2} {
     error "no read product of sticky bit $bit"
   }
 }
-if {[llength [lsort -unique $strobes]] != 1 || [llength [lindex $strobes 0]] != 1} {
-  error "sticky bits do not share one write strobe: $strobes"
+if {[llength [lsort -unique $forms]] != 1} {
+  error "sticky bits mix the next-state forms: $forms"
 }
-if {[llength [lsort -unique $selects]] != 1} {
-  error "sticky bits do not share one read select: $selects"
+set strobe [lindex $strobes 0]
+set strobe_inverted [expr {[lindex $forms 0] eq "nand2b"}]
+foreach other [lrange $strobes 1 end] {
+  if {![same_signal $other $strobe]} {
+    error "sticky bits do not share one write strobe: [lmap net $strobes {$net getName}]"
+  }
 }
-set strobe [lindex $strobes 0 0]
 set select [lindex $selects 0]
+foreach other [lrange $selects 1 end] {
+  if {![same_signal $other $select]} {
+    error "sticky bits do not share one read select: [lmap net $selects {$net getName}]"
+  }
+}
 
 # Find the read product that bit 3 joins
 # Bits 0 to 2 share their read gate with a product of another register's bit and a select of
@@ -379,9 +445,11 @@ foreach {net parity} [buffer_tree $partner_bit] {
   if {$parity} continue
   foreach iterm [$net getITerms] {
     set gate [$iterm getInst]
-    if {[$iterm isInputSignal] && [[$gate getMaster] getName] eq "sg13g2_a22oi_1"
-        && $partner_select in [dict values [input_nets $gate]]} {
-      set read_gate $gate
+    if {![$iterm isInputSignal] || [[$gate getMaster] getName] ne "sg13g2_a22oi_1"} continue
+    foreach input [dict values [input_nets $gate]] {
+      if {[same_signal $input $partner_select]} {
+        set read_gate $gate
+      }
     }
   }
 }
@@ -390,7 +458,7 @@ if {$read_gate eq ""} {
 }
 set read_term [output_net $read_gate]
 lappend exact_nets $read_term
-puts "Status bit 3 joins [$read_gate getName], write strobe [$strobe getName], read select [$select getName]"
+puts "Status bit 3 joins [$read_gate getName], sticky bits in the [lindex $forms 0] form, write strobe[expr {$strobe_inverted ? " complement" : ""}] [$strobe getName], read select [$select getName]"
 
 # Map the gate-close overrun flag
 set gates [lmap bit {0 1 2 3} {register_q u_gate.gates_now\[$bit\]}]
@@ -399,10 +467,22 @@ set octet [register_q u_csr.octet_seen]
 set clear_data [register_q u_csr.wdata_q\[3\]]
 set read_loads [lmap iterm [$read_term getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 set kinds {flop mux4 mux2 nand2 a21oi inv nand2 o21ai nor2}
+if {$strobe_inverted} {
+  lappend kinds nor2
+}
 set cluster [nearest_cluster $kinds [concat $gates $queue [list $octet $clear_data $strobe $select $read_term]]]
 lassign [cluster_centre $cluster] cluster_x cluster_y
-lassign [free_cells $cluster $kinds] flag open_gate set_gate keep_gate next_gate next_inverter read_gate_n read_and read_inverter
+lassign [free_cells $cluster $kinds] flag open_gate set_gate keep_gate next_gate next_inverter read_gate_n read_and read_inverter \
+  strobe_inverter
 puts "Mapping the gate-close overrun flag onto cluster $cluster"
+
+# Invert a complemented write strobe
+# The clear of bit 3 needs the strobe itself, and the spare inverter already drives the next flag.
+if {$strobe_inverted} {
+  set strobe_true [new_net eco_status_write_strobe]
+  use $strobe_inverter "write strobe from its complement" [list A $strobe B $strobe Y $strobe_true]
+  set strobe $strobe_true
+}
 set flag_state [[$flag findITerm Q] getNet]
 lappend exact_nets $flag_state
 set gate_open [new_net eco_overrun_gate_open]
