@@ -328,7 +328,7 @@ The time-sync unit is distant, so the budget gives most of the period to the
 chip. With the 8 ns period and 240 ps of setup uncertainty, 8.0 - 4.4 - 0.24 =
 3.36 ns remain inside the block for the wire to the input register at the west
 pins and its setup. The time from the pins to a gate decision is part of the
-gate-open latency of 8 cycles, which the specification derives in its section
+gate-open latency of 7 cycles, which the specification derives in its section
 Pipeline and budgets.
 
 Views

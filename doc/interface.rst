@@ -273,7 +273,8 @@ Errors
 * A write that the access rules of the register map refuse.
 
 A write to a read-only register is ignored and returns ``cfg_err`` at 0.
-Reserved bits read as 0 and ignore writes.
+Reserved bits read as 0 and ignore writes, apart from GL_HI[15:12] of a gate
+list entry never written (see Gate list window).
 
 Register map
 ============
@@ -446,7 +447,9 @@ Port registers
      - RO
      - 0
      - [31:0] of the change time of the pending, or else the last, change.
-       A read latches [63:32] of the same sample into CHANGE_TIME_HI.
+       A change that a clear of GATE_EN cancels after its change time is
+       shown counts as the last. A read latches [63:32] of the same sample
+       into CHANGE_TIME_HI.
    * - 0x010
      - CHANGE_TIME_HI
      - RO
@@ -623,12 +626,13 @@ Queue registers
      - RW
      - base (512 / NUM_TC) x q, size 512 / NUM_TC
      - [8:0] base word, [25:16] size in words (8 to 512), in the express
-       buffer
+       buffer. Used while PREEMPTABLE or PREEMPT_EN is 0.
    * - 0x0B
      - PRE_REGION
      - RW
      - base (512 / NUM_TC) x q, size 512 / NUM_TC
-     - Same fields, in the preemptable buffer
+     - Same fields, in the preemptable buffer. Used while PREEMPTABLE and
+       PREEMPT_EN are both 1.
    * - 0x0C
      - FRAMES_TX
      - RO
@@ -685,7 +689,8 @@ register keeps no index, so a GL_HI(j) write stores the interval of the last
 GL_LO write, whichever entry it named. Each read of GL_LO(i) or GL_HI(i) reads
 the SRAM. GL_HI reads the gate states in [7:0], the operation in [11:8] and 0
 above. The SRAM is not cleared by reset, so an entry that was never written
-reads an unknown value.
+reads an unknown value in every bit, GL_HI[15:12] included. Those four bits
+read 0 for an entry written since the last core reset.
 
 Access rules
 ------------
@@ -952,10 +957,23 @@ MAC hold
 
 SetAndHoldMAC sets MAC hold when its entry takes effect, SetAndReleaseMAC
 clears it and SetGateStates leaves it as it is. Hold is also cleared while
-GATE_EN is 0, while no list is operational and at each change. During hold no
-preemptable frame starts, and a preemptable frame in progress is preempted at
-its next permitted point. MAC_HOLD shows the hold that the list asserts. Hold
-acts only while PREEMPT_EN is 1, and HOLDS counts each time it starts to act.
+GATE_EN is 0, while no list is operational and at each change. MAC_HOLD shows
+the hold that the list asserts. Hold acts only while PREEMPT_EN is 1, and HOLDS
+counts each time it starts to act.
+
+A preemptable packet whose start is decided in the cycle in which a
+SetAndHoldMAC entry takes effect, or in the next, still starts. Its first
+octet can thus leave up to 3 cycles after the first cycle whose registered
+time reaches the entry's start. After that no preemptable packet starts during
+hold, and a preemptable frame in progress is preempted at its next permitted
+point.
+
+A late frame is never cut if it has 119 octets or fewer, and with its
+preamble, FCS and IPG a 119-octet frame keeps the port for 143 cycles. An
+express frame's first octet leaves 4 cycles after the first cycle whose
+registered time reaches its window's start. An express window must therefore
+open at least 142 cycles (1,136 ns) after the SetAndHoldMAC entry's start if
+its first frame is never to wait.
 
 Time steps and restarts
 -----------------------
@@ -1045,8 +1063,9 @@ them.
   its gate has closed, because express frames are never held back for it. Its
   continuation is sent once express traffic and any MAC hold allow, whatever
   its gate state, guard band and credit. A schedule avoids this by placing a
-  SetAndHoldMAC entry ahead of each express window, so that the preemptable
-  frame is preempted and waits until release.
+  SetAndHoldMAC entry ahead of each express window, with the lead given under
+  MAC hold, so that the preemptable frame is preempted and waits until
+  release.
 * A frame in progress at a time step. A forward step of s ns during a frame can
   move its end up to s ns past its gate's close. A frame admitted in the cycle
   in which the step arrives is judged against close times from before the
@@ -1054,6 +1073,10 @@ them.
 * A frame in progress when a change becomes pending. It was admitted on the
   old list, and with the lead of 1,000 ns a long frame can end after the change
   time, where the new list may close its gate.
+* A frame admitted while its queue was open forever because GATE_EN was 0 or
+  no list was operational. Setting GATE_EN, or a write of ADMIN_GATE_STATES
+  while no list is operational, can close its gate during the frame, and the
+  frame finishes.
 
 Credit-based shaper
 ===================
@@ -1076,8 +1099,9 @@ which saturates at HI_CREDIT and LO_CREDIT.
      - + IDLE_SLOPE, up to 0
 
 IPG cycles count as not transmitting. A queue is eligible only while its credit
-is at least 0. With CBS_EN at 0 the credit stays 0 and the queue is eligible.
-The credit keeps changing while the queue's gate is closed.
+is at least 0. Clearing CBS_EN sets the credit to 0 in the next cycle, also
+from a negative credit. With CBS_EN at 0 the credit stays 0 and the queue is
+eligible. The credit keeps changing while the queue's gate is closed.
 
 Selection
 =========
@@ -1092,11 +1116,13 @@ A queue is eligible when all of these hold.
 * For a preemptable queue (PREEMPTABLE and PREEMPT_EN both 1), there is no MAC
   hold.
 
-The highest eligible queue is chosen. The transmit decision is registered
-every cycle and chooses to continue, to preempt or to start queue q. An express
-frame can start while a preemptable fragment is in progress only by preempting
-it, when the rules of Preemptable frames permit. A preempted frame's
-continuation takes priority over starting another preemptable frame.
+The highest eligible express queue is chosen, and the highest eligible
+preemptable queue only while no express queue is eligible. The transmit
+decision is registered every cycle and chooses to continue, to preempt or to
+start queue q. An express frame can start while a preemptable fragment is in
+progress only by preempting it, when the rules of Preemptable frames permit.
+A preempted frame's continuation takes priority over starting another
+preemptable frame.
 
 Underrun
 ========
@@ -1118,6 +1144,10 @@ descriptors and buffered data are dropped, CONS_INDEX is kept, and read beats
 still in flight are discarded as they arrive. DRAINING is 1 from the write
 until all of this has ended. When you set PORT_EN again, fetching restarts
 from CONS_INDEX. Setting PORT_EN while DRAINING is 1 is refused.
+
+An underrun frame whose rest is still being discarded when you clear PORT_EN
+keeps CONS_INDEX at that frame, so it is fetched and sent again from its
+start once PORT_EN is set.
 
 Clearing QUEUE_EN stops new frames of that queue from starting. A frame of it
 in progress finishes, and its cached descriptors and data are kept.
@@ -1197,10 +1227,13 @@ No transfer in reset
 
 No port accepts a transfer while the logic behind it is in reset. In core
 reset the AXI manager drives ``axi_arvalid`` and ``axi_rready`` at 0 and the
-register port holds ``cfg_ack`` at 0. In register port reset ``cfg_req`` is
-ignored. The slices and the top release their core resets within one cycle of
-each other, and no transfer crosses between them in the first cycles after
-release, because every transfer is started by a register access.
+register port holds ``cfg_ack`` at 0, except that an access that the core
+side answered before the reset can still end with ``cfg_ack`` in the first 4
+reg_clk cycles of the reset (see Minimum lengths). In register port reset
+``cfg_req`` is ignored. The slices and the top release their core resets
+within one cycle of each other, and no transfer crosses between them in the
+first cycles after release, because every transfer is started by a register
+access.
 
 An access in the first reg_clk cycle after either reset ends is held, since
 ``cfg_req`` stays high until ``cfg_ack``, and is carried out once the

@@ -344,8 +344,9 @@ Frame buffers
 Each frame buffer is divided into per-queue regions. A region is a circular
 FIFO of 64-bit words whose base and size are set by registers while the port is
 disabled. By default each buffer is divided evenly among the classes (64 words
-each at eight classes). A queue uses the express or the preemptable buffer
-according to its preemption status. A frame may start before it is wholly
+each at eight classes). A queue uses the preemptable buffer and its PRE_REGION
+while its PREEMPTABLE bit and the port's PREEMPT_EN are both 1, and the express
+buffer and its EXP_REGION otherwise. A frame may start before it is wholly
 buffered once a threshold of its words, and at least its first word, is in the
 buffer (cut-through). A frame whose data does not arrive in time is cut short
 and reported as an underrun.
@@ -513,8 +514,8 @@ pointer. The frame being sent starts at the head pointer, and no other release
 reaches its queue until the frame has completed, so the two addresses are the
 same. A burst's words wrap at the region that its own buffer's registers give,
 EXP_REGION for the express buffer and PRE_REGION for the preemptable one,
-because a queue's PREEMPTABLE bit can't change while a burst of it is in
-flight.
+because neither a queue's PREEMPTABLE bit nor PREEMPT_EN can change while a
+burst of the queue is in flight.
 
 The words of a frame that underran are freed as they arrive. While the MAC
 merge has a discard pending for a queue, each pass of the fetch's scan over
@@ -997,24 +998,29 @@ the first cycle in which ``time_ns`` at the pins reaches the open time.
      - 2
    * - Slice entry register
      - 3
-   * - Gate state
+   * - Gate state, and the remaining open time per queue
      - 4
-   * - Remaining open time per queue
-     - 5
    * - Eligibility
-     - 6
+     - 5
    * - Transmit decision
-     - 7
+     - 6
    * - First preamble octet at the GMII output register
-     - 8
+     - 7
 
-The remaining open time is computed from the slice entry register beside the
-gate state. For a queue whose gate has just opened, its close time arrives with
-the gate state, so the first remaining time that admits a frame is one register
-later. The latency is 8 cycles against the limit of 9. The time compare uses no
-lookahead offset.
+The gate state and the remaining open time are both registered from the slice
+entry register. When a queue's gate opens, its walker normally holds the close
+of the window that opens already, so the first remaining time that admits a
+frame is registered with the gate state. The latency is 7 cycles against the
+limit of 9, on every port and queue (testbench run gate_latency). The time
+compare uses no lookahead offset.
 
-Without the trunk register the latency would be 7, but the time input register
+It is 8 cycles when a queue's gate opens again just as its walker writes the
+close of the new window, which comes about 6 cycles after the gate closed. The
+close time then reaches the remaining open time with the gate state, one
+register late. After a shorter closed time the frame waits until the close is
+written (interface specification, section Guard band).
+
+Without the trunk register the latency would be 6, but the time input register
 would then drive 4.2 mm of wire to slice 3, which does not fit the slice's
 input budget (see Long-axis paths). One trunk register serves all four slices.
 
@@ -1806,10 +1812,129 @@ Verification
 The specification and a Python reference model of one port come before the
 RTL. Two small Murphi models check the MAC merge fragment protocol and the
 transmit decision pipeline before ``mac_merge`` and ``tx_select`` are written.
-They run outside CI through ``make model``. This version of the
-specification does not yet include their results. Their findings, what their
-writer had to decide and what each model leaves out belong in this section,
-and each counterexample becomes a run of the testbench.
+They run outside CI through ``make model``.
+
+Protocol models
+---------------
+
+``mac_merge.m`` checks the fragment protocol at message level, with a receiver
+that reassembles frames as IEEE 802.3br describes. Any message that the
+receiver's state does not expect is an error, among them an SMD-S while a
+preempted frame waits for its continuation, an SMD-C with no preempted frame,
+and data or a check sequence outside an mPacket. ``tx_decision.m`` follows the
+transmit decision cycle by cycle, with the eligibility and decision registers,
+the fragment and remaining-octet counters and the MAC merge state, and with no
+stall or bypass beyond those that this specification states.
+
+Both models check ownership, data, order and deadlock. Only one packet is on
+the wire at a time, and no packet starts within another's IPG. Each data unit
+arrives in its frame at its offset, the mCRC and FCS cover exactly the data
+received, and every fragment holds at least the permit. Frames, frame counts
+and fragment counts arrive in sequence, no frame starts without a fresh head,
+and an eligible express frame waits no longer than the longest fragment that
+can't be cut. From every state, a state can be reached in which every queued
+frame has been sent. Gates and hold may change in every cycle, so this
+liveness property is checked without fairness.
+
+The models have the smallest size at which an express frame can meet a
+preemptable fragment: one express queue and one preemptable queue, each with up
+to two frames waiting. One data unit stands for 30 octets, so the permit's
+60-octet limits are 2 units. ``mac_merge.m`` sends preemptable frames of 2, 4,
+5 and 12 units, which covers a frame too short to cut, a cut exactly at both
+limits, a cut at either of two points and five cuts, after which the fragment
+count wraps to 0. ``tx_decision.m`` scales the preamble, check sequence, IPG
+and head refresh to 2, 1, 2 and 2 cycles.
+
+.. list-table:: Protocol model results
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Result
+   * - ``mac_merge.m``
+     - 1,375,584
+     - 4,913,488
+     - No error found
+   * - ``tx_decision.m``
+     - 204,392
+     - 5,334,592
+     - No error found
+
+Each model runs as a single-threaded verifier in under a minute.
+
+The fragment protocol showed no error at this size. The models found these
+points in the transmit decision.
+
+* The permit must be computed from the counters as they stand after the
+  current octet. The decision register acts a cycle later, so a permit from the
+  registered counters lets the fragment end one octet late, and the final
+  fragment then holds 59 data octets. ``mac_merge`` computes the permit as one
+  AND term on the counters after the current octet.
+* MAC hold reaches new starts two cycles late, because eligibility is
+  registered from the hold register. The interface specification, section MAC
+  hold, gives the latest start under hold and the lead that an express window
+  needs after a SetAndHoldMAC entry.
+* An eligible express frame waits at most 8 + 119 + 4 + 12 = 143 cycles, from
+  the cycle in which its eligibility register is set to the cycle in which the
+  decision register starts it. That is the preamble, the longest fragment that
+  can't be cut, the check sequence and the IPG. The bound is tight in both
+  models, where one cycle less fails.
+
+The models rest on the following decisions, and the RTL follows each.
+
+* The preempted frame keeps its own remaining-octet counter, apart from the
+  express frame's, because express frames pass while it waits. A shared counter
+  would be overwritten by the express frame.
+* Under hold, a preempted frame's continuation waits for the release, and
+  express frames still pass. Hold also cuts a preemptable fragment at its next
+  permitted point when no express frame waits.
+* With a preempted frame waiting, an eligible express frame goes first, then
+  the continuation, then any new preemptable frame. With no frame waiting, the
+  highest eligible express queue starts, and a preemptable queue only while no
+  express queue is eligible. ``tx_decision.m`` checks this with its express
+  queue above its preemptable one, and ``mac_merge.m`` leaves the choice open
+  by letting either go.
+* A preemption is decided from the registered express eligibility and hold,
+  never from the current cycle's inputs.
+
+The models leave out the stepping B rule of a multiple of 8 octets, which
+30-octet units can't express. The reference model checks it (case
+``preempted_frame_stepping_b``), and so does the testbench run preemption at
+stepping B. Gate times, the guard band, the credit-based shaper, underrun with
+``tx_er``, port disable and draining are left to the reference model and the
+testbench. With only one preemptable queue, the priority of a
+continuation over another preemptable queue's frame is not checked. The IPG
+and head refresh are scaled, so the models do not check the 84-cycle frame
+interval. The reference model's pipeline has the remaining open time one
+register after the gate state, so its express frames leave one cycle later
+after a gate opens than the design's.
+
+Each finding became a test.
+
+.. list-table:: Tests from the protocol models
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Finding
+     - Test
+   * - Permit one octet late
+     - Reference model cases ``permit_boundary_120`` and
+       ``permit_boundary_121``. In every run of the testbench the monitors
+       check that every cut fragment and every final fragment holds at least
+       60 data octets.
+   * - MAC hold two cycles late
+     - Reference model case ``hold_latency``. The testbench run preemption
+       checks that no preemptable packet starts under a hold that has lasted
+       longer than the pipeline's lag.
+   * - Express wait of 143 cycles
+     - Reference model case ``express_behind_119``
+   * - Separate remaining-octet counters
+     - Testbench run preemption, which reassembles every preempted frame
+       around the express frames sent between its fragments
+
+Testbench
+---------
 
 The top-level testbench ``tsn_tx_tb`` is written from this specification by
 an author other than the RTL's. It contains an AXI memory model with random
