@@ -51,8 +51,8 @@ corner or threatens a target, and minor for a wrong figure.
        after the close. A 1 us forward step leaves 125 such octets.
      - Serious
      - Eligibility compares close time minus ``time_ns`` in nanoseconds. This
-       adds one stage, and the gate-open latency becomes 8 cycles with the
-       trunk register, against 9.
+       adds one stage, and the gate-open latency is 7 cycles with the trunk
+       register, against 9.
      - time_step, with the assertion that no octet leaves while its gate is
        closed
    * - DR-3

@@ -1900,7 +1900,7 @@ The models rest on the following decisions, and the RTL follows each.
 
 The models leave out the stepping B rule of a multiple of 8 octets, which
 30-octet units can't express. The reference model checks it (case
-``preempted_frame_stepping_b``), and so does the testbench run preemption at
+``preempted_frame_stepping_b``), and so does the testbench run preempt at
 stepping B. Gate times, the guard band, the credit-based shaper, underrun with
 ``tx_er``, port disable and draining are left to the reference model and the
 testbench. With only one preemptable queue, the priority of a
@@ -1924,13 +1924,13 @@ Each finding became a test.
        check that every cut fragment and every final fragment holds at least
        60 data octets.
    * - MAC hold two cycles late
-     - Reference model case ``hold_latency``. The testbench run preemption
+     - Reference model case ``hold_latency``. The testbench run preempt
        checks that no preemptable packet starts under a hold that has lasted
        longer than the pipeline's lag.
    * - Express wait of 143 cycles
      - Reference model case ``express_behind_119``
    * - Separate remaining-octet counters
-     - Testbench run preemption, which reassembles every preempted frame
+     - Testbench run preempt, which reassembles every preempted frame
        around the express frames sent between its fragments
 
 Testbench
