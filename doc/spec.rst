@@ -429,18 +429,28 @@ the first data beat at the AXI pins. A request passes three registers on its
 way to the handshake and a beat two on its way into the slice, so the first
 beat of a burst is back about the latency + 6 cycles after its grant.
 
-A 64-byte frame takes 8 or 9 beats (see Read channel load), so two 9-beat
-frames of one kind are in flight at once. The third is requested once 3 beats
-of the first have arrived, at the latency + 9 cycles after the first request.
-A MAC merge read during the return can leave a word in the FIFO until the
-beats stop arriving, which holds the third request back to the end of both
-bursts, 6 + 18 + 1 cycles after the latency. A request that waits more than
-16 cycles is also withdrawn and issued again, which costs about 5 cycles more.
-In the worst case two frames then leave every latency + 30 cycles, so one
-frame per 84 cycles holds for a steady latency of up to 168 - 30 = 138 cycles.
-With at most 16 beats in flight, only one 9-beat frame would be in flight. It
-would leave every latency + 6 + 9 + 1 + 5 = latency + 21 cycles, and the line
-rate would fail above 84 - 21 = 63 cycles.
+A 64-byte frame takes 8 or 9 beats (see Read channel load). Three bursts of
+one kind can be in flight, one whose write address is loaded and two waiting,
+and together they carry at most 24 beats. A burst that finds less room left
+in flight than it needs is cut to that room, unless no room is left, so a
+burst no longer waits for room while a burst slot is free. The two bursts in
+flight at that point hold at most 18 beats, which leaves at least 6 beats of
+room, so a frame is fetched in one burst or in two (6 and 3 beats, for
+example). A frame that crosses a 4 KB line is also split there and can take
+three bursts (6, 1 and 2 beats, for example). Away from such a frame, three
+bursts in flight therefore carry at least two frames, and in the worst case
+exactly two, a 9-beat frame and a frame cut into 6 and 3 beats. The next
+burst waits until the oldest one is written. A MAC merge read during the
+return can also leave a word in the FIFO until the beats stop arriving, which
+holds that burst back to the end of all three bursts, 6 + 18 + 1 cycles after
+the latency. A request that waits more than 16 cycles is also withdrawn and
+issued again, which costs about 5 cycles more. In the worst case two frames
+then leave every latency + 30 cycles, so one frame per 84 cycles holds for a
+steady latency of up to 168 - 30 = 138 cycles. With at most 16 beats in
+flight, one 9-beat frame and 7 beats of the next would be in flight. In the
+worst case 16 words would then arrive every latency + 6 + 16 + 1 + 5 =
+latency + 28 cycles, and the line rate would fail above 16 x 84 / 9 - 28 =
+121 cycles.
 
 A request is withdrawn so that the other buffer's queues are not blocked while
 its own kind is at the in-flight limit. Until the withdrawn queue is tried
@@ -449,13 +459,17 @@ bursts can take the in-flight room each time it frees, and starve a frame that
 is being sent.
 
 Bursts carry at most 12 beats, so that two of them fit in the 24 beats in
-flight. Three bursts of one kind can be in flight, one whose write address is
-loaded and two waiting, which still carries two frames when one of them is
-split at a 4 KB page end. A 1,518-octet frame is fetched in 12-beat bursts, two
-in flight. By the same count, 24 words, or 192 octets, arrive at least every
-latency + 6 + 24 + 1 + 5 = latency + 36 cycles, while the frame is sent at one
-octet per cycle. A cut-through start therefore does not underrun for a steady
-latency of up to 192 - 36 = 156 cycles.
+flight. A 1,518-octet frame is fetched in bursts of up to 12 beats, and a
+burst that is checked while less than 12 beats of room are left takes what is
+left, unless nothing is. After a burst of s beats that is split at a 4 KB page
+end, the bursts fall into groups of three: 12 beats, about 12 - s beats and a
+short burst of the room that has come back (1, 12 and 11 beats when the
+frame's first word is the last before the line). The three fill the burst
+slots and carry 24 words between them, so 24 words are still in flight. By the
+same count as for 64-byte frames, 24 words, or 192 octets, arrive at least
+every latency + 6 + 24 + 1 + 5 = latency + 36 cycles, while the frame is sent
+at one octet per cycle. A cut-through start therefore does not underrun for a
+steady latency of up to 192 - 36 = 156 cycles.
 
 The read latency that the design tolerates is thus 138 cycles. The testbench
 runs at 16 to 128 cycles.
@@ -522,9 +536,11 @@ merge has a discard pending for a queue, each pass of the fetch's scan over
 that queue frees the frame's words written so far, up to the frame's end, so
 a frame longer than its region can't hold its queue.
 
-While the port is disabled and the MAC merge is idle, the flush holds every
-count of both units at 0 and each head pointer at the base of the region that
-the queue's PREEMPTABLE bit selects. The two units' counts therefore agree
+While the port is disabled and the MAC merge is idle, and in the first cycle
+after PORT_EN rises, the flush holds every count of both units at 0 and each
+head pointer at the base of the region that the queue's PREEMPTABLE bit and
+PREEMPT_EN select. The flush lasts into that cycle because one write can set
+PORT_EN and change PREEMPT_EN. The two units' counts therefore agree
 whenever the port is enabled, and the first burst after PORT_EN rises goes to
 the first word of the region as the registers give it then. Core reset clears
 the counts and head pointers, and the flush, which follows at once because
@@ -684,6 +700,13 @@ octet. Each queue's eligibility is registered first. From the registered
 eligibility, the gate states and the fragment counters, the decision register
 picks continue, preempt or start queue q for the next octet.
 
+A preempt for an express frame also needs a second flag per queue, registered
+beside the open time check from the same remaining open time, which asks for
+120 ns more. The express frame's start is decided 16 cycles after the preempt
+(one data octet, 4 mCRC octets and 12 IPG cycles, less the cycle by which the
+MAC merge reports free early), and the flag samples the time one cycle after
+eligibility does, so it looks 15 cycles ahead.
+
 Guard band
 ----------
 
@@ -783,7 +806,11 @@ and the final select. The address register loads at the end of the
 issue cycle, the macro takes the address at the end of stage a, its capture
 register loads the entry at the end of stage b, and stage c finds it there. Stage w takes the entry's start
 from the walker's position register. The operation travels as two flags,
-SetAndHoldMAC and SetAndReleaseMAC, which is all that the tracker uses.
+SetAndHoldMAC and SetAndReleaseMAC, which is all that the tracker uses. The
+tracker's event also carries an effect flag. At the end of a cycle whose
+entries all have interval 0 the tracker hands over the last entry without
+effect, which swaps in such a list and keeps the current entry following the
+time, and changes neither the gates nor the hold.
 
 A walker steps once every 5 cycles when the read slots allow it, and the
 tracker hands over an event 5 cycles after it issues the read, so it takes
@@ -924,9 +951,9 @@ across a move by subtraction alone.
   the equality of the upper bits, the time's bit 33 and the flag, so no carry
   chain lies in its path. The tracker applies an event when the time offset
   reaches the event's offset. In the cycle in which a step of more than 2^33 ns
-  arrives, the time offset is wrong and the tracker may apply the waiting event
-  or not. The restart that follows sets the gates and the hold as after any
-  step.
+  arrives, the time offset is wrong, but the tracker applies no event in the
+  arrival cycle of any step. The restart that follows sets the gates and the
+  hold as after any step.
 * A restart after a time step computes the start of the current entry as a
   64-bit time and takes its offset from R in the last step.
 * With no list operational, every walker starts at the change time, whose
@@ -1049,8 +1076,9 @@ Each frame also takes one descriptor beat, fetched in bursts of up to 12.
      - 40
      - 48%
 
-The address channel carries about one request per frame and port, a small
-fraction of its capacity.
+A frame's data takes one request, or two when its burst is cut to the room
+left in flight, besides its share of a descriptor request of up to 12
+descriptors. That is a small fraction of the address channel's capacity.
 
 Long-axis paths
 ---------------
