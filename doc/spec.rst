@@ -628,7 +628,8 @@ group's buffer stands at the centre of its loads, so every flop sits at the
 same depth. The tree is kept from timing repair. In a slice it is four
 buffers deep below an inverter at the mux, and carries the released reset in
 ``func`` and the raw ``core_rst_n`` in ``shift``. The raw reset must reach
-every flop within 8 ns in every mode.
+every flop within 8 ns in every mode, of which the top's wire to the farthest
+slice takes up to 2.4 ns and a slice 5.6 ns from its pin.
 
 Port budgets count from the mean clock arrival at the registers, and flat
 that mean is set by the slices' registers. The top's tree therefore clocks its

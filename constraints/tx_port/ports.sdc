@@ -34,5 +34,6 @@ set_output_delay {*}$core_clock_arrival -min 0.0 [get_ports gmii_*]
 
 # Asynchronous reset
 # The raw reset is asserted without a clock and released through the slice's reset synchronizer, so it is bounded to one cycle of wire and not held to a clock edge.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports core_rst_n]
+# The top's wire to the farthest slice takes up to 2.4 ns of that cycle.
+set_max_delay 5.6 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
