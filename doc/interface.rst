@@ -981,11 +981,11 @@ Time steps and restarts
 -----------------------
 
 The time input is expected to advance by 8 ns per cycle, within 100 ppm. A
-registered time that differs from the previous one plus 8 by more than
-1,000 ns in either direction is a step. The engine detects it one cycle later
-and restarts. From the cycle in which the stepped time arrives until the
-restart ends, no gate event is applied. A step is ignored while GATE_EN is 0, or while no list is
-operational and no change is pending.
+registered time that differs from the previous one plus 8 by more than 1,000
+ns in either direction is a step. The engine detects it one cycle later and
+restarts. From the cycle in which the stepped time arrives until the restart
+ends, no gate event is applied. A step is ignored while GATE_EN is 0, or while
+no list is operational and no change is pending.
 
 A restart runs these steps.
 
@@ -1003,11 +1003,11 @@ A restart takes about OPER_LIST_LEN + 80 cycles, and 75 more with a change
 pending. For a 256-entry list whose current entry is the last, that is about
 335 and 410 cycles. While it runs, ``restart`` holds back every new frame, the
 gate states and MAC hold keep their last values and a frame in progress
-continues. At its end the gate states take those of the entry found, or keep their
-values if no entry of the list has an interval above 0. MAC hold
-takes the hold before the step with the operations of the entries from the
-cycle start up to the entry found applied in order. The tracker then catches up
-with the entries that passed during the restart, one in about 6 cycles.
+continues. At its end the gate states take those of the entry found, or keep
+their values if no entry of the list has an interval above 0. MAC hold takes
+the hold before the step with the operations of the entries from the cycle
+start up to the entry found applied in order. The tracker then catches up with
+the entries that passed during the restart, one in about 6 cycles.
 
 A smaller step is not a restart. The gates and the guard band follow the new
 time at once, except that after a backward step the entries already applied
@@ -1124,17 +1124,16 @@ The highest eligible express queue is chosen, and the highest eligible
 preemptable queue only while no express queue is eligible. The transmit
 decision is registered every cycle and chooses to continue, to preempt or to
 start queue q. An express frame can start while a preemptable fragment is in
-progress only by preempting it, when the rules of Preemptable frames permit.
-A fragment is preempted for an express frame only while PORT_EN and the
-express queue's QUEUE_EN are 1 and no restart runs, and only if the express
-queue is open forever or its head frame meets the guard band with 120 ns to
-spare, close time - registered time >= 8 x (wire octets + GUARD_PIPE) + 120,
-so that it still meets its guard band when it starts after the mCRC and the
-IPG. Its start is decided 16 cycles after the cut. If
-PORT_EN or the express queue's QUEUE_EN falls, or a restart begins, in those
-cycles, the express frame can no longer start, and the continuation follows
-the IPG instead. A preempted frame's continuation takes priority over
-starting another preemptable frame.
+progress only by preempting it, when the rules of Preemptable frames permit. A
+fragment is preempted for an express frame only while PORT_EN and the express
+queue's QUEUE_EN are 1 and no restart runs, and only if the express queue is
+open forever or its head frame meets the guard band with 120 ns to spare,
+close time - registered time >= 8 x (wire octets + GUARD_PIPE) + 120, so that
+it still meets its guard band when it starts after the mCRC and the IPG. Its
+start is decided 16 cycles after the cut. If PORT_EN or the express queue's
+QUEUE_EN falls, or a restart begins, in those cycles, the express frame can no
+longer start, and the continuation follows the IPG instead. A preempted
+frame's continuation takes priority over starting another preemptable frame.
 
 Underrun
 ========
