@@ -4290,6 +4290,58 @@ module tsn_tx_more_tb;
     zero_list(0, 4, 1000 + 8 * $urandom_range(375));
   endtask
 
+  // Test: credit of shaped queues with an empty ring
+
+  // Read the CREDIT of every queue of a port and check that it is 0, or below 0.
+  task automatic expect_credits(input int p, input bit negative, input string when);
+    logic [31:0] credit;
+    for (int q = 0; q < NUM_TC; q++) begin
+      reg_read(queue_addr(p, q, Q_CREDIT), credit);
+      if (negative)
+        expect_true(credit[31], $sformatf("port %0d queue %0d: CREDIT reads %h %s, expected below 0", p, q, credit, when));
+      else
+        expect_true(credit == 32'd0, $sformatf("port %0d queue %0d: CREDIT reads %h %s, expected 0", p, q, credit, when));
+    end
+  endtask
+
+  // Every queue shaped at 1/64 of the line rate. The credit stays 0 while no frame waits, falls
+  // below 0 while the queue's frame is sent, and climbs back to 0 and no further once its ring
+  // is empty.
+  task automatic idle_credit(input int p);
+    localparam int SLOPE = 1024;
+    localparam int LENGTH = 64;
+    longint recovery;
+    for (int q = 0; q < NUM_TC; q++)
+      setup_queue(p, q, 16, 1'b0, 1'b1, SLOPE);
+    enable_port(p, 1'b0, 1'b0);
+    core_cycles(200);
+    progress($sformatf("port %0d: every queue shaped, IDLE_SLOPE %0d, no frame queued", p, SLOPE));
+    expect_credits(p, 1'b0, "with no frame queued");
+
+    // A frame on the wire for at least 64 cycles loses far more than its queue gains while it
+    // waits behind the three others, so a CREDIT that always reads 0 fails here.
+    for (int q = 0; q < NUM_TC; q++)
+      queue_frames(p, q, 1, LENGTH, LENGTH);
+    wait_port_idle(p, 20000, "one frame per shaped queue");
+    progress($sformatf("port %0d: one %0d-octet frame sent on every queue", p, LENGTH));
+    expect_credits(p, 1'b1, "just after its frame");
+
+    // Wait out the largest loss, preamble to FCS at the send slope, at IDLE_SLOPE per cycle
+    recovery = longint'(LENGTH + 12) * (65536 - SLOPE) / SLOPE;
+    core_cycles(int'(recovery) + 100);
+    progress($sformatf("port %0d: %0d cycles later, rings empty", p, recovery + 100));
+    expect_credits(p, 1'b0, "after the recovery time with the ring empty");
+  endtask
+
+  task automatic test_idle_credit();
+    fork
+      idle_credit(0);
+      idle_credit(1);
+      idle_credit(2);
+      idle_credit(3);
+    join
+  endtask
+
   // Main sequence
 
   initial begin
@@ -4403,6 +4455,7 @@ module tsn_tx_more_tb;
       "cut_window": test_cut_window();
       "step_forward": test_step_forward();
       "zero_list": test_zero_list();
+      "idle_credit": test_idle_credit();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     core_cycles(50);
