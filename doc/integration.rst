@@ -452,10 +452,11 @@ Open items
 These items were open when this document was written. ``signoff/pending``
 holds each miss with its figure, and the README gives the sign-off state.
 
-* The starting utilization is 63.4% flat against the specified 62%, and
-  71.7% in the slice against its 70%, after three design changes of release
-  1.1 (run record *Starting utilization attempts*). The outline is kept.
-* The block has 167,653 placed cells after routing, which is what the full
+* The starting utilization is 63.8% flat against the specified 62%, and
+  72.1% in the slice against its 70%, after three design changes of release
+  1.1 (run record *Starting utilization attempts*) and the repairs of release
+  1.2. The outline is kept.
+* The block has 167,349 placed cells after routing, which is what the full
   function needs at four classes (specification, Levels and units), against
   the requirements' estimate of about 104,000.
 * The GDS holds no metal fill, and the kit's density rules were not run on
