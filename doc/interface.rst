@@ -964,9 +964,11 @@ the hold that the list asserts. Hold acts only while PREEMPT_EN is 1, and HOLDS
 counts each time it starts to act.
 
 A preemptable packet whose start is decided in the cycle in which a
-SetAndHoldMAC entry takes effect, or in the next, still starts. Its first
-octet can thus leave up to 3 cycles after the first cycle whose registered
-time reaches the entry's start. After that no preemptable packet starts during
+SetAndHoldMAC entry takes effect, or in the next, still starts. When the entry
+before it lasts at least 48 ns, its first octet can thus leave up to 3 cycles
+after the first cycle whose registered time reaches the entry's start. After a
+shorter entry the hold takes effect later by the tracker's lag (see Cycles and
+entries), up to 5 cycles more. After that no preemptable packet starts during
 hold, and a preemptable frame in progress is preempted at its next permitted
 point.
 
@@ -975,7 +977,8 @@ preamble, FCS and IPG a 119-octet frame keeps the port for 143 cycles. An
 express frame's first octet leaves 4 cycles after the first cycle whose
 registered time reaches its window's start. An express window must therefore
 open at least 142 cycles (1,136 ns) after the SetAndHoldMAC entry's start if
-its first frame is never to wait.
+its first frame is never to wait, and later by the tracker's lag when the
+entry before the SetAndHoldMAC entry is shorter than 48 ns.
 
 Time steps and restarts
 -----------------------

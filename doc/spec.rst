@@ -1042,11 +1042,15 @@ frame is registered with the gate state. The latency is 7 cycles against the
 limit of 9, on every port and queue (testbench run gate_latency). The time
 compare uses no lookahead offset.
 
-It is 8 cycles when a queue's gate opens again just as its walker writes the
-close of the new window, which comes about 6 cycles after the gate closed. The
-close time then reaches the remaining open time with the gate state, one
-register late. After a shorter closed time the frame waits until the close is
-written (interface specification, section Guard band).
+The latency holds when the queue's gate has been closed for 7 cycles or more
+before it opens. After a closed time of N cycles with N from 1 to 6 the first
+octet leaves 14 - N cycles after the opening, 8 cycles after 6 closed cycles
+and 13 after one, so the limit of 9 is missed for closed times below 5
+cycles (40 ns). When the entries around the opening are shorter than the
+tracker's 6 cycles, the tracker's lag adds up to 2 cycles more (interface
+specification, sections Cycles and entries and Guard band). These figures come from
+a sweep of the closed time from 1 to 14 cycles in a testbench outside the
+repository, not from a run of the project's testbenches.
 
 Without the trunk register the latency would be 6, but the time input register
 would then drive 4.2 mm of wire to slice 3, which does not fit the slice's
