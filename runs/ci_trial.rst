@@ -168,3 +168,26 @@ Commit 4caf2cc puts the withdrawn-request check's three waits for a data
 request into one task, with the same output on every run. ``.ci/run`` on a
 clean checkout of it, from 17:35 to 18:31 UTC, passed all 19 steps, with the
 top's mutants again at 27 of 30 and 19 of 20.
+
+CI trial of the repairs
+-----------------------
+
+Commit 8ee421a holds the five RTL repairs, their five runs of the project's
+testbench, the stricter front-end XOR, the slice's twelve runs and the slice's
+5.6 ns reset budget. ``.ci/run`` ran on a clean checkout of it with an
+empty HOME, from 06:17 to 08:15 UTC, beside a whole ``make signoff``, with
+``SIGNOFF_CORES=4``. All 19 steps passed:
+
+.. code-block:: text
+
+   docs 2 s, model_tests 5 s, cache_words_bench 0 s, function_tx_port 2505 s,
+   function_tsn_tx 2900 s, mutant_proofs 651 s, flow 171 s,
+   equivalence_tx_port 5 s, equivalence_tsn_tx 1 s, early_tx_port 31 s,
+   early_tsn_tx 7 s, floorplan 15 s, stepb_tests 4 s, stepb_bench 15 s,
+   stepb 40 s, equivalence_tx_port_b 5 s, frozen_tx_port_b 64 s,
+   xor_front 182 s, mutant_proofs_b 629 s
+   19 passed, 0 failed
+
+The top's function check caught 26 of 30 and 19 of 20 with both
+testbenches, 24 of 30 by the locked testbench alone; the slice's 27 of 30
+and 18 of 20. The run ``idle_credit`` came after this commit.

@@ -97,3 +97,43 @@ The frozen check refuses a start that equals the final layout ("frozen.start
 is the final layout itself"), so at the top it starts from stepping A's
 routed netlist and judges ports, netlist and clock tree (3 of 3 passed).
 Placement, pins and outline of the top are the same file by construction.
+
+On the layout of release 1.2
+----------------------------
+
+The synthesis of the repaired RTL builds each sticky bit of PORT_STATUS in
+another form. Where release 1.1 had an a21o of the bit, a keep term and the
+event, with the keep term a nand2 of the write strobe and the data bit, the
+new netlist has a nand2b of the event over an o21ai of the bit, the inverted
+data bit and the complement of the write strobe. The change stopped at the
+first form check ("sticky bit 0 loads through sg13g2_nand2b_1, not an a21o").
+``flow/eco.tcl`` now recognizes both forms and stops on any other, compares
+signals through buffers and inverters, and in the second form makes the write
+strobe from its complement with one more spare nor2. It was seen to stop on a
+copy whose sticky bit loads straight from the o21ai, and a copy of the script
+that left out the strobe's inversion gave a routed netlist that the
+equivalence check refused. The old form still completes on the layout of
+release 1.1.
+
+From ``make signoff`` on a clean checkout of commit ffb191d:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Spare cells used
+     - 11 gates and 1 flop of clusters 31 and 28, 34 nets routed again
+   * - Netlist compare, A against B
+     - NETLIST COMPARE PASS: 0 cells added or changed in master, 40 spare pins
+       rewired
+   * - Router
+     - 0 violations, 0 unrouted nets
+   * - Spares left
+     - 14,989 um2, 2.33% of the cell area; the farthest flop lies 189 um from
+       an untouched cluster, beyond the 150 um reach that stepping A meets
+       (114 um)
+
+The spares left after the change no longer reach every flop within 150 um,
+so a further metal-only stepping near clusters 28 and 31 would have to
+reach farther for its spares.
