@@ -161,7 +161,22 @@ figures of ``runs/signoff.csv``:
    own checks: exit 0
 
 All 20 own checks passed, ``xor-front`` among them ("XOR FRONT PASS: no
-difference below Metal1" at both levels). A first attempt, with
+difference below Metal1" at both levels), and both steppings' hand-offs were
+built, their constraints loading at every corner.
+
+``make signoff THREADS=6`` then ran on a clean checkout of commit 633d32a,
+which adds the run ``idle_credit`` and the recorded figures, from 08:34 to
+10:30 UTC, and compared the record:
+
+.. code-block:: text
+
+   SIGNOFF PASS tx_port: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS tx_port_b: 30 passed; not applicable: rebuilt, levels, goals, faults
+   SIGNOFF PASS tsn_tx: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS tsn_tx_b: 32 passed; not applicable: rebuilt, faults
+   own checks: exit 0
+
+Its hand-offs were still being built when this record was written. A first attempt, with
 ``--release`` and ``--record`` together, was refused by sign-off ("CI and
 releases compare figures with the record; write it in a run of your own").
 
@@ -189,4 +204,16 @@ as waiting in the credit-based shaper. The run ``idle_credit`` of the
 project's testbench now catches 20: with the mutant applied to port 0's
 queue 1 in a scratch copy of the RTL it fails with "port 0 queue 1: CREDIT
 reads 00169000 with no frame queued, expected 0", and it passes on the RTL
-at both steppings.
+at both steppings. In the run on commit 633d32a the tops caught 27 of 30 and
+19 of 20, with 17, 18, 30 and control 107 left.
+
+What was not run
+----------------
+
+``signoff run --release`` was not run, since the tops miss its mutant bar by
+the locked testbench alone. No run judged the kit's density rules, and the
+GDS holds no metal fill. The gate-open latency after closed times below 7
+cycles and the MAC hold lead after short entries were measured in a
+testbench outside the repository (specification, Gate-open latency;
+interface specification, MAC hold); no run of the project's testbenches
+covers them, and the latency misses its 9 cycles below 5 closed cycles.
