@@ -162,7 +162,9 @@ figures of ``runs/signoff.csv``:
 
 All 20 own checks passed, ``xor-front`` among them ("XOR FRONT PASS: no
 difference below Metal1" at both levels), and both steppings' hand-offs were
-built, their constraints loading at every corner.
+built, their constraints loading at every corner. A first attempt, with
+``--release`` and ``--record`` together, was refused by sign-off ("CI and
+releases compare figures with the record; write it in a run of your own").
 
 ``make signoff THREADS=6`` then ran on a clean checkout of commit 633d32a,
 which adds the run ``idle_credit`` and the recorded figures, from 08:34 to
@@ -176,9 +178,13 @@ which adds the run ``idle_credit`` and the recorded figures, from 08:34 to
    SIGNOFF PASS tsn_tx_b: 32 passed; not applicable: rebuilt, faults
    own checks: exit 0
 
-Its hand-offs were still being built when this record was written. A first attempt, with
-``--release`` and ``--record`` together, was refused by sign-off ("CI and
-releases compare figures with the record; write it in a run of your own").
+Both steppings' hand-offs were built (28 entries in each manifest), and
+their constraints loaded at every corner:
+
+.. code-block:: text
+
+   hand-off tx_port slow: func constraints loaded, worst setup slack 0.069 ns, worst hold slack 0.111 ns
+   hand-off tsn_tx fast: func constraints loaded, worst setup slack 2.667 ns, worst hold slack 0.117 ns
 
 Mutants
 -------
