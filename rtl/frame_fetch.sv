@@ -100,6 +100,7 @@ module frame_fetch
   logic [NUM_TC-1:0][10:0]       reserve_total;
   logic [NUM_TC-1:0][10:0]       free_total;
   logic [NUM_TC-1:0]             done_block;
+  logic [NUM_TC-1:0]             frame_long;
 
   // descriptor intake
   logic                          desc_wait;
@@ -122,6 +123,10 @@ module frame_fetch
   logic                          issue_grant;
   logic                          issue_eligible;
   logic                          issue_skip;
+  logic                          retry_skip;
+  logic [NUM_TC-1:0]             same_buffer;
+  logic                          urgent_other;
+  logic                          issue_stay;
   logic                          retry_pending;
   logic [QW-1:0]                 retry_queue;
   logic [WORD_W-1:0]             sel_addr;
@@ -209,6 +214,11 @@ module frame_fetch
   logic                          ready_full;
   logic                          ready_value;
   logic [9:0]                    ready_threshold;
+  logic                          ready_cut;
+  logic [10:0]                   ready_reserved;
+  logic                          ready_started;
+  logic                          ready_open;
+  logic [NUM_TC-1:0]             urgent;
 
   // choose each queue's buffer
   always_comb begin
@@ -257,7 +267,19 @@ module frame_fetch
   // Hold back the other queues of a withdrawn request's buffer until it is tried again. Otherwise
   // their smaller bursts can take the in-flight room each time it frees, and starve a frame that is
   // being sent.
-  assign issue_skip = retry_pending & (issue_queue != retry_queue) & (preemptable[issue_queue] == preemptable[retry_queue]);
+  assign retry_skip = retry_pending & (issue_queue != retry_queue) & (preemptable[issue_queue] == preemptable[retry_queue]);
+
+  // Hold back the other queues of a buffer while a frame of it is being sent and not yet wholly
+  // requested, so that its later bursts come before their octets are due. This comes ahead of a
+  // withdrawn request, which is usually that frame's own.
+  always_comb begin
+    for (int q = 0; q < NUM_TC; q++) begin
+      same_buffer[q] = preemptable[q] == preemptable[issue_queue];
+    end
+  end
+
+  assign urgent_other = |(urgent & same_buffer);
+  assign issue_skip = urgent[issue_queue] ? 1'b0 : (urgent_other | retry_skip);
 
   // limit the burst at the 4 KB page end and the frame end
   assign page_room = 10'd512 - {1'b0, sel_addr[8:0]};
@@ -268,12 +290,17 @@ module frame_fetch
   assign region_limit = (sel_size < 10'(2 * RD_MAX_BURST)) ? {1'b0, sel_size[4:1]} : 5'(RD_MAX_BURST);
   assign burst_limit = (page_limit < region_limit) ? page_limit : region_limit;
 
-  // Size a burst to the room left in flight for its kind. Otherwise a full burst behind a burst
-  // split at a page end or a frame end waits for that burst to return, with fewer than 24 beats
-  // in flight. With no room at all the burst keeps its size, waits and may be withdrawn. The room
-  // can only grow until the grant, because no other client requests this kind.
+  // Size a burst of a frame longer than one burst to the room left in flight for its kind.
+  // Otherwise a full burst behind a burst split at a page end or a frame end waits for that burst
+  // to return, with fewer than 24 beats in flight. With no room at all the burst keeps its size,
+  // waits and may be withdrawn. The room can only grow until the grant, because no other client
+  // requests this kind. A shorter frame keeps its burst whole, since the rest of a cut burst
+  // would wait for room a whole read latency.
   assign room_limit = issue_buffer ? pre_rd_room : exp_rd_room;
-  assign fetch_words = (room_limit != '0 && room_limit < issue_words) ? room_limit : issue_words;
+  assign fetch_words = (frame_long[issue_queue] && room_limit != '0 && room_limit < issue_words) ? room_limit : issue_words;
+
+  // Request the rest of a shorter frame split at a page end next
+  assign issue_stay = ~frame_long[issue_queue] & (sel_left != 10'(burst_words));
 
   // Place the burst after the words in use. Releases move the head pointer and the freed count
   // together, so the sum holds from the cycle in which both are taken.
@@ -345,7 +372,9 @@ module frame_fetch
             retry_pending <= ~issue_grant;
             retry_queue <= issue_queue;
             issue_request <= 1'b0;
-            issue_queue <= issue_queue + 1'b1;
+            if (!(issue_grant && issue_stay)) begin
+              issue_queue <= issue_queue + 1'b1;
+            end
             issue_state <= ISSUE_SCAN;
           end
         end
@@ -474,6 +503,7 @@ module frame_fetch
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_valid <= '0;
+      frame_long <= '0;
       frame_addr <= '0;
       frame_left <= '0;
       reserve_total <= '0;
@@ -489,6 +519,7 @@ module frame_fetch
           reserve_total[q] <= sel_reserve + 11'(burst_words);
         end else if (ff_desc_valid && ff_desc_q == QW'(q)) begin
           frame_valid[q] <= desc_words != '0;
+          frame_long[q] <= desc_words > 10'(RD_MAX_BURST);
           frame_addr[q] <= ff_desc_addr[ADDR_W-1:3];
           frame_left[q] <= desc_words;
         end
@@ -626,7 +657,16 @@ module frame_fetch
   // than the staging FIFO is sized for.
   assign ready_threshold = (ct_threshold == '0) ? 10'd1 : ct_threshold;
 
-  assign ready_value = head_valid[ready_queue] & ((ready_buffered >= 11'(ready_words)) || (ready_buffered >= 11'(ready_threshold)) || ready_full);
+  // Start a frame of up to one burst only once it is wholly buffered. A page end can split it,
+  // and the rest can then come a whole read latency after the first part.
+  assign ready_cut = (ready_words > 10'(RD_MAX_BURST)) && (ready_buffered >= 11'(ready_threshold));
+
+  assign ready_value = head_valid[ready_queue] & ((ready_buffered >= 11'(ready_words)) || ready_cut || ready_full);
+
+  // Note a head frame that is being sent and still has words to request
+  assign ready_reserved = reserve_total[ready_queue] - done_total[ready_queue];
+  assign ready_started = free_total[ready_queue] != done_total[ready_queue];
+  assign ready_open = head_valid[ready_queue] & ready_started & (ready_reserved < 11'(ready_words));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -645,12 +685,15 @@ module frame_fetch
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       data_ready <= '0;
+      urgent <= '0;
     end else begin
       for (int q = 0; q < NUM_TC; q++) begin
         if (flush || done_block[q]) begin
           data_ready[q] <= 1'b0;
+          urgent[q] <= 1'b0;
         end else if (ready_queue == QW'(q)) begin
           data_ready[q] <= ready_value;
+          urgent[q] <= ready_open;
         end
       end
     end
