@@ -222,13 +222,52 @@ proc cluster_centre {cluster} {
   return [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
 }
 
+# List the clusters within the spare reach of each flop
+set flop_clusters {}
+foreach inst [$block getInsts] {
+  if {![is_flop $inst] || [string match spare_* [$inst getName]]} continue
+  lassign [centre [$inst getBBox]] x y
+  set near {}
+  foreach cluster [dict keys $clusters] {
+    lassign [cluster_centre $cluster] cx cy
+    if {hypot($x - $cx, $y - $cy) <= $spare_reach * $units} {
+      lappend near $cluster
+    }
+  }
+  lappend flop_clusters $near
+}
+set taken_clusters {}
+
+# Check that every flop keeps an untouched cluster within reach
+proc keeps_reach {cluster} {
+  global flop_clusters taken_clusters
+  set taken [concat $taken_clusters [list $cluster]]
+  foreach near $flop_clusters {
+    set kept 0
+    foreach other $near {
+      if {$other ni $taken} {
+        set kept 1
+        break
+      }
+    }
+    if {!$kept} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Take the cluster nearest the nets that a change reads and drives
 # Each cluster that still holds the cells is scored by the summed distance to the nearest pin
-# of every net that the change connects.
+# of every net that the change connects. A cluster whose use would leave a flop without an
+# untouched cluster within reach is passed over, so that a later stepping still finds spares
+# near every register. Only where no cluster keeps the reach is the nearest taken.
 proc nearest_cluster {kinds nets} {
-  global clusters
+  global clusters taken_clusters
   set best ""
   set best_cost Inf
+  set nearest ""
+  set nearest_cost Inf
   foreach cluster [lsort -integer [dict keys $clusters]] {
     set cells [free_cells $cluster $kinds]
     if {$cells eq ""} continue
@@ -237,13 +276,26 @@ proc nearest_cluster {kinds nets} {
     foreach net $nets {
       set cost [expr {$cost + [net_distance [tap $net $x $y] $x $y]}]
     }
-    if {$cost < $best_cost} {
+    if {$cost < $nearest_cost} {
+      set nearest $cluster
+      set nearest_cost $cost
+    }
+    if {$cost < $best_cost && ($cluster in $taken_clusters || [keeps_reach $cluster])} {
       set best $cluster
       set best_cost $cost
     }
   }
-  if {$best eq ""} {
+  if {$nearest eq ""} {
     error "no spare cluster holds $kinds"
+  }
+  if {$best eq ""} {
+    puts "No cluster with $kinds keeps every flop within reach of an untouched one, taking the nearest"
+    set best $nearest
+  } elseif {$best ne $nearest} {
+    puts "Passing over cluster $nearest, which the reach of a later stepping needs"
+  }
+  if {$best ni $taken_clusters} {
+    lappend taken_clusters $best
   }
   return $best
 }
