@@ -459,7 +459,8 @@ Port registers
      - CT_THRESHOLD
      - RW
      - 8
-     - [9:0] words of a frame buffered before it may start (cut-through)
+     - [9:0] words of a frame longer than 12 words buffered before it may start
+       (cut-through)
    * - 0x012
      - FRAGMENTS_TX
      - RO
@@ -769,13 +770,14 @@ ahead of time, so they must not change until CONS_INDEX has passed them.
 A frame of length L at address A occupies ((A mod 8) + L + 7) / 8 aligned
 words, which the block reads as aligned beats. Frames of one queue follow each
 other through its region, which wraps from its last word to its first. A frame
-may start once it is wholly buffered, or once CT_THRESHOLD of its words and at
-least its first word are. A frame longer than its region can't be wholly
-buffered. It starts by cut-through at CT_THRESHOLD words, and at the latest
-once more than S - B of its words are buffered, where S is the region's size
-in words and B is the burst room, S / 2 rounded down for a region under 24
-words and 12 words otherwise. Such a frame underruns unless its later words
-arrive in time.
+of up to 12 words starts once it is wholly buffered. A longer frame may start
+once it is wholly buffered, or once CT_THRESHOLD of its words and at least its
+first word are. A frame longer than its region can't be wholly buffered. It
+starts once more than S - B of its words are buffered, where S is the region's
+size in words and B is the burst room, S / 2 rounded down for a region under
+24 words and 12 words otherwise, or earlier at CT_THRESHOLD words if it is
+longer than 12 words. Such a frame underruns unless its later words arrive in
+time.
 
 Frames on GMII
 ==============
@@ -1116,8 +1118,8 @@ Selection
 A queue is eligible when all of these hold.
 
 * QUEUE_EN and PORT_EN are 1 and the queue has a head frame.
-* The head frame is ready, wholly buffered or with CT_THRESHOLD of its words,
-  and at least one, buffered.
+* The head frame is ready, wholly buffered or, if it is longer than 12 words,
+  with CT_THRESHOLD of its words, and at least one, buffered.
 * Its gate is open, the guard band is met and its credit is at least 0.
 * The engine is not restarting.
 * For a preemptable queue (PREEMPTABLE and PREEMPT_EN both 1), there is no MAC

@@ -346,10 +346,11 @@ FIFO of 64-bit words whose base and size are set by registers while the port is
 disabled. By default each buffer is divided evenly among the classes (64 words
 each at eight classes). A queue uses the preemptable buffer and its PRE_REGION
 while its PREEMPTABLE bit and the port's PREEMPT_EN are both 1, and the express
-buffer and its EXP_REGION otherwise. A frame may start before it is wholly
-buffered once a threshold of its words, and at least its first word, is in the
-buffer (cut-through). A frame whose data does not arrive in time is cut short
-and reported as an underrun.
+buffer and its EXP_REGION otherwise. A frame longer than one burst may start
+before it is wholly buffered once a threshold of its words, and at least its
+first word, is in the buffer (cut-through). A frame of at most one burst starts
+once it is wholly buffered. A frame whose data does not arrive in time is cut
+short and reported as an underrun.
 
 The MAC merge reads a buffer at the rate at which it sends, one 64-bit word per
 eight octets. Its reads have priority at the buffer, so it never waits on a
@@ -429,28 +430,27 @@ the first data beat at the AXI pins. A request passes three registers on its
 way to the handshake and a beat two on its way into the slice, so the first
 beat of a burst is back about the latency + 6 cycles after its grant.
 
-A 64-byte frame takes 8 or 9 beats (see Read channel load). Three bursts of
-one kind can be in flight, one whose write address is loaded and two waiting,
-and together they carry at most 24 beats. A burst that finds less room left
-in flight than it needs is cut to that room, unless no room is left, so a
-burst no longer waits for room while a burst slot is free. The two bursts in
-flight at that point hold at most 18 beats, which leaves at least 6 beats of
-room, so a frame is fetched in one burst or in two (6 and 3 beats, for
-example). A frame that crosses a 4 KB line is also split there and can take
-three bursts (6, 1 and 2 beats, for example). Away from such a frame, three
-bursts in flight therefore carry at least two frames, and in the worst case
-exactly two, a 9-beat frame and a frame cut into 6 and 3 beats. The next
-burst waits until the oldest one is written. A MAC merge read during the
-return can also leave a word in the FIFO until the beats stop arriving, which
-holds that burst back to the end of all three bursts, 6 + 18 + 1 cycles after
-the latency. A request that waits more than 16 cycles is also withdrawn and
-issued again, which costs about 5 cycles more. In the worst case two frames
-then leave every latency + 30 cycles, so one frame per 84 cycles holds for a
-steady latency of up to 168 - 30 = 138 cycles. With at most 16 beats in
-flight, one 9-beat frame and 7 beats of the next would be in flight. In the
-worst case 16 words would then arrive every latency + 6 + 16 + 1 + 5 =
-latency + 28 cycles, and the line rate would fail above 16 x 84 / 9 - 28 =
-121 cycles.
+A frame of up to 12 words, which covers every 64-byte frame, is fetched in one
+burst. A burst of such a frame waits for room in flight rather than being cut
+to it, since the rest of a cut burst would wait for room again, a whole latency
+later. Where a 4 KB line splits the frame, the burst after the line is
+requested next, before any other queue's. The frame starts only once it is
+wholly buffered, so a split can delay its start but never underrun it, at any
+latency and any mix of latencies. A 64-byte frame takes 8 or 9 beats (see Read
+channel load), so two 9-beat frames of one kind are in flight at once, and
+three bursts still carry two frames when one of them is split at a 4 KB line.
+The third frame is requested once 3 beats of the first have arrived, at the
+latency + 9 cycles after the first request. A MAC merge read during the return
+can leave a word in the FIFO until the beats stop arriving, which holds the
+third request back to the end of both bursts, 6 + 18 + 1 cycles after the
+latency. A request that waits more than 16 cycles is also withdrawn and issued
+again, which costs about 5 cycles more. In the worst case two frames then leave
+every latency + 30 cycles, so one frame per 84 cycles holds for a steady
+latency of up to 168 - 30 = 138 cycles. Waiting for the last word instead of
+CT_THRESHOLD words delays each start by at most 11 cycles and leaves the rate
+as it is. With at most 16 beats in flight, only one 9-beat frame would be in
+flight. It would leave every latency + 6 + 9 + 1 + 5 = latency + 21 cycles,
+and the line rate would fail above 84 - 21 = 63 cycles.
 
 A request is withdrawn so that the other buffer's queues are not blocked while
 its own kind is at the in-flight limit. Until the withdrawn queue is tried
@@ -459,17 +459,20 @@ bursts can take the in-flight room each time it frees, and starve a frame that
 is being sent.
 
 Bursts carry at most 12 beats, so that two of them fit in the 24 beats in
-flight. A 1,518-octet frame is fetched in bursts of up to 12 beats, and a
-burst that is checked while less than 12 beats of room are left takes what is
-left, unless nothing is. After a burst of s beats that is split at a 4 KB page
-end, the bursts fall into groups of three: 12 beats, about 12 - s beats and a
-short burst of the room that has come back (1, 12 and 11 beats when the
-frame's first word is the last before the line). The three fill the burst
-slots and carry 24 words between them, so 24 words are still in flight. By the
-same count as for 64-byte frames, 24 words, or 192 octets, arrive at least
-every latency + 6 + 24 + 1 + 5 = latency + 36 cycles, while the frame is sent
-at one octet per cycle. A cut-through start therefore does not underrun for a
-steady latency of up to 192 - 36 = 156 cycles.
+flight. A frame longer than 12 words is fetched in bursts of up to 12 beats,
+and a burst of it that is checked while less than 12 beats of room are left
+takes what is left, unless nothing is. While such a frame is being sent and
+not yet wholly requested, the other queues of its buffer are passed over, so
+that its bursts never wait behind theirs. The fetch notes this in its scan of
+the queues from the first word that the MAC merge releases. After a burst of s
+beats that is split at a 4 KB page end, the bursts fall into groups of three:
+12 beats, about 12 - s beats and a short burst of the room that has come back
+(1, 12 and 11 beats when the frame's first word is the last before the line).
+The three fill the burst slots and carry 24 words between them, so 24 words
+are still in flight. By the same count as for 64-byte frames, 24 words, or 192
+octets, arrive at least every latency + 6 + 24 + 1 + 5 = latency + 36 cycles,
+while the frame is sent at one octet per cycle. A cut-through start therefore
+does not underrun for a steady latency of up to 192 - 36 = 156 cycles.
 
 The read latency that the design tolerates is thus 138 cycles. The testbench
 runs at 16 to 128 cycles.
@@ -1081,9 +1084,8 @@ Each frame also takes one descriptor beat, fetched in bursts of up to 12.
      - 40
      - 48%
 
-A frame's data takes one request, or two when its burst is cut to the room
-left in flight, besides its share of a descriptor request of up to 12
-descriptors. That is a small fraction of the address channel's capacity.
+A frame's data takes one request, or two when it crosses a 4 KB line, besides
+its share of a descriptor request of up to 12 descriptors. That is a small fraction of the address channel's capacity.
 
 Long-axis paths
 ---------------
