@@ -259,10 +259,11 @@ proc keeps_reach {cluster} {
 
 # Take the cluster nearest the nets that a change reads and drives
 # Each cluster that still holds the cells is scored by the summed distance to the nearest pin
-# of every net that the change connects. A cluster whose use would leave a flop without an
-# untouched cluster within reach is passed over, so that a later stepping still finds spares
-# near every register. Only where no cluster keeps the reach is the nearest taken.
-proc nearest_cluster {kinds nets} {
+# of every net that the change connects, and four times that distance for a net on a path with
+# little slack. A cluster whose use would leave a flop without an untouched cluster within reach
+# is passed over, so that a later stepping still finds spares near every register. Only where
+# no cluster keeps the reach is the nearest taken.
+proc nearest_cluster {kinds nets {critical {}}} {
   global clusters taken_clusters
   set best ""
   set best_cost Inf
@@ -275,6 +276,9 @@ proc nearest_cluster {kinds nets} {
     set cost 0
     foreach net $nets {
       set cost [expr {$cost + [net_distance [tap $net $x $y] $x $y]}]
+    }
+    foreach net $critical {
+      set cost [expr {$cost + 4 * [net_distance [tap $net $x $y] $x $y]}]
     }
     if {$cost < $nearest_cost} {
       set nearest $cluster
@@ -522,7 +526,9 @@ set kinds {flop mux4 mux2 nand2 a21oi inv nand2 o21ai nor2}
 if {$strobe_inverted} {
   lappend kinds nor2
 }
-set cluster [nearest_cluster $kinds [concat $gates $queue [list $octet $clear_data $strobe $select $read_term]]]
+# The status read leaves the read gate for the cluster and comes back, on the read path with the
+# least slack, so its distance weighs most.
+set cluster [nearest_cluster $kinds [concat $gates $queue [list $octet $clear_data $strobe $select]] [list $read_term]]
 lassign [cluster_centre $cluster] cluster_x cluster_y
 lassign [free_cells $cluster $kinds] flag open_gate set_gate keep_gate next_gate next_inverter read_gate_n read_and read_inverter \
   strobe_inverter
