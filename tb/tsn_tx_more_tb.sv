@@ -4342,6 +4342,86 @@ module tsn_tx_more_tb;
     join
   endtask
 
+  // Test: gate-open latency after short closed times
+
+  int short_close_worst;
+
+  // Run a list of 3,000 ns closed, 200 ns with only q open, the closed entries and 4,000 ns with
+  // only q open, queue one frame in the first entry of its second cycle and measure the latency at
+  // the last opening. No frame of 60 octets or more fits the 200 ns window, so the frame waits for
+  // the last entry and its close time must move on across the short closed time.
+  task automatic short_close_case(input int p, input int q, input int entries, input longint interval);
+    longint closed;
+    longint cycle_time;
+    longint change;
+    longint open_time;
+    longint open_cycle;
+    int length;
+    int earlier;
+    int latency;
+    closed = entries * interval;
+    cycle_time = 3000 + 200 + closed + 4000;
+    build_len[p] = 0;
+    add_entry(p, 3000, 8'h00);
+    add_entry(p, 200, 8'h1 << q);
+    for (int i = 0; i < entries; i++)
+      add_entry(p, interval, 8'h00);
+    add_entry(p, 4000, 8'h1 << q);
+
+    // Take the base from the time itself, so that every opening falls on the time's 8 ns grid.
+    write_admin(p, build_len[p], now_ns(), cycle_time, 0);
+    config_change(p, change);
+
+    // queue the frame
+    wait_until_time(change + cycle_time + 200);
+    length = random_length(60, 300);
+    place_frame(p, q, length);
+    commit_queue(p, q);
+    earlier = starts[p];
+
+    // measure at the last opening
+    open_time = change + cycle_time + 3200 + closed;
+    wait_until_time(open_time);
+    open_cycle = cycle;
+    while (starts[p] == earlier && cycle < open_cycle + 2000)
+      @(posedge core_clk);
+    if (starts[p] == earlier) begin
+      fail($sformatf("port %0d queue %0d: no frame after the gate opened behind %0d x %0d ns closed", p, q, entries, interval));
+      return;
+    end
+    latency = int'(start_cycles[p][earlier] - open_cycle);
+    progress($sformatf("port %0d queue %0d: closed %0d x %0d ns, gate open at %0d ns, first preamble octet %0d cycles later",
+                       p, q, entries, interval, open_time, latency));
+    if (latency > short_close_worst)
+      short_close_worst = latency;
+    expect_true(latency <= 9, $sformatf("port %0d queue %0d: gate-open latency %0d cycles after %0d x %0d ns closed exceeds 9",
+                                        p, q, latency, entries, interval));
+    expect_true(start_times[p][earlier] >= open_time && start_times[p][earlier] + 8 * (longint'(length) + 12) <= open_time + 4000,
+                $sformatf("port %0d queue %0d: the %0d-octet frame started at %0d ns, outside the window from %0d ns",
+                          p, q, length, start_times[p][earlier], open_time));
+    wait_port_idle(p, 1000, "short closed time");
+    expect_true(starts[p] == earlier + 1, $sformatf("port %0d: %0d frames sent for one queued", p, starts[p] - earlier));
+  endtask
+
+  // Sweep one closed entry of 8 to 112 ns, then 2, 3 and 4 closed entries of 8 ns, one port at a
+  // time, each port with its own queue.
+  task automatic test_short_close();
+    int p;
+    short_close_worst = 0;
+    for (int port = 0; port < PORTS; port++)
+      gated_port(port, TOP_Q - port, 1'b0);
+    for (int n = 1; n <= 14; n++) begin
+      p = (n - 1) % PORTS;
+      short_close_case(p, TOP_Q - p, 1, 8 * n);
+    end
+    for (int entries = 2; entries <= 4; entries++) begin
+      p = (entries + 1) % PORTS;
+      short_close_case(p, TOP_Q - p, entries, 8);
+    end
+    $display("FIGURE short_close_latency_cycles %0d", short_close_worst);
+    expect_true(short_close_worst > 0, "gate-open latency after short closed times was not measured");
+  endtask
+
   // Main sequence
 
   initial begin
@@ -4456,6 +4536,7 @@ module tsn_tx_more_tb;
       "step_forward": test_step_forward();
       "zero_list": test_zero_list();
       "idle_credit": test_idle_credit();
+      "short_close": test_short_close();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     core_cycles(50);
