@@ -57,7 +57,6 @@ module gate_walkers
   output logic                     event_release,
   output logic                     event_effect,
   output logic [7:0]               event_index,
-  output logic [31:0]              event_remaining,
   output logic                     event_list,
 
   // lookahead results
@@ -71,6 +70,10 @@ module gate_walkers
   localparam logic [WW-1:0] TRACKER = WW'(NUM_TC);
   localparam int LOW_W = OFFSET_W - 2;
   localparam logic [OFFSET_W-1:0] OFFSET_MAX = {1'b0, {(OFFSET_W - 1){1'b1}}};
+
+  // The tracker may hold four events ahead of the time. Four cover a closed time of up to four short entries,
+  // because the opening after them is handed over 6 cycles after the first of them is applied, at most 2 late.
+  localparam int EVENTS = 4;
 
   // move an offset down by one reference step, leaving the long past where it is
   function automatic logic [1:0] moved_top(input logic [1:0] top);
@@ -92,6 +95,7 @@ module gate_walkers
   logic [NUM_TC-1:0]     second_forever;
   logic [NUM_TC-1:0]     wrapped;
   logic [NUM_TC-1:0]     fall_pending;
+  logic [NUM_TC-1:0]     fall_direct;
   logic [QW-1:0]         turn;
 
   // issue stage
@@ -128,7 +132,6 @@ module gate_walkers
   logic [WW-1:0]         w_id;
   logic                  w_shift;
   logic [OFFSET_W:0]     w_end;
-  logic [31:0]           w_remaining;
   logic [31:0]           w_next_remaining;
   logic [7:0]            w_index;
   logic [7:0]            w_next_index;
@@ -183,19 +186,31 @@ module gate_walkers
   logic [NW-1:0]         position_top_clk;
   logic [NUM_TC-1:0]     close_clk;
   logic [NUM_TC-1:0]     close_top_clk;
-  logic                  event_clk;
-  logic                  event_top_clk;
-  logic [LOW_W-1:0]      event_low_q;
-  logic [1:0]            event_top_q;
   logic                  tracker_replay;
   logic                  cycle_without_effect;
+
+  // waiting events, entry 0 applied first
+  logic [EVENTS-1:0]     waiting;
+  logic [EVENTS-1:0]     waiting_shift;
+  logic [EVENTS-1:0]     waiting_fill;
+  logic [EVENTS-1:0]     waiting_above;
+  logic [EVENTS-1:0]     waiting_below;
+  logic [LOW_W-1:0]      waiting_low [EVENTS];
+  logic [1:0]            waiting_top [EVENTS];
+  logic [7:0]            waiting_gates [EVENTS];
+  logic [EVENTS-1:0]     waiting_hold;
+  logic [EVENTS-1:0]     waiting_release;
+  logic [EVENTS-1:0]     waiting_effect;
+  logic [7:0]            waiting_index [EVENTS];
+  logic [EVENTS-1:0]     waiting_list;
 
   // pick a walker: tracker first, then gate-fall shifts, then steps in turn
   always_comb begin
     for (int w = 0; w < NW; w++) begin
       readable[w] = walker_list[w] ? read_b_ok : read_a_ok;
     end
-    tracker_ready = active[NUM_TC] & ~busy[NUM_TC] & ~beyond[NUM_TC] & ~event_valid & tracker_en & readable[NUM_TC];
+    tracker_ready = active[NUM_TC] & ~busy[NUM_TC] & ~beyond[NUM_TC] & ~waiting[EVENTS-1] & tracker_en
+                  & readable[NUM_TC];
     shift_ready = fall_pending & ~busy[NUM_TC-1:0] & {NUM_TC{walk_en}};
     step_ready = active[NUM_TC-1:0] & ~busy[NUM_TC-1:0] & ~beyond[NUM_TC-1:0] & ~parked & ~fall_pending
                & readable[NUM_TC-1:0] & {NUM_TC{walk_en}};
@@ -239,7 +254,6 @@ module gate_walkers
     c_list = 1'b0;
     c_position = '0;
     w_start = '0;
-    w_remaining = 32'd0;
     w_index = 8'd0;
     w_list = 1'b0;
     for (int w = 0; w < NW; w++) begin
@@ -258,7 +272,6 @@ module gate_walkers
       end
       if (w_id == WW'(w)) begin
         w_start = position[w];
-        w_remaining = remaining[w];
         w_index = index[w];
         w_list = walker_list[w];
       end
@@ -430,9 +443,13 @@ module gate_walkers
                      : w_valid & (w_id == WW'(w)) & ((w_id == TRACKER) & ~hold_step | advance | resync);
     end
     for (int q = 0; q < NUM_TC; q++) begin
-      close_we[q] = init ? init_mask[q] : w_queue & (w_queue_id == QW'(q)) & (close_write | resync);
+      close_we[q] = init ? init_mask[q] : w_queue & (w_queue_id == QW'(q)) & (close_write | resync) | fall_direct[q];
     end
   end
+
+  // move the close time on at the gate fall when the parked walker holds the next window's close
+  // The walker then has no step in the datapath, so this does at once what the shift would do 6 cycles later.
+  assign fall_direct = gate_fall & parked & found & ~busy[NUM_TC-1:0] & ~fall_pending & {NUM_TC{~init}};
 
   // Open every gate below while the reset is low, so that a simulation that
   // starts with the reset already asserted still clocks each gated register
@@ -497,9 +514,10 @@ module gate_walkers
 
   // close times, each queue on its own clock gate
   for (genvar q = 0; q < NUM_TC; q++) begin : g_close
-    logic [LOW_W-1:0] close_low_q;
-    logic [1:0]       close_top_q;
-    logic [1:0]       close_top_next;
+    logic [LOW_W-1:0]    close_low_q;
+    logic [1:0]          close_top_q;
+    logic [1:0]          close_top_next;
+    logic [OFFSET_W-1:0] close_data;
 
     clock_gate u_close_gate (
       .clk(clk),
@@ -515,15 +533,17 @@ module gate_walkers
       .gated_clk(close_top_clk[q])
     );
 
+    assign close_data = fall_direct[q] ? position[q] : close_bus;
+
     always_ff @(posedge close_clk[q] or negedge rst_n) begin
       if (!rst_n) begin
         close_low_q <= '0;
       end else begin
-        close_low_q <= close_bus[LOW_W-1:0];
+        close_low_q <= close_data[LOW_W-1:0];
       end
     end
 
-    assign close_top_next = close_we[q] ? close_bus[OFFSET_W-1:LOW_W] : close_top_q;
+    assign close_top_next = close_we[q] ? close_data[OFFSET_W-1:LOW_W] : close_top_q;
 
     always_ff @(posedge close_top_clk[q] or negedge rst_n) begin
       if (!rst_n) begin
@@ -618,13 +638,19 @@ module gate_walkers
           open_always[q] <= 1'b0;
           fall_pending[q] <= 1'b0;
         end else begin
-          if (gate_fall[q] | shift_lost[q]) begin
+          if (gate_fall[q] & ~fall_direct[q] | shift_lost[q]) begin
             fall_pending[q] <= 1'b1;
           end else if (go & go_shift & (go_id == WW'(q))) begin
             fall_pending[q] <= 1'b0;
           end
 
-          if (~init & w_queue & (w_queue_id == QW'(q)) & ~hold_step) begin
+          if (fall_direct[q]) begin
+            found[q] <= second_found[q];
+            second_found[q] <= 1'b0;
+            open_always[q] <= second_forever[q];
+            second_forever[q] <= 1'b0;
+            parked[q] <= ~second_found[q];
+          end else if (~init & w_queue & (w_queue_id == QW'(q)) & ~hold_step) begin
             if (w_shift & ~found[q]) begin
               parked[q] <= 1'b0;
               seek_close[q] <= gate_state[q];
@@ -703,65 +729,148 @@ module gate_walkers
     end
   end
 
-  clock_gate u_event_gate (
-    .clk(clk),
-    .enable(reset_open || event_fill),
-    .scan_en(scan_en),
-    .gated_clk(event_clk)
-  );
-
-  clock_gate u_event_top_gate (
-    .clk(clk),
-    .enable(reset_open || event_fill || ref_move),
-    .scan_en(scan_en),
-    .gated_clk(event_top_clk)
-  );
-
-  always_ff @(posedge event_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      event_low_q <= '0;
-      event_gates <= 8'd0;
-      event_hold <= 1'b0;
-      event_release <= 1'b0;
-      event_effect <= 1'b0;
-      event_index <= 8'd0;
-      event_remaining <= 32'd0;
-      event_list <= 1'b0;
-    end else begin
-      event_low_q <= w_start[LOW_W-1:0];
-      event_gates <= w_gates;
-      event_hold <= w_hold & w_effect;
-      event_release <= w_release & w_effect;
-      event_effect <= w_effect;
-      event_index <= w_index;
-      event_remaining <= w_remaining;
-      event_list <= w_list;
-    end
-  end
-
-  // No event is filled in the cycle in which the reference moves.
-  always_ff @(posedge event_top_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      event_top_q <= 2'b00;
-    end else if (ref_move) begin
-      event_top_q <= moved_top(event_top_q);
-    end else begin
-      event_top_q <= w_start[OFFSET_W-1:LOW_W];
-    end
-  end
-
-  assign event_time = {event_top_q, event_low_q};
+  // keep the tracker's events in order, each entry taking the one above when the first is applied
+  // A new event goes to the first free entry, or to the last one taken when the first is applied in its cycle.
+  assign waiting_above = {1'b0, waiting[EVENTS-1:1]};
+  assign waiting_below = {waiting[EVENTS-2:0], 1'b1};
+  assign waiting_shift = {EVENTS{event_take}} & waiting_above;
+  assign waiting_fill = {EVENTS{event_fill}} & (event_take ? waiting & ~waiting_above : ~waiting & waiting_below);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      event_valid <= 1'b0;
+      waiting <= '0;
     end else if (init & init_mask[NUM_TC]) begin
-      event_valid <= event_valid & init_keep_event;
-    end else if (event_fill) begin
-      event_valid <= 1'b1;
+      waiting <= {{(EVENTS - 1){1'b0}}, waiting[0] & init_keep_event};
     end else if (event_take) begin
-      event_valid <= 1'b0;
+      waiting <= waiting_above | ({EVENTS{event_fill}} & waiting);
+    end else if (event_fill) begin
+      waiting <= waiting | waiting_below;
     end
   end
+
+  // The tracker issues a read only with a free entry, so every event it fills finds one.
+  assert property (@(posedge clk) disable iff (!rst_n) event_fill |-> ~waiting[EVENTS-1] | event_take)
+    else $error("%m tracker event found every entry full");
+
+  for (genvar e = 0; e < EVENTS; e++) begin : g_event
+    logic             event_clk;
+    logic             event_top_clk;
+    logic [LOW_W-1:0] low_q;
+    logic [1:0]       top_q;
+    logic [7:0]       gates_q;
+    logic             hold_q;
+    logic             release_q;
+    logic             effect_q;
+    logic [7:0]       index_q;
+    logic             list_q;
+    logic [1:0]       top_next;
+    logic [LOW_W-1:0] low_in;
+    logic [1:0]       top_in;
+    logic [7:0]       gates_in;
+    logic             hold_in;
+    logic             release_in;
+    logic             effect_in;
+    logic [7:0]       index_in;
+    logic             list_in;
+
+    // take the entry above, or the tracker's new event
+    if (e + 1 < EVENTS) begin : g_above
+      always_comb begin
+        if (waiting_shift[e]) begin
+          low_in = waiting_low[e + 1];
+          top_in = waiting_top[e + 1];
+          gates_in = waiting_gates[e + 1];
+          hold_in = waiting_hold[e + 1];
+          release_in = waiting_release[e + 1];
+          effect_in = waiting_effect[e + 1];
+          index_in = waiting_index[e + 1];
+          list_in = waiting_list[e + 1];
+        end else begin
+          low_in = w_start[LOW_W-1:0];
+          top_in = w_start[OFFSET_W-1:LOW_W];
+          gates_in = w_gates;
+          hold_in = w_hold & w_effect;
+          release_in = w_release & w_effect;
+          effect_in = w_effect;
+          index_in = w_index;
+          list_in = w_list;
+        end
+      end
+    end else begin : g_last
+      assign low_in = w_start[LOW_W-1:0];
+      assign top_in = w_start[OFFSET_W-1:LOW_W];
+      assign gates_in = w_gates;
+      assign hold_in = w_hold & w_effect;
+      assign release_in = w_release & w_effect;
+      assign effect_in = w_effect;
+      assign index_in = w_index;
+      assign list_in = w_list;
+    end
+
+    clock_gate u_event_gate (
+      .clk(clk),
+      .enable(reset_open || waiting_shift[e] || waiting_fill[e]),
+      .scan_en(scan_en),
+      .gated_clk(event_clk)
+    );
+
+    clock_gate u_event_top_gate (
+      .clk(clk),
+      .enable(reset_open || waiting_shift[e] || waiting_fill[e] || ref_move),
+      .scan_en(scan_en),
+      .gated_clk(event_top_clk)
+    );
+
+    always_ff @(posedge event_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        low_q <= '0;
+        gates_q <= 8'd0;
+        hold_q <= 1'b0;
+        release_q <= 1'b0;
+        effect_q <= 1'b0;
+        index_q <= 8'd0;
+        list_q <= 1'b0;
+      end else begin
+        low_q <= low_in;
+        gates_q <= gates_in;
+        hold_q <= hold_in;
+        release_q <= release_in;
+        effect_q <= effect_in;
+        index_q <= index_in;
+        list_q <= list_in;
+      end
+    end
+
+    // No event is filled in the cycle in which the reference moves, but one can move down then.
+    assign top_next = (waiting_shift[e] | waiting_fill[e]) ? top_in : top_q;
+
+    always_ff @(posedge event_top_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        top_q <= 2'b00;
+      end else if (ref_move) begin
+        top_q <= moved_top(top_next);
+      end else begin
+        top_q <= top_next;
+      end
+    end
+
+    assign waiting_low[e] = low_q;
+    assign waiting_top[e] = top_q;
+    assign waiting_gates[e] = gates_q;
+    assign waiting_hold[e] = hold_q;
+    assign waiting_release[e] = release_q;
+    assign waiting_effect[e] = effect_q;
+    assign waiting_index[e] = index_q;
+    assign waiting_list[e] = list_q;
+  end
+
+  assign event_valid = waiting[0];
+  assign event_time = {waiting_top[0], waiting_low[0]};
+  assign event_gates = waiting_gates[0];
+  assign event_hold = waiting_hold[0];
+  assign event_release = waiting_release[0];
+  assign event_effect = waiting_effect[0];
+  assign event_index = waiting_index[0];
+  assign event_list = waiting_list[0];
 
 endmodule
