@@ -204,13 +204,8 @@ module gate_engine
   logic                   event_release;
   logic                   event_effect;
   logic [7:0]             event_index;
-  logic                   event_list;
-  logic [31:0]            event_left;
-  logic [31:0]            end_sum;
-  logic [30:0]            end_carry;
-  logic                   event_at_end;
-  logic                   event_first;
   logic [31:0]            event_remaining;
+  logic                   event_list;
   logic                   apply;
   logic                   swap;
   logic                   hold_next;
@@ -227,10 +222,9 @@ module gate_engine
   logic [OFFSET_W-1:0]    source_time;
   logic [31:0]            source_remaining;
   logic                   source_list;
-  logic                   keep_now;
-  logic                   keep_found;
   logic                   keep_event;
   logic                   event_stale;
+  logic                   event_clear;
 
   // locate scan
   logic [8:0]             scan_read;
@@ -739,32 +733,9 @@ module gate_engine
 
   assign gate_state = gates_now[NUM_TC-1:0];
 
-  // derive the waiting event's remaining cycle time from the applied entry, which it follows
-  // The applied entry's start plus its remaining time is its cycle's end, so the event starts a cycle when it
-  // lies there, or when it belongs to the other list. Within a cycle, the two starts differ by less than 2^32 ns.
-  assign event_left = current_remaining + current_start_low[31:0] - event_time[31:0];
-
-  // Test the cycle's end against the event without a carry chain, so that the test does not follow the sum. Each
-  // bit of start plus remaining equals the event's bit exactly when it takes the carry that the bit below makes.
-  assign end_sum = current_start_low[31:0] ^ current_remaining ^ event_time[31:0];
-  assign end_carry = (current_start_low[30:0] & current_remaining[30:0])
-                   | ((current_start_low[30:0] ^ current_remaining[30:0]) & ~event_time[30:0]);
-  assign event_at_end = end_sum == {end_carry, 1'b0};
-  assign event_first = (event_list != oper_list) | event_at_end;
-
-  always_comb begin
-    if (event_list != oper_list) begin
-      event_remaining = admin_cycle_time;
-    end else if (event_at_end) begin
-      event_remaining = oper_cycle_time;
-    end else begin
-      event_remaining = event_left;
-    end
-  end
-
-  // keep the applied entry as the restart point, or the waiting event that the walkers will start at
-  assign current_we = apply | keep_now | (state == S_LOCATE_TIME);
-  assign current_remaining_we = apply | keep_now | (state == S_LOCATE_REM);
+  // keep the applied entry as the restart point
+  assign current_we = apply | (state == S_LOCATE_TIME);
+  assign current_remaining_we = apply | (state == S_LOCATE_REM);
 
   // lend the current entry's remaining time and start to the restart until it writes them
   // A restart keeps the time left in the cycle in the remaining time and the gap before the last entry with an
@@ -920,15 +891,17 @@ module gate_engine
   end
 
   // start the walkers at the next event when the change can't cut the current entry before it
-  // A waiting cycle start may fall under the cycle extension, so the walkers then start at the current entry. The
-  // check state holds the event still and makes it the restart point, so the walkers take it from there.
-  assign keep_now = (state == S_CHECK) & running & ~event_stale & event_valid
-                  & (~event_first | ($signed(extend_offset) >= $signed({event_time[OFFSET_W-1], event_time})))
-                  & ($signed(event_time) < $signed(change_offset));
-  assign keep_event = (state == S_INIT) & keep_found;
+  // A waiting cycle start may fall under the cycle extension, so the walkers then start at the current entry.
+  assign keep_event = (state == S_INIT) & running & ~event_stale & event_valid & event_clear
+                    & ($signed(event_time) < $signed(change_offset));
 
   always_comb begin
-    if (running) begin
+    if (keep_event) begin
+      source_index = event_index;
+      source_time = event_time;
+      source_remaining = event_remaining;
+      source_list = event_list;
+    end else if (running) begin
       source_index = current_index;
       source_time = current_start;
       source_remaining = current_remaining;
@@ -942,17 +915,21 @@ module gate_engine
   end
 
   // distrust the waiting event after a time step until the walkers restart
+  // The check state holds the event still and finds whether a waiting cycle start is one that the extension skips.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       event_stale <= 1'b0;
-      keep_found <= 1'b0;
+      event_clear <= 1'b0;
     end else begin
       if (step_seen) begin
         event_stale <= 1'b1;
       end else if (init) begin
         event_stale <= 1'b0;
       end
-      keep_found <= keep_now;
+      if (state == S_CHECK) begin
+        event_clear <= event_valid & ((event_remaining != oper_cycle_time)
+                     | ($signed(extend_offset) >= $signed({event_time[OFFSET_W-1], event_time})));
+      end
     end
   end
 
@@ -999,6 +976,7 @@ module gate_engine
     .event_release(event_release),
     .event_effect(event_effect),
     .event_index(event_index),
+    .event_remaining(event_remaining),
     .event_list(event_list),
     .close_offset(close_offset),
     .open_always(open_always),

@@ -57,6 +57,7 @@ module gate_walkers
   output logic                     event_release,
   output logic                     event_effect,
   output logic [7:0]               event_index,
+  output logic [31:0]              event_remaining,
   output logic                     event_list,
 
   // lookahead results
@@ -132,6 +133,7 @@ module gate_walkers
   logic [WW-1:0]         w_id;
   logic                  w_shift;
   logic [OFFSET_W:0]     w_end;
+  logic [31:0]           w_remaining;
   logic [31:0]           w_next_remaining;
   logic [7:0]            w_index;
   logic [7:0]            w_next_index;
@@ -202,6 +204,7 @@ module gate_walkers
   logic [EVENTS-1:0]     waiting_release;
   logic [EVENTS-1:0]     waiting_effect;
   logic [7:0]            waiting_index [EVENTS];
+  logic [31:0]           waiting_remaining [EVENTS];
   logic [EVENTS-1:0]     waiting_list;
 
   // pick a walker: tracker first, then gate-fall shifts, then steps in turn
@@ -254,6 +257,7 @@ module gate_walkers
     c_list = 1'b0;
     c_position = '0;
     w_start = '0;
+    w_remaining = 32'd0;
     w_index = 8'd0;
     w_list = 1'b0;
     for (int w = 0; w < NW; w++) begin
@@ -272,6 +276,7 @@ module gate_walkers
       end
       if (w_id == WW'(w)) begin
         w_start = position[w];
+        w_remaining = remaining[w];
         w_index = index[w];
         w_list = walker_list[w];
       end
@@ -762,6 +767,7 @@ module gate_walkers
     logic             release_q;
     logic             effect_q;
     logic [7:0]       index_q;
+    logic [31:0]      remaining_q;
     logic             list_q;
     logic [1:0]       top_next;
     logic [LOW_W-1:0] low_in;
@@ -771,6 +777,7 @@ module gate_walkers
     logic             release_in;
     logic             effect_in;
     logic [7:0]       index_in;
+    logic [31:0]      remaining_in;
     logic             list_in;
 
     // take the entry above, or the tracker's new event
@@ -784,6 +791,7 @@ module gate_walkers
           release_in = waiting_release[e + 1];
           effect_in = waiting_effect[e + 1];
           index_in = waiting_index[e + 1];
+          remaining_in = waiting_remaining[e + 1];
           list_in = waiting_list[e + 1];
         end else begin
           low_in = w_start[LOW_W-1:0];
@@ -793,6 +801,7 @@ module gate_walkers
           release_in = w_release & w_effect;
           effect_in = w_effect;
           index_in = w_index;
+          remaining_in = w_remaining;
           list_in = w_list;
         end
       end
@@ -804,6 +813,7 @@ module gate_walkers
       assign release_in = w_release & w_effect;
       assign effect_in = w_effect;
       assign index_in = w_index;
+      assign remaining_in = w_remaining;
       assign list_in = w_list;
     end
 
@@ -829,6 +839,7 @@ module gate_walkers
         release_q <= 1'b0;
         effect_q <= 1'b0;
         index_q <= 8'd0;
+        remaining_q <= 32'd0;
         list_q <= 1'b0;
       end else begin
         low_q <= low_in;
@@ -837,6 +848,7 @@ module gate_walkers
         release_q <= release_in;
         effect_q <= effect_in;
         index_q <= index_in;
+        remaining_q <= remaining_in;
         list_q <= list_in;
       end
     end
@@ -861,6 +873,7 @@ module gate_walkers
     assign waiting_release[e] = release_q;
     assign waiting_effect[e] = effect_q;
     assign waiting_index[e] = index_q;
+    assign waiting_remaining[e] = remaining_q;
     assign waiting_list[e] = list_q;
   end
 
@@ -871,6 +884,7 @@ module gate_walkers
   assign event_release = waiting_release[0];
   assign event_effect = waiting_effect[0];
   assign event_index = waiting_index[0];
+  assign event_remaining = waiting_remaining[0];
   assign event_list = waiting_list[0];
 
 endmodule
