@@ -881,7 +881,7 @@ A ConfigChange is refused in any of these cases.
 
 * GATE_EN is 0.
 * ADMIN_CYCLE_TIME is 0, or less than 128 ns times ADMIN_LIST_LEN. The
-  tracker needs about 6 cycles per entry, and this bound keeps it ahead of the
+  tracker needs 5 cycles per entry, and this bound keeps it ahead of the
   schedule on average.
 * ADMIN_LIST_LEN is 0 or above 256.
 * CONFIG_PENDING is 1.
@@ -892,8 +892,8 @@ A refused ConfigChange sets CFG_ERROR one cycle after the request and changes
 nothing. The write itself returns ``cfg_err`` at 0, because the refusal is
 decided in the gate engine after the register has answered. A list whose
 intervals are all 0 is not refused. It takes effect once the tracker has
-stepped its entries, at the change time or, when the tracker lags, about 6
-cycles per entry later. The gate states of the entry before the change stay,
+stepped its entries, at the change time or, when the tracker lags, 5 cycles
+per entry later. The gate states of the entry before the change stay,
 also after a time step.
 
 While a change is pending, writes to the administrative list and its cycle
@@ -949,10 +949,11 @@ compare has no lookahead offset. The gate state register follows one cycle
 later, so for checking, the gate state in effect for an octet at the GMII pins
 in cycle c is the one for the time at the pins in cycle c - 4.
 
-The tracker takes about 6 cycles (48 ns) per entry, also for an entry of
-interval 0. After shorter entries the gate states lag the schedule. They still
-change in order and no entry is skipped, and the tracker catches up during a
-longer entry. The guard band takes its close times from the schedule and not
+The tracker reads an entry in 5 cycles (40 ns), also an entry of interval 0,
+and keeps up to four gate events ready ahead of the time. After more than four
+entries shorter than 48 ns in a row the gate states lag the schedule. They
+still change in order and no entry is skipped, and the tracker catches up
+during a longer entry. The guard band takes its close times from the schedule and not
 from the gate state register, so a lag can delay a frame but never make it
 late.
 
@@ -968,9 +969,9 @@ counts each time it starts to act.
 A preemptable packet whose start is decided in the cycle in which a
 SetAndHoldMAC entry takes effect, or in the next, still starts. When the entry
 before it lasts at least 48 ns, its first octet can thus leave up to 3 cycles
-after the first cycle whose registered time reaches the entry's start. After a
-shorter entry the hold takes effect later by the tracker's lag (see Cycles and
-entries), up to 5 cycles more. After that no preemptable packet starts during
+after the first cycle whose registered time reaches the entry's start. After
+more than four entries shorter than 48 ns in a row the hold takes effect later
+by the tracker's lag (see Cycles and entries). After that no preemptable packet starts during
 hold, and a preemptable frame in progress is preempted at its next permitted
 point.
 
@@ -979,8 +980,8 @@ preamble, FCS and IPG a 119-octet frame keeps the port for 143 cycles. An
 express frame's first octet leaves 4 cycles after the first cycle whose
 registered time reaches its window's start. An express window must therefore
 open at least 142 cycles (1,136 ns) after the SetAndHoldMAC entry's start if
-its first frame is never to wait, and later by the tracker's lag when the
-entry before the SetAndHoldMAC entry is shorter than 48 ns.
+its first frame is never to wait, and later by the tracker's lag after more
+than four entries shorter than 48 ns in a row.
 
 Time steps and restarts
 -----------------------
@@ -1012,7 +1013,7 @@ continues. At its end the gate states take those of the entry found, or keep
 their values if no entry of the list has an interval above 0. MAC hold takes
 the hold before the step with the operations of the entries from the cycle
 start up to the entry found applied in order. The tracker then catches up with
-the entries that passed during the restart, one in about 6 cycles.
+the entries that passed during the restart, one in 5 cycles.
 
 A smaller step is not a restart. The gates and the guard band follow the new
 time at once, except that after a backward step the entries already applied
@@ -1033,9 +1034,9 @@ The gate engine gives each queue a close time and an open-forever flag.
   found that close, the close time is the walker's own position for q. This is
   a lower bound, since the gate is known to be open at least until then.
 * Each walker also keeps the close after the next opening, so that when q
-  opens again its close is usually known already. If q opens again less than
-  about 7 cycles after it closed, the close time still holds the old close for
-  a few cycles and the frame waits.
+  opens again its close is usually known already. The close time then moves
+  to it in the cycle in which q closes. Otherwise it moves on about 6 cycles
+  later, and a frame for a window that opens sooner waits.
 * q is open forever when its walker has passed two cycle starts of the same
   list with q open throughout, and that list is not going to be cut by a
   pending change. A walker that has crossed into the administrative list may

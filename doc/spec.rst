@@ -816,12 +816,19 @@ entries all have interval 0 the tracker hands over the last entry without
 effect, which swaps in such a list and keeps the current entry following the
 time, and changes neither the gates nor the hold.
 
-A walker steps once every 5 cycles when the read slots allow it, and the
-tracker hands over an event 5 cycles after it issues the read, so it takes
-about 6 cycles per entry when it lags. Gate events are still applied only when
-the time reaches them. A lagging tracker applies its events up to one cycle
-sooner than a six-stage datapath would, and close times reach the guard band
-one cycle sooner, which can only admit a frame that a lower bound held back.
+A walker steps once every 5 cycles when the read slots allow it. The tracker
+keeps up to four events waiting in order and reads the next entry whenever
+one of the four is free, so it takes 5 cycles per entry when it lags and runs
+up to four entries ahead of the time otherwise. Gate events are still applied
+only when the time reaches them. A lagging tracker applies its events up to
+one cycle sooner than a six-stage datapath would, and close times reach the
+guard band one cycle sooner, which can only admit a frame that a lower bound
+held back.
+
+When a queue's gate falls and its walker is already parked at the close of
+the queue's next window, that close goes into the queue's close time in the
+same cycle. Otherwise the walker's shift through the datapath moves it about
+6 cycles later.
 
 The following cases are kept.
 
@@ -888,7 +895,7 @@ Time offsets
 The walkers, the tracker and the shared datapath hold times as signed 36-bit
 offsets from one 64-bit reference R, not as 64-bit times. This covers the
 walker positions, the close times, the end of the entry in the datapath, the
-waiting event and the start of the current entry. R is a multiple of 2^34 ns
+waiting events and the start of the current entry. R is a multiple of 2^34 ns
 (17.18 s), so only its upper 30 bits are stored, and an offset o stands for the
 time R + o.
 
@@ -1045,15 +1052,18 @@ frame is registered with the gate state. The latency is 7 cycles against the
 limit of 9, on every port and queue (testbench run gate_latency). The time
 compare uses no lookahead offset.
 
-The latency holds when the queue's gate has been closed for 7 cycles or more
-before it opens. After a closed time of N cycles with N from 1 to 6 the first
-octet leaves 14 - N cycles after the opening, 8 cycles after 6 closed cycles
-and 13 after one, so the limit of 9 is missed for closed times below 5
-cycles (40 ns). When the entries around the opening are shorter than the
-tracker's 6 cycles, the tracker's lag adds up to 2 cycles more (interface
-specification, sections Cycles and entries and Guard band). These figures come from
-a sweep of the closed time from 1 to 14 cycles in a testbench outside the
-repository, not from a run of the project's testbenches.
+The latency holds after short closed times too. The tracker keeps four gate
+events ready and a queue's close time moves on at the gate fall (see Walker
+datapath), so the opening and the close of its window are both in place when
+the time reaches the opening. The latency is 7 cycles when at most three
+entries shorter than 48 ns come right before the opening, and 9 cycles after
+four such entries of 8 ns, the limit (testbench run short_close, one closed
+entry of 8 to 112 ns and two to four closed entries of 8 ns). Entries of
+interval 0 count among the short entries. The bound needs entries of 48 ns or
+more before the short ones, so that the tracker has caught up, and every short
+entry but those of interval 0 at least 8 ns long. After five or more short
+entries in a row the opening is applied late, 13 cycles after five entries of
+8 ns.
 
 Without the trunk register the latency would be 6, but the time input register
 would then drive 4.2 mm of wire to slice 3, which does not fit the slice's
