@@ -96,6 +96,8 @@ module gate_walkers
   logic [NUM_TC-1:0]     second_forever;
   logic [NUM_TC-1:0]     wrapped;
   logic [NUM_TC-1:0]     fall_pending;
+  logic [NUM_TC-1:0]     fall_now;
+  logic [NUM_TC-1:0]     fall_seen;
   logic [NUM_TC-1:0]     fall_direct;
   logic [QW-1:0]         turn;
 
@@ -452,9 +454,19 @@ module gate_walkers
     end
   end
 
-  // move the close time on at the gate fall when the parked walker holds the next window's close
-  // The walker then has no step in the datapath, so this does at once what the shift would do 6 cycles later.
-  assign fall_direct = gate_fall & parked & found & ~busy[NUM_TC-1:0] & ~fall_pending & {NUM_TC{~init}};
+  // move the close time on after the gate fall when the parked walker holds the next window's close
+  // The walker then has no step in the datapath, so this does in the next cycle what the shift would do 6 cycles
+  // later. The gate state register takes an opening no sooner, so the close is in place with it.
+  assign fall_now = gate_fall & parked & found & ~busy[NUM_TC-1:0] & ~fall_pending & {NUM_TC{~init}};
+  assign fall_direct = fall_seen & {NUM_TC{~init}};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fall_seen <= '0;
+    end else begin
+      fall_seen <= fall_now;
+    end
+  end
 
   // Open every gate below while the reset is low, so that a simulation that
   // starts with the reset already asserted still clocks each gated register
@@ -643,7 +655,7 @@ module gate_walkers
           open_always[q] <= 1'b0;
           fall_pending[q] <= 1'b0;
         end else begin
-          if (gate_fall[q] & ~fall_direct[q] | shift_lost[q]) begin
+          if (gate_fall[q] & ~fall_now[q] | shift_lost[q] | fall_seen[q] & init) begin
             fall_pending[q] <= 1'b1;
           end else if (go & go_shift & (go_id == WW'(q))) begin
             fall_pending[q] <= 1'b0;
