@@ -779,6 +779,13 @@ size in words and B is the burst room, S / 2 rounded down for a region under
 longer than 12 words. Such a frame underruns unless its later words arrive in
 time.
 
+A long frame that starts by cut-through while other queues of its buffer have
+frames to fetch shares the buffer's read bursts with them until it starts. At
+the reset value of CT_THRESHOLD such a frame can underrun from about 90 cycles
+of read latency (measured in a scratch run of the project's testbench). Set CT_THRESHOLD to 24 words for read latencies up to 128
+cycles, and to 48 words up to 156 cycles, where queues of one buffer are loaded
+together.
+
 Frames on GMII
 ==============
 
@@ -950,8 +957,9 @@ later, so for checking, the gate state in effect for an octet at the GMII pins
 in cycle c is the one for the time at the pins in cycle c - 4.
 
 The tracker reads an entry in 5 cycles (40 ns), also an entry of interval 0,
-and keeps up to four gate events ready ahead of the time. After more than four
-entries shorter than 48 ns in a row the gate states lag the schedule. They
+and keeps up to four gate events ready ahead of the time. After four or more
+entries shorter than 48 ns in a row the gate states lag the schedule, by 2
+cycles after four entries of 8 ns. They
 still change in order and no entry is skipped, and the tracker catches up
 during a longer entry. The guard band takes its close times from the schedule and not
 from the gate state register, so a lag can delay a frame but never make it
@@ -970,7 +978,7 @@ A preemptable packet whose start is decided in the cycle in which a
 SetAndHoldMAC entry takes effect, or in the next, still starts. When the entry
 before it lasts at least 48 ns, its first octet can thus leave up to 3 cycles
 after the first cycle whose registered time reaches the entry's start. After
-more than four entries shorter than 48 ns in a row the hold takes effect later
+four or more entries shorter than 48 ns in a row the hold takes effect later
 by the tracker's lag (see Cycles and entries). After that no preemptable packet starts during
 hold, and a preemptable frame in progress is preempted at its next permitted
 point.
@@ -980,8 +988,9 @@ preamble, FCS and IPG a 119-octet frame keeps the port for 143 cycles. An
 express frame's first octet leaves 4 cycles after the first cycle whose
 registered time reaches its window's start. An express window must therefore
 open at least 142 cycles (1,136 ns) after the SetAndHoldMAC entry's start if
-its first frame is never to wait, and later by the tracker's lag after more
-than four entries shorter than 48 ns in a row.
+its first frame is never to wait, and later by the tracker's lag after four or
+more entries shorter than 48 ns in a row, 144 cycles (1,152 ns) after four
+entries of 8 ns (measured in a scratch run of the project's testbench).
 
 Time steps and restarts
 -----------------------

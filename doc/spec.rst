@@ -474,6 +474,17 @@ octets, arrive at least every latency + 6 + 24 + 1 + 5 = latency + 36 cycles,
 while the frame is sent at one octet per cycle. A cut-through start therefore
 does not underrun for a steady latency of up to 192 - 36 = 156 cycles.
 
+That bound needs the frame's buffer to carry no other queue's bursts while the
+frame's first 24 words are fetched. Bursts of other queues take their turns
+between the frame's bursts until it starts, and those in flight at its start
+hold part of the 24 beats of room, so the frame's later words come a latency
+or more behind its first. In a scratch run of the project's testbench with
+three other express queues of the port kept 12 frames deep with 64-byte
+frames, 1,518-octet frames at CT_THRESHOLD 8 underran from about 90 cycles of
+latency on, and none did at CT_THRESHOLD 24 and 128 cycles or at CT_THRESHOLD
+48 and 156 cycles. The interface specification (Frame buffers) gives the
+threshold to set for such a load.
+
 The read latency that the design tolerates is thus 138 cycles. The testbench
 runs at 16 to 128 cycles.
 
@@ -827,8 +838,9 @@ held back.
 
 When a queue's gate falls and its walker is already parked at the close of
 the queue's next window, that close goes into the queue's close time in the
-same cycle. Otherwise the walker's shift through the datapath moves it about
-6 cycles later.
+next cycle, no later than the gate state register can take an opening.
+Otherwise the walker's shift through the datapath moves it about 6 cycles
+later.
 
 The following cases are kept.
 
@@ -1056,14 +1068,15 @@ The latency holds after short closed times too. The tracker keeps four gate
 events ready and a queue's close time moves on at the gate fall (see Walker
 datapath), so the opening and the close of its window are both in place when
 the time reaches the opening. The latency is 7 cycles when at most three
-entries shorter than 48 ns come right before the opening, and 9 cycles after
-four such entries of 8 ns, the limit (testbench run short_close, one closed
-entry of 8 to 112 ns and two to four closed entries of 8 ns). Entries of
+entries shorter than 48 ns come right before the opening, except 8 cycles
+after a single closed entry of 8 ns, and 9 cycles after four such entries of
+8 ns, the limit (testbench run short_close, one closed entry of 8 to 112 ns
+and two to four closed entries of 8 ns). Entries of
 interval 0 count among the short entries. The bound needs entries of 48 ns or
 more before the short ones, so that the tracker has caught up, and every short
 entry but those of interval 0 at least 8 ns long. After five or more short
 entries in a row the opening is applied late, 13 cycles after five entries of
-8 ns.
+8 ns in a scratch run of the project's testbench.
 
 Without the trunk register the latency would be 6, but the time input register
 would then drive 4.2 mm of wire to slice 3, which does not fit the slice's
