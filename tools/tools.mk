@@ -6,7 +6,10 @@ THREADS ?= 6
 synthesize = THREADS=$(THREADS) gatesyn tools/synth.tcl $(1) $(BUILD)/$(1) > $(BUILD)/$(1)/synth.log 2>&1 || { tail -5 $(BUILD)/$(1)/synth.log; exit 1; }
 
 # One layout stage of one level: $(call layout,LEVEL,STAGE)
-layout = LEVEL=$(1) BUILD=$(BUILD) THREADS=$(THREADS) laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(BUILD)/$(1)/$(2).log flow/$(2).tcl > /dev/null || { tail -5 $(BUILD)/$(1)/$(2).log; exit 1; }
+# High effort runs more rounds of placement and repair. At normal effort the slice's repairs
+# stopped 0.2 to 0.4 ns short after the tracker's event queue grew band S.
+LAYOUT_EFFORT ?= high
+layout = LEVEL=$(1) BUILD=$(BUILD) THREADS=$(THREADS) laypnr -exit -no_init -no_splash -effort $(LAYOUT_EFFORT) -threads $(THREADS) -log $(BUILD)/$(1)/$(2).log flow/$(2).tcl > /dev/null || { tail -5 $(BUILD)/$(1)/$(2).log; exit 1; }
 
 # A timing view of a placed level at one corner: $(call timing_view,LEVEL,CORNER)
 timing_view = LEVEL=$(1) BUILD=$(BUILD) THREADS=$(THREADS) CORNER=$(2) laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(BUILD)/$(1)/abstract_$(2).log flow/abstract.tcl > /dev/null || { tail -5 $(BUILD)/$(1)/abstract_$(2).log; exit 1; }
