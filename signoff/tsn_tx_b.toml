@@ -102,13 +102,15 @@ plusargs = ["+test=counters +seed=21", "+test=queue_regs +seed=22", "+test=looka
 timescale = "1ns/1ps"
 
 # port enable with a change of PREEMPT_EN, reads split at a 4 KB line under long latency, cuts for
-# express frames, forward time steps, lists of zero intervals and the credit of idle shaped queues
+# express frames, forward time steps, lists of zero intervals, the credit of idle shaped queues and
+# 64-byte frames at line rate whose words come in two bursts
 [[extra_bench]]
 top = "tsn_tx_more_tb"
 files = ["build/stepb/src/tb/tsn_tx_more_tb.sv"]
 defines = ["STEPPING_B"]
 plusargs = ["+test=preempt_enable +seed=33", "+test=page_latency +seed=34", "+test=cut_window +seed=35",
-            "+test=step_forward +seed=36", "+test=zero_list +seed=37", "+test=idle_credit +seed=38"]
+            "+test=step_forward +seed=36", "+test=zero_list +seed=37", "+test=idle_credit +seed=38",
+            "+test=split_tail +seed=39"]
 timescale = "1ns/1ps"
 
 # crossings

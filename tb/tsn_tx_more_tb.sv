@@ -1633,7 +1633,11 @@ module tsn_tx_more_tb;
     reg_write(queue_addr(p, q, Q_PRE_REGION), {6'd0, 10'(size), 7'd0, 9'(base)});
   endtask
 
-  // Place a frame in memory and its descriptor in the ring; offset -1 picks one at random.
+  // Words before a 4 KB line at which every frame of a queue starts, 0 for anywhere
+  int line_words [PORTS][NUM_TC];
+
+  // Place a frame in memory and its descriptor in the ring; offset -1 picks one at random, and for
+  // a queue with line_words set, one that takes the frame across the line.
   function automatic void place_frame(input int p, input int q, input int length, input int offset = -1);
     int seq;
     int slot;
@@ -1641,9 +1645,18 @@ module tsn_tx_more_tb;
     longint first_word;
     longint last_word;
     int index;
+    int crossing;
     logic [7:0] value;
     seq = prod_seq[p][q];
     slot = seq % SLOTS;
+
+    // Move to the first line with those words free before it
+    if (line_words[p][q] > 0) begin
+      data_next[p] = ((data_next[p] + 8 * line_words[p][q] + 64'hFFF) & ~64'hFFF) - 8 * line_words[p][q];
+      crossing = 8 * line_words[p][q] + 1 - length;
+      if (offset < 0 && crossing > 0 && crossing < 8)
+        offset = crossing + $urandom_range(7 - crossing);
+    end
     if (offset < 0)
       offset = $urandom_range(7);
     address = ((data_next[p] + 7) & ~longint'(7)) + offset;
@@ -4342,6 +4355,117 @@ module tsn_tx_more_tb;
     join
   endtask
 
+  // Test: 64-byte frames split across bursts
+
+  // feed processes still running
+  int feeders;
+
+  // Keep every queue of the chosen ports 12 frames deep with 60-octet frames until each port has
+  // started the given number, then let them drain. Every frame must leave whole, one every 84
+  // cycles, at the read latency given, or at a random one per burst from low to high.
+  task automatic split_case(input bit [PORTS - 1:0] ports, input int low, input int high, input int frames,
+                            input string what);
+    int earlier [PORTS];
+    int express_id;
+    bit waiting;
+    longint limit;
+    real interval;
+    string latency;
+    latency = low == high ? $sformatf("%0d cycles", low) : $sformatf("%0d to %0d cycles", low, high);
+    progress($sformatf("%s, read latency %s, %0d frames a port", what, latency, frames));
+    set_read_latency(low);
+    latency_max = high - 1;
+    for (int p = 0; p < PORTS; p++) begin
+      starts[p] = 0;
+      earlier[p] = underruns_rx[p];
+      stop_feed[p] = !ports[p];
+    end
+
+    // feed every queue
+    feeders = 0;
+    for (int p = 0; p < PORTS; p++)
+      for (int q = 0; q < NUM_TC; q++)
+        if (ports[p]) begin
+          feeders++;
+          fork
+            automatic int port = p;
+            automatic int queue = q;
+            begin
+              feed_queue(port, queue, 12, 60, 60, 40);
+              feeders--;
+            end
+          join_none
+        end
+
+    // Stop feeding once every port has started its frames
+    limit = cycle + 2 * 84 * frames + 5000;
+    do begin
+      @(posedge core_clk);
+      waiting = 1'b0;
+      for (int p = 0; p < PORTS; p++)
+        if (ports[p] && starts[p] < frames)
+          waiting = 1'b1;
+    end while (waiting && cycle < limit);
+    for (int p = 0; p < PORTS; p++)
+      stop_feed[p] = 1'b1;
+    wait (feeders == 0);
+    wait_all_idle(8000, $sformatf("%s at %s", what, latency));
+
+    // spacing, underruns and counters
+    for (int p = 0; p < PORTS; p++)
+      if (ports[p]) begin
+        express_id = 4 * p + KIND_EXP;
+        interval = mean_interval(p, 8);
+        progress($sformatf("port %0d: %0d frames, %0.2f cycles a frame from the 9th on, %0d underruns, first beats %0d to %0d cycles after their handshakes",
+                           p, starts[p], interval, underruns_rx[p] - earlier[p], first_beat_min[express_id],
+                           first_beat_max[express_id]));
+        expect_true(interval <= 84.0, $sformatf("port %0d: %0.2f cycles a frame, more than 84 (%s, read latency %s)",
+                                                p, interval, what, latency));
+        expect_true(underruns_rx[p] == earlier[p], $sformatf("port %0d: %0d frames underran (%s, read latency %s)",
+                                                             p, underruns_rx[p] - earlier[p], what, latency));
+        if (low == high)
+          expect_true(first_beat_min[express_id] == low,
+                      $sformatf("port %0d: the first beat of a burst came %0d cycles after its handshake, the latency set is %0d",
+                                p, first_beat_min[express_id], low));
+        reg_expect(port_addr(p, R_UNDERRUNS), underruns_rx[p], 32'hFFFF_FFFF, $sformatf("port %0d UNDERRUNS", p));
+        expect_counters(p, $sformatf("after %s at %s", what, latency));
+      end
+  endtask
+
+  // All queues express, arready always 1. CT_THRESHOLD is written with its reset value of 8, below
+  // the nine words of a 60-octet frame at byte offsets 5 to 7.
+  task automatic test_split_tail();
+    int steady [3];
+    int line_latencies [4];
+    int frames;
+    steady = '{16, 64, 100};
+    line_latencies = '{64, 100, 128, 138};
+
+    // Start 110 frames a port in each case, so that the ten cases end well inside the watchdog
+    frames = 110;
+    ar_ready_pct = 100;
+    for (int p = 0; p < PORTS; p++)
+      four_queues(p, 64, 1'b0);
+    reg_expect(port_addr(0, R_CT_THRESHOLD), 32'd8, 32'h3FF, "CT_THRESHOLD at reset");
+    enable_port(0, 1'b0, 1'b0, 8);
+    split_case(4'b0001, 128, 128, frames, "port 0 alone, frames at byte offsets 0 to 7");
+    for (int p = 1; p < PORTS; p++)
+      enable_port(p, 1'b0, 1'b0, 8);
+    split_case(4'b1111, 128, 128, frames, "four ports, frames at byte offsets 0 to 7");
+    foreach (steady[i])
+      split_case(4'b1111, steady[i], steady[i], frames, "four ports, frames at byte offsets 0 to 7");
+    split_case(4'b1111, 16, 128, frames, "four ports, frames at byte offsets 0 to 7");
+
+    // Split every frame of the top queue as 8 beats and 1 at a 4 KB line
+    for (int p = 0; p < PORTS; p++)
+      line_words[p][TOP_Q] = 8;
+    foreach (line_latencies[i])
+      split_case(4'b1111, line_latencies[i], line_latencies[i], frames,
+                 $sformatf("four ports, queue %0d at byte offsets 5 to 7 of the eighth word before a 4 KB line", TOP_Q));
+    for (int p = 0; p < PORTS; p++)
+      line_words[p][TOP_Q] = 0;
+  endtask
+
   // Main sequence
 
   initial begin
@@ -4456,6 +4580,7 @@ module tsn_tx_more_tb;
       "step_forward": test_step_forward();
       "zero_list": test_zero_list();
       "idle_credit": test_idle_credit();
+      "split_tail": test_split_tail();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     core_cycles(50);
