@@ -452,13 +452,17 @@ Open items
 These items were open when this document was written. ``signoff/pending``
 holds each miss with its figure, and the README gives the sign-off state.
 
-* The starting utilization is 63.8% flat against the specified 62%, and
-  72.1% in the slice against its 70%, after three design changes of release
-  1.1 (run record *Starting utilization attempts*) and the repairs of release
-  1.2. The outline is kept.
-* The block has 167,349 placed cells after routing, which is what the full
+* The starting utilization is 65.5% flat against the specified 62%, and
+  74.0% in the slice against its 70%, after three design changes of release
+  1.1 (run record *Starting utilization attempts*) and the repairs of releases
+  1.2 and 1.3. The outline is kept.
+* The block has 171,328 placed cells after routing, which is what the full
   function needs at four classes (specification, Levels and units), against
   the requirements' estimate of about 104,000.
+* A 1,518-octet frame that starts by cut-through at the reset value of
+  CT_THRESHOLD, while other queues of its frame buffer are loaded, can
+  underrun from about 90 cycles of read latency. Raise CT_THRESHOLD as the
+  interface specification (Frame buffers) gives for such a load.
 * The GDS holds no metal fill, and the kit's density rules were not run on
   the block. Fill its area with the chip's own fill and check density on the
   chip.

@@ -311,3 +311,43 @@ tree in place.
      - 0
      - 127,353 (top cells only)
      - ``utilization_attempts.rst``
+   * - release 1.3 RTL, stored event times, normal effort
+     - tx_port
+     - detailed route
+     - -0.35
+     - -3.560
+     - +0.02
+     - 1109 tracks on 939 edges, 221 short of tracks
+     - 0
+     - 675,371
+     - ``release_1_3.rst``
+   * - release 1.3 RTL, registered close move, normal effort
+     - tx_port
+     - detailed route
+     - -0.18
+     - -2.180
+     - +0.02
+     - 187 tracks on 182 edges, none short of tracks
+     - 0
+     - 666,065
+     - ``release_1_3.rst``
+   * - release 1.3 RTL, high effort
+     - tx_port
+     - detailed route
+     - +0.30
+     - 0.000
+     - +0.03
+     - 125 tracks on 125 edges, none short of tracks
+     - 0
+     - 669,136
+     - ``release_1_3.rst``
+   * - release 1.3 RTL, high effort
+     - tsn_tx
+     - detailed route
+     - +1.41
+     - 0.000
+     - +0.09
+     - 656 tracks on 492 edges, none short of tracks
+     - 0
+     - 126,166 (top cells only)
+     - ``release_1_3.rst``
