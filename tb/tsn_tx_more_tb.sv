@@ -4546,6 +4546,77 @@ module tsn_tx_more_tb;
     expect_true(short_close_worst > 0, "gate-open latency after short closed times was not measured");
   endtask
 
+  // Test: long cut-through frames in a loaded buffer
+
+  // Keep express queues 0 to 2 of port 0 twelve 60-octet frames deep while six long frames of the
+  // top queue start 1 to 4 words before a 4 KB line. With CT_THRESHOLD at the value that the
+  // interface gives for the read latency, every long frame must leave whole.
+  task automatic loaded_case(input int threshold, input int latency);
+    int words_before [6];
+    int offsets [6];
+    int lengths [6];
+    int p;
+    int failed;
+    int earlier;
+    longint octets;
+    longint short_octets;
+    longint line;
+    longint limit;
+    words_before = '{1, 2, 3, 4, 1, 3};
+    offsets = '{0, 5, 2, 7, 4, 6};
+    lengths = '{1506, 1500, 1512, 1490, 1518, 1496};
+    p = 0;
+    progress($sformatf("port %0d: CT_THRESHOLD %0d, read latency %0d cycles, six long frames of the top queue beside three loaded queues",
+                       p, threshold, latency));
+    if (port_en_ref[p])
+      disable_port(p);
+    four_queues(p, 64, 1'b0);
+    set_read_latency(latency);
+    enable_port(p, 1'b0, 1'b0, threshold);
+    stop_feed[p] = 1'b0;
+    failed = 0;
+    fork
+      feed_queue(p, 0, 12, 60, 60, 8);
+      feed_queue(p, 1, 12, 60, 60, 8);
+      feed_queue(p, 2, 12, 60, 60, 8);
+      begin
+        core_cycles(3000);
+        for (int f = 0; f < 6; f++) begin
+
+          // Place the frame just before the next line but one
+          line = (data_next[p] + 64'h1FFF) & ~64'hFFF;
+          data_next[p] = line - 8 * words_before[f];
+          earlier = underruns_rx[p];
+          octets = data_octets_rx[p][TOP_Q];
+          short_octets = underrun_octets[p][TOP_Q];
+          place_frame(p, TOP_Q, lengths[f], offsets[f]);
+          commit_queue(p, TOP_Q);
+          limit = cycle + 8000;
+          while (rx_seq[p][TOP_Q] < prod_seq[p][TOP_Q] && cycle < limit)
+            @(posedge core_clk);
+          if (underruns_rx[p] != earlier || data_octets_rx[p][TOP_Q] - octets != lengths[f]) begin
+            failed++;
+            fail($sformatf("port %0d: a %0d-octet frame %0d words before a 4 KB line underran after %0d data octets at CT_THRESHOLD %0d and %0d cycles of read latency",
+                           p, lengths[f], words_before[f], underrun_octets[p][TOP_Q] - short_octets, threshold, latency));
+          end
+          core_cycles(300);
+        end
+        stop_feed[p] = 1'b1;
+      end
+    join
+    wait_port_idle(p, 20000, "long frames in a loaded buffer");
+    progress($sformatf("port %0d: %0d of 6 long frames underran, %0d frames sent", p, failed, starts[p]));
+    reg_expect(port_addr(p, R_UNDERRUNS), underruns_rx[p], 32'hFFFF_FFFF, $sformatf("port %0d UNDERRUNS", p));
+    expect_counters(p, "after the long frames in a loaded buffer");
+  endtask
+
+  // The thresholds of the interface specification, section Frame buffers
+  task automatic test_loaded_cut();
+    ar_ready_pct = 100;
+    loaded_case(24, 128);
+    loaded_case(48, 156);
+  endtask
+
   // Main sequence
 
   initial begin
@@ -4662,6 +4733,7 @@ module tsn_tx_more_tb;
       "idle_credit": test_idle_credit();
       "split_tail": test_split_tail();
       "short_close": test_short_close();
+      "loaded_cut": test_loaded_cut();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     core_cycles(50);
