@@ -13,10 +13,10 @@ Stepping B). It is a metal-only change of stepping A's routed slice, built by
   ``build/stepb/src``, and stops on any reject. Stepping A's sources stay as
   they are.
 * ``flow/eco.tcl`` reads stepping A's routed slice, finds the changed cones by
-  register name, rewires spare cells of the two nearest clusters, removes the
-  wires of the 33 touched nets and routes them again between an incremental
-  global route and a detailed route, then fills and extracts as the route
-  stage does. It stops if any cell is added, removed, moved or changes master.
+  register name, rewires spare cells of the two nearest clusters that keep
+  every flop within reach of an untouched one, removes the wires of the
+  touched nets and routes them again between an incremental global route and
+  a detailed route, then fills and extracts as the route stage does. It stops if any cell is added, removed, moved or changes master.
 * Stepping B's top is stepping A's routed top with the changed slice merged
   into its GDS.
 
@@ -137,3 +137,37 @@ From ``make signoff`` on a clean checkout of commit ffb191d:
 The spares left after the change no longer reach every flop within 150 um,
 so a further metal-only stepping near clusters 28 and 31 would have to
 reach farther for its spares.
+
+On the layout of release 1.3
+----------------------------
+
+``flow/eco.tcl`` now passes over a cluster whose use would leave a flop
+without an untouched cluster within the spare reach of 150 um, and takes the
+nearest cluster only where none keeps the reach, with a message. It weighs the
+status read term four times in the flag's choice, since that read path goes
+to the cluster and back with the least slack: on a trial layout of the
+repaired RTL the flag's cluster by plain distance put two spare gates of one
+drive on long wires into that path, and stepping B missed setup by 0.48 ns.
+
+On the flow of commit 524bc31 the change takes clusters 2 and 38, the nearest
+by that score, and both keep the reach. A scratch run with the reach set to
+125 um passed over cluster 38 ("Passing over cluster 38, which the reach of a
+later stepping needs") and took cluster 39.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Spare cells used
+     - 11 gates and 1 flop of clusters 2 and 38, 34 nets routed again
+   * - Netlist compare, A against B
+     - NETLIST COMPARE PASS: 0 cells added or changed in master, 40 spare pins
+       rewired
+   * - Router
+     - 0 violations, 0 unrouted nets
+   * - Flow's setup and hold slack
+     - +0.29 ns and +0.03 ns
+   * - Spares left
+     - 2.28% of the cell area; every flop lies within 127.62 um of an
+       untouched cluster (stepping A: 118.09 um to any cluster)
