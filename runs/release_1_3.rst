@@ -153,3 +153,95 @@ layouts with 4 and 6 threads.
    * - Top setup and hold slack in the flow (ns)
      - +1.07, +0.12
      - +1.41, +0.09
+
+Sign-off
+--------
+
+``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` ran on a clean checkout of
+commit 524bc31 with HOME set, from 14:03 to 16:44 UTC, beside a CI trial. It
+rebuilt both levels and both steppings and wrote the figures of
+``runs/signoff.csv`` (committed in 7135bc0):
+
+.. code-block:: text
+
+   SIGNOFF PASS tx_port: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS tx_port_b: 29 passed; not applicable: rebuilt, levels, goals, faults, record
+   SIGNOFF PASS tsn_tx: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS tsn_tx_b: 31 passed; not applicable: rebuilt, faults, record
+   own checks: exit 0
+
+All 20 own checks passed, among them ``XOR FRONT PASS: no difference below
+Metal1``, ``FLAT TIMING PASS``, ``SCAN FLUSH PASS tsn_tx: 19 chains, 22433
+flops`` and the mutation proofs, and both steppings' hand-offs were built (28
+entries in each manifest), their constraints loading at every corner:
+
+.. code-block:: text
+
+   hand-off tx_port slow: func constraints loaded, worst setup slack 0.306 ns, worst hold slack 0.128 ns
+   hand-off tsn_tx fast: func constraints loaded, worst setup slack 2.765 ns, worst hold slack 0.087 ns
+
+.. list-table:: Sign-off figures at stepping A, before and after
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Slice setup and hold slack (ns)
+     - +0.153, +0.022
+     - +0.334, +0.023
+   * - Top setup and hold slack (ns)
+     - +1.140, +0.116
+     - +1.453, +0.087
+   * - Power, slice and block (mW, workload run)
+     - 19.9 and 87.9
+     - 20.7 and 91.3
+   * - Static IR drop, slice and top
+     - 0.077% and 0.078%
+     - 0.096% and 0.069%
+
+Stepping B's slice has +0.318 ns of setup and +0.023 ns of hold, and its top
+the same figures as stepping A's.
+
+The run ``loaded_cut`` was added after this run (commit e5ba4eb). It changes
+the tops' second extra bench and nothing that the layout-dependent checks
+read, so of sign-off only the function checks, which run the testbenches,
+coverage and mutants, see it. The CI trial of that commit ran those checks
+at both levels.
+
+Mutants
+-------
+
+The slices caught 28 of 30 and 17 of 20 in control logic at both steppings.
+The survivors are 4 (``close_top_q`` of queue 3 without a reset, which rests
+on the interface's free register-write latency), 6 (a ring's written flag
+held at 1 in the descriptor fetch's base choice), and the controls 102 (every
+queue's urgent flag of the frame fetch taking the scanned queue's value), 103
+(``init_applied`` held at 1 in the flag of a cycle without effect) and 109
+(queue 3's promotion in the descriptor fetch held off). 102 fails the run
+``loaded_cut`` in a scratch copy of the RTL ("a 1506-octet frame 1 words
+before a 4 KB line underran after 328 data octets at CT_THRESHOLD 24 and 128
+cycles of read latency"), which the slice's sign-off does not run. 6, 103
+and 109 have neither a test nor a proof.
+
+The tops caught 26 of 30 and 18 of 20 with both testbenches, 23 of 30 and 18
+of 20 by the locked testbench alone ("76.7% by the design's own bench alone,
+which is what binds at a release"). The project's testbench adds 20
+(``idle_credit``), 24 (``step_forward``) and 31 (``line_rate``). The release
+bars, which count the locked testbench alone, are therefore not met by the
+tops, and no run was made with ``--release``. The survivors are 17, 18 and
+control 107 (reasons in the run record *Proofs of the top's mutation
+survivors*), and 5 (the effect flag of the tracker's third waiting event
+taken from the walker as it shifts), 30 (the retry skip comparing another
+queue's buffer) and control 110 (the long-frame flag of a queue taking any
+queue's descriptor), which have neither a test nor a proof.
+
+What was not run
+----------------
+
+``signoff run --release`` was not run, since the tops miss its mutant bar by
+the locked testbench alone. No whole sign-off ran on a commit that holds
+``loaded_cut``. No run judged the kit's density rules, and the GDS holds no
+metal fill. The loaded cut-through case, the MAC hold lead and the latency
+after five or more short entries were measured in a scratch copy of the
+project's testbench, not in its committed runs, except the thresholds that
+``loaded_cut`` checks.
