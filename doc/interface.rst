@@ -1044,7 +1044,7 @@ The gate engine gives each queue a close time and an open-forever flag.
   a lower bound, since the gate is known to be open at least until then.
 * Each walker also keeps the close after the next opening, so that when q
   opens again its close is usually known already. The close time then moves
-  to it in the cycle in which q closes. Otherwise it moves on about 6 cycles
+  to it in the cycle after q closes. Otherwise it moves on about 6 cycles
   later, and a frame for a window that opens sooner waits.
 * q is open forever when its walker has passed two cycle starts of the same
   list with q open throughout, and that list is not going to be cut by a

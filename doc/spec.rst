@@ -478,12 +478,12 @@ That bound needs the frame's buffer to carry no other queue's bursts while the
 frame's first 24 words are fetched. Bursts of other queues take their turns
 between the frame's bursts until it starts, and those in flight at its start
 hold part of the 24 beats of room, so the frame's later words come a latency
-or more behind its first. In a scratch run of the project's testbench with
-three other express queues of the port kept 12 frames deep with 64-byte
-frames, 1,518-octet frames at CT_THRESHOLD 8 underran from about 90 cycles of
-latency on, and none did at CT_THRESHOLD 24 and 128 cycles or at CT_THRESHOLD
-48 and 156 cycles. The interface specification (Frame buffers) gives the
-threshold to set for such a load.
+or more behind its first. With three other express queues of the port kept
+12 frames deep with 64-byte frames, 1,518-octet frames at CT_THRESHOLD 8
+underran from about 90 cycles of latency on in a scratch run of the project's
+testbench. None underruns at CT_THRESHOLD 24 and 128 cycles or at CT_THRESHOLD
+48 and 156 cycles (testbench run loaded_cut). The interface specification
+(Frame buffers) gives the threshold to set for such a load.
 
 The read latency that the design tolerates is thus 138 cycles. The testbench
 runs at 16 to 128 cycles.
@@ -1108,7 +1108,8 @@ Each frame also takes one descriptor beat, fetched in bursts of up to 12.
      - 48%
 
 A frame's data takes one request, or two when it crosses a 4 KB line, besides
-its share of a descriptor request of up to 12 descriptors. That is a small fraction of the address channel's capacity.
+its share of a descriptor request of up to 12 descriptors. That is a small
+fraction of the address channel's capacity.
 
 Long-axis paths
 ---------------
