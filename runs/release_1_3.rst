@@ -205,8 +205,11 @@ the same figures as stepping A's.
 The run ``loaded_cut`` was added after this run (commit e5ba4eb). It changes
 the tops' second extra bench and nothing that the layout-dependent checks
 read, so of sign-off only the function checks, which run the testbenches,
-coverage and mutants, see it. The CI trial of that commit ran those checks
-at both levels.
+coverage and mutants, see it. The CI trial of that commit, with HOME unset,
+ran those checks at both levels: ``function_tx_port`` passed in 1,976 s and
+``function_tsn_tx`` in 3,808 s (bench 16 of 16 items, coverage 3 of 3,
+mutants 2 of 2, with the same survivors as in the sign-off run), and the
+mutation proofs passed.
 
 Mutants
 -------
