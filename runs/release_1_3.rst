@@ -208,8 +208,10 @@ read, so of sign-off only the function checks, which run the testbenches,
 coverage and mutants, see it. The CI trial of that commit, with HOME unset,
 ran those checks at both levels: ``function_tx_port`` passed in 1,976 s and
 ``function_tsn_tx`` in 3,808 s (bench 16 of 16 items, coverage 3 of 3,
-mutants 2 of 2, with the same survivors as in the sign-off run), and the
-mutation proofs passed.
+mutants 2 of 2, with the same survivors as in the sign-off run). All 19
+steps of the trial passed, from 15:36 to 17:51 UTC. The steps other than the
+function checks also passed on commit bbdd254, whose later commits change
+only records.
 
 Mutants
 -------
