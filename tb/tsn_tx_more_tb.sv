@@ -3693,17 +3693,31 @@ module tsn_tx_more_tb;
     end
   endtask
 
+  // Six long frames: words before a 4 KB line, byte offset and length
+  int line_frame_words [6] = '{1, 2, 3, 4, 1, 3};
+  int line_frame_offsets [6] = '{0, 5, 2, 7, 4, 6};
+  int line_frame_lengths [6] = '{1506, 1500, 1512, 1490, 1518, 1496};
+
+  // Place a frame with its first word the given words before the next 4 KB line but one, and
+  // give that line.
+  function automatic longint place_before_line(input int p, input int q, input int words_before, input int offset,
+                                               input int length);
+    longint line;
+    line = (data_next[p] + 64'h1FFF) & ~64'hFFF;
+    data_next[p] = line - 8 * words_before;
+    place_frame(p, q, length, offset);
+    return line;
+  endfunction
+
   // Place one frame with its first word the given words before a 4 KB line and send it alone.
   task automatic page_frame(input int p, input int latency, input int words_before, input int offset, input int length,
                             output bit underran);
     longint line;
     int earlier;
     longint octets;
-    line = (data_next[p] + 64'h1FFF) & ~64'hFFF;
-    data_next[p] = line - 8 * words_before;
     earlier = underruns_rx[p];
     octets = underrun_octets[p][0];
-    place_frame(p, 0, length, offset);
+    line = place_before_line(p, 0, words_before, offset, length);
     commit_queue(p, 0);
     wait_port_idle(p, 8000, $sformatf("a frame before a 4 KB line at %0d cycles of read latency", latency));
     underran = underruns_rx[p] != earlier;
@@ -3717,17 +3731,11 @@ module tsn_tx_more_tb;
   // 156 cycles.
   task automatic test_page_latency();
     int latencies [$];
-    int words_before [6];
-    int offsets [6];
-    int lengths [6];
     int p;
     int express_id;
     int latency;
     int failed;
     bit underran;
-    words_before = '{1, 2, 3, 4, 1, 3};
-    offsets = '{0, 5, 2, 7, 4, 6};
-    lengths = '{1506, 1500, 1512, 1490, 1518, 1496};
     if ($value$plusargs("read_latency=%d", latency))
       latencies.push_back(latency);
     else
@@ -3748,7 +3756,7 @@ module tsn_tx_more_tb;
                          p, latency));
       failed = 0;
       for (int f = 0; f < 6; f++) begin
-        page_frame(p, latency, words_before[f], offsets[f], lengths[f], underran);
+        page_frame(p, latency, line_frame_words[f], line_frame_offsets[f], line_frame_lengths[f], underran);
         if (underran)
           failed++;
       end
@@ -4552,19 +4560,12 @@ module tsn_tx_more_tb;
   // top queue start 1 to 4 words before a 4 KB line. With CT_THRESHOLD at the value that the
   // interface gives for the read latency, every long frame must leave whole.
   task automatic loaded_case(input int threshold, input int latency);
-    int words_before [6];
-    int offsets [6];
-    int lengths [6];
     int p;
     int failed;
     int earlier;
     longint octets;
     longint short_octets;
-    longint line;
     longint limit;
-    words_before = '{1, 2, 3, 4, 1, 3};
-    offsets = '{0, 5, 2, 7, 4, 6};
-    lengths = '{1506, 1500, 1512, 1490, 1518, 1496};
     p = 0;
     progress($sformatf("port %0d: CT_THRESHOLD %0d, read latency %0d cycles, six long frames of the top queue beside three loaded queues",
                        p, threshold, latency));
@@ -4582,22 +4583,19 @@ module tsn_tx_more_tb;
       begin
         core_cycles(3000);
         for (int f = 0; f < 6; f++) begin
-
-          // Place the frame just before the next line but one
-          line = (data_next[p] + 64'h1FFF) & ~64'hFFF;
-          data_next[p] = line - 8 * words_before[f];
           earlier = underruns_rx[p];
           octets = data_octets_rx[p][TOP_Q];
           short_octets = underrun_octets[p][TOP_Q];
-          place_frame(p, TOP_Q, lengths[f], offsets[f]);
+          void'(place_before_line(p, TOP_Q, line_frame_words[f], line_frame_offsets[f], line_frame_lengths[f]));
           commit_queue(p, TOP_Q);
           limit = cycle + 8000;
           while (rx_seq[p][TOP_Q] < prod_seq[p][TOP_Q] && cycle < limit)
             @(posedge core_clk);
-          if (underruns_rx[p] != earlier || data_octets_rx[p][TOP_Q] - octets != lengths[f]) begin
+          if (underruns_rx[p] != earlier || data_octets_rx[p][TOP_Q] - octets != line_frame_lengths[f]) begin
             failed++;
             fail($sformatf("port %0d: a %0d-octet frame %0d words before a 4 KB line underran after %0d data octets at CT_THRESHOLD %0d and %0d cycles of read latency",
-                           p, lengths[f], words_before[f], underrun_octets[p][TOP_Q] - short_octets, threshold, latency));
+                           p, line_frame_lengths[f], line_frame_words[f], underrun_octets[p][TOP_Q] - short_octets, threshold,
+                           latency));
           end
           core_cycles(300);
         end
