@@ -82,6 +82,10 @@ module frame_fetch
   localparam int TRACK_DEPTH = 2;
   localparam int TRACK_CW = $clog2(TRACK_DEPTH + 1);
 
+  // Words buffered that carry a started frame across the other queues' bursts in flight at its
+  // start and its own next bursts: about 2 x latency + 31 cycles, 307 at 138 cycles, against 384.
+  localparam int LEAD_WORDS = 48;
+
   typedef enum logic [1:0] {
     ISSUE_SCAN,
     ISSUE_CALC,
@@ -101,6 +105,7 @@ module frame_fetch
   logic [NUM_TC-1:0][10:0]       free_total;
   logic [NUM_TC-1:0]             done_block;
   logic [NUM_TC-1:0]             frame_long;
+  logic [NUM_TC-1:0]             alone;
 
   // descriptor intake
   logic                          desc_wait;
@@ -126,6 +131,9 @@ module frame_fetch
   logic                          retry_skip;
   logic [NUM_TC-1:0]             same_buffer;
   logic                          urgent_other;
+  logic                          claim_other;
+  logic                          first_alone;
+  logic                          first_wait;
   logic                          issue_stay;
   logic                          retry_pending;
   logic [QW-1:0]                 retry_queue;
@@ -218,7 +226,14 @@ module frame_fetch
   logic [10:0]                   ready_reserved;
   logic                          ready_started;
   logic                          ready_open;
+  logic                          ready_region_full;
+  logic                          ready_claim;
+  logic                          ready_empty;
+  logic                          ready_lead;
+  logic                          ready_alone;
+  logic                          engine_other;
   logic [NUM_TC-1:0]             urgent;
+  logic [NUM_TC-1:0]             claim;
 
   // choose each queue's buffer
   always_comb begin
@@ -278,8 +293,19 @@ module frame_fetch
     end
   end
 
+  // Hold back the other queues of a buffer while a long frame claims it before its start. A claim
+  // gives way to a frame that is being sent.
   assign urgent_other = |(urgent & same_buffer);
-  assign issue_skip = urgent[issue_queue] ? 1'b0 : (urgent_other | retry_skip);
+  assign claim_other = |(claim & same_buffer);
+  always_comb begin
+    if (urgent[issue_queue]) begin
+      issue_skip = 1'b0;
+    end else if (claim[issue_queue]) begin
+      issue_skip = urgent_other;
+    end else begin
+      issue_skip = urgent_other | claim_other | retry_skip;
+    end
+  end
 
   // limit the burst at the 4 KB page end and the frame end
   assign page_room = 10'd512 - {1'b0, sel_addr[8:0]};
@@ -298,6 +324,10 @@ module frame_fetch
   // would wait for room a whole read latency.
   assign room_limit = issue_buffer ? pre_rd_room : exp_rd_room;
   assign fetch_words = (frame_long[issue_queue] && room_limit != '0 && room_limit < issue_words) ? room_limit : issue_words;
+
+  // Hold the first burst of a long frame with an empty region until nothing of its kind is in
+  // flight, so that its bursts then have the buffer's room alone
+  assign first_wait = frame_long[issue_queue] & (issue_used == '0) & (room_limit != 5'(RD_MAX_INFLIGHT));
 
   // Request the rest of a shorter frame split at a page end next
   assign issue_stay = ~frame_long[issue_queue] & (sel_left != 10'(burst_words));
@@ -356,7 +386,7 @@ module frame_fetch
           issue_wait <= '0;
           burst_words <= fetch_words;
           issue_len <= 4'(fetch_words - 5'd1);
-          if (issue_free >= 11'(fetch_words) && !track_full[issue_buffer]) begin
+          if (issue_free >= 11'(fetch_words) && !track_full[issue_buffer] && !first_wait) begin
             issue_request <= 1'b1;
             issue_state <= ISSUE_REQUEST;
           end else begin
@@ -527,6 +557,30 @@ module frame_fetch
     end
   end
 
+  // Note a long head frame whose first burst found its buffer with nothing in flight, until another
+  // queue of the buffer is granted a burst or the frame completes. Its bursts then follow each other
+  // as the room comes back, as in the derivation of its start in the specification.
+  assign first_alone = frame_long[issue_queue] & (room_limit == 5'(RD_MAX_INFLIGHT));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alone <= '0;
+    end else begin
+      for (int q = 0; q < NUM_TC; q++) begin
+        if (flush || (frame_done && frame_done_q == QW'(q))) begin
+          alone[q] <= 1'b0;
+        end else if (issue_grant && issue_queue == QW'(q)) begin
+          // the first burst of a head frame
+          if (reserve_total[q] == free_total[q]) begin
+            alone[q] <= first_alone;
+          end
+        end else if (issue_grant && preemptable[q] == issue_buffer) begin
+          alone[q] <= 1'b0;
+        end
+      end
+    end
+  end
+
   // count completed writes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -650,7 +704,6 @@ module frame_fetch
   // Start a frame longer than its region once the region is as full as bursts can make it
   assign ready_size = region_size[ready_queue];
   assign ready_burst = (ready_size < 10'(2 * RD_MAX_BURST)) ? {1'b0, ready_size[4:1]} : 5'(RD_MAX_BURST);
-  assign ready_full = (ready_words > ready_size) && ((ready_buffered + 11'(ready_burst)) > {1'b0, ready_size});
 
   // Start by cut-through only with the first word written, so that the MAC merge reads it at once.
   // A later first read lets a frame at offset 6 or 7 read five words in 24 cycles, one more
@@ -659,7 +712,16 @@ module frame_fetch
 
   // Start a frame of up to one burst only once it is wholly buffered. A page end can split it,
   // and the rest can then come a whole read latency after the first part.
-  assign ready_cut = (ready_words > 10'(RD_MAX_BURST)) && (ready_buffered >= 11'(ready_threshold));
+  // Start a longer frame at CT_THRESHOLD words only while it has its buffer alone, claimed since
+  // the last evaluation and with no other queue's request in the engine, or once wholly requested
+  // alone. Otherwise wait for LEAD_WORDS words, which cover the other queues' bursts in flight.
+  assign ready_region_full = (ready_buffered + 11'(ready_burst)) > {1'b0, ready_size};
+  assign ready_full = (ready_words > ready_size) && ready_region_full;
+  assign ready_lead = ready_buffered >= 11'(LEAD_WORDS);
+  assign engine_other = (issue_state != ISSUE_SCAN) && (issue_queue != ready_queue)
+                      && (issue_buffer == preemptable[ready_queue]);
+  assign ready_alone = alone[ready_queue] && !engine_other && (claim[ready_queue] || (ready_reserved >= 11'(ready_words)));
+  assign ready_cut = (ready_words > 10'(RD_MAX_BURST)) && (ready_buffered >= 11'(ready_threshold)) && (ready_lead || ready_alone);
 
   assign ready_value = head_valid[ready_queue] & ((ready_buffered >= 11'(ready_words)) || ready_cut || ready_full);
 
@@ -667,6 +729,12 @@ module frame_fetch
   assign ready_reserved = reserve_total[ready_queue] - done_total[ready_queue];
   assign ready_started = free_total[ready_queue] != done_total[ready_queue];
   assign ready_open = head_valid[ready_queue] & ready_started & (ready_reserved < 11'(ready_words));
+
+  // Claim the buffer for a long head frame from before its first burst, while it is fetched
+  // alone, until it starts, is wholly requested, has LEAD_WORDS words buffered or fills its region
+  assign ready_empty = reserve_total[ready_queue] == free_total[ready_queue];
+  assign ready_claim = (alone[ready_queue] | ready_empty) & head_valid[ready_queue] & (ready_words > 10'(RD_MAX_BURST))
+                     & ~ready_started & (ready_reserved < 11'(ready_words)) & ~ready_lead & ~ready_region_full;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -686,14 +754,17 @@ module frame_fetch
     if (!rst_n) begin
       data_ready <= '0;
       urgent <= '0;
+      claim <= '0;
     end else begin
       for (int q = 0; q < NUM_TC; q++) begin
         if (flush || done_block[q]) begin
           data_ready[q] <= 1'b0;
           urgent[q] <= 1'b0;
+          claim[q] <= 1'b0;
         end else if (ready_queue == QW'(q)) begin
           data_ready[q] <= ready_value;
           urgent[q] <= ready_open;
+          claim[q] <= ready_claim;
         end
       end
     end
