@@ -459,10 +459,6 @@ holds each miss with its figure, and the README gives the sign-off state.
 * The block has 171,328 placed cells after routing, which is what the full
   function needs at four classes (specification, Levels and units), against
   the requirements' estimate of about 104,000.
-* A 1,518-octet frame that starts by cut-through at the reset value of
-  CT_THRESHOLD, while other queues of its frame buffer are loaded, can
-  underrun from about 90 cycles of read latency. Raise CT_THRESHOLD as the
-  interface specification (Frame buffers) gives for such a load.
 * The GDS holds no metal fill, and the kit's density rules were not run on
   the block. Fill its area with the chip's own fill and check density on the
   chip.

@@ -460,7 +460,7 @@ Port registers
      - RW
      - 8
      - [9:0] words of a frame longer than 12 words buffered before it may start
-       (cut-through)
+       (cut-through, see Frame buffers)
    * - 0x012
      - FRAGMENTS_TX
      - RO
@@ -771,20 +771,25 @@ A frame of length L at address A occupies ((A mod 8) + L + 7) / 8 aligned
 words, which the block reads as aligned beats. Frames of one queue follow each
 other through its region, which wraps from its last word to its first. A frame
 of up to 12 words starts once it is wholly buffered. A longer frame may start
-once it is wholly buffered, or once CT_THRESHOLD of its words and at least its
-first word are. A frame longer than its region can't be wholly buffered. It
-starts once more than S - B of its words are buffered, where S is the region's
-size in words and B is the burst room, S / 2 rounded down for a region under
-24 words and 12 words otherwise, or earlier at CT_THRESHOLD words if it is
-longer than 12 words. Such a frame underruns unless its later words arrive in
-time.
+once it is wholly buffered, or by cut-through as follows.
 
-A long frame that starts by cut-through while other queues of its buffer have
-frames to fetch shares the buffer's read bursts with them until it starts. At
-the reset value of CT_THRESHOLD such a frame can underrun from about 90 cycles
-of read latency (measured in a scratch run of the project's testbench). Set CT_THRESHOLD to 24 words for read latencies up to 128
-cycles, and to 48 words up to 156 cycles, where queues of one buffer are loaded
-together.
+* A longer frame at the head of its queue, with nothing else of its queue in
+  the region, claims its buffer: the other queues of that buffer are not
+  fetched, and its first burst waits until no read of the buffer's kind is in
+  flight. It may then start once CT_THRESHOLD of its words and at least its
+  first word are buffered. The claim ends when the frame starts, is wholly
+  requested, has 48 words buffered or fills its region.
+* Any other longer frame, fetched behind another frame of its queue or while
+  another queue's burst was granted, starts once 48 of its words are buffered,
+  or CT_THRESHOLD if that is more.
+
+Either way a frame that starts by cut-through does not underrun at steady
+read latencies up to 156 cycles, whatever the other queues of its buffer
+fetch (specification, section Line rate and read latency). A frame longer
+than its region can't be wholly buffered. It also starts once more than S - B
+of its words are buffered, where S is the region's size in words and B is the
+burst room, S / 2 rounded down for a region under 24 words and 12 words
+otherwise. Such a frame underruns unless its later words arrive in time.
 
 Frames on GMII
 ==============
@@ -1129,7 +1134,7 @@ A queue is eligible when all of these hold.
 
 * QUEUE_EN and PORT_EN are 1 and the queue has a head frame.
 * The head frame is ready, wholly buffered or, if it is longer than 12 words,
-  with CT_THRESHOLD of its words, and at least one, buffered.
+  ready to start by cut-through (section Frame buffers).
 * Its gate is open, the guard band is met and its credit is at least 0.
 * The engine is not restarting.
 * For a preemptable queue (PREEMPTABLE and PREEMPT_EN both 1), there is no MAC

@@ -474,16 +474,33 @@ octets, arrive at least every latency + 6 + 24 + 1 + 5 = latency + 36 cycles,
 while the frame is sent at one octet per cycle. A cut-through start therefore
 does not underrun for a steady latency of up to 192 - 36 = 156 cycles.
 
-That bound needs the frame's buffer to carry no other queue's bursts while the
-frame's first 24 words are fetched. Bursts of other queues take their turns
-between the frame's bursts until it starts, and those in flight at its start
-hold part of the 24 beats of room, so the frame's later words come a latency
-or more behind its first. With three other express queues of the port kept
-12 frames deep with 64-byte frames, 1,518-octet frames at CT_THRESHOLD 8
-underran from about 90 cycles of latency on in a scratch run of the project's
-testbench. None underruns at CT_THRESHOLD 24 and 128 cycles or at CT_THRESHOLD
-48 and 156 cycles (testbench run loaded_cut). The interface specification
-(Frame buffers) gives the threshold to set for such a load.
+That count needs the frame's buffer to carry no other queue's bursts from the
+frame's first burst on, since bursts of other queues in flight at its start
+would hold part of the 24 beats of room and put the frame's later words a
+latency or more behind its first. A long frame at the head of its queue whose
+region is empty therefore claims its buffer. The fetch notes the claim in its
+scan of the queues, passes over the other queues of the buffer, and holds the
+frame's first burst until nothing of its kind is in flight, at most the
+latency + 30 cycles. The frame's bursts then follow each other as the room
+comes back, and it may start at CT_THRESHOLD words. A start on that rule also
+needs the claim noted at the previous scan of the queue and no other queue's
+request in the issue engine, so that no other queue's burst is granted once
+the frame may start. The claim ends when the frame starts (the frame being
+sent then holds the others back as above), when it is wholly requested, when
+48 of its words are buffered or when its region is as full as bursts can make
+it, so the other queues wait for at most about three latencies and 70 cycles.
+
+A long frame that did not have its buffer alone, because it was fetched
+behind another frame of its queue or another queue's burst was granted
+meanwhile, starts only with 48 words buffered, or CT_THRESHOLD if that is
+more. At its start the other queues may hold all 24 beats of room. They come
+back by the latency + 30 cycles, and the frame's next bursts, requested then,
+by twice the latency + 31 cycles. 48 words, or 384 octets, cover that for
+latencies up to 176 cycles, so the 156 cycles above bind. With three other
+express queues of a port kept 12 frames deep with 64-byte frames, long frames
+at the reset CT_THRESHOLD stayed whole at steady latencies of 64 to 138
+cycles (testbench run loaded_start), and at CT_THRESHOLD 24 and 128 cycles and
+48 and 156 cycles (run loaded_cut).
 
 The read latency that the design tolerates is thus 138 cycles. The testbench
 runs at 16 to 128 cycles.
