@@ -4615,6 +4615,177 @@ module tsn_tx_more_tb;
     loaded_case(48, 156);
   endtask
 
+  // Test: long cut-through frames beside loaded queues at the reset threshold
+
+  int start_senders;
+  int start_frames_sent;
+  int start_underruns;
+  int start_port_underruns [PORTS];
+
+  // Send frames of the top queue one at a time, each 200 to 800 cycles after the one before it
+  // has left. The first is 303 octets at byte offset 6 and the third 1,262 octets at offset 4.
+  // Every second one is 97 to 200 octets, just over 12 words, and the others are 97 to 1,518
+  // octets. Each must leave whole.
+  task automatic start_frames(input int p, input int count, input string setting);
+    int length;
+    int offset;
+    int words;
+    int earlier;
+    int frames;
+    longint octets;
+    longint short_octets;
+    longint limit;
+    for (int f = 0; f < count; f++) begin
+      core_cycles(200 + $urandom_range(600));
+      if (f == 0) begin
+        length = 303;
+        offset = 6;
+      end else if (f == 2) begin
+        length = 1262;
+        offset = 4;
+      end else begin
+        length = f % 2 ? random_length(97, 200) : random_length(97, 1518);
+        offset = $urandom_range(7);
+      end
+      words = (offset + length + 7) / 8;
+      earlier = underruns_rx[p];
+      frames = frames_rx[p][TOP_Q];
+      octets = data_octets_rx[p][TOP_Q];
+      short_octets = underrun_octets[p][TOP_Q];
+      place_frame(p, TOP_Q, length, offset);
+      commit_queue(p, TOP_Q);
+      limit = cycle + 8000;
+      while (rx_seq[p][TOP_Q] < prod_seq[p][TOP_Q] && cycle < limit)
+        @(posedge core_clk);
+      start_frames_sent++;
+      if (rx_seq[p][TOP_Q] < prod_seq[p][TOP_Q]) begin
+        fail($sformatf("port %0d: a %0d-octet frame at byte offset %0d not sent within 8000 cycles (%s)", p, length, offset,
+                       setting));
+        return;
+      end
+      if (underruns_rx[p] != earlier || frames_rx[p][TOP_Q] != frames + 1 || data_octets_rx[p][TOP_Q] - octets != length) begin
+        start_port_underruns[p]++;
+        start_underruns++;
+        progress($sformatf("UNDERRUN port %0d: a %0d-octet frame at byte offset %0d (%0d words) ended with tx_er after %0d data octets (%s)",
+                           p, length, offset, words, underrun_octets[p][TOP_Q] - short_octets, setting));
+      end
+    end
+  endtask
+
+  // Keep queues 0 to 2 of every port twelve 60-octet frames deep and, at each steady read latency
+  // in turn, send count frames of the top queue on every port beside them.
+  task automatic loaded_start_case(input int threshold, input bit preempt, input int latencies [$], input int count);
+    int earlier [PORTS];
+    int latency_underruns [PORTS];
+    int data_id;
+    string kind;
+    string setting;
+    kind = preempt ? "preemptable" : "express";
+
+    // set every port up again
+    for (int p = 0; p < PORTS; p++)
+      if (port_en_ref[p])
+        disable_port(p);
+    for (int p = 0; p < PORTS; p++)
+      for (int q = 0; q < NUM_TC; q++)
+        setup_queue(p, q, 64, preempt, 1'b0);
+    set_read_latency(latencies[0]);
+    for (int p = 0; p < PORTS; p++) begin
+      enable_port(p, preempt, 1'b0, threshold);
+      reg_expect(port_addr(p, R_CT_THRESHOLD), threshold, 32'h3FF, $sformatf("port %0d CT_THRESHOLD", p));
+      earlier[p] = underruns_rx[p];
+      stop_feed[p] = 1'b0;
+    end
+
+    // feed queues 0 to 2
+    feeders = 0;
+    for (int p = 0; p < PORTS; p++)
+      for (int q = 0; q < TOP_Q; q++) begin
+        feeders++;
+        fork
+          automatic int port = p;
+          automatic int queue = q;
+          begin
+            feed_queue(port, queue, 12, 60, 60, 8);
+            feeders--;
+          end
+        join_none
+      end
+    core_cycles(1000);
+
+    foreach (latencies[i]) begin
+      setting = $sformatf("CT_THRESHOLD %0d, read latency %0d cycles, %s queues", threshold, latencies[i], kind);
+      progress($sformatf("four ports, %s, %0d frames of the top queue a port beside three loaded queues", setting, count));
+
+      // Clear the first-beat figures again once the bursts of the latency before have returned
+      set_read_latency(latencies[i]);
+      core_cycles(300);
+      set_read_latency(latencies[i]);
+      for (int p = 0; p < PORTS; p++) begin
+        latency_underruns[p] = underruns_rx[p];
+        start_port_underruns[p] = 0;
+      end
+
+      // top queues
+      start_senders = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        start_senders++;
+        fork
+          automatic int port = p;
+          begin
+            start_frames(port, count, setting);
+            start_senders--;
+          end
+        join_none
+      end
+      wait (start_senders == 0);
+
+      // underruns and read latency
+      for (int p = 0; p < PORTS; p++) begin
+        data_id = 4 * p + (preempt ? KIND_PRE : KIND_EXP);
+        progress($sformatf("port %0d: %0d of %0d frames of the top queue underran, first beats %0d to %0d cycles after their handshakes",
+                           p, start_port_underruns[p], count, first_beat_min[data_id], first_beat_max[data_id]));
+        expect_true(underruns_rx[p] == latency_underruns[p],
+                    $sformatf("port %0d: %0d frames underran (%s)", p, underruns_rx[p] - latency_underruns[p], setting));
+        expect_true(first_beat_min[data_id] == latencies[i],
+                    $sformatf("port %0d: the first beat of a burst came %0d cycles after its handshake, the latency set is %0d",
+                              p, first_beat_min[data_id], latencies[i]));
+      end
+    end
+
+    // drain
+    for (int p = 0; p < PORTS; p++)
+      stop_feed[p] = 1'b1;
+    wait (feeders == 0);
+    wait_all_idle(8000, $sformatf("CT_THRESHOLD %0d, %s queues", threshold, kind));
+
+    // counters
+    for (int p = 0; p < PORTS; p++) begin
+      progress($sformatf("port %0d: %0d underruns at CT_THRESHOLD %0d with %s queues", p, underruns_rx[p] - earlier[p], threshold,
+                         kind));
+      reg_expect(port_addr(p, R_UNDERRUNS), underruns_rx[p], 32'hFFFF_FFFF, $sformatf("port %0d UNDERRUNS", p));
+      expect_counters(p, $sformatf("after CT_THRESHOLD %0d with %s queues", threshold, kind));
+    end
+  endtask
+
+  // All four ports, arready always 1. CT_THRESHOLD at its reset value of 8 at steady latencies up to
+  // the 138 cycles that the design tolerates, then with every queue preemptable at 138 cycles,
+  // then CT_THRESHOLD 24 at 116 cycles.
+  task automatic test_loaded_start();
+    start_frames_sent = 0;
+    start_underruns = 0;
+    ar_ready_pct = 100;
+    for (int p = 0; p < PORTS; p++)
+      reg_expect(port_addr(p, R_CT_THRESHOLD), 32'd8, 32'h3FF, $sformatf("port %0d CT_THRESHOLD at reset", p));
+    loaded_start_case(8, 1'b0, '{64, 90, 100, 116, 128, 138}, 8);
+    loaded_start_case(8, 1'b1, '{138}, 8);
+    loaded_start_case(24, 1'b0, '{116}, 8);
+    $display("FIGURE loaded_start_long_frames %0d", start_frames_sent);
+    $display("FIGURE loaded_start_underruns %0d", start_underruns);
+    for (int p = 0; p < PORTS; p++)
+      expect_status_bits(p, 32'h0, 32'h1, "UNDERRUN after the long frames beside loaded queues");
+  endtask
+
   // Main sequence
 
   initial begin
@@ -4732,6 +4903,7 @@ module tsn_tx_more_tb;
       "split_tail": test_split_tail();
       "short_close": test_short_close();
       "loaded_cut": test_loaded_cut();
+      "loaded_start": test_loaded_start();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     core_cycles(50);
