@@ -72,9 +72,9 @@ module gate_walkers
   localparam int LOW_W = OFFSET_W - 2;
   localparam logic [OFFSET_W-1:0] OFFSET_MAX = {1'b0, {(OFFSET_W - 1){1'b1}}};
 
-  // The tracker may hold four events ahead of the time. Four cover a closed time of up to four short entries,
-  // because the opening after them is handed over 6 cycles after the first of them is applied, at most 2 late.
-  localparam int EVENTS = 4;
+  // The tracker may hold six events ahead of the time. An entry issued when an event is applied fills its own
+  // event 6 cycles later, so six keep the events of entries of 8 ns in time.
+  localparam int EVENTS = 6;
 
   // move an offset down by one reference step, leaving the long past where it is
   function automatic logic [1:0] moved_top(input logic [1:0] top);
@@ -87,7 +87,7 @@ module gate_walkers
   logic [7:0]            index [NW];
   logic [NW-1:0]         active;
   logic                  reset_open;
-  logic [NW-1:0]         busy;
+  logic [NUM_TC-1:0]     busy;
   logic [NW-1:0]         beyond;
   logic [NUM_TC-1:0]     parked;
   logic [NUM_TC-1:0]     seek_close;
@@ -96,6 +96,7 @@ module gate_walkers
   logic [NUM_TC-1:0]     second_forever;
   logic [NUM_TC-1:0]     wrapped;
   logic [NUM_TC-1:0]     fall_pending;
+  logic [NUM_TC-1:0]     fall_merged;
   logic [NUM_TC-1:0]     fall_now;
   logic [NUM_TC-1:0]     fall_seen;
   logic [NUM_TC-1:0]     fall_direct;
@@ -106,12 +107,19 @@ module gate_walkers
   logic [NUM_TC-1:0]     shift_ready;
   logic [NUM_TC-1:0]     step_ready;
   logic                  tracker_ready;
+  logic                  tracker_room;
+  logic [2:0]            tracker_flight;
+  logic                  tracker_oper;
+  logic [8:0]            tracker_length;
+  logic [31:0]           tracker_cycle_time;
+  logic [7:0]            tracker_address;
+  logic [7:0]            tracker_after;
+  logic [7:0]            tracker_next_read;
   logic                  go;
   logic [WW-1:0]         go_id;
   logic                  go_shift;
   logic                  go_list;
   logic [7:0]            go_index;
-  logic [7:0]            b_index;
   logic                  b_list;
   logic [OFFSET_W-1:0]   c_position;
   logic [OFFSET_W-1:0]   c_start;
@@ -122,18 +130,22 @@ module gate_walkers
   logic                  a_valid;
   logic [WW-1:0]         a_id;
   logic                  a_shift;
+  logic [7:0]            a_index;
   logic                  b_valid;
   logic [WW-1:0]         b_id;
   logic                  b_shift;
+  logic [7:0]            b_index;
   logic                  c_valid;
   logic [WW-1:0]         c_id;
   logic                  c_shift;
   logic [31:0]           c_remaining;
   logic                  c_list;
   logic                  c_last;
+  logic                  c_follow;
   logic                  w_valid;
   logic [WW-1:0]         w_id;
   logic                  w_shift;
+  logic                  w_last;
   logic [OFFSET_W:0]     w_end;
   logic [31:0]           w_remaining;
   logic [31:0]           w_next_remaining;
@@ -145,6 +157,14 @@ module gate_walkers
   logic [7:0]            w_gates;
   logic                  w_hold;
   logic                  w_release;
+
+  // tracker entries in the datapath
+  logic                  a_tracker;
+  logic                  b_tracker;
+  logic                  c_tracker;
+  logic                  w_tracker;
+  logic                  tracker_squash;
+  logic [31:0]           follow_remaining;
 
   // stage c inputs
   logic                  b_oper;
@@ -209,15 +229,44 @@ module gate_walkers
   logic [31:0]           waiting_remaining [EVENTS];
   logic [EVENTS-1:0]     waiting_list;
 
+  // find the tracker's entries in the datapath
+  assign a_tracker = a_valid & (a_id == TRACKER);
+  assign b_tracker = b_valid & (b_id == TRACKER);
+  assign c_tracker = c_valid & (c_id == TRACKER);
+  assign w_tracker = w_valid & (w_id == TRACKER);
+
+  // count the tracker's entries in the datapath
+  // A squash or a restart leaves none, because the entry in w moves on and every younger one is dropped.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tracker_flight <= 3'd0;
+    end else if (init | tracker_squash) begin
+      tracker_flight <= 3'd0;
+    end else begin
+      tracker_flight <= tracker_flight - 3'(w_tracker) + 3'(tracker_ready);
+    end
+  end
+
+  // leave an event entry for every tracker entry in the datapath
+  // The count is a register of its own to keep the list address path short. The waiting entries fill from
+  // entry 0 up, so one bit of them tells whether the count leaves one free.
+  always_comb begin
+    tracker_room = 1'b0;
+    for (int n = 0; n < EVENTS; n++) begin
+      if (tracker_flight == 3'(n)) begin
+        tracker_room = ~waiting[EVENTS-1-n];
+      end
+    end
+  end
+
   // pick a walker: tracker first, then gate-fall shifts, then steps in turn
   always_comb begin
     for (int w = 0; w < NW; w++) begin
       readable[w] = walker_list[w] ? read_b_ok : read_a_ok;
     end
-    tracker_ready = active[NUM_TC] & ~busy[NUM_TC] & ~beyond[NUM_TC] & ~waiting[EVENTS-1] & tracker_en
-                  & readable[NUM_TC];
-    shift_ready = fall_pending & ~busy[NUM_TC-1:0] & {NUM_TC{walk_en}};
-    step_ready = active[NUM_TC-1:0] & ~busy[NUM_TC-1:0] & ~beyond[NUM_TC-1:0] & ~parked & ~fall_pending
+    tracker_ready = active[NUM_TC] & tracker_room & ~beyond[NUM_TC] & tracker_en & readable[NUM_TC];
+    shift_ready = fall_pending & ~busy & {NUM_TC{walk_en}};
+    step_ready = active[NUM_TC-1:0] & ~busy & ~beyond[NUM_TC-1:0] & ~parked & ~fall_pending
                & readable[NUM_TC-1:0] & {NUM_TC{walk_en}};
     go = 1'b0;
     go_id = TRACKER;
@@ -248,12 +297,35 @@ module gate_walkers
     go = go & ~init;
   end
 
+  // read the tracker's next entry ahead of its last one
+  // With a tracker entry in the datapath, the index register may still be written, so the read takes the index
+  // after the last issue. It is wrong when that entry ends its cycle early, crosses or is held, and w then
+  // squashes every younger entry.
+  assign tracker_oper = walker_list[NUM_TC] == oper_list;
+  assign tracker_length = tracker_oper ? oper_list_len : admin_list_len;
+  assign tracker_cycle_time = tracker_oper ? oper_cycle_time : admin_cycle_time;
+  assign tracker_address = (tracker_flight != 3'd0) ? tracker_next_read : index[NUM_TC];
+  assign tracker_after = (({1'b0, tracker_address} + 9'd1) == tracker_length) ? 8'd0 : tracker_address + 8'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tracker_next_read <= 8'd0;
+    end else if (tracker_ready) begin
+      tracker_next_read <= tracker_after;
+    end
+  end
+
+  // start a tracker entry where the entry in w ends
+  assign follow_remaining = w_at_end ? tracker_cycle_time : w_next_remaining;
+
   // read the chosen walkers' state where each stage needs it
-  // A walker's own registers do not change while its step is in the datapath, so no stage carries them.
+  // A queue walker's registers do not change while its step is in the datapath, so no stage carries them. The
+  // tracker's entries follow each other, so its index travels with the entry, and stage c takes the start and
+  // remaining time from stage w when that holds the tracker's previous entry. Stage w finds the tracker's
+  // registers written by the previous entry.
   always_comb begin
-    go_index = 8'd0;
-    go_list = 1'b0;
-    b_index = 8'd0;
+    go_index = tracker_address;
+    go_list = walker_list[NUM_TC];
     b_list = 1'b0;
     c_remaining = 32'd0;
     c_list = 1'b0;
@@ -262,13 +334,14 @@ module gate_walkers
     w_remaining = 32'd0;
     w_index = 8'd0;
     w_list = 1'b0;
-    for (int w = 0; w < NW; w++) begin
-      if (go_id == WW'(w)) begin
-        go_index = index[w];
-        go_list = walker_list[w];
+    for (int q = 0; q < NUM_TC; q++) begin
+      if (go_id == WW'(q)) begin
+        go_index = index[q];
+        go_list = walker_list[q];
       end
+    end
+    for (int w = 0; w < NW; w++) begin
       if (b_id == WW'(w)) begin
-        b_index = index[w];
         b_list = walker_list[w];
       end
       if (c_id == WW'(w)) begin
@@ -282,6 +355,10 @@ module gate_walkers
         w_index = index[w];
         w_list = walker_list[w];
       end
+    end
+    if (c_follow) begin
+      c_position = w_end[OFFSET_W-1:0];
+      c_remaining = follow_remaining;
     end
   end
 
@@ -302,22 +379,26 @@ module gate_walkers
     end
   end
 
-  // carry the walker through the list read
+  // carry the walker and its index through the list read
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       a_valid <= 1'b0;
       a_id <= '0;
       a_shift <= 1'b0;
+      a_index <= 8'd0;
       b_valid <= 1'b0;
       b_id <= '0;
       b_shift <= 1'b0;
+      b_index <= 8'd0;
     end else begin
-      a_valid <= go;
+      a_valid <= go & ~(tracker_squash & (go_id == TRACKER));
       a_id <= go_id;
       a_shift <= go_shift;
-      b_valid <= a_valid & ~init;
+      a_index <= go_index;
+      b_valid <= a_valid & ~init & ~(tracker_squash & a_tracker);
       b_id <= a_id;
       b_shift <= a_shift;
+      b_index <= a_index;
     end
   end
 
@@ -331,11 +412,13 @@ module gate_walkers
       c_id <= '0;
       c_shift <= 1'b0;
       c_last <= 1'b0;
+      c_follow <= 1'b0;
     end else begin
-      c_valid <= b_valid & ~init;
+      c_valid <= b_valid & ~init & ~(tracker_squash & b_tracker);
       c_id <= b_id;
       c_shift <= b_shift;
       c_last <= ({1'b0, b_index} + 9'd1) == b_length;
+      c_follow <= b_tracker & c_tracker;
     end
   end
 
@@ -353,6 +436,7 @@ module gate_walkers
       w_valid <= 1'b0;
       w_id <= '0;
       w_shift <= 1'b0;
+      w_last <= 1'b0;
       w_end <= '0;
       w_next_remaining <= 32'd0;
       w_at_end <= 1'b0;
@@ -361,9 +445,10 @@ module gate_walkers
       w_hold <= 1'b0;
       w_release <= 1'b0;
     end else begin
-      w_valid <= c_valid & ~init;
+      w_valid <= c_valid & ~init & ~(tracker_squash & c_tracker);
       w_id <= c_id;
       w_shift <= c_shift;
+      w_last <= c_last;
       w_end <= entry_at_end ? cycle_end : interval_end;
       w_next_remaining <= c_remaining - interval;
       w_at_end <= entry_at_end;
@@ -388,7 +473,7 @@ module gate_walkers
   // A held walker keeps its state and reads the same entry again, after the next move for an out-of-range step.
   assign out_of_range = $signed(next_position) >= $signed({1'b0, OFFSET_MAX});
   assign hold_step = w_valid & ~w_shift & (ref_move | out_of_range);
-  assign tracker_step = w_valid & (w_id == TRACKER) & ~init;
+  assign tracker_step = w_tracker & ~init;
   assign next_list = crossing ? ~oper_list : w_list;
   assign next_index = crossing ? 8'd0 : w_next_index;
   always_comb begin
@@ -400,6 +485,9 @@ module gate_walkers
       next_remaining = w_next_remaining;
     end
   end
+
+  // squash the tracker's younger entries when its step does not go on to the next index
+  assign tracker_squash = tracker_step & (hold_step | crossing | (w_at_end & ~w_last));
 
   // decide the queue walker's move
   // An entry of interval 0 leaves the walker's state as it was, also when it is the last entry.
@@ -414,8 +502,8 @@ module gate_walkers
     close_write = 1'b0;
     close_at_start = 1'b0;
     if (w_queue & w_shift) begin
-      resync = ~found[w_queue_id];
-      close_write = found[w_queue_id];
+      resync = ~found[w_queue_id] | fall_merged[w_queue_id];
+      close_write = ~resync;
       close_at_start = 1'b1;
     end else if (w_queue & ~parked[w_queue_id] & ~hold_step) begin
       if (seek_close[w_queue_id] & ~open_here) begin
@@ -457,7 +545,7 @@ module gate_walkers
   // move the close time on after the gate fall when the parked walker holds the next window's close
   // The walker then has no step in the datapath, so this does in the next cycle what the shift would do 6 cycles
   // later. The gate state register takes an opening no sooner, so the close is in place with it.
-  assign fall_now = gate_fall & parked & found & ~busy[NUM_TC-1:0] & ~fall_pending & {NUM_TC{~init}};
+  assign fall_now = gate_fall & parked & found & ~busy & ~fall_pending & {NUM_TC{~init}};
   assign fall_direct = fall_seen & {NUM_TC{~init}};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -601,15 +689,17 @@ module gate_walkers
       busy <= '0;
     end else begin
       for (int w = 0; w < NW; w++) begin
+        if (init & init_mask[w]) begin
+          active[w] <= init_run;
+        end
+      end
+      for (int q = 0; q < NUM_TC; q++) begin
         if (init) begin
-          busy[w] <= 1'b0;
-          if (init_mask[w]) begin
-            active[w] <= init_run;
-          end
-        end else if (go & (go_id == WW'(w))) begin
-          busy[w] <= 1'b1;
-        end else if (w_valid & (w_id == WW'(w))) begin
-          busy[w] <= 1'b0;
+          busy[q] <= 1'b0;
+        end else if (go & (go_id == WW'(q))) begin
+          busy[q] <= 1'b1;
+        end else if (w_valid & (w_id == WW'(q))) begin
+          busy[q] <= 1'b0;
         end
       end
     end
@@ -643,6 +733,7 @@ module gate_walkers
       wrapped <= '0;
       open_always <= '0;
       fall_pending <= '0;
+      fall_merged <= '0;
     end else begin
       for (int q = 0; q < NUM_TC; q++) begin
         if (init & init_mask[q]) begin
@@ -654,11 +745,20 @@ module gate_walkers
           wrapped[q] <= 1'b0;
           open_always[q] <= 1'b0;
           fall_pending[q] <= 1'b0;
+          fall_merged[q] <= 1'b0;
         end else begin
           if (gate_fall[q] & ~fall_now[q] | shift_lost[q] | fall_seen[q] & init) begin
             fall_pending[q] <= 1'b1;
           end else if (go & go_shift & (go_id == WW'(q))) begin
             fall_pending[q] <= 1'b0;
+          end
+
+          // restart the walker at its shift when a fall finds the one before still pending
+          // One shift then stands for two windows, so the walker's close times are a window behind.
+          if (gate_fall[q] & fall_pending[q] & ~(go & go_shift & (go_id == WW'(q)))) begin
+            fall_merged[q] <= 1'b1;
+          end else if (w_queue & w_shift & (w_queue_id == QW'(q))) begin
+            fall_merged[q] <= 1'b0;
           end
 
           if (fall_direct[q]) begin
@@ -668,9 +768,10 @@ module gate_walkers
             second_forever[q] <= 1'b0;
             parked[q] <= ~second_found[q];
           end else if (~init & w_queue & (w_queue_id == QW'(q)) & ~hold_step) begin
-            if (w_shift & ~found[q]) begin
+            if (w_shift & (~found[q] | fall_merged[q])) begin
               parked[q] <= 1'b0;
               seek_close[q] <= gate_state[q];
+              found[q] <= 1'b0;
               second_found[q] <= 1'b0;
               second_forever[q] <= 1'b0;
               wrapped[q] <= 1'b0;
@@ -765,9 +866,21 @@ module gate_walkers
     end
   end
 
-  // The tracker issues a read only with a free entry, so every event it fills finds one.
+  // The tracker issues a read only with an entry free for each of its entries in the datapath, so every event it
+  // fills finds one.
   assert property (@(posedge clk) disable iff (!rst_n) event_fill |-> ~waiting[EVENTS-1] | event_take)
     else $error("%m tracker event found every entry full");
+
+  // Check the tracker's count against its entries in the datapath
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   tracker_flight == 3'(a_tracker) + 3'(b_tracker) + 3'(c_tracker) + 3'(w_tracker))
+    else $error("%m tracker count differs from its entries in the datapath");
+
+  // Check that each tracker step read the index and started from the state that the previous step left
+  assert property (@(posedge clk) disable iff (!rst_n) tracker_step
+                   |-> (w_index == $past(b_index, 2)) && (w_start == $past(c_start))
+                       && (w_remaining == $past(c_remaining)))
+    else $error("%m tracker step did not follow the previous one");
 
   for (genvar e = 0; e < EVENTS; e++) begin : g_event
     logic             event_clk;
