@@ -893,8 +893,8 @@ A ConfigChange is refused in any of these cases.
 
 * GATE_EN is 0.
 * ADMIN_CYCLE_TIME is 0, or less than 128 ns times ADMIN_LIST_LEN. The
-  tracker needs 5 cycles per entry, and this bound keeps it ahead of the
-  schedule on average.
+  walkers that look ahead for close times need 5 cycles per entry, and this
+  bound keeps them ahead of the schedule on average.
 * ADMIN_LIST_LEN is 0 or above 256.
 * CONFIG_PENDING is 1.
 * LIST_COPY is 1. Wait for LIST_COPY to clear before you request the next
@@ -904,7 +904,7 @@ A refused ConfigChange sets CFG_ERROR one cycle after the request and changes
 nothing. The write itself returns ``cfg_err`` at 0, because the refusal is
 decided in the gate engine after the register has answered. A list whose
 intervals are all 0 is not refused. It takes effect once the tracker has
-stepped its entries, at the change time or, when the tracker lags, 5 cycles
+stepped its entries, at the change time or, when the tracker lags, 1 cycle
 per entry later. The gate states of the entry before the change stay,
 also after a time step.
 
@@ -961,10 +961,11 @@ compare has no lookahead offset. The gate state register follows one cycle
 later, so for checking, the gate state in effect for an octet at the GMII pins
 in cycle c is the one for the time at the pins in cycle c - 4.
 
-The tracker reads an entry in 5 cycles (40 ns), also an entry of interval 0,
-and keeps up to four gate events ready ahead of the time. After four or more
-entries shorter than 48 ns in a row the gate states lag the schedule, by 2
-cycles after four entries of 8 ns. They
+The tracker reads one entry per cycle (8 ns), also an entry of interval 0,
+keeps up to six gate events ready ahead of the time and applies one per
+cycle, so the gate states follow the schedule through any number of entries
+of 8 ns or more. Entries of 1 to 7 ns make the gate states lag the schedule
+by what they fall short of 8 ns, 4 cycles after eight entries of 4 ns. They
 still change in order and no entry is skipped, and the tracker catches up
 during a longer entry. The guard band takes its close times from the schedule and not
 from the gate state register, so a lag can delay a frame but never make it
@@ -983,8 +984,8 @@ A preemptable packet whose start is decided in the cycle in which a
 SetAndHoldMAC entry takes effect, or in the next, still starts. When the entry
 before it lasts at least 48 ns, its first octet can thus leave up to 3 cycles
 after the first cycle whose registered time reaches the entry's start. After
-four or more entries shorter than 48 ns in a row the hold takes effect later
-by the tracker's lag (see Cycles and entries). After that no preemptable packet starts during
+entries of 1 to 7 ns the hold takes effect later by the tracker's lag (see
+Cycles and entries). After that no preemptable packet starts during
 hold, and a preemptable frame in progress is preempted at its next permitted
 point.
 
@@ -993,9 +994,9 @@ preamble, FCS and IPG a 119-octet frame keeps the port for 143 cycles. An
 express frame's first octet leaves 4 cycles after the first cycle whose
 registered time reaches its window's start. An express window must therefore
 open at least 142 cycles (1,136 ns) after the SetAndHoldMAC entry's start if
-its first frame is never to wait, and later by the tracker's lag after four or
-more entries shorter than 48 ns in a row, 144 cycles (1,152 ns) after four
-entries of 8 ns (measured in a scratch run of the project's testbench).
+its first frame is never to wait, also after any number of entries of 8 ns or
+more before the hold, and later by the tracker's lag after entries of 1 to 7
+ns.
 
 Time steps and restarts
 -----------------------

@@ -797,10 +797,13 @@ Walker datapath
 ---------------
 
 A walker's step is issued, reads its list entry and writes the walker back in
-five cycles. The walker's own registers do not change while its step is in the
-datapath, apart from a move of the reference, so each stage reads the
-position, remaining cycle time, index and list of its walker from them and
-carries only what it computed itself.
+five cycles. A queue walker has one step in the datapath at a time, and its
+registers do not change while the step is there, apart from a move of the
+reference, so each stage reads the position, remaining cycle time, index and
+list of its walker from them and carries only what it computed itself. The
+tracker can have an entry in every stage. Each entry carries its index through
+stages a and b, and stage c takes the start and remaining time from stage w
+when stage w holds the tracker's previous entry.
 
 .. list-table:: Walker datapath stages
    :header-rows: 1
@@ -812,19 +815,19 @@ carries only what it computed itself.
    * - Issue
      - Picks the walker and loads the list address register of its SRAM
        (``gla_addr`` or ``glb_addr``, 8 flops each, with the enable)
-     - ``a_valid``, ``a_id``, ``a_shift`` (5 flops)
+     - ``a_valid``, ``a_id``, ``a_shift``, ``a_index`` (13 flops)
    * - a
      - The SRAM reads the entry
-     - ``b_valid``, ``b_id``, ``b_shift`` (5 flops)
+     - ``b_valid``, ``b_id``, ``b_shift``, ``b_index`` (13 flops)
    * - b
      - Compares the index plus 1 with the list length
-     - ``c_valid``, ``c_id``, ``c_shift``, ``c_last`` (6 flops)
+     - ``c_valid``, ``c_id``, ``c_shift``, ``c_last``, ``c_follow`` (7 flops)
    * - c
      - Takes the entry from the read capture register, cuts it at the cycle
        end, forms the entry end and the remaining cycle time after it
      - ``w_end`` (37), ``w_next_remaining`` (32), ``w_at_end``,
-       ``w_effect``, ``w_gates`` (8), ``w_hold``, ``w_release`` and the
-       valid, id and shift flags (86 flops)
+       ``w_effect``, ``w_gates`` (8), ``w_hold``, ``w_release``, ``w_last``
+       and the valid, id and shift flags (87 flops)
    * - w
      - Cuts or extends at the change, writes the walker, its close time or
        the tracker's event
@@ -834,7 +837,9 @@ Stage c selects the walker's start by ``c_id`` (one of five at four classes),
 adds the interval and the remaining cycle time to it in parallel and compares
 the interval with the remaining time, so the compare selects one of two
 finished sums. Its logic depth is that of the walker select, the 37-bit sum
-and the final select. The address register loads at the end of the
+and the final select. For a tracker entry right behind the previous one, a
+flop set at the end of stage b selects the end and remaining time held in
+stage w instead. The address register loads at the end of the
 issue cycle, the macro takes the address at the end of stage a, its capture
 register loads the entry at the end of stage b, and stage c finds it there. Stage w takes the entry's start
 from the walker's position register. The operation travels as two flags,
@@ -844,10 +849,16 @@ entries all have interval 0 the tracker hands over the last entry without
 effect, which swaps in such a list and keeps the current entry following the
 time, and changes neither the gates nor the hold.
 
-A walker steps once every 5 cycles when the read slots allow it. The tracker
-keeps up to four events waiting in order and reads the next entry whenever
-one of the four is free, so it takes 5 cycles per entry when it lags and runs
-up to four entries ahead of the time otherwise. Gate events are still applied
+A queue walker steps once every 5 cycles when the read slots allow it. The
+tracker keeps up to six events waiting in order and issues a read whenever its
+waiting events and its entries in the datapath number fewer than six, so it
+reads one entry per cycle when it lags and runs up to six entries ahead of the
+time otherwise. An event's place is filled again 6 cycles after the event is
+applied, which is why six keep up with entries of 8 ns. The tracker reads on
+from the index after its last read. When its entry in stage w is held,
+crosses the change time or is cut by the cycle time before the last entry,
+its younger entries are dropped and it reads again from the state that stage
+w writes. Gate events are still applied
 only when the time reaches them. A lagging tracker applies its events up to
 one cycle sooner than a six-stage datapath would, and close times reach the
 guard band one cycle sooner, which can only admit a frame that a lower bound
@@ -857,7 +868,9 @@ When a queue's gate falls and its walker is already parked at the close of
 the queue's next window, that close goes into the queue's close time in the
 next cycle, no later than the gate state register can take an opening.
 Otherwise the walker's shift through the datapath moves it about 6 cycles
-later.
+later. A gate fall that finds the one before still waiting for its shift
+would leave the walker a window behind, so that shift restarts the walker at
+the current entry.
 
 The following cases are kept.
 
@@ -867,7 +880,8 @@ The following cases are kept.
   walker's step rate is set by the 5-cycle datapath. A walker that needs
   12.24 us of open time for a 1,518-octet frame at 128 ns entries, the
   shortest average that a change accepts, reads 96 entries in about 4.1 us with the tracker's reads first,
-  while the schedule runs those 12.24 us.
+  while the schedule runs those 12.24 us. While the tracker lags it takes
+  every read, and the walkers wait until it is six events ahead.
 * List change and time step. Every restart, of all walkers or of one that
   fell a whole window behind, drops every step in the datapath at each stage
   in its cycle and issues none in that cycle, and a dropped gate-fall step is
@@ -1081,19 +1095,22 @@ frame is registered with the gate state. The latency is 7 cycles against the
 limit of 9, on every port and queue (testbench run gate_latency). The time
 compare uses no lookahead offset.
 
-The latency holds after short closed times too. The tracker keeps four gate
-events ready and a queue's close time moves on at the gate fall (see Walker
-datapath), so the opening and the close of its window are both in place when
-the time reaches the opening. The latency is 7 cycles when at most three
-entries shorter than 48 ns come right before the opening, except 8 cycles
-after a single closed entry of 8 ns, and 9 cycles after four such entries of
-8 ns, the limit (testbench run short_close, one closed entry of 8 to 112 ns
-and two to four closed entries of 8 ns). Entries of
-interval 0 count among the short entries. The bound needs entries of 48 ns or
-more before the short ones, so that the tracker has caught up, and every short
-entry but those of interval 0 at least 8 ns long. After five or more short
-entries in a row the opening is applied late, 13 cycles after five entries of
-8 ns in a scratch run of the project's testbench.
+The latency holds after short closed times too. The tracker keeps six gate
+events ready and reads one entry per cycle when it lags, and a queue's close
+time moves on at the gate fall (see Walker datapath), so the opening and the
+close of its window are both in place when the time reaches the opening. The
+latency is 7 cycles after any number of closed entries of 8 ns or more right
+before the opening, except 8 cycles after a single closed entry of 8 ns
+(testbench runs short_close, one closed entry of 8 to 112 ns and two to four
+closed entries of 8 ns, and short_run, SHORT_RUN_CASES).
+
+Two cases still miss the limit. Entries of 1 to 7 ns, shorter than a cycle,
+are applied one per cycle, so a run of them delays the gate states by what
+they fall short of a cycle: 13 cycles after twelve entries of 4 ns. And a
+queue whose own gate opens and closes in entries of 8 ns right before its
+window waits 19 to 24 cycles, because its walker steps once every 5 cycles and
+is restarted at a gate fall that it could not follow. Both figures come from a
+scratch run of the project's testbench.
 
 Without the trunk register the latency would be 6, but the time input register
 would then drive 4.2 mm of wire to slice 3, which does not fit the slice's
@@ -1664,7 +1681,7 @@ spares that follow the cell area (run record *Release 1.3*).
 The budget is still not met, by about 62,000 um2 a slice. The gate engine
 holds the most above its budget, because the guard band and the 9-cycle
 gate-open latency need each queue's two next close times, the walker state
-behind them and four gate events waiting ahead of the time, and the 64-bit
+behind them and six gate events waiting ahead of the time, and the 64-bit
 time, its step detection and the
 operational settings that the registers read back keep their widths. The
 port registers now fit their budget. The top's own logic comes to 93,400

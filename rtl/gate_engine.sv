@@ -348,7 +348,7 @@ module gate_engine
   assign extend_offset = {change_offset[OFFSET_W-1], change_offset} - (OFFSET_W + 1)'(oper_cycle_ext);
 
   // refuse a change without a list, while one is pending or while the list is copied
-  // A cycle must also give the tracker 128 ns per entry, or the gate states would fall behind.
+  // A cycle must also give the walkers 128 ns per entry, or the close times would fall behind.
   assign change_refused = ~gate_en | (admin_cycle_time < {16'd0, admin_list_len, 7'd0}) | (admin_list_len == 9'd0)
                         | (admin_list_len > 9'(GL_DEPTH)) | config_pending | list_copy;
   assign change_accept = config_change & ~change_refused;
