@@ -91,13 +91,15 @@ timescale = "1ns/1ps"
 # port enable with a change of PREEMPT_EN, reads split at a 4 KB line under long latency, cuts for
 # express frames, forward time steps, lists of zero intervals, the credit of idle shaped queues and
 # 64-byte frames at line rate whose words come in two bursts, the gate-open latency after short
-# closed times and long cut-through frames in a loaded buffer
+# closed times, long cut-through frames in a loaded buffer and the gate-open latency and MAC hold
+# after long runs of short entries
 [[extra_bench]]
 top = "tsn_tx_more_tb"
 files = ["tb/tsn_tx_more_tb.sv"]
 plusargs = ["+test=preempt_enable +seed=33", "+test=page_latency +seed=34", "+test=cut_window +seed=35",
             "+test=step_forward +seed=36", "+test=zero_list +seed=37", "+test=idle_credit +seed=38",
-            "+test=split_tail +seed=39", "+test=short_close +seed=40", "+test=loaded_cut +seed=41"]
+            "+test=split_tail +seed=39", "+test=short_close +seed=40", "+test=loaded_cut +seed=41",
+            "+test=short_run +seed=42"]
 timescale = "1ns/1ps"
 
 # crossings

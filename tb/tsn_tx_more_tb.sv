@@ -4478,11 +4478,23 @@ module tsn_tx_more_tb;
 
   int short_close_worst;
 
-  // Run a list of 3,000 ns closed, 200 ns with only q open, the closed entries and 4,000 ns with
-  // only q open, queue one frame in the first entry of its second cycle and measure the latency at
-  // the last opening. No frame of 60 octets or more fits the 200 ns window, so the frame waits for
-  // the last entry and its close time must move on across the short closed time.
-  task automatic short_close_case(input int p, input int q, input int entries, input longint interval);
+  // closed entries between the 200 ns window and the last opening, by port
+  int closed_count [PORTS];
+  longint closed_intervals [PORTS][MAX_ENTRIES];
+  logic [7:0] closed_states [PORTS][MAX_ENTRIES];
+
+  function automatic void add_closed(input int p, input longint interval, input logic [7:0] gates);
+    closed_intervals[p][closed_count[p]] = interval;
+    closed_states[p][closed_count[p]] = gates;
+    closed_count[p]++;
+  endfunction
+
+  // Run a list of a closed entry, 200 ns with only q open, the port's closed entries and 4,000 ns
+  // with only q open, queue one frame in the first entry of its second cycle and measure the
+  // latency at the last opening. No frame of 60 octets or more fits the 200 ns window, so the frame
+  // waits for the last entry and its close time must move on across the short closed time.
+  task automatic closed_run_case(input int p, input int q, input string what);
+    longint lead;
     longint closed;
     longint cycle_time;
     longint change;
@@ -4491,13 +4503,21 @@ module tsn_tx_more_tb;
     int length;
     int earlier;
     int latency;
-    closed = entries * interval;
-    cycle_time = 3000 + 200 + closed + 4000;
+    closed = 0;
+    for (int i = 0; i < closed_count[p]; i++)
+      closed += closed_intervals[p][i];
+
+    // Lengthen the first entry where a long run would leave the cycle under 128 ns an entry,
+    // which a change refuses.
+    lead = 3000;
+    if (lead + 200 + closed + 4000 < 128 * (closed_count[p] + 3))
+      lead = (128 * (closed_count[p] + 3) - 200 - closed - 4000 + 7) / 8 * 8;
+    cycle_time = lead + 200 + closed + 4000;
     build_len[p] = 0;
-    add_entry(p, 3000, 8'h00);
+    add_entry(p, lead, 8'h00);
     add_entry(p, 200, 8'h1 << q);
-    for (int i = 0; i < entries; i++)
-      add_entry(p, interval, 8'h00);
+    for (int i = 0; i < closed_count[p]; i++)
+      add_entry(p, closed_intervals[p][i], closed_states[p][i]);
     add_entry(p, 4000, 8'h1 << q);
 
     // Take the base from the time itself, so that every opening falls on the time's 8 ns grid.
@@ -4512,27 +4532,34 @@ module tsn_tx_more_tb;
     earlier = starts[p];
 
     // measure at the last opening
-    open_time = change + cycle_time + 3200 + closed;
+    open_time = change + cycle_time + lead + 200 + closed;
     wait_until_time(open_time);
     open_cycle = cycle;
     while (starts[p] == earlier && cycle < open_cycle + 2000)
       @(posedge core_clk);
     if (starts[p] == earlier) begin
-      fail($sformatf("port %0d queue %0d: no frame after the gate opened behind %0d x %0d ns closed", p, q, entries, interval));
+      fail($sformatf("port %0d queue %0d: no frame after the gate opened behind %s closed", p, q, what));
       return;
     end
     latency = int'(start_cycles[p][earlier] - open_cycle);
-    progress($sformatf("port %0d queue %0d: closed %0d x %0d ns, gate open at %0d ns, first preamble octet %0d cycles later",
-                       p, q, entries, interval, open_time, latency));
+    progress($sformatf("port %0d queue %0d: closed %s, gate open at %0d ns, first preamble octet %0d cycles later",
+                       p, q, what, open_time, latency));
     if (latency > short_close_worst)
       short_close_worst = latency;
-    expect_true(latency <= 9, $sformatf("port %0d queue %0d: gate-open latency %0d cycles after %0d x %0d ns closed exceeds 9",
-                                        p, q, latency, entries, interval));
+    expect_true(latency <= 9, $sformatf("port %0d queue %0d: gate-open latency %0d cycles after %s closed exceeds 9",
+                                        p, q, latency, what));
     expect_true(start_times[p][earlier] >= open_time && start_times[p][earlier] + 8 * (longint'(length) + 12) <= open_time + 4000,
                 $sformatf("port %0d queue %0d: the %0d-octet frame started at %0d ns, outside the window from %0d ns",
                           p, q, length, start_times[p][earlier], open_time));
     wait_port_idle(p, 1000, "short closed time");
     expect_true(starts[p] == earlier + 1, $sformatf("port %0d: %0d frames sent for one queued", p, starts[p] - earlier));
+  endtask
+
+  task automatic short_close_case(input int p, input int q, input int entries, input longint interval);
+    closed_count[p] = 0;
+    for (int i = 0; i < entries; i++)
+      add_closed(p, interval, 8'h00);
+    closed_run_case(p, q, $sformatf("%0d x %0d ns", entries, interval));
   endtask
 
   // Sweep one closed entry of 8 to 112 ns, then 2, 3 and 4 closed entries of 8 ns, one port at a
@@ -4552,6 +4579,220 @@ module tsn_tx_more_tb;
     end
     $display("FIGURE short_close_latency_cycles %0d", short_close_worst);
     expect_true(short_close_worst > 0, "gate-open latency after short closed times was not measured");
+  endtask
+
+  // Test: gate-open latency and MAC hold after long runs of short entries
+
+  // A run of 8 ns entries with runs of 0 and 4 ns entries mixed in. Every ten entries take 40 ns,
+  // so a run of whole patterns ends on the time's 8 ns grid.
+  function automatic longint mixed_interval(input int i);
+    case (i % 10)
+      1, 2, 7: return 0;
+      4, 5, 8, 9: return 4;
+      default: return 8;
+    endcase
+  endfunction
+
+  // The interface specification, section MAC hold, lets a preemptable frame start up to 3 cycles
+  // after the registered time reaches a SetAndHoldMAC entry's start, which is 6 cycles after the
+  // time at the pins does, and 2 cycles later after four entries of 8 ns. An express window
+  // 1,152 ns after the entry's start then has its first frame leave 4 cycles after the registered
+  // time reaches the window, 7 after the time at the pins.
+  localparam longint HOLD_LEAD_NS = 1152;
+  localparam int HOLD_LATEST_CYCLES = 8;
+  localparam int WINDOW_FIRST_CYCLES = 7;
+
+  // preemptable frames that no hold can cut
+  localparam int UNCUT_OCTETS = 119;
+
+  // from the opening of the preemptable queue to the hold entry
+  localparam longint HOLD_REACH_NS = 720;
+  localparam int HOLD_TRIALS = 16;
+
+  int hold_start_latest;
+  int hold_window_worst;
+
+  // A list of 4,000 ns closed, a long entry and a run of 8 ns entries with only the preemptable
+  // queue open, a SetAndHoldMAC entry of the lead, a window that also opens q and a SetAndReleaseMAC
+  // entry. Every second short entry also opens the queue other. In trial j a frame of 60 + j
+  // octets opens the port and a 119-octet frame follows it at once, due about j cycles after the
+  // time at the pins reaches the hold entry, so that the trials sweep the instant at which the
+  // hold takes effect. Each trial also queues one 60-octet express frame for the window.
+  task automatic hold_case(input int p, input int q, input int preemptable, input int other, input int entries);
+    logic [7:0] open_gates;
+    longint cycle_time;
+    longint change;
+    longint start;
+    longint hold_cycle;
+    longint window_cycle;
+    longint release_cycle;
+    longint first_start;
+    longint second_start;
+    longint express_start;
+    int earlier;
+    int found;
+    int started;
+    int held;
+    int due;
+    int offset;
+    int latency;
+    string outcome;
+    open_gates = 8'h1 << preemptable;
+    build_len[p] = 0;
+    add_entry(p, 4000, 8'h00);
+    add_entry(p, HOLD_REACH_NS - 8 * entries, open_gates);
+    for (int i = 0; i < entries; i++)
+      add_entry(p, 8, i % 2 == 1 ? open_gates | (8'h1 << other) : open_gates);
+    set_admin_entry(p, build_len[p], HOLD_LEAD_NS, open_gates, OP_SET_HOLD);
+    build_len[p]++;
+    add_entry(p, 1200, open_gates | (8'h1 << q));
+    set_admin_entry(p, build_len[p], 2000, open_gates, OP_SET_RELEASE);
+    build_len[p]++;
+    cycle_time = 4000 + HOLD_REACH_NS + HOLD_LEAD_NS + 1200 + 2000;
+    progress($sformatf("port %0d: preemptable queue %0d, SetAndHoldMAC behind %0d x 8 ns, express queue %0d open %0d ns later",
+                       p, preemptable, entries, q, HOLD_LEAD_NS));
+    write_admin(p, build_len[p], now_ns(), cycle_time, 0);
+    config_change(p, change);
+    started = 0;
+    held = 0;
+    for (int j = 0; j < HOLD_TRIALS; j++) begin
+      start = change + (j + 1) * cycle_time;
+
+      // queue the frames
+      wait_until_time(start + 200);
+      earlier = starts[p];
+      place_frame(p, preemptable, 60 + j);
+      place_frame(p, preemptable, UNCUT_OCTETS);
+      commit_queue(p, preemptable);
+      place_frame(p, q, 60);
+      commit_queue(p, q);
+
+      // mark the hold, window and release entries
+      wait_until_time(start + 4000 + HOLD_REACH_NS);
+      hold_cycle = cycle;
+      wait_until_time(start + 4000 + HOLD_REACH_NS + HOLD_LEAD_NS);
+      window_cycle = cycle;
+      wait_until_time(start + 4000 + HOLD_REACH_NS + HOLD_LEAD_NS + 1200);
+      release_cycle = cycle;
+      wait_port_idle(p, 2000, "frames around a hold entry");
+
+      // sort the starts
+      first_start = -1;
+      second_start = -1;
+      express_start = -1;
+      found = 0;
+      for (int i = earlier; i < starts[p] && i < MAX_STARTS; i++) begin
+        if (start_queue[p][i] == q) begin
+          express_start = start_cycles[p][i];
+        end else begin
+          if (found == 0)
+            first_start = start_cycles[p][i];
+          else
+            second_start = start_cycles[p][i];
+          found++;
+        end
+      end
+      expect_true(starts[p] == earlier + 3, $sformatf("port %0d: %0d frames sent for three queued around a hold entry", p,
+                                                      starts[p] - earlier));
+      if (first_start < 0 || second_start < 0 || express_start < 0) begin
+        progress($sformatf("port %0d: behind %0d x 8 ns, %0d of 2 preemptable frames and %0d of 1 express frame started in trial %0d",
+                           p, entries, found, int'(express_start >= 0), j));
+        fail($sformatf("port %0d: a frame of the hold trial behind %0d x 8 ns is missing", p, entries));
+        continue;
+      end
+
+      // check the hold and the window
+      due = int'(first_start + 8 + 60 + j + 4 + IPG_CYCLES - hold_cycle);
+      offset = int'(second_start - hold_cycle);
+      latency = int'(express_start - window_cycle);
+      if (second_start < window_cycle) begin
+        started++;
+        if (offset > hold_start_latest)
+          hold_start_latest = offset;
+        outcome = $sformatf("started at %0d", offset);
+        expect_true(offset <= HOLD_LATEST_CYCLES,
+                    $sformatf("port %0d: a preemptable frame started %0d cycles after the time reached the SetAndHoldMAC entry behind %0d x 8 ns, more than %0d",
+                              p, offset, entries, HOLD_LATEST_CYCLES));
+      end else begin
+        held++;
+        outcome = "was held";
+        expect_true(second_start >= release_cycle,
+                    $sformatf("port %0d: a held preemptable frame started %0d cycles before the release", p,
+                              release_cycle - second_start));
+      end
+      if (latency > hold_window_worst)
+        hold_window_worst = latency;
+      progress($sformatf("port %0d: behind %0d x 8 ns, the %0d-octet preemptable frame due %0d cycles after the hold entry %s, the express frame %0d cycles after its window",
+                         p, entries, UNCUT_OCTETS, due, outcome, latency));
+      expect_true(latency <= WINDOW_FIRST_CYCLES,
+                  $sformatf("port %0d: the express frame of the window %0d ns after a SetAndHoldMAC entry behind %0d x 8 ns left %0d cycles after the gate opened, more than %0d",
+                            p, HOLD_LEAD_NS, entries, latency, WINDOW_FIRST_CYCLES));
+    end
+    progress($sformatf("port %0d: behind %0d x 8 ns, %0d preemptable frames started before the hold and %0d held", p, entries,
+                       started, held));
+
+    // Check that the sweep spans the instant at which the hold takes effect.
+    expect_true(started > 0 && held > 0,
+                $sformatf("port %0d: behind %0d x 8 ns, %0d trials started and %0d held, so the sweep misses the hold's instant",
+                          p, entries, started, held));
+  endtask
+
+  // One port with its own express queue: the latency after runs of 5 to 60 entries of 8 ns, of
+  // mixed entries and of entries that open another queue in turn, then the hold after two runs.
+  task automatic short_run_port(input int p, input int first_hold, input int second_hold);
+    int q;
+    int partner;
+    int other;
+    int runs [5];
+    q = TOP_Q - p;
+    runs = '{5, 6, 8, 24, 60};
+
+    // Take the queue that shares q's wide regions as gated_port gives them, and a third queue.
+    partner = (q == 0 || q == TOP_Q) ? TOP_Q - q : (q == 1 ? 2 : 1);
+    other = 0;
+    while (other == q || other == partner)
+      other++;
+    foreach (runs[i])
+      short_close_case(p, q, runs[i], 8);
+
+    // mixed run
+    closed_count[p] = 0;
+    for (int i = 0; i < 20; i++)
+      add_closed(p, mixed_interval(i + 3 * p), 8'h00);
+    closed_run_case(p, q, "20 entries of 0, 4 and 8 ns");
+
+    // alternating run
+    closed_count[p] = 0;
+    for (int i = 0; i < 12; i++)
+      add_closed(p, 8, i % 2 == 1 ? 8'h1 << other : 8'h00);
+    closed_run_case(p, q, $sformatf("12 x 8 ns (gates 0x00 and 0x%h in turn)", 8'h1 << other));
+
+    // hold with a preemptable queue
+    disable_port(p);
+    setup_queue(p, partner, 16, 1'b1, 1'b0);
+    enable_port(p, 1'b1, 1'b1);
+    hold_case(p, q, partner, other, first_hold);
+    hold_case(p, q, partner, other, second_hold);
+  endtask
+
+  // All four ports at once, each with its own queue. The hold runs include four entries, the most
+  // for which the interface specification gives the lag.
+  task automatic test_short_run();
+    short_close_worst = 0;
+    hold_start_latest = 0;
+    hold_window_worst = 0;
+    for (int port = 0; port < PORTS; port++)
+      gated_port(port, TOP_Q - port, 1'b0);
+    fork
+      short_run_port(0, 4, 24);
+      short_run_port(1, 5, 60);
+      short_run_port(2, 6, 12);
+      short_run_port(3, 8, 16);
+    join
+    $display("FIGURE short_run_latency_cycles %0d", short_close_worst);
+    $display("FIGURE short_run_hold_start_cycles %0d", hold_start_latest);
+    $display("FIGURE short_run_hold_window_cycles %0d", hold_window_worst);
+    expect_true(short_close_worst > 0 && hold_window_worst > 0, "gate-open latency after short entries was not measured");
   endtask
 
   // Test: long cut-through frames in a loaded buffer
@@ -4731,6 +4972,7 @@ module tsn_tx_more_tb;
       "idle_credit": test_idle_credit();
       "split_tail": test_split_tail();
       "short_close": test_short_close();
+      "short_run": test_short_run();
       "loaded_cut": test_loaded_cut();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
