@@ -964,8 +964,9 @@ in cycle c is the one for the time at the pins in cycle c - 4.
 The tracker reads one entry per cycle (8 ns), also an entry of interval 0,
 keeps up to six gate events ready ahead of the time and applies one per
 cycle, so the gate states follow the schedule through any number of entries
-of 8 ns or more. Entries of 1 to 7 ns make the gate states lag the schedule
-by what they fall short of 8 ns, 4 cycles after eight entries of 4 ns. They
+of 8 ns or more. Entries of 0 to 7 ns make the gate states lag the schedule
+by what they fall short of 8 ns, once the six events ready are used up: 4
+cycles after eight entries of 4 ns. They
 still change in order and no entry is skipped, and the tracker catches up
 during a longer entry. The guard band takes its close times from the schedule and not
 from the gate state register, so a lag can delay a frame but never make it
@@ -984,7 +985,7 @@ A preemptable packet whose start is decided in the cycle in which a
 SetAndHoldMAC entry takes effect, or in the next, still starts. When the entry
 before it lasts at least 48 ns, its first octet can thus leave up to 3 cycles
 after the first cycle whose registered time reaches the entry's start. After
-entries of 1 to 7 ns the hold takes effect later by the tracker's lag (see
+entries of 0 to 7 ns the hold takes effect later by the tracker's lag (see
 Cycles and entries). After that no preemptable packet starts during
 hold, and a preemptable frame in progress is preempted at its next permitted
 point.
@@ -995,7 +996,7 @@ express frame's first octet leaves 4 cycles after the first cycle whose
 registered time reaches its window's start. An express window must therefore
 open at least 142 cycles (1,136 ns) after the SetAndHoldMAC entry's start if
 its first frame is never to wait, also after any number of entries of 8 ns or
-more before the hold, and later by the tracker's lag after entries of 1 to 7
+more before the hold, and later by the tracker's lag after entries of 0 to 7
 ns.
 
 Time steps and restarts

@@ -1102,15 +1102,19 @@ close of its window are both in place when the time reaches the opening. The
 latency is 7 cycles after any number of closed entries of 8 ns or more right
 before the opening, except 8 cycles after a single closed entry of 8 ns
 (testbench runs short_close, one closed entry of 8 to 112 ns and two to four
-closed entries of 8 ns, and short_run, SHORT_RUN_CASES).
+closed entries of 8 ns, and short_run, 5, 6, 8, 24 and 60 closed entries of
+8 ns and 12 with another queue's gate opening in every second one).
 
-Two cases still miss the limit. Entries of 1 to 7 ns, shorter than a cycle,
-are applied one per cycle, so a run of them delays the gate states by what
-they fall short of a cycle: 13 cycles after twelve entries of 4 ns. And a
-queue whose own gate opens and closes in entries of 8 ns right before its
-window waits 19 to 24 cycles, because its walker steps once every 5 cycles and
-is restarted at a gate fall that it could not follow. Both figures come from a
-scratch run of the project's testbench.
+Two cases still miss the limit. The tracker reads one entry per cycle, so
+entries shorter than a cycle, of 0 to 7 ns, put it behind by what they fall
+short of 8 ns, and it catches up only during longer entries: 14 to 16 cycles
+after 20 closed entries of 0, 4 and 8 ns (testbench run short_mixed, which is
+not among the sign-off's runs), and 9, 11 and 13 cycles after 4, 8 and 12
+entries of 4 ns. And a queue whose own gate opens and closes in entries of 8
+ns right before its window waits 19 to 24 cycles, because its walker steps
+once every 5 cycles and is restarted at a gate fall that it could not follow.
+The figures without a run name come from scratch runs of the project's
+testbench.
 
 Without the trunk register the latency would be 6, but the time input register
 would then drive 4.2 mm of wire to slice 3, which does not fit the slice's
