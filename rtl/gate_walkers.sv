@@ -906,9 +906,12 @@ module gate_walkers
     logic             list_in;
 
     // take the entry above, or the tracker's new event
+    // Select by whether the entry above is full rather than by the take, so that the time compare drives
+    // only the clock gates. An entry loads only when its gate opens, and the entry above is then full
+    // exactly when it shifts down.
     if (e + 1 < EVENTS) begin : g_above
       always_comb begin
-        if (waiting_shift[e]) begin
+        if (waiting_above[e]) begin
           low_in = waiting_low[e + 1];
           top_in = waiting_top[e + 1];
           gates_in = waiting_gates[e + 1];
