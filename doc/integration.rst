@@ -452,13 +452,19 @@ Open items
 These items were open when this document was written. ``signoff/pending``
 holds each miss with its figure, and the README gives the sign-off state.
 
-* The starting utilization is 65.5% flat against the specified 62%, and
-  74.0% in the slice against its 70%, after three design changes of release
+* The starting utilization is 67.0% flat against the specified 62%, and
+  75.8% in the slice against its 70%, after three design changes of release
   1.1 (run record *Starting utilization attempts*) and the repairs of releases
-  1.2 and 1.3. The outline is kept.
-* The block has 171,328 placed cells after routing, which is what the full
+  1.2, 1.3 and 1.4. The outline is kept.
+* The block has 175,995 placed cells after routing, which is what the full
   function needs at four classes (specification, Levels and units), against
   the requirements' estimate of about 104,000.
+* The gate-open latency exceeds 9 cycles after runs of list entries shorter
+  than 8 ns, 0 ns entries among them (14 to 16 cycles after 20 entries of 0, 4
+  and 8 ns), and for a queue whose own gate opens and closes in entries of 8
+  ns right before its window (19 to 24 cycles). Runs of closed entries of 8
+  ns or more before an opening meet it (interface specification, Cycles and
+  entries).
 * The GDS holds no metal fill, and the kit's density rules were not run on
   the block. Fill its area with the chip's own fill and check density on the
   chip.

@@ -982,8 +982,8 @@ the hold that the list asserts. Hold acts only while PREEMPT_EN is 1, and HOLDS
 counts each time it starts to act.
 
 A preemptable packet whose start is decided in the cycle in which a
-SetAndHoldMAC entry takes effect, or in the next, still starts. When the entry
-before it lasts at least 48 ns, its first octet can thus leave up to 3 cycles
+SetAndHoldMAC entry takes effect, or in the next, still starts. When the entries
+before it last 8 ns or more, its first octet can thus leave up to 3 cycles
 after the first cycle whose registered time reaches the entry's start. After
 entries of 0 to 7 ns the hold takes effect later by the tracker's lag (see
 Cycles and entries). After that no preemptable packet starts during

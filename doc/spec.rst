@@ -117,8 +117,8 @@ clock gates, synchronizers and reset synchronizers sit behind the wrappers
 
 The plan estimated 24,000 placed cells a slice and 8,000 at the top, 104,000
 in all, at an average of 18.3 um2 a cell. The full function at four classes
-needs about 40,700 placed cells a slice and 8,500 at the top, about 171,000
-in all (run record *Release 1.3*).
+needs about 41,900 placed cells a slice and 8,500 at the top, about 176,000
+in all (run record *Release 1.4*).
 
 .. list-table:: Placed cells at four classes
    :header-rows: 1
@@ -127,26 +127,26 @@ in all (run record *Release 1.3*).
      - Slice
      - Top
    * - Scan flops, clock gates, logic and ties of the scan netlist
-     - 29,907
+     - 30,950
      - 4,152
    * - Spare clusters
-     - 1,134
-     - 294
+     - 1,449
+     - 315
    * - Added by the flow (repair, clock tree, hold and port buffers), less the gates that repair removes
-     - 9,677
-     - 4,010
+     - 9,485
+     - 3,992
    * - Placed cells after routing, without fill
-     - 40,718
-     - 8,456
+     - 41,884
+     - 8,459
 
 Three things set the count above the estimate. The register map and the
 per-queue state hold about 5,000 flops a slice, each a 63.5 um2 scan flop,
 so the flops alone take 57% of the slice's starting area. The wide datapaths
 (64-bit time, 36-bit offsets, 32-bit counters and credits) map onto the
 kit's small two-input and AOI cells, which averages about 9 um2 a logic cell.
-The flow then adds about 9,700 cells a slice, most of them buffers of 4 to
+The flow then adds about 9,500 cells a slice, most of them buffers of 4 to
 8 um2 for repair and the clock tree. A cell of the slice therefore averages
-16 um2, close to the estimate, but the function needs about 669,000 um2 of
+16.5 um2, close to the estimate, but the function needs about 691,000 um2 of
 routed cells a slice against 440,000.
 
 Memories
@@ -1562,8 +1562,8 @@ default while the netlist filled the specified slice to 85% (run record *The
 specified outline with the present netlist*), and can still be built for
 comparison.
 
-With the netlist of release 1.3 the starting utilization comes out above
-these figures: 74.0% in the slice against its 70%, and 65.5% flat against the
+With the netlist of release 1.4 the starting utilization comes out above
+these figures: 75.8% in the slice against its 70%, and 67.0% flat against the
 block's 62%. The floorplan check compares each with its figure within one
 point and reports the difference (run record *Closing the specified
 outline*).
@@ -1680,20 +1680,25 @@ release 1.3 add 29,400 um2 more, to 582,300 um2: 26,700 um2 in the gate engine,
 nearly all of it the tracker's three further waiting events (264 flops) and the
 close time's move at the gate fall, and 2,300 um2 in ``frame_fetch`` for the
 start and issue rules of short frames and of a frame being sent, with the
-spares that follow the cell area (run record *Release 1.3*).
+spares that follow the cell area (run record *Release 1.3*). The repairs of
+release 1.4 add 26,400 um2 more, to 608,700 um2: 19,800 um2 in the gate
+engine, for the tracker's two further waiting events and its entries in
+every stage of the walker datapath, and 2,300 um2 in ``frame_fetch`` for the
+claim of a buffer by a long frame, with the spares that follow the cell area
+(run record *Release 1.4*).
 
-The budget is still not met, by about 62,000 um2 a slice. The gate engine
+The budget is still not met, by about 88,700 um2 a slice. The gate engine
 holds the most above its budget, because the guard band and the 9-cycle
 gate-open latency need each queue's two next close times, the walker state
 behind them and six gate events waiting ahead of the time, and the 64-bit
 time, its step detection and the
 operational settings that the registers read back keep their widths. The
-port registers now fit their budget. The top's own logic comes to 93,400
+port registers now fit their budget. The top's own logic comes to 93,700
 um2 of starting cells with its spares, inside its 0.100 mm2.
 
-With four slices of 582,300 um2, the top's 93,400 um2 and 2.14 mm2 of
-macros, the block starts at 65.5% in the 5,280 x 1,320 um outline, against
-the specified 62%, and a slice at 74.0% by its own figure. The outline is
+With four slices of 608,700 um2, the top's 93,700 um2 and 2.14 mm2 of
+macros, the block starts at 67.0% in the 5,280 x 1,320 um outline, against
+the specified 62%, and a slice at 75.8% by its own figure. The outline is
 kept, and the miss is listed with its figure.
 
 The flow's own cells come on top and count only toward the routed density.

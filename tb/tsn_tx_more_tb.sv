@@ -4819,8 +4819,7 @@ module tsn_tx_more_tb;
   // Test: long cut-through frames in a loaded buffer
 
   // Keep express queues 0 to 2 of port 0 twelve 60-octet frames deep while six long frames of the
-  // top queue start 1 to 4 words before a 4 KB line. With CT_THRESHOLD at the value that the
-  // interface gives for the read latency, every long frame must leave whole.
+  // top queue start 1 to 4 words before a 4 KB line. Every long frame must leave whole.
   task automatic loaded_case(input int threshold, input int latency);
     int p;
     int failed;
@@ -4870,7 +4869,7 @@ module tsn_tx_more_tb;
     expect_counters(p, "after the long frames in a loaded buffer");
   endtask
 
-  // The thresholds of the interface specification, section Frame buffers
+  // CT_THRESHOLD 24 at 128 cycles and 48 at 156 cycles
   task automatic test_loaded_cut();
     ar_ready_pct = 100;
     loaded_case(24, 128);
