@@ -2655,6 +2655,39 @@ module tsn_tx_more_tb;
     check_window(p, MOVE + 25000, 10000, 2, "step after the reference move");
   endtask
 
+  // Windows of 4 us open and 4 us closed across the next move of the time reference, so that
+  // six events wait at the move. One 300-octet frame fits an open window, and none may start in a
+  // closed one.
+  localparam longint MOVE_WINDOW = 4000;
+
+  task automatic move_windows(input int p);
+    longint next_move;
+    longint base;
+    longint change;
+    next_move = 4 * SPAN;
+    load_time(next_move - 100000);
+    build_len[p] = 0;
+    add_entry(p, MOVE_WINDOW, 8'h1 << TOP_Q);
+    add_entry(p, MOVE_WINDOW, closed_gates(TOP_Q));
+
+    // Place the move 2 us into an open window, away from any event.
+    base = next_move - MOVE_WINDOW / 2 - 8 * 2 * MOVE_WINDOW;
+    write_admin(p, 2, base, 2 * MOVE_WINDOW, 0);
+    config_change(p, change);
+    expect_true(change + 2 * 2 * MOVE_WINDOW <= next_move,
+                $sformatf("port %0d: the windows start at %0d ns, less than two cycles before the move", p, change));
+    stop_feed[p] = 1'b0;
+    fork
+      feed_queue(p, TOP_Q, 4, 300, 300, 200);
+    join_none
+    wait_until_time(next_move + 8 * 2 * MOVE_WINDOW + 1000);
+    stop_feed[p] = 1'b1;
+    for (longint open = change + 2 * MOVE_WINDOW; open < next_move + 8 * 2 * MOVE_WINDOW; open += 2 * MOVE_WINDOW) begin
+      check_window(p, open, MOVE_WINDOW, 1, "open across the move");
+      check_window(p, open + MOVE_WINDOW, MOVE_WINDOW, 0, "closed across the move");
+    end
+  endtask
+
   task automatic test_lookahead_limits();
     longint change [PORTS];
     longint near_change;
@@ -2692,6 +2725,9 @@ module tsn_tx_more_tb;
     load_time(saturated - 25000);
     wait_until_time(saturated + 21000);
     check_window(2, saturated, 20000, 1, "saturated");
+
+    progress("port 3: windows of 4 us across the next move of the time reference");
+    move_windows(3);
   endtask
 
   // Test: region sizes
