@@ -141,4 +141,93 @@ Layout
 Sign-off
 --------
 
-SIGNOFF_SECTION
+``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` ran on a clean checkout of
+commit 2693f7b with HOME set, from 22:10 to 01:33 UTC. It rebuilt both
+levels and both steppings and wrote the figures of ``runs/signoff.csv``
+(committed with this record):
+
+.. code-block:: text
+
+   SIGNOFF PASS tx_port: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS tx_port_b: 29 passed; not applicable: rebuilt, levels, goals, faults, record
+   SIGNOFF PASS tsn_tx: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS tsn_tx_b: 31 passed; not applicable: rebuilt, faults, record
+   own checks: exit 0
+
+All 20 own checks passed, among them ``XOR FRONT PASS: no difference below
+Metal1``, ``FLAT TIMING PASS``, ``SCAN FLUSH PASS tsn_tx: 19 chains, 23427
+flops``, ``EQUIVALENCE PASS`` at both levels and stepping B's slice and
+``MUTANT PROOFS PASS`` at both steppings. The floorplan check lists the two
+utilization misses with their rows in ``signoff/pending`` (75.8% against 70,
+67.0% against 62). Both steppings' hand-offs were built (28 entries in each
+manifest), their constraints loading at every corner:
+
+.. code-block:: text
+
+   hand-off tx_port slow: func constraints loaded, worst setup slack 0.327 ns, worst hold slack 0.148 ns
+   hand-off tx_port fast: func constraints loaded, worst setup slack 1.943 ns, worst hold slack 0.039 ns
+   hand-off tsn_tx fast: func constraints loaded, worst setup slack 2.548 ns, worst hold slack 0.129 ns
+
+.. list-table:: Sign-off figures at stepping A, before and after
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - Slice setup and hold slack (ns)
+     - +0.334, +0.023
+     - +0.395, +0.035
+   * - Top setup and hold slack (ns)
+     - +1.453, +0.087
+     - +1.224, +0.124
+   * - Power, slice and block (mW, workload run)
+     - 20.7 and 91.3
+     - 20.5 and 90.2
+   * - Static IR drop, slice and top
+     - 0.096% and 0.069%
+     - 0.098% and 0.076%
+
+Stepping B's slice has +0.395 ns of setup and +0.035 ns of hold, and its top
+the same figures as stepping A's. The flow gave +0.33 and +0.04 ns in the slice and +1.25 and +0.11 ns
+at the top. Stepping B's change used spare clusters 47 and 42 and leaves every
+flop within 105.02 um of an untouched cluster.
+
+The run ``lookahead_limits`` gained a check after this run (commit fbb0f82):
+gate windows of 4 us across a move of the time reference, which kills the
+slice's survivor 30. It changes only the project's testbench, which the
+layout-dependent checks do not read. It passed in the four-state simulator
+at both steppings and in a Verilator build at stepping A, and the
+regression of the locked bench, long_time and every project run passed at
+both steppings on that commit; no sign-off or CI run of the function checks
+was made on it.
+
+Mutants
+-------
+
+The slices caught 26 of 30 and 16 of 20 in control logic at both steppings.
+The survivors are 4 (``close_top_q`` of queue 3 without a reset), 6 (a ring's
+written flag held at 1 in the descriptor fetch's base choice), 24 (bit 9 of
+queue 3's freed count read as 0 in the frame fetch's empty-region compare),
+30 (bit 1 of the fifth waiting event's time inverted where it is held at a
+move of the time reference), and the controls 95 (the claim flag updated for
+every queue but the one evaluated), 103 (every queue's urgent flag taking the
+evaluated queue's value), 104 (``init_applied`` held at 1 in the flag of a
+cycle without effect) and 110 (queue 3's promotion in the descriptor fetch
+held off). In scratch copies of the RTL with each mutant applied, the
+project's runs kill 24 (``loaded_start``, ``loaded_cut``), 95
+(``loaded_start``, ``loaded_cut``, ``page_latency``, ``short_run``,
+``lookahead_limits``) and 103 (``loaded_start``, ``loaded_cut``), and the new
+check of ``lookahead_limits`` kills 30; the slice's sign-off runs only the
+locked testbench. 4, 6, 104 and 110 have no test that kills them; 4 rests on
+a written reason (run record *Proofs of the top's mutation survivors*).
+
+The tops caught 27 of 30 and 18 of 20 with both testbenches, 23 of 30 and
+18 of 20 by the locked testbench alone ("76.7% by the design's own bench
+alone, which is what binds at a release"), at both steppings. The release
+bars, which count the locked testbench alone, are therefore not met by the
+tops, and no run was made with ``--release``. The survivors are 17, 18 and
+control 107 (reasons in the run record *Proofs of the top's mutation
+survivors*), and 30 (the retry skip comparing another queue's buffer) and
+control 110 (the frame fetch's long-frame flag taking any queue's
+descriptor), which were survivors of release 1.3's draw too and have no test
+or proof.

@@ -351,3 +351,43 @@ tree in place.
      - 0
      - 126,166 (top cells only)
      - ``release_1_3.rst``
+   * - release 1.4 RTL, frame fetch repair alone
+     - tx_port
+     - detailed route
+     - +0.31
+     - 0.000
+     - +0.11
+     - 1056 tracks on 977 edges, 224 short of tracks
+     - 0
+     - 665,203
+     - ``release_1_4.rst``
+   * - release 1.4 RTL, event inputs selected by the take
+     - tx_port
+     - detailed route
+     - +0.01
+     - 0.000
+     - +0.04
+     - 927 tracks on 806 edges, 197 short of tracks
+     - 0
+     - 687,133
+     - ``release_1_4.rst``
+   * - release 1.4 RTL (2693f7b)
+     - tx_port
+     - detailed route
+     - +0.33
+     - 0.000
+     - +0.04
+     - 934 tracks on 802 edges, 188 short of tracks
+     - 0
+     - 691,372
+     - ``release_1_4.rst``
+   * - release 1.4 RTL (2693f7b)
+     - tsn_tx
+     - detailed route
+     - +1.25
+     - 0.000
+     - +0.11
+     - 648 tracks on 480 edges, none short of tracks
+     - 0
+     - 126,507 (top cells only)
+     - ``release_1_4.rst``
