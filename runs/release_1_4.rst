@@ -188,9 +188,10 @@ manifest), their constraints loading at every corner:
      - 0.098% and 0.076%
 
 Stepping B's slice has +0.395 ns of setup and +0.035 ns of hold, and its top
-the same figures as stepping A's. The flow gave +0.33 and +0.04 ns in the slice and +1.25 and +0.11 ns
-at the top. Stepping B's change used spare clusters 47 and 42 and leaves every
-flop within 105.02 um of an untouched cluster.
+the same figures as stepping A's. The flow gave +0.33 and +0.04 ns in the
+slice and +1.25 and +0.11 ns at the top. Stepping B's change used spare
+clusters 47 and 42 and leaves every flop within 105.02 um of an untouched
+cluster.
 
 The run ``lookahead_limits`` gained a check after this run (commit fbb0f82):
 gate windows of 4 us across a move of the time reference, which kills the
